@@ -1,0 +1,16 @@
+// Latch-based clock gate on the kit's scan-enabled gating cell.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,   // forces the gate open during shift
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,63 @@
+# CLOCKS
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 1.2 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk ring_clk}]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# MODE
+# scan_en is high for the whole shift
+set_case_analysis 1 [get_ports scan_en]
+# test_mode holds both resets inactive and every clock gate open
+set_case_analysis 1 [get_ports test_mode]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# CORE CLOCK INTERFACES
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+set core_inputs [get_ports {pixel_data[*] pixel_valid pixel_last replay_ack result_ready scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_clock -max 10.0 $core_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_inputs
+
+set core_outputs [get_ports {pixel_ready replay_req result_data[*] result_valid result_last scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core_clock -max 10.0 $core_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_outputs
+
+# RING CLOCK INTERFACES
+set ring_clock [at_mean_arrival ring_clk]
+
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid scan_in[8]}]
+set_input_delay {*}$ring_clock -max 10.0 $ring_inputs
+set_input_delay {*}$ring_clock -min 0.0 $ring_inputs
+
+set ring_outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[8]}]
+set_output_delay {*}$ring_clock -max 10.0 $ring_outputs
+set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
+
+# RESETS
+# Both resets are asynchronous and enter only reset synchronizers. test_mode
+# holds them inactive here, and the bound stays for the paths that remain.
+set_max_delay -ignore_clock_latency 7.27 -from [get_ports {rst_n ring_rst_n}]
+# No hold relation exists to an asynchronous input.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# RING CROSSING
+# No chain crosses between the clocks, which stay asynchronous during shift.
+# The functional crossing keeps its bound from the functional mode.
+set_max_delay -ignore_clock_latency 7.27 -from [get_clocks ring_clk] -to [get_clocks clk]
+# Reads and status come back the same way.
+set_max_delay -ignore_clock_latency 7.27 -from [get_clocks clk] -to [get_clocks ring_clk]
+# The clocks are asynchronous, so the crossing has no hold relation.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The same holds for the way back.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

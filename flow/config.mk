@@ -1,0 +1,64 @@
+export DESIGN_NAME = saguenay
+export DESIGN_NICKNAME = saguenay
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_BUILD_DIR ?= $(PROJECT_DIR)/build/flow
+
+MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist \
+         RM_IHPSG13_1P_256x48_c2_bm_bist \
+         RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD_DIR)/synth/saguenay.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Scan pins stay free in the layout flow, so that shift paths get hold repair.
+export SCAN_PINS_FREE = 1
+
+# LIBRARIES AND CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+
+# The pin placement script stands in the footprint hook, which keeps the
+# platform's pad views out of this block.
+export LOAD_ADDITIONAL_FILES = 0
+
+export NUM_CORES = 4
+
+# FLOORPLAN
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.25
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/io_placement.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_placement.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAIN_FILE = $(FLOW_BUILD_DIR)/scan/chains.txt
+export GPL_TIMING_DRIVEN = 0
+
+# CLOCK TREE
+# Port budgets follow the built tree, so timing repair waits for the hook
+# that reads the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+
+# FINISHING
+# Decap cells break rule M1.b, so only fill cells close the rows.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,8 +1,80 @@
 Saguenay-OSP specification
 ==========================
 
-.. The sections below on number formats and arithmetic are complete. The rest
-   of the specification is written around them.
+Saguenay-OSP scores every pixel of a hyperspectral line against a target
+signature after removing the background of the scene. The background is
+spanned by K endmembers that the block finds itself in a training segment.
+We use the Householder QR form of orthogonal subspace projection. Each
+endmember yields one reflector u, a unit vector that is zero below its pivot
+band, and a pixel sent through all K reflectors holds its background in bands
+0 to K-1 and its background-free part in the bands above. The score is the
+dot product of that part with the target, which has been sent through the
+same reflectors.
+
+The block runs on ``clk`` at 137.5 MHz. The register ring station runs on
+``ring_clk`` at 50 MHz. Ports, result words and registers are given in the
+*Saguenay-OSP interface* note and are not repeated here.
+
+Design
+------
+
+Pixels arrive four 16-bit samples a beat. The pixel buffer writes each beat
+into a slot of the raw pixel memory, and a pixel is complete when its
+``W = bands/4`` beats are in. The pass sequencer takes complete pixels two at
+a time and sends each through K+1 passes of the four reflection lanes. A
+pass sweeps one vector, four bands a cycle. The lanes update the residual in
+place in the working residual memory and hand their products to the sweep
+accumulator, which forms in one pass the factor s that the next pass of the
+same pixel needs. At the end of the last pass the accumulator holds the
+score (detection) or the tail energy (training).
+
+In training, the tracker asks the frame-buffer controller to replay the
+training segment once per round, keeps the pixel of highest tail energy, and
+hands it to the reflector generator, which writes the next reflector. The
+result packer sends score words, line words and endmember blocks on the
+result stream. The ring station holds the configuration and writes the raw
+target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Job
+   * - Pixel buffer
+     - ``pixel_buffer``
+     - accepts beats into raw-memory slots, frees slots, handles
+       ``pixel_last``, drops unscored and partial pixels
+   * - Reflection lanes
+     - ``reflection_lane`` (4)
+     - update multiplier (s times u), subtract, round and saturate, dot-product
+       multiplier with carry-save output, band mask
+   * - Sweep accumulator
+     - ``sweep_accumulator``
+     - input stage compressing eight carry-save rows to two, the one-cycle
+       loop, pass-end rounding of s, energy and score
+   * - Pass sequencer
+     - ``pass_sequencer``
+     - mode control, pass schedule, two-pixel interleave, memory addresses
+       and bank parity
+   * - Training tracker
+     - ``training_tracker``
+     - replay handshake, best energy and its slot, endmember count
+   * - Reflector generator
+     - ``reflector_generator``
+     - square root, reciprocal and scaling, writes u
+   * - Result packer
+     - ``result_packer``
+     - score, line and endmember words, output skid buffer
+   * - Ring station
+     - ``ring_station``
+     - ring framing on ``ring_clk``, staged and active configuration, apply,
+       crossing into ``clk``
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_256x64``,
+``sram_256x48``, ``sram_64x64``, ``clock_gate``, ``sync_cell`` and
+``reset_sync``.
 
 Number formats
 --------------
@@ -40,7 +112,7 @@ Arithmetic
 ----------
 
 A pixel with samples ``x[i]`` enters pass 0 as ``y[i] = x[i] * 2^7``. Bands
-``bands`` to ``4P-1`` of a pass of length P are padding: they read as zero,
+``bands`` to ``4P-1`` of a pass of length P are padding. They read as zero,
 are never written, and add nothing.
 
 Update (lane, every pass after pass 0)
@@ -61,8 +133,8 @@ Score sum (kind score)
   ``score = sat32(rnd(acc, 6))``.
 
 The accumulator saturates to s44 after every addition, so the order of the
-additions is part of the definition: band 0 first. In practice no sum at the
-specified input ranges reaches the limit.
+additions is part of the definition. Band 0 comes first. In practice no sum
+at the specified input ranges reaches the limit.
 
 Mask start
   In training round k, m = k. In detection, m is the number of endmembers
@@ -73,7 +145,7 @@ Reflector generator
   Round k (0-based) takes the winner's reflected vector y (after reflectors
   1 to k) and its tail energy E on Q12, with pivot band k.
 
-  #. If E = 0, the round has no endmember: see Training.
+  #. If E = 0, the round has no endmember (see Training).
   #. ``r = isqrt(E)`` on Q6. ``a = 2r`` is sqrt(E) on Q7.
   #. ``v[i] = 0`` for i < k, ``v[i] = y[i]`` for i > k, and
      ``v[k] = y[k] + a`` if ``y[k] >= 0``, else ``y[k] - a``. This is
@@ -87,7 +159,503 @@ Reflector generator
 Reflected target
   At the start of a training, and before a new target alone is reflected,
   ``t[i] = rnd(target[i], 1)`` (target on Q0, bits 11:0). Passing t through a
-  reflector u is the same arithmetic as a pixel pass: ``y[i] = t[i] * 2^8``
-  (Q7), ``s`` by the reflection sum over all bands, ``y'`` by the update, and
-  ``t[i] = sat16(rnd(y'[i], 8))``. Training does this with each new reflector
-  as it is written. A new target alone goes through reflectors 1 to K in turn.
+  reflector u is the same arithmetic as a pixel pass. It starts from
+  ``y[i] = t[i] * 2^8`` (Q7), forms ``s`` by the reflection sum over all bands
+  and ``y'`` by the update, and ends with ``t[i] = sat16(rnd(y'[i], 8))``.
+  Training does this with each new reflector as it is written. A new target
+  alone goes through reflectors 1 to K in turn.
+
+Passes
+------
+
+A pass is P cycles long and handles one word of four bands a cycle. The pass
+length is
+
+    P = max(P_MIN, W rounded up to even), with W = bands/4.
+
+The words from W to P-1 are idle padding. P must be even so that every pass
+starts on an even cycle, which keeps residual reads and writes on opposite
+banks (see Memories). ``P_MIN`` is the shortest pass for which the s formed
+in pass j of a pixel is back at the update multipliers when pass j+1 of the
+same pixel starts. It follows from the pipeline depth, so it is defined in
+the RTL package and checked at elaboration, and is not repeated here. At 128
+bands, P = 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 24 38
+
+   * - Pass
+     - Reads
+     - Update
+     - Sum
+   * - 0
+     - raw pixel slot
+     - none (s = 0)
+     - s1 with u1
+   * - j, 1 to K-1
+     - residual
+     - with uj and sj
+     - s(j+1) with u(j+1)
+   * - K
+     - residual
+     - with uK and sK
+     - energy (training) or score (detection), from band m
+
+Pass 0 writes x into the residual memory through the same lane and write
+stage as every later pass, with s forced to zero. When a pixel runs
+with no reflector (training round 0), pass 0 is also the last pass. It has
+no update and its mask starts at band 0. Pass j reads uj and u(j+1) in the
+same cycle, one from each reflector macro, and delays u(j+1) to the
+dot-product stage.
+
+Two-pixel interleave
+~~~~~~~~~~~~~~~~~~~~
+
+The sequencer runs two pixels A and B pass by pass, in the order
+A0 B0 A1 B1 ... AK BK. The s of pass Aj is needed by pass A(j+1), and the
+whole pass Bj lies between them, which gives the accumulator P cycles to
+round s, register it and fan it out to the four update multipliers.
+
+With K = 16 at 128 bands a pixel takes K+1 = 17 passes of 32 cycles. A pair
+therefore takes 2 x 17 x 32 = 1,088 cycles, or 544 cycles a pixel. At
+137.5 MHz that is 252,757 pixels/s, against 1,024 pixels x 200 lines/s =
+204,800 pixels/s from the imager. The other 19% of the cycles are left for
+training replays. In general a pixel takes (K+1) P cycles.
+
+A pair starts only when both pixels are complete in the raw memory. A pixel
+runs alone, with an idle slot in place of its partner, only when
+``pixel_last`` leaves it without one. A burst of live pixels therefore keeps
+the 544-cycle figure from its first pixel on. The result stream holds the
+block back only at pass boundaries. The last pass of a pair starts only when
+the output buffer has room for both scores.
+
+Training
+--------
+
+Training runs rounds k = 0 to K-1 on the segment of ``SEGMENT`` pixels that
+the frame-buffer controller replays for every round. A round goes as follows.
+
+#. The tracker asks for a replay. Every replayed pixel runs k+1 passes
+   through reflectors 1 to k, the last pass of the energy kind with mask
+   start m = k.
+#. The tracker keeps the highest tail energy E and the raw slot of its pixel.
+   On equal energy the earlier pixel is kept. Every pixel in flight keeps its
+   raw slot until its energy has been compared, so the winner's slot is
+   never refilled before the round ends.
+#. If the highest E of the round is 0, training ends here (see below).
+#. Otherwise the winner runs alone through reflectors 1 to k, and its y and E
+   land in the residual memory. The generator forms u(k+1) from them and
+   writes it to the reflector memory.
+#. The reflected target is passed through u(k+1). In round 0 it is first set
+   to the raw target at half scale.
+#. The endmember block leaves on the result stream. It is a header word with
+   the endmember number k+1 and E, followed by the winner's W raw beats as
+   they were received, bits 15:12 included.
+
+The first round whose highest E is 0 ends the training. No endmember block is
+sent for it, the reflectors from k+1 to K are written as zeros (the
+identity), and ``FOUND`` is k. A segment of all-zero pixels thus gives
+``FOUND`` = 0 after one replay. ``REFLECTORS_VALID`` is cleared at the copy
+that starts a training and set again after its last target update.
+
+Training time
+~~~~~~~~~~~~~
+
+A replayed pixel in round k needs (k+1) P cycles of passes. It also needs W
+raw-memory writes as it arrives and W reads in pass 0, on the single port of
+the raw macro, so no pixel can take less than 2W cycles. The winner's rerun
+has no partner and takes 2(k+1) P cycles. For an N-pixel segment
+
+    T = N x sum over k of max((k+1) P, 2W) + sum over k of 2 (k+1) P
+
+plus one generator run and one target pass per round. At 128 bands and
+K = 16 (P = W = 32) rounds 0 and 1 cost 64 cycles a pixel and round k from
+2 on costs 32(k+1). The first sum is 64 + 64 + 32 x (3 + ... + 16) = 4,384
+cycles a pixel, and the second is 32 x 16 x 17 = 8,704 cycles. A training on
+N pixels therefore takes about 4,384 N + 8,704 cycles, or 33 ms for
+N = 1,024. This is about six line times at 200 lines/s, and live lines that
+start during training are reported as not scored.
+
+Detection
+---------
+
+A live pixel runs K+1 passes, K being the configured ``ENDMEMBERS``. The last
+pass forms the score from band m = ``FOUND``. Reflectors above ``FOUND`` are
+identities, so bands ``FOUND`` to K-1 still hold signal that no endmember
+explains, and starting the mask at K would drop them from every score.
+
+Each complete pixel gives one score word, in pixel order, and the line ends
+with a line word that counts the complete pixels and the flagged ones. A
+pixel is flagged when its score is greater than ``THRESHOLD``, both signed.
+
+* Whether a line is scored is decided at its first beat, from
+  ``REFLECTORS_VALID``. A line that starts while no reflector set is valid is
+  accepted, its pixels are dropped, and its line word has the "not scored"
+  bit. Its pixel count is still given.
+* A ``pixel_last`` inside a pixel ends the line. The partial pixel is dropped
+  and the line word has the "partial pixel" bit.
+* After a core reset the pixel buffer drops live beats up to and including
+  the first ``pixel_last``. These beats give no result.
+
+Configuration
+-------------
+
+Ring writes to ``BANDS``, ``ENDMEMBERS``, ``SEGMENT`` and ``THRESHOLD`` go to
+a staged copy, and reads return the staged values. A write of ``CONTROL``
+with bit 0 set (apply) checks the staged values and then copies them into the
+active set. Bit 1 (retrain) has an effect only together with bit 0.
+
+* Legal values are ``BANDS`` a multiple of 4 from 4 to 128, ``ENDMEMBERS``
+  from 1 to min(16, ``BANDS`` - 1) and ``SEGMENT`` from 1 to 65,535. An apply
+  with any staged value out of range is answered "refused", sets
+  ``CONFIG_ERROR`` and changes nothing.
+* A legal apply sets ``APPLY_PENDING``. From the next ``pixel_last`` on, or
+  at once if the pixel buffer is at a line start, ``pixel_ready`` stays low
+  until every pixel in flight has finished. The copy is made then. This
+  stops continuous traffic from putting the copy off for ever.
+* While the apply is pending, a write to a staged register is answered
+  "busy" and changes nothing. A second apply merges with the pending one,
+  retrain bit included.
+* The copy starts a training if ``BANDS`` or ``ENDMEMBERS`` changed, the
+  retrain bit was set, or no reflector set is valid. The reflector set is
+  invalid from that copy on, so a line that starts later is not scored with
+  a new K and old reflectors.
+* Without a training, a target written since the last apply is sent through
+  the existing reflectors 1 to K before the next line is scored.
+* A new threshold takes effect from the next line.
+* Target writes go to the raw target directly. From the apply until the raw
+  target has been read for that apply, a target write is answered "busy",
+  so that no word written after an apply leaks into its training.
+
+Replay protocol
+---------------
+
+A training asks for one segment per round with a four-phase handshake on
+``replay_req`` and ``replay_ack``.
+
+#. The tracker raises ``replay_req``.
+#. If the controller is inside a live line, it finishes that line and the
+   block keeps taking its beats. The controller starts no new live line while
+   ``replay_req`` is high.
+#. At the line boundary, with no live beat pending, the controller raises
+   ``replay_ack`` and sends the segment. Every beat that moves while
+   ``replay_ack`` is high is a replay beat, and ``pixel_last`` on a replay
+   beat ends the segment.
+#. The block drops ``replay_req`` after the segment's last beat has moved.
+   The controller then drops ``replay_ack`` and may send live lines again.
+
+Step 2 matters because a line already begun cannot be paused. If the block
+stopped taking its beats, the controller could not reach the line boundary
+at which it may raise ``replay_ack``, and training would deadlock. A segment
+whose pixel count differs from ``SEGMENT`` sets ``SEGMENT_ERROR``, and the
+round goes on with the pixels received.
+
+Resets
+------
+
+Each reset is asserted and released synchronously to its own clock by
+``reset_sync`` and is held inactive while ``test_mode`` is high. A reset must
+last at least three cycles of its own clock, and ``clk`` must run while
+``rst_n`` is low. No port accepts a transfer while the logic behind it is in
+reset. ``pixel_ready``, ``replay_req``, ``result_valid`` and ``ring_out_valid``
+are low, and ring input is ignored.
+
+Core reset alone (``rst_n``)
+  The core returns to idle with the default configuration, no valid
+  reflector set and ``DEFAULTS`` set. The pixel buffer then drops beats up
+  to the first ``pixel_last``. The ring station answers "not ready" while
+  the core is in reset and ends an access under way the same way. The core
+  half of the ring crossing stays in reset until the ring half has been seen
+  in reset too. Without this, a minimum-length core reset could release the
+  core half while the ring half still holds a request toggle, and the core
+  would carry out the last access a second time.
+
+Ring reset alone (``ring_rst_n``)
+  The ring station and both halves of the ring crossing are reset. The core,
+  its configuration and its reflectors are kept. An access under way is
+  lost, and the ring master repeats it.
+
+Both halves of every crossing are reset together. The core half takes a
+``clk`` synchronizer of ``rst_n & ring_rst_n`` and the ring half a
+``ring_clk`` synchronizer of ``ring_rst_n & rst_n``, so neither toggle can
+change without the other. Configuration and reflectors are reset by
+``rst_n`` alone.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 8 46
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+   * - Reflectors
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - odd-numbered reflectors in one macro, even-numbered in the other,
+       8 of 32 words each, four lanes a word
+   * - Working residual
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 4
+     - two banks of two macros (lanes 0-1 and 2-3), word w of a vector in
+       bank w mod 2, 16 addresses a vector in each bank, updated in place
+   * - Raw pixels and candidate
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - 8 slots of 32 words, beats stored as received
+   * - Raw and reflected target
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - raw target in words 0-31 (written 16 bits at a time with the bit
+       mask), reflected target in words 32-63
+
+Every residual write, whatever its source (raw memory, residual or target),
+leaves one write stage exactly L cycles after the read of its word, with L
+odd. A pass starts on an even cycle and reads word w at a cycle of the same
+parity as w, so in any cycle the bank read is the one of the cycle's parity.
+The write of word w lands L cycles later, on a cycle of the other parity,
+and so always on the bank not being read. This holds across pass boundaries
+too, where the write tail of one pass overlaps the read head of the next.
+All sources also reach the accumulator with one common latency, so two
+passes never add into it in the same cycle.
+
+The raw macro gives pass-0 reads priority over beat writes, and
+``pixel_ready`` is low in the cycles in which a beat cannot be written. In
+detection a slot is freed after pass 0. In training it is held until the
+pixel's energy has been compared. The single-port target macro is never
+read and written in one cycle. Its update runs at half rate or through a
+residual slot, with an idle gap after its dot sweep.
+
+Timing structure
+----------------
+
+The sweep accumulator holds the one loop that must close in a single cycle
+with no partial sums. Each lane's dot product leaves the lane as two
+carry-save rows and is registered at the lane and again at the accumulator.
+The input stage compresses the eight rows to two, still in carry-save form.
+The loop then runs from the running-sum register through one 3:2 level with
+those two rows, a 44-bit prefix adder, saturation and the pass-start clear,
+back to the running-sum register. It is placed in one small region at the
+centre of the lanes.
+
+The budget at the slow corner (1.08 V, 125 C) is derived below. The cell
+delays are read from the slow-corner Liberty at 0.3 ns input slew and 10 fF
+load, and the flop setup at 0.3 ns data slew and 0.2 ns clock slew, so they
+are estimates before wiring. The 5% OCV derate is applied to
+the data path. The launch and capture flops of the loop share the clock
+tree down to its last buffer, so the derate on the clock paths is left out
+of the estimate.
+
+============================================= ===========
+Item                                          ns
+============================================= ===========
+clock period                                  7.27
+setup uncertainty, 3% of the period           -0.22
+scan flop setup (sg13g2_sdfrbpq_1)            -0.38
+available to the derated path                 6.67
+available before the 5% derate                6.35
+============================================= ===========
+
+============================================= ================================ ======
+Loop stage                                    Cells                            ns
+============================================= ================================ ======
+running sum, clock to output                  sg13g2_sdfrbpq_1                 0.45
+3:2 level                                     two xor2                         0.60
+propagate and generate                        xor2                             0.31
+44-bit carry tree, six levels                 a21o                             1.80
+sum bits                                      xor2                             0.31
+saturation                                    xor2, select buffer, mux2        0.93
+pass-start clear                              and2                             0.26
+total                                                                          4.66
+============================================= ================================ ======
+
+The derated loop is about 4.9 ns against 6.67 ns, a margin of about 1.8 ns
+for wiring. The library has no full-adder or compressor cell, so every 3:2
+level costs two xor2 delays. Compressing all nine rows inside the loop would
+have used the whole budget, which is why the input stage does it.
+
+Every path that crosses the die is registered at both ends. SRAM outputs are
+registered next to the macro, lane products at the lane and at the
+accumulator, and s on its way back to the four update multipliers. No
+multicycle path is planned. A project script reports the worst setup slack of
+the loop at the slow corner from extracted parasitics.
+
+The interface budgets are 2.9 ns of input delay on the pixel stream and the
+replay pair, 3.3 ns on every other functional input and output, and 9 ns in
+and out on the ring. They are taken from the mean clock arrival with a
+``sg13g2_buf_4`` driver and 20 fF of load. Every output is driven from a
+register. Ring writes cross to ``clk`` by a request toggle with held address
+and data, and reads and status come back the same way. The constraints bound
+these paths with a maximum delay that ignores clock latency and cut their
+hold checks. They never use clock groups.
+
+Floorplan and clocking
+----------------------
+
+The die is a 4:1 rectangle with its long axis east to west, so that it fits
+the strip between the frame-buffer controller (north) and the compressor
+(south). The core is sized so that standard cells, scan flops included, and
+macros fill 52% of it. The macro areas come from their LEF sizes.
+
+================================== ================== ====== ==============
+Macro                              Size (um)          Count  Area (um2)
+================================== ================== ====== ==============
+RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78    3      279,542
+RM_IHPSG13_1P_256x48_c2_bm_bist    596.48 x 118.78    4      283,400
+RM_IHPSG13_1P_64x64_c2_bm_bist     784.48 x 64.36     1      50,489
+total                                                 8      613,430
+================================== ================== ====== ==============
+
+With the first estimate of 0.50 mm2 of cells, the core needs
+(0.50 + 0.61) / 0.52 = 2.14 mm2. A 4:1 core of that area is 731 um tall and
+2,927 um wide, which we round to 2,930 x 730 um (193 rows of 3.78 um, 52.0%
+utilization). The outline is set again from the measured cell area at the
+first synthesis and is frozen with the RTL. If the measured area leaves the
+core too short for the rows below, the arrangement changes and the 4:1 rule
+stays.
+
+Macros keep orientation R0 or MX, with their pins facing the logic rows, and
+are never rotated. They keep at least 40 um of halo toward logic and may abut
+the core edge.
+
+North row
+  The west 400 um are left for the pixel and replay pins and the pixel
+  buffer. From x = 440 um (the gap plus a halo) comes a stack of the target
+  macro on the north edge and the raw pixel macro below it, both R0. The two
+  are 50 um apart and their facing halos are cut to 5 um, which leaves
+  40 um, or ten rows, for the target's pin registers, ties and hold buffers.
+  A wider halo would leave no row there, and the target's outputs could not
+  be registered within reach of their load limit. The registered buses leave
+  the channel at both ends. The reflector macros follow at x = 1,264.48 um
+  (even) and x = 2,088.96 um (odd), 40 um apart, and the row ends at
+  2,873.44 um, 56.56 um from the east edge. The stack is 64.36 + 50 + 118.78
+  = 233.14 um deep.
+
+South row
+  The four residual macros, MX, from x = 380 um, 40 um apart (bank 0 and
+  bank 1 of lanes 0-1, then bank 0 and bank 1 of lanes 2-3, at 380, 1,016.48,
+  1,652.96 and 2,289.44 um). The row ends at 2,885.92 um, 44.08 um from the
+  east edge, so the east halo fits.
+
+Central band
+  Between the rows, after halos, the band is 730 - 233.14 - 40 - 118.78 - 40
+  = 298 um tall under the stack and 730 - 118.78 - 40 - 118.78 - 40 = 412 um
+  under the reflectors. The four lanes sit between the reflector and residual
+  rows, lanes 0-1 over their residual macros and lanes 2-3 over theirs, with
+  the accumulator at the centre where the two pairs meet. The sequencer,
+  generator and tracker are west of the lanes, the pixel buffer under the
+  pixel pins in the north-west, the result packer in the south-west, and the
+  ring station at the west edge.
+
+Pins
+  The 69 pixel and replay pins are on the north edge in the 400-um gap, the
+  67 result pins on the south edge west of x = 340 um, and the ring, clock,
+  reset and scan pins (58) on the west edge. The east edge has none.
+
+Power
+  Signals use Metal1 to Metal5. The grid is on Metal5 (horizontal straps,
+  which also cross each SRAM's Metal4 supply pins) and TopMetal1 (vertical
+  straps, which are the block's supply pins). TopMetal2 belongs to the chip.
+  Static IR drop must stay within 3% per rail, 36 mV of the 1.20 V supply.
+  It is analysed with feed points where the chip's TopMetal2 straps would
+  cross our TopMetal1 straps, at the pitch given in the integration notes.
+
+Clocks and scan
+  ``clk`` enters at the west edge and its tree is built after placement.
+  ``ring_clk`` reaches only the ring station. Clock gates on
+  ``sg13g2_slgcp_1``, open while ``scan_en`` is high, gate the generator, the
+  tracker, the ring configuration registers and idle lanes. Scan runs at
+  25 MHz on nine chains, chains 0 to 7 on ``clk`` and chain 8 on
+  ``ring_clk``, stitched by location after the first global placement.
+
+Reference model and test scenes
+-------------------------------
+
+``model/saguenay_model.py`` is the bit-exact reference. It follows the
+sections "Number formats" and "Arithmetic" and the behaviour at the ports
+given above, with training carried out at the copy and the same segment
+replayed for every round. It has no notion of cycles, so handshake timing,
+stalls, busy answers and resets in mid-traffic are left to the testbench.
+``model/test_model.py`` checks the model against itself, and
+``model/gen_cases.py`` writes the scenes in ``tests/cases/``. Every scene
+starts with a short live line, because the first line after a core reset is
+dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 6 8 10 54
+
+   * - Scene
+     - Bands
+     - K
+     - Pixels
+     - Live pixels
+     - Checks
+   * - workload
+     - 128
+     - 16
+     - 20
+     - 64
+     - four lines of 16 pixels back to back, for the 544-cycle figure
+   * - training
+     - 128
+     - 16
+     - 14
+     - 6
+     - ties on equal energy (a band permutation, and a copy that differs only
+       in bits 15:12), spectra returned as received
+   * - bands124
+     - 124
+     - 16
+     - 12
+     - 11
+     - an odd word count padded to an even pass, a lone last pixel
+   * - bands_min
+     - 4
+     - 3
+     - 10
+     - 11
+     - the smallest legal band count, one beat a pixel
+   * - flat_first
+     - 128
+     - 4
+     - 10
+     - 12
+     - a flat 4095 pixel as first endmember, so that s exceeds the residual
+       range
+   * - pivot_zero
+     - 32
+     - 3
+     - 10
+     - 8
+     - the pivot band of the winners of rounds 0 and 1 is exactly 0, the
+       second after reflection
+   * - k1
+     - 64
+     - 1
+     - 8
+     - 12
+     - K = 1, then a retrain with nothing changed giving the same results
+   * - dark
+     - 32
+     - 4
+     - 6
+     - 10
+     - an all-zero segment, ``FOUND`` = 0 and scores over all bands
+   * - partial
+     - 32
+     - 4
+     - 8
+     - 12
+     - a line that is not scored, and lines ending inside a pixel
+   * - reconfig
+     - 64
+     - 5, 2
+     - 10
+     - 24
+     - two trainings with different K, refused applies, a segment error, a
+       new target with a negative threshold, a threshold alone

@@ -1,0 +1,193 @@
+Saguenay-OSP design review
+==========================
+
+The plan was reviewed against the block requirements before design work
+began. The reviewers worked concrete cases through it and reported faults
+they could show, each with its failing case. R1 to R17 are those findings.
+S1 to S6 are further cases in the protocol and mode changes, now settled in
+the interface note and the specification. Test names are the testbench's
+run names (``+test=NAME``). Layout findings are covered by the first
+placement or the floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The pass-0 copy path was one stage shorter than the update path, so
+       B0's last residual writes landed on the banks that A1 was reading.
+     - medium
+     - Every residual write leaves one write stage an odd L cycles after its
+       read, pass 0 uses the lane with s forced to zero, and all sources
+       reach the accumulator with one latency.
+     - port assertions in ``+test=k1``, ``+test=reconfig`` (K = 2) and
+       ``+test=workload``
+   * - R2
+     - At 124 bands a 31-cycle pass put B0 on an odd start and clashed with
+       A's writes. At 32 bands or fewer, s came back too late for the next
+       pass.
+     - medium
+     - The pass length is rounded up to even and never below P_MIN, with idle
+       padding. Band count and K are checked at apply.
+     - ``+test=bands124``, ``+test=bands_min``
+   * - R3
+     - A flat full-scale first endmember gives s of about 68,354, beyond the
+       residual range, and leaves a false tail energy.
+     - medium
+     - s and v_k have their own s25 format and the update multiplier is
+       sized for it.
+     - ``+test=flat_first``
+   * - R4
+     - Round 0 needs a write and a read of every word on the single raw
+       port, so it runs at 64 cycles a pixel, not 32.
+     - low
+     - The training time is stated as about 4,384 N + 8,704 cycles for
+       K = 16.
+     - ``+test=training`` prints its cycle count
+   * - R5
+     - With slots freed after pass 0, a winning pixel's slot could be
+       refilled before its energy was compared, and the rerun and the
+       spectrum would read another pixel.
+     - medium
+     - In training every pixel in flight keeps its slot until its energy has
+       been compared.
+     - ``+test=training`` (winner followed by eleven more pixels)
+   * - R6
+     - Round 0 reflected target words that had never been written, or that
+       still held the last training's result.
+     - medium
+     - Round 0 first writes the raw target at half scale. A new target alone
+       is re-reflected through the existing reflectors.
+     - ``+test=reconfig``
+   * - R7
+     - Reading u(j+1) only when the dot stage needed it gave two reads on one
+       reflector macro at every pass boundary.
+     - low
+     - uj and u(j+1) are read in the same cycle and u(j+1) is delayed.
+     - port assertions in every run
+   * - R8
+     - With y_k = 0, sign(0) = 0 gave a reflector of norm 0.707. In round 0
+       the first pass was also the last.
+     - low
+     - sign(0) = +1. The last-pass kind wins in round 0, with no update and
+       the mask from band 0.
+     - ``+test=pivot_zero``, ``+test=k1``
+   * - R9
+     - Starting a pair whenever B was not yet loaded ran the first pixel of a
+       burst alone, giving 545.09 cycles a pixel.
+     - medium
+     - A pair waits for both pixels. Only ``pixel_last`` lets a pixel run
+       alone.
+     - ``+test=workload`` (cycles a pixel)
+   * - R10
+     - A reset of one domain alone invented, repeated or lost ring transfers,
+       for example a toggle falling after an odd number of accesses.
+     - high
+     - Both halves of every crossing are reset together. The station answers
+       "not ready" during a core reset, and ``DEFAULTS`` records it.
+     - ``+test=resets``
+   * - R11
+     - Changing K, the band count or the reflectors in the middle of
+       detection wrapped addresses, split pixels or overwrote a reflector in
+       use.
+     - high
+     - Configuration is staged and copied only with no pixel in flight at a
+       line start. A new K or band count retrains, and range errors are
+       refused.
+     - ``+test=reconfig``
+   * - R12
+     - Live and replay beats share one stream. After a core reset in
+       mid-pixel, or with a replay acknowledged mid-line, the block
+       deadlocked or trained on live pixels.
+     - high
+     - The replay protocol of the interface note. Unscored lines are taken
+       and reported, beats are dropped after a core reset up to the first
+       ``pixel_last``, and a partial pixel is dropped and flagged.
+     - ``+test=resets``, ``+test=partial``
+   * - R13
+     - An asynchronously asserted reset could drop ``pixel_ready`` after the
+       unpacker had been cleared, losing a beat, and disturb SRAM pins inside
+       their setup window.
+     - medium
+     - Resets are asserted and released synchronously, last at least three
+       cycles, and need ``clk`` running.
+     - ``+test=resets``, sign-off timing of reset paths
+   * - R14
+     - A 40-um channel between the target and raw macros, with 40-um halos,
+       held no row, so 29 target output pins could not be registered within
+       their load limit.
+     - high
+     - A channel of at least 50 um with the facing halos cut to 5 um, ten
+       rows for the pin registers.
+     - first placement
+   * - R15
+     - Nine rows compressed inside the accumulator loop came to about
+       6.69 ns against 6.66 ns available.
+     - medium
+     - The eight lane rows are compressed to two in a registered input
+       stage. The loop keeps one 3:2 level, about 4.6 ns.
+     - first placement and the loop slack report
+   * - R16
+     - The requirements give only one direction for the north and south
+       port budgets.
+     - low
+     - The other direction takes the stricter 3.3 ns.
+     - sign-off constraint check
+   * - R17
+     - The south row from x = 400 um overran the core by its east halo.
+     - low
+     - The south row starts at 380 um, and macros may abut the core edge.
+     - floorplan check
+   * - not taken
+     - A cell limit of 31,000 was asked for in the locked limits.
+     - --
+     - None. 31,000 is an estimate and synthesis settings alone move a count
+       by about half, so the limit stays at twice the estimate. We report
+       the synthesized count against 31,000.
+     - synthesis report
+   * - S1
+     - A replay request raised inside a live line deadlocked training, since
+       the controller could not reach a line boundary.
+     - high
+     - The controller finishes the line and the block keeps taking its
+       beats.
+     - ``+test=stalls``
+   * - S2
+     - A minimum-length core reset let the core half of the ring crossing
+       leave reset before the ring half saw it, repeating an access.
+     - high
+     - The core half stays in reset until the ring half has been seen in
+       reset.
+     - ``+test=resets``
+   * - S3
+     - Under continuous traffic an apply could wait for ever for a line
+       start with no pixel in flight.
+     - medium
+     - ``pixel_ready`` is held low from the next ``pixel_last`` until the
+       pixels in flight have drained and the copy is made.
+     - ``+test=reconfig``
+   * - S4
+     - Detection was suspended only at the first generator write, so live
+       pixels could meet a new K with old reflectors.
+     - high
+     - The reflector set is invalid from the copy that starts training, and
+       a line is scored or not as decided at its first beat.
+     - ``+test=reconfig``
+   * - S5
+     - Rounds with zero energy left identity reflectors, and a mask from K
+       removed their bands from every score.
+     - medium
+     - The detection mask starts at ``FOUND``.
+     - ``+test=dark``
+   * - S6
+     - Target words written after an apply could leak into the training it
+       started.
+     - medium
+     - Target writes answer "busy" from the apply until the raw target has
+       been read.
+     - ``+test=reconfig``

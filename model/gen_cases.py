@@ -1,0 +1,564 @@
+import argparse
+import copy
+import os
+import random
+import sys
+
+from saguenay_model import (BANDS, CONFIG_ERROR, CONTROL, DONE, ENDMEMBERS, FOUND, HEADER, IDENT,
+                            OP_DRAIN, OP_READ, OP_READ_STATUS_BITS, OP_SEND, OP_WAIT_TRAINING, OP_WRITE,
+                            OP_WRITE_STATUS, REFLECTORS_VALID, REFUSED, SEGMENT, SEGMENT_ERROR, STATUS,
+                            TARGET_BASE, THRESHOLD_HI, THRESHOLD_LO, Saguenay, energy_sum, make_reflector,
+                            reflect, reflection_sum, unpack)
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# CYCLE ESTIMATE
+# These three figures are assumptions for sizing the scenes, not properties of the RTL.
+ASSUMED_P_MIN = 10
+RING_ACCESS_CYCLES = 35
+GENERATOR_CYCLES = 120
+
+
+def pass_length(bands):
+    words = bands // 4
+    return max(ASSUMED_P_MIN, words + words % 2)
+
+
+# SYNTHETIC SPECTRA
+
+def library_spectrum(rng, bands, low, high):
+    knots = [rng.randrange(low, high) for _ in range(bands // 8 + 2)]
+    spectrum = []
+    for band in range(bands):
+        index, offset = divmod(band, 8)
+        spectrum.append((knots[index] * (8 - offset) + knots[index + 1] * offset) // 8)
+    return spectrum
+
+
+def mixture(rng, library, brightness, noise):
+    weights = [rng.randrange(0, 1000) for _ in library]
+    total = sum(weights) or 1
+    pixel = []
+    for band in range(len(library[0])):
+        value = sum(weight * spectrum[band] for weight, spectrum in zip(weights, library)) // total
+        value = value * brightness // 1000 + rng.randint(-noise, noise)
+        pixel.append(min(max(value, 0), 4095))
+    return pixel
+
+
+def blend(first, second, share):
+    return [(a * (1000 - share) + b * share) // 1000 for a, b in zip(first, second)]
+
+
+def pack(samples, nibbles=None):
+    beats = []
+    for word in range(len(samples) // 4):
+        beat = 0
+        for lane in range(4):
+            field = samples[4 * word + lane]
+            if nibbles is not None:
+                field |= nibbles[4 * word + lane] << 12
+            beat |= field << (16 * lane)
+        beats.append(beat)
+    return beats
+
+
+def random_nibbles(rng, bands):
+    return [rng.randrange(16) for _ in range(bands)]
+
+
+# SCENE BUILDER
+
+class Scene:
+    def __init__(self, name, segment_pixels):
+        self.name = name
+        self.segment = [beat for pixel in segment_pixels for beat in pixel]
+        self.segment_pixels = len(segment_pixels)
+        self.model = Saguenay(self.segment)
+        self.script = []
+        self.lines = []
+        self.cycles = 0
+        self.live_pixels = 0
+
+    def op(self, code, address=0, data=0):
+        self.script.append((code << 24) | (address << 16) | data)
+
+    def write(self, address, data, answer=DONE):
+        status = self.model.ring_write(address, data)
+        if status != answer:
+            raise AssertionError("%s: write 0x%02x answered %d, not %d" % (self.name, address, status, answer))
+        self.op(OP_WRITE, address, data)
+        if status != DONE:
+            self.op(OP_WRITE_STATUS, 0, status << 8)
+        self.cycles += RING_ACCESS_CYCLES
+
+    def read(self, address):
+        status, value = self.model.ring_read(address)
+        assert status == DONE and value is not None
+        self.op(OP_READ, address, value)
+        self.cycles += RING_ACCESS_CYCLES
+        return value
+
+    def check_status(self, bits):
+        value = self.model.ring_read(STATUS)[1] & 0x3F
+        if value != bits:
+            raise AssertionError("%s: STATUS bits 0x%02x, scene expects 0x%02x" % (self.name, value, bits))
+        self.op(OP_READ_STATUS_BITS, STATUS, value)
+        self.cycles += RING_ACCESS_CYCLES
+
+    def begin(self, rng):
+        self.check_status(0x20)
+        self.read(IDENT)
+        self.write(STATUS, 0x20)
+        self.check_status(0x00)
+        # The first live line after a core reset is dropped, so every scene opens with one.
+        self.send([[(rng.getrandbits(64), 0), (rng.getrandbits(64), 0), (rng.getrandbits(64), 1)]])
+        self.drain()
+
+    def load_target(self, samples):
+        for band, sample in enumerate(samples):
+            self.write(TARGET_BASE + band, sample)
+
+    def configure(self, bands=None, endmembers=None, segment=None, threshold=None):
+        if bands is not None:
+            self.write(BANDS, bands)
+        if endmembers is not None:
+            self.write(ENDMEMBERS, endmembers)
+        if segment is not None:
+            self.write(SEGMENT, segment)
+        if threshold is not None:
+            self.write(THRESHOLD_LO, threshold & 0xFFFF)
+            self.write(THRESHOLD_HI, (threshold >> 16) & 0xFFFF)
+
+    def trial_scores(self, pixels):
+        trial = copy.deepcopy(self.model)
+        assert trial.control(1) == DONE
+        return [trial.score(pixel) for pixel in pixels]
+
+    def apply(self, retrain=False):
+        replays = self.model.replays
+        trained_before = self.model.rounds
+        self.write(CONTROL, 3 if retrain else 1)
+        self.op(OP_WAIT_TRAINING)
+        model = self.model
+        period = pass_length(model.bands)
+        words = model.bands // 4
+        if model.replays != replays or model.rounds is not trained_before:
+            for entry in model.rounds:
+                pivot = entry["pivot"]
+                self.cycles += self.segment_pixels * max((pivot + 1) * period, 2 * words)
+                if entry["energy"]:
+                    self.cycles += 2 * (pivot + 1) * period + GENERATOR_CYCLES + 2 * period
+        else:
+            self.cycles += model.endmembers * (2 * period + 10)
+
+    def send(self, lines):
+        """Send lines of (data, last) beats back to back as one script op."""
+        beats = [beat for line in lines for beat in line]
+        model = self.model
+        period = pass_length(model.bands)
+        for line in lines:
+            scored = model.reflectors_valid and not model.resync
+            pixels = len(line) // model.beats_per_pixel
+            if scored:
+                self.cycles += ((pixels + 1) // 2) * 2 * (model.endmembers + 1) * period
+                self.live_pixels += pixels
+            else:
+                self.cycles += len(line)
+            for data, last in line:
+                model.live_beat(data, last)
+        self.lines.extend(beats)
+        self.op(OP_SEND, (len(beats) >> 16) & 0xFF, len(beats) & 0xFFFF)
+
+    def drain(self):
+        self.op(OP_DRAIN)
+
+    def finish(self, bits):
+        self.check_status(bits)
+        self.op(0)
+
+    def save(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        expected = [(last << 64) | word for last, word in self.model.results]
+        lines = [(last << 64) | data for data, last in self.lines]
+        sizes = [len(expected), len(self.segment), len(lines), len(self.script)]
+        write_hex(os.path.join(folder, "script.hex"), self.script, 8)
+        write_hex(os.path.join(folder, "segment.hex"), self.segment, 16)
+        write_hex(os.path.join(folder, "lines.hex"), lines, 17)
+        write_hex(os.path.join(folder, "expected.hex"), expected, 17)
+        write_hex(os.path.join(folder, "sizes.hex"), sizes, 8)
+        return sizes
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        handle.write(HEADER + "\n")
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def line_of(pixels, partial_beats=()):
+    beats = [beat for pixel in pixels for beat in pixel] + list(partial_beats)
+    return [(beat, int(index == len(beats) - 1)) for index, beat in enumerate(beats)]
+
+
+def pick_threshold(scores):
+    # A threshold equal to one of the scores checks that the flag compares strictly.
+    ordered = sorted(scores)
+    return ordered[(len(ordered) * 3) // 5]
+
+
+def standard_setup(scene, rng, target, bands, endmembers, line_pixels):
+    scene.begin(rng)
+    scene.load_target(target)
+    scene.configure(bands=bands, endmembers=endmembers, segment=scene.segment_pixels)
+    scores = scene.trial_scores([unpack(pixel) for pixel in line_pixels])
+    threshold = pick_threshold(scores)
+    scene.configure(threshold=threshold)
+    scene.apply()
+    scene.read(FOUND)
+    return threshold
+
+
+# SCENES
+
+def scene_workload():
+    rng = random.Random(1001)
+    bands = 128
+    library = [library_spectrum(rng, bands, 300, 3600) for _ in range(4)]
+    target = library_spectrum(rng, bands, 200, 4000)
+    segment = [pack(mixture(rng, library, rng.randrange(500, 1000), 24)) for _ in range(20)]
+    lines = []
+    for _ in range(4):
+        pixels = []
+        for _ in range(16):
+            pixel = mixture(rng, library, rng.randrange(500, 1000), 24)
+            if rng.randrange(4) == 0:
+                pixel = blend(pixel, target, rng.randrange(200, 600))
+            pixels.append(pack(pixel))
+        lines.append(pixels)
+    scene = Scene("workload", segment)
+    standard_setup(scene, rng, target, bands, 16, [pixel for line in lines for pixel in line])
+    scene.check_status(REFLECTORS_VALID)
+    scene.send([line_of(pixels) for pixels in lines])
+    scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+def scene_training():
+    rng = random.Random(1002)
+    bands = 128
+    library = [library_spectrum(rng, bands, 300, 3000) for _ in range(5)]
+    target = library_spectrum(rng, bands, 200, 4000)
+    samples = [mixture(rng, library, rng.randrange(400, 800), 30) for _ in range(14)]
+
+    # Pixel 7 is pixel 2 with its bands permuted, so both have the same round-0 energy.
+    samples[2] = [min(4095, value * 3 // 2) for value in samples[2]]
+    samples[7] = samples[2][64:] + samples[2][:64]
+
+    # Pixels 5 and 9 differ only in bits 15:12, which the arithmetic ignores.
+    samples[5] = blend(library[3], library[4], 300)
+    samples[9] = list(samples[5])
+    nibbles = [None] * 14
+    nibbles[9] = random_nibbles(rng, bands)
+    nibbles[11] = random_nibbles(rng, bands)
+    segment = [pack(pixel, nibble) for pixel, nibble in zip(samples, nibbles)]
+
+    line = [pack(samples[2]), pack(blend(samples[0], target, 400), random_nibbles(rng, bands)),
+            pack(samples[5]), pack(mixture(rng, library, 700, 30)), pack(target), pack(samples[13])]
+    scene = Scene("training", segment)
+    standard_setup(scene, rng, target, bands, 16, line)
+    scene.check_status(REFLECTORS_VALID)
+    rounds = scene.model.rounds
+    assert rounds[0]["winner"] == 2
+    tie_round = next(entry for entry in rounds if entry["winner"] in (5, 9))
+    assert tie_round["winner"] == 5
+    pivot = tie_round["pivot"]
+    twin = reflect(unpack(segment[9]), scene.model.reflectors[:pivot])
+    assert energy_sum(twin, pivot) == tie_round["energy"]
+    scene.send([line_of(line)])
+    scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+def scene_bands124():
+    rng = random.Random(1003)
+    bands = 124
+    library = [library_spectrum(rng, bands, 300, 3600) for _ in range(4)]
+    target = library_spectrum(rng, bands, 200, 4000)
+    segment = [pack(mixture(rng, library, rng.randrange(500, 1000), 20)) for _ in range(12)]
+    lines = [[pack(mixture(rng, library, 800, 20)) for _ in range(count)] for count in (5, 6)]
+    lines[0][3] = pack(blend(unpack(lines[0][3]), target, 500))
+    scene = Scene("bands124", segment)
+    standard_setup(scene, rng, target, bands, 16, lines[0] + lines[1])
+    scene.send([line_of(pixels) for pixels in lines])
+    scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+def scene_bands_min():
+    rng = random.Random(1004)
+    bands = 4
+    target = [rng.randrange(4096) for _ in range(bands)]
+    segment = [pack([rng.randrange(4096) for _ in range(bands)]) for _ in range(10)]
+    lines = [[pack([rng.randrange(4096) for _ in range(bands)]) for _ in range(count)] for count in (7, 4)]
+    scene = Scene("bands_min", segment)
+    standard_setup(scene, rng, target, bands, 3, lines[0] + lines[1])
+    assert scene.model.found == 3
+    scene.send([line_of(pixels) for pixels in lines])
+    scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+def scene_flat_first():
+    rng = random.Random(1005)
+    bands = 128
+    library = [library_spectrum(rng, bands, 300, 2500) for _ in range(3)]
+    target = library_spectrum(rng, bands, 200, 4000)
+    samples = [mixture(rng, library, rng.randrange(500, 900), 20) for _ in range(10)]
+    samples[3] = [4095] * bands
+    segment = [pack(pixel) for pixel in samples]
+    flat = [4095] * bands
+    lines = [[pack(flat), pack(samples[0]), pack([2000] * bands), pack(blend(flat, target, 300)),
+              pack(mixture(rng, library, 800, 20)), pack([1000] * bands)],
+             [pack(blend(samples[5], target, 500)), pack(flat), pack(samples[1]), pack(target),
+              pack(mixture(rng, library, 600, 20)), pack(samples[7])]]
+    scene = Scene("flat_first", segment)
+    standard_setup(scene, rng, target, bands, 4, lines[0] + lines[1])
+    model = scene.model
+    assert model.rounds[0]["winner"] == 3
+    s = reflection_sum([sample << 7 for sample in flat], model.reflectors[0])
+    assert s >= 1 << 23, "s of the flat pixel must pass the residual range"
+    scene.send([line_of(pixels) for pixels in lines])
+    scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+def scene_pivot_zero():
+    rng = random.Random(1006)
+    bands = 32
+
+    # Round 0 winner: bright, band 0 exactly 0.
+    first = [rng.randrange(3000, 3800) for _ in range(bands)]
+    first[0] = 0
+    y = [sample << 7 for sample in first]
+    reflector = make_reflector(y, energy_sum(y, 0), 0)
+    assert reflector[1] != 0
+
+    # Round 1 winner: band 1 lands exactly on 0 after the first reflector.
+    base = [1200 + 60 * band if band < 16 else 3000 - 90 * (band - 16) for band in range(bands)]
+    second = None
+    for _ in range(20000):
+        trial = [min(4095, max(0, value + rng.randint(-40, 40))) for value in base]
+        low, high = 0, 4095
+        while low < high:
+            trial[1] = (low + high) // 2
+            if reflect(trial, [reflector])[1] < 0:
+                low = trial[1] + 1
+            else:
+                high = trial[1]
+        trial[1] = low
+        if reflect(trial, [reflector])[1] == 0:
+            second = trial
+            break
+    assert second is not None, "no pixel found whose pivot reflects to 0"
+
+    samples = [[rng.randrange(0, 500) for _ in range(bands)] for _ in range(10)]
+    samples[1] = first
+    samples[6] = second
+    target = [rng.randrange(4096) for _ in range(bands)]
+    segment = [pack(pixel) for pixel in samples]
+    line = [pack(first), pack(second), pack(samples[0])] + [pack([rng.randrange(4096) for _ in range(bands)])
+                                                           for _ in range(5)]
+    scene = Scene("pivot_zero", segment)
+    standard_setup(scene, rng, target, bands, 3, line)
+    rounds = scene.model.rounds
+    assert rounds[0]["winner"] == 1 and rounds[0]["y"][0] == 0
+    assert rounds[1]["winner"] == 6 and rounds[1]["y"][1] == 0
+    scene.send([line_of(line)])
+    scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+def scene_k1():
+    rng = random.Random(1007)
+    bands = 64
+    library = [library_spectrum(rng, bands, 300, 3600) for _ in range(3)]
+    target = library_spectrum(rng, bands, 200, 4000)
+    segment = [pack(mixture(rng, library, rng.randrange(500, 1000), 20)) for _ in range(8)]
+    line = [pack(mixture(rng, library, rng.randrange(500, 1000), 20)) for _ in range(6)]
+    line[2] = pack(blend(unpack(line[2]), target, 500))
+    scene = Scene("k1", segment)
+    standard_setup(scene, rng, target, bands, 1, line)
+    scene.send([line_of(line)])
+    scene.drain()
+
+    # Retrain with nothing changed: the same endmember and the same scores again.
+    scene.apply(retrain=True)
+    scene.read(FOUND)
+    scene.send([line_of(line)])
+    scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+def scene_dark():
+    rng = random.Random(1008)
+    bands = 32
+    segment = [pack([0] * bands) for _ in range(6)]
+    target = [rng.randrange(4096) for _ in range(bands)]
+    lines = [[pack([rng.randrange(4096) for _ in range(bands)]) for _ in range(5)] for _ in range(2)]
+    scene = Scene("dark", segment)
+    standard_setup(scene, rng, target, bands, 4, lines[0] + lines[1])
+    assert scene.model.found == 0 and scene.model.replays == 1
+    scene.check_status(REFLECTORS_VALID)
+    scene.send([line_of(pixels) for pixels in lines])
+    scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+def scene_partial():
+    rng = random.Random(1009)
+    bands = 32
+    library = [library_spectrum(rng, bands, 300, 3600) for _ in range(3)]
+    target = library_spectrum(rng, bands, 200, 4000)
+    segment = [pack(mixture(rng, library, rng.randrange(500, 1000), 20)) for _ in range(8)]
+
+    def pixel():
+        return pack(mixture(rng, library, rng.randrange(500, 1000), 20))
+
+    scene = Scene("partial", segment)
+    scene.begin(rng)
+
+    # Before any apply no reflector set is valid, and the default 128 bands count the pixels.
+    unscored = [pack([rng.randrange(4096) for _ in range(128)]) for _ in range(2)]
+    scene.send([line_of(unscored, pixel()[:2])])
+    scene.drain()
+
+    lines = [line_of([pixel() for _ in range(4)]),
+             line_of([pixel() for _ in range(3)], pixel()[:5]),
+             line_of([], pixel()[:2]),
+             line_of([], pixel()[:1]),
+             line_of([pixel() for _ in range(5)])]
+    scored = [beats for line in lines for beats in split_pixels(line, bands // 4)]
+    scene.load_target(target)
+    scene.configure(bands=bands, endmembers=4, segment=scene.segment_pixels)
+    threshold = pick_threshold(scene.trial_scores([unpack(beats) for beats in scored]))
+    scene.configure(threshold=threshold)
+    scene.apply()
+    scene.read(FOUND)
+    scene.send(lines)
+    scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+def split_pixels(line, width):
+    data = [beat for beat, _ in line]
+    return [data[start:start + width] for start in range(0, len(data) - width + 1, width)]
+
+
+def scene_reconfig():
+    rng = random.Random(1010)
+    bands = 64
+    library = [library_spectrum(rng, bands, 300, 3600) for _ in range(4)]
+    first_target = library_spectrum(rng, bands, 200, 4000)
+    second_target = library_spectrum(rng, bands, 200, 4000)
+    segment = [pack(mixture(rng, library, rng.randrange(500, 1000), 20)) for _ in range(10)]
+    line = [pack(mixture(rng, library, rng.randrange(500, 1000), 20)) for _ in range(6)]
+    line[1] = pack(blend(unpack(line[1]), first_target, 500))
+    line[4] = pack(blend(unpack(line[4]), second_target, 500))
+    samples = [unpack(pixel) for pixel in line]
+    scene = Scene("reconfig", segment)
+    scene.begin(rng)
+    for address in (BANDS, ENDMEMBERS, SEGMENT, THRESHOLD_LO, THRESHOLD_HI):
+        scene.read(address)
+
+    # First training, K = 5
+    scene.load_target(first_target)
+    scene.configure(bands=bands, endmembers=5, segment=10)
+    scene.configure(threshold=pick_threshold(scene.trial_scores(samples)))
+    for address in (BANDS, ENDMEMBERS, SEGMENT, THRESHOLD_LO, THRESHOLD_HI, TARGET_BASE + 5):
+        scene.read(address)
+    scene.apply()
+    scene.read(FOUND)
+    scene.check_status(REFLECTORS_VALID)
+    scene.send([line_of(line)])
+    scene.drain()
+
+    # Refused applies change nothing
+    for staged_bands, staged_endmembers in ((64, 17), (62, 5), (8, 8)):
+        scene.configure(bands=staged_bands, endmembers=staged_endmembers)
+        scene.write(CONTROL, 1, answer=REFUSED)
+        scene.check_status(REFLECTORS_VALID | CONFIG_ERROR)
+        scene.write(STATUS, CONFIG_ERROR)
+    scene.read(FOUND)
+
+    # Second training, K = 2, with a segment one pixel short of SEGMENT
+    scene.configure(bands=bands, endmembers=2, segment=11)
+    scene.apply()
+    scene.read(FOUND)
+    scene.check_status(REFLECTORS_VALID | SEGMENT_ERROR)
+    scene.write(STATUS, SEGMENT_ERROR)
+    scene.send([line_of(line)])
+    scene.drain()
+
+    # New target and a negative threshold, no training
+    replays = scene.model.replays
+    scene.load_target(second_target)
+    scene.configure(threshold=-(1 << 20))
+    scene.apply()
+    assert scene.model.replays == replays
+    scene.read(FOUND)
+    scene.send([line_of(line)])
+    scene.drain()
+
+    # Threshold alone
+    scene.configure(threshold=pick_threshold([scene.model.score(pixel) for pixel in samples]))
+    scene.apply()
+    assert scene.model.replays == replays
+    scene.send([line_of(line)])
+    scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+SCENES = {
+    "workload": scene_workload,
+    "training": scene_training,
+    "bands124": scene_bands124,
+    "bands_min": scene_bands_min,
+    "flat_first": scene_flat_first,
+    "pivot_zero": scene_pivot_zero,
+    "k1": scene_k1,
+    "dark": scene_dark,
+    "partial": scene_partial,
+    "reconfig": scene_reconfig,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test scenes from the reference model.")
+    parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
+    parser.add_argument("scenes", nargs="*", default=list(SCENES))
+    arguments = parser.parse_args()
+    print("%-11s %5s %3s %4s %5s %6s %7s %7s %5s %4s %9s" % (
+        "scene", "bands", "K", "seg", "live", "found", "words", "beats", "ops", "rep", "cycles"))
+    for name in arguments.scenes:
+        scene = SCENES[name]()
+        words, segment_beats, line_beats, ops = scene.save(os.path.join(arguments.out, name))
+        print("%-11s %5d %3d %4d %5d %6d %7d %7d %5d %4d %9d" % (
+            name, scene.model.bands, scene.model.endmembers, scene.segment_pixels, scene.live_pixels,
+            scene.model.found, words, segment_beats + line_beats, ops, scene.model.replays, scene.cycles))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -62,9 +62,12 @@ can hold any number of pixels up to 65,535.
   is decided once, at its first beat.
 * A ``pixel_last`` that arrives inside a pixel ends the line. The partial pixel
   is dropped and the line word has the "partial pixel" bit set.
-* After a core reset the block drops beats up to and including the first
-  ``pixel_last``, so that it starts at a line boundary. These beats give no
-  result.
+* After a core reset the block drops live beats up to and including the
+  first ``pixel_last``, so that it starts at a line boundary. These beats give
+  no result and no line word. Replay beats are never dropped this way, since a
+  segment always starts at a line boundary.
+* The line word of a line that is not scored counts its complete pixels and
+  has a flagged count of zero.
 
 Replay handshake
 ~~~~~~~~~~~~~~~~
@@ -150,7 +153,10 @@ Registers
 ~~~~~~~~~
 
 Writes to configuration registers go to a staged copy. ``APPLY`` copies the
-staged copy into the active one. Reads return the staged values.
+staged copy into the active one. Every register stores, returns and checks all
+16 bits, so a value such as 0x104 in ``BANDS`` is out of range. Reads return
+the staged values. A read of ``CONTROL`` returns 0, and a write of ``CONTROL``
+with bit 0 clear does nothing. ``TARGET`` reads return all 16 bits as written.
 
 ======== ================ ====== ============ =======================================
 Address  Name             Access Reset value  Use
@@ -195,7 +201,10 @@ scores the next line. Training starts at the copy if ``BANDS`` or
 ``ENDMEMBERS`` changed, bit 1 was set, or no reflector set is valid. A write of
 a target sample since the last apply, with no training, re-reflects the target
 through the existing reflectors before the next line is scored. A further
-apply while one is pending merges with it (its retrain bit too).
+apply while one is pending merges with it (its retrain bit too). An apply
+written during a training stays pending until the training ends. During a
+target-only reflection ``REFLECTORS_VALID`` stays set, and the next line is
+held back until the reflection is done.
 
 From the apply write until the raw target has been read for it, a write to
 ``TARGET`` answers busy and changes nothing.

@@ -73,6 +73,11 @@ set_output_delay {*}$ring_clock -max 3.3 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[8]}]
 
 # RESETS
+# The reset inputs take a zero delay only so that their paths start at a
+# clock. The bound below replaces a budget for both.
+set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
+
 # Both resets are asynchronous and enter only reset synchronizers, whose first
 # stage may go metastable. The bound keeps each reset's arrival at the
 # synchronizers of both clocks within one core period, so that the two halves

@@ -45,6 +45,11 @@ set_output_delay {*}$ring_clock -max 10.0 $ring_outputs
 set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 
 # RESETS
+# The reset inputs take a zero delay only so that their paths start at a
+# clock. The bound below replaces a budget for both.
+set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
+
 # Both resets are asynchronous and enter only reset synchronizers. test_mode
 # holds them inactive here, and the bound stays for the paths that remain.
 set_max_delay -ignore_clock_latency 7.27 -from [get_ports {rst_n ring_rst_n}]

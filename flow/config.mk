@@ -51,6 +51,10 @@ export GPL_TIMING_DRIVEN = 0
 # Port budgets follow the built tree, so timing repair waits for the hook
 # that reads the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder spends skew on timing unless bounded, and port registers
+# must stay within 500 ps of the mean arrival. Leaf clusters keep to the
+# library's fanout limit of 8.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.45 -max_sink_slew 0.2
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 

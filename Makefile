@@ -1,0 +1,142 @@
+FLOW_DIR = build/flow
+STAMP_DIR = $(FLOW_DIR)/stamps
+SYNTH_DIR = $(FLOW_DIR)/synth
+LAYOUT_RESULTS = $(FLOW_DIR)/orfs/results/ihp-sg13g2/saguenay/base
+LAYOUT_LOGS = $(FLOW_DIR)/orfs/logs/ihp-sg13g2/saguenay/base
+EQCHECK_DIR = $(shell realpath -m $(FLOW_DIR))/eqcheck
+SIGNOFF_CONFIG = signoff/saguenay.toml
+
+# SOURCES
+# The file list comes from design.json. Until that names files, every RTL
+# file is read, packages first.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(wildcard rtl/*.sv))
+endif
+
+FLOORPLAN_SCRIPTS = flow/io_placement.tcl flow/macro_placement.tcl flow/pdn.tcl \
+                    flow/scan_insert.tcl flow/tracks.tcl flow/fastroute.tcl
+
+include tools/flow.mk
+
+.PHONY: all synth floorplan gplace place cts route gds eqcheck early ci-flow versions FORCE
+all: gds eqcheck
+
+# HASH STAMPS
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so stages rerun on content and never on file dates alone.
+define update_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+$(STAMP_DIR)/synth.hash: FORCE
+	$(call update_stamp,$(RTL_FILES) $(wildcard design.json) constraints/func.sdc tools/synth.tcl)
+
+$(STAMP_DIR)/floorplan.hash: $(SYNTH_DIR)/saguenay.v FORCE
+	$(call update_stamp,$(SYNTH_DIR)/saguenay.v constraints/func.sdc flow/config.mk $(FLOORPLAN_SCRIPTS))
+
+$(STAMP_DIR)/gplace.hash: $(FLOW_DIR)/floorplan/saguenay.odb FORCE
+	$(call update_stamp,$(STAMP_DIR)/floorplan.hash flow/scan_stitch.tcl)
+
+$(STAMP_DIR)/place.hash: $(FLOW_DIR)/gplace/saguenay.odb FORCE
+	$(call update_stamp,$(STAMP_DIR)/gplace.hash)
+
+$(STAMP_DIR)/cts.hash: $(FLOW_DIR)/place/saguenay.odb FORCE
+	$(call update_stamp,$(STAMP_DIR)/place.hash flow/post_cts.tcl)
+
+$(STAMP_DIR)/route.hash: $(FLOW_DIR)/cts/saguenay.odb FORCE
+	$(call update_stamp,$(STAMP_DIR)/cts.hash)
+
+$(STAMP_DIR)/final.hash: $(FLOW_DIR)/route/saguenay.odb FORCE
+	$(call update_stamp,$(STAMP_DIR)/route.hash)
+
+$(STAMP_DIR)/eqcheck.hash: $(SYNTH_DIR)/saguenay.v FORCE
+	$(call update_stamp,$(SYNTH_DIR)/saguenay.v $(RTL_FILES))
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/saguenay.v
+
+$(SYNTH_DIR)/saguenay.v: $(STAMP_DIR)/synth.hash
+	$(call run_synthesis,$(SYNTH_DIR),constraints/func.sdc,$(RTL_FILES))
+
+# LAYOUT
+# Each stage keeps its database and a DEF under its own folder.
+floorplan: $(FLOW_DIR)/floorplan/saguenay.odb
+
+$(FLOW_DIR)/floorplan/saguenay.odb: $(STAMP_DIR)/floorplan.hash
+	mkdir -p $(LAYOUT_RESULTS) $(dir $@)
+	cp $(SYNTH_DIR)/saguenay.v $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(call run_layout,do-1_synth do-floorplan)
+	$(call run_export,$(LAYOUT_RESULTS)/2_floorplan.odb,$(basename $@).def,)
+	cp $(LAYOUT_RESULTS)/2_floorplan.odb $@
+
+gplace: $(FLOW_DIR)/gplace/saguenay.odb
+
+$(FLOW_DIR)/gplace/saguenay.odb: $(STAMP_DIR)/gplace.hash
+	mkdir -p $(dir $@)
+	$(call run_layout,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call run_export,$(LAYOUT_RESULTS)/3_3_place_gp.odb,$(basename $@).def,$(basename $@).v)
+	cp $(LAYOUT_RESULTS)/3_3_place_gp.odb $@
+
+place: $(FLOW_DIR)/place/saguenay.odb
+
+$(FLOW_DIR)/place/saguenay.odb: $(STAMP_DIR)/place.hash
+	mkdir -p $(dir $@)
+	$(call run_layout,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call run_export,$(LAYOUT_RESULTS)/3_place.odb,$(basename $@).def,$(basename $@).v)
+	cp $(LAYOUT_RESULTS)/3_place.odb $@
+
+cts: $(FLOW_DIR)/cts/saguenay.odb
+
+$(FLOW_DIR)/cts/saguenay.odb: $(STAMP_DIR)/cts.hash
+	mkdir -p $(dir $@)
+	$(call run_layout,do-cts)
+	$(call run_export,$(LAYOUT_RESULTS)/4_cts.odb,$(basename $@).def,)
+	cp $(LAYOUT_RESULTS)/4_cts.odb $@
+
+route: $(FLOW_DIR)/route/saguenay.odb
+
+$(FLOW_DIR)/route/saguenay.odb: $(STAMP_DIR)/route.hash
+	mkdir -p $(dir $@)
+	$(call run_layout,do-route)
+	$(call run_export,$(LAYOUT_RESULTS)/5_route.odb,$(basename $@).def,)
+	cp $(LAYOUT_RESULTS)/5_route.odb $@
+
+gds: $(FLOW_DIR)/final/saguenay.gds
+
+$(FLOW_DIR)/final/saguenay.gds: $(STAMP_DIR)/final.hash
+	mkdir -p $(dir $@)
+	$(call run_layout,do-finish do-gds)
+	cp $(LAYOUT_RESULTS)/6_final.odb $(basename $@).odb
+	cp $(LAYOUT_RESULTS)/6_final.def $(basename $@).def
+	cp $(LAYOUT_RESULTS)/6_final.v $(basename $@).v
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(basename $@).sdc
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+# EQUIVALENCE
+eqcheck: $(EQCHECK_DIR)/synth/passed
+
+$(EQCHECK_DIR)/synth/passed: $(STAMP_DIR)/eqcheck.hash
+	$(call run_eqcheck,$(EQCHECK_DIR)/synth,$(SYNTH_DIR)/saguenay.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
+	touch $@
+
+# CONTINUOUS INTEGRATION
+# Synthesis through global placement. The run fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an open
+# supply, and then proves the placed netlist equal to the RTL.
+ci-flow: $(FLOW_DIR)/gplace/saguenay.odb
+	$(call run_layout_checks,$(FLOW_DIR)/gplace/saguenay.odb,$(FLOW_DIR)/gplace/checks.txt,1)
+	$(call grep_layout_failures,$(FLOW_DIR)/gplace/checks.txt $(FLOW_DIR)/gplace/checks.log,$(LAYOUT_LOGS)/1_synth.log $(LAYOUT_LOGS)/2_1_floorplan.log $(LAYOUT_LOGS)/3_3_place_gp.log)
+	$(call run_eqcheck,$(EQCHECK_DIR)/gplace,$(FLOW_DIR)/gplace/saguenay.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
+
+# SIGN-OFF
+early: $(FLOW_DIR)/place/saguenay.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/saguenay.def --out build/signoff/early
+
+versions:
+	$(report_tool_versions)
+
+FORCE:

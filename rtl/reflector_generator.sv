@@ -373,13 +373,15 @@ module reflector_generator #(
       STATE_PRODUCT_LOAD: begin
         product_low <= select_magnitude;
         multiplicand <= {24'd0, root};
-        pivot_magnitude <= select_magnitude + {root[22:0], 1'b0};
         pivot_negative <= select_sample[23];
       end
 
       STATE_PRODUCT, STATE_SCALE: begin
         product_high <= scale_sum[47+DIGIT:DIGIT];
         product_low <= {scale_sum[DIGIT-1:0], product_low[23:DIGIT]};
+        if (state == STATE_PRODUCT && step == '0) begin
+          pivot_magnitude <= product_low + {root[22:0], 1'b0};
+        end
       end
 
       STATE_ROOT_NORM_LOAD: begin

@@ -4,8 +4,6 @@ package saguenay_pkg;
   // SIZES
   localparam int WORD_BANDS     = 4;    // bands in one memory word
   localparam int MAX_WORDS      = 32;   // words of a 128-band vector
-  localparam int MAX_REFLECTORS = 16;
-  localparam int RAW_SLOTS      = 8;
   localparam int SUM_WIDTH      = 44;
   localparam int ROW_WIDTH      = 48;   // carry-save rows, wide enough for four energy products
 
@@ -24,13 +22,11 @@ package saguenay_pkg;
   // Counted in cycles from the one in which the sequencer issues a word.
   localparam int READ_PIN_STAGE    = 1;
   localparam int READ_DATA_STAGE   = 3;
-  localparam int LANE_INPUT_STAGE  = 4;
-  localparam int UPDATE_STAGE      = 6;
   localparam int WRITE_ISSUE_STAGE = 7;
   localparam int WRITE_PIN_STAGE   = 8;
   localparam int LANE_ROWS_STAGE   = 8;
   localparam int SUM_STAGE         = 11;
-  localparam int RESULT_STAGE      = 12;
+  localparam int RESULT_STAGE      = SUM_STAGE + 1;
 
   // Residual writes trail their reads by an odd count, so that with even pass
   // starts a read and a write never meet on one bank.
@@ -40,7 +36,5 @@ package saguenay_pkg;
   // next pass of the same pixel, one pass of the partner later.
   localparam int P_MIN_RAW = RESULT_STAGE - READ_DATA_STAGE - 1;
   localparam int P_MIN     = P_MIN_RAW + (P_MIN_RAW % 2);
-
-  localparam int ACCUMULATOR_LATENCY = SUM_STAGE - LANE_ROWS_STAGE;
 
 endpackage

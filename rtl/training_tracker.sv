@@ -33,16 +33,114 @@ module training_tracker (
   output logic [4:0]  found
 );
 
-  assign replay_req = 1'b0;
-  assign segment_error = 1'b0;
-  assign slot_free = 1'b0;
-  assign slot_free_id = '0;
-  assign training = 1'b0;
-  assign round = '0;
-  assign round_ready = 1'b0;
-  assign best_valid = 1'b0;
-  assign best_energy = '0;
-  assign best_slot = '0;
-  assign found = '0;
+  typedef enum logic [1:0] {
+    REPLAY_IDLE,
+    REPLAY_ASK,
+    REPLAY_COLLECT,
+    REPLAY_DONE
+  } replay_t;
+
+  replay_t     replay_state;
+  logic [15:0] compared;
+  logic [15:0] expected;
+  logic        winner_zero;
+
+  assign round_ready = replay_state == REPLAY_DONE && compared == expected;
+  assign winner_zero = !best_valid || best_energy == '0;
+
+  // ROUNDS AND HANDSHAKE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_state <= REPLAY_IDLE;
+      replay_req <= 1'b0;
+      training <= 1'b0;
+      round <= '0;
+      found <= '0;
+      expected <= '0;
+      segment_error <= 1'b0;
+    end else begin
+      segment_error <= 1'b0;
+      case (replay_state)
+        REPLAY_IDLE: begin
+          if (start_training) begin
+            training <= 1'b1;
+            round <= '0;
+            replay_state <= REPLAY_ASK;
+          end
+        end
+        REPLAY_ASK: begin
+          if (!replay_ack) begin
+            replay_req <= 1'b1;
+            replay_state <= REPLAY_COLLECT;
+          end
+        end
+        REPLAY_COLLECT: begin
+          if (segment_end) begin
+            replay_req <= 1'b0;
+            expected <= segment_pixels;
+            segment_error <= segment_pixels != segment_length;
+            replay_state <= REPLAY_DONE;
+          end
+        end
+        default: begin
+          if (round_next) begin
+            if (winner_zero) begin
+              training <= 1'b0;
+              found <= round;
+              replay_state <= REPLAY_IDLE;
+            end else if (round + 5'd1 == endmembers) begin
+              training <= 1'b0;
+              found <= endmembers;
+              replay_state <= REPLAY_IDLE;
+            end else begin
+              round <= round + 5'd1;
+              replay_state <= REPLAY_ASK;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // BEST ENERGY
+  // A later pixel wins only with a strictly higher energy, and the loser's
+  // slot goes back to the pixel buffer at once.
+  logic new_best;
+
+  assign new_best = !best_valid || energy_value > best_energy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_valid <= 1'b0;
+      best_energy <= '0;
+      best_slot <= '0;
+      compared <= '0;
+      slot_free <= 1'b0;
+      slot_free_id <= '0;
+    end else begin
+      slot_free <= 1'b0;
+      if (replay_state == REPLAY_ASK) begin
+        best_valid <= 1'b0;
+        best_energy <= '0;
+        compared <= '0;
+      end else if (energy_valid) begin
+        compared <= compared + 16'd1;
+        if (new_best) begin
+          best_valid <= 1'b1;
+          best_energy <= energy_value;
+          best_slot <= energy_slot;
+          slot_free <= best_valid;
+          slot_free_id <= best_slot;
+        end else begin
+          slot_free <= 1'b1;
+          slot_free_id <= energy_slot;
+        end
+      end
+    end
+  end
+
+  // CHECKS
+  energy_inside_round: assert property (@(posedge clk)
+    !energy_valid || replay_state == REPLAY_COLLECT || replay_state == REPLAY_DONE);
 
 endmodule

@@ -361,6 +361,7 @@ module pass_sequencer
         dot_reflector = job_reflector;
         if (pass_index == 5'd0) begin
           source = SOURCE_TARGET;
+          sample_from_target = 1'b1;
           dot_kind = KIND_REFLECT;
         end else begin
           update_enable = 1'b1;

@@ -5,7 +5,9 @@ module pass_sequencer
   parameter int LANES = 4
 ) (
   input  logic                 clk,
-  input  logic                 rst_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                 rst_n,   // also holds the checks off
+  /* verilator lint_on SYNCASYNCNET */
 
   // ACTIVE CONFIGURATION AND APPLY
   input  logic [7:0]           bands,
@@ -567,7 +569,7 @@ module pass_sequencer
 
     assign accesses = {reads, writes, vector_reads};
 
-    one_residual_access: assert property (@(posedge clk)
+    one_residual_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (accesses & (accesses - 3'd1)) == '0);
   end
 
@@ -611,7 +613,7 @@ module pass_sequencer
 
     assign accesses = {update_reads, dot_reads, generator_writes, fill_writes};
 
-    one_reflector_access: assert property (@(posedge clk)
+    one_reflector_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (accesses & (accesses - 4'd1)) == '0);
   end
 
@@ -622,7 +624,7 @@ module pass_sequencer
   assign target_write = target_store;
   assign target_address = target_store ? target_store_address : pass_target_address;
 
-  one_target_access: assert property (@(posedge clk)
+  one_target_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pass_target_read && target_store));
 
   // EXPORT OF AN ENDMEMBER
@@ -961,7 +963,7 @@ module pass_sequencer
 
   assign releases = {tracker_slot_free, pass_free, winner_free};
 
-  one_slot_release: assert property (@(posedge clk)
+  one_slot_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (releases & (releases - 3'd1)) == '0);
 
   // RESULTS
@@ -981,23 +983,23 @@ module pass_sequencer
     end
   end
 
-  replay_pixels_in_training: assert property (@(posedge clk)
+  replay_pixels_in_training: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !take_now || pixel_replay == (state == STATE_ROUND));
 
-  generator_started_idle: assert property (@(posedge clk)
+  generator_started_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !generator_start || !generator_busy);
 
-  work_only_at_copy: assert property (@(posedge clk)
+  work_only_at_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(start_training || reflect_target) || (apply_copy && state == STATE_IDLE));
 
   // IDLE FOR AN APPLY
   assign engine_idle = state == STATE_IDLE && engine_quiet && !gather_waiting && !pixel_avail && !pixel_take;
 
   // CHECKS
-  pass_length_legal: assert property (@(posedge clk)
+  pass_length_legal: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pass_length >= COUNT_BITS'(P_MIN) && !pass_length[0]);
 
-  even_pass_start: assert property (@(posedge clk)
+  even_pass_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !advance || cycle_odd);
 
 endmodule

@@ -10,7 +10,7 @@ module reflection_lane
   input  logic [23:0]          residual_data,
   input  logic [15:0]          sample_data,
   input  logic                 load_s,          // first word of a pass
-  input  logic                 update_enable,   // clear for pass 0, forces s to zero
+  input  logic                 update_enable,   // clear for pass 0, forces s and u to zero
   input  logic [24:0]          s_value,
   input  logic [15:0]          update_u,
   input  logic [15:0]          dot_operand,     // next reflector or reflected target
@@ -42,9 +42,11 @@ module reflection_lane
     endcase
   end
 
+  // A pass without update also clears u, so that an unwritten reflector word
+  // cannot reach the product.
   always_ff @(posedge clk) begin
     y_reg <= y_input;
-    update_u_reg <= update_u;
+    update_u_reg <= update_enable ? update_u : '0;
     dot_operand_input <= dot_operand;
   end
 

@@ -5,7 +5,9 @@ module sweep_accumulator
   parameter int LANES = 4
 ) (
   input  logic                                clk,
-  input  logic                                rst_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                                rst_n,   // also holds the checks off
+  /* verilator lint_on SYNCASYNCNET */
 
   // LANE ROWS AND THEIR WORD
   input  logic [2*LANES-1:0][ROW_WIDTH-1:0]   lane_rows,
@@ -217,7 +219,7 @@ module sweep_accumulator
   assign s_value = s_store[s_context];
 
   // CHECKS
-  energy_never_negative: assert property (@(posedge clk)
+  energy_never_negative: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(result_valid && result_kind == KIND_ENERGY) || !result_energy[SUM_WIDTH-1]);
 
 endmodule

@@ -1,7 +1,9 @@
 // Training rounds: replay handshake, best tail energy and its raw slot, endmember count.
 module training_tracker (
   input  logic        clk,
-  input  logic        rst_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_n,   // also holds the checks off
+  /* verilator lint_on SYNCASYNCNET */
 
   // CONFIGURATION
   input  logic [4:0]  endmembers,
@@ -140,7 +142,7 @@ module training_tracker (
   end
 
   // CHECKS
-  energy_inside_round: assert property (@(posedge clk)
+  energy_inside_round: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !energy_valid || replay_state == REPLAY_COLLECT || replay_state == REPLAY_DONE);
 
 endmodule

@@ -42,6 +42,15 @@ define run_layout_checks
 	CHECK_DATABASE=$(1) CHECK_REPORT=$(2) CHECK_GRID_ONLY=$(3) SCAN_PINS_FREE=1 SDC_CHECK_FILE=constraints/func.sdc \
 	  CHECK_LIBERTY="$(STDCELL_SLOW_LIB) $(MACRO_SLOW_LIBS)" \
 	  $(LAYOUT_SCRIPT) flow/layout_checks.tcl > $(basename $(2)).log 2>&1 || { tail -20 $(basename $(2)).log; exit 1; }
+	cat $(2)
+endef
+
+# $(1) database, $(2) chain list, $(3) report
+define run_floorplan_check
+	LAYOUT=$(1) FLOW_CONFIG=flow/config.mk SCAN_CHAIN_FILE=$(2) \
+	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl > $(3) 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL)" $(3); \
+	  if [ $$status -ne 0 ]; then echo "FAIL: floorplan check exit $$status"; exit 1; fi
 endef
 
 # Messages of the layout tool that fail the CI flow: an SDC object that

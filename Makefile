@@ -19,7 +19,8 @@ FLOORPLAN_SCRIPTS = flow/io_placement.tcl flow/macro_placement.tcl flow/pdn.tcl 
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan gplace place cts route gds eqcheck early ci-flow versions FORCE
+.PHONY: all synth floorplan gplace place cts route gds eqcheck early versions FORCE
+.PHONY: ci-flow ci-layout-checks ci-floorplan-check ci-eqcheck
 all: gds eqcheck
 
 # HASH STAMPS
@@ -126,15 +127,25 @@ $(EQCHECK_DIR)/synth/passed: $(STAMP_DIR)/eqcheck.hash
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement. The run fails on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an open
-# supply, and then proves the placed netlist equal to the RTL.
+# supply, holds the placement to the floorplan and scan targets, and then
+# proves the placed netlist equal to the RTL.
 ci-flow: $(FLOW_DIR)/gplace/saguenay.odb
+	$(MAKE) --no-print-directory -k ci-layout-checks ci-floorplan-check ci-eqcheck early
+
+ci-layout-checks: $(FLOW_DIR)/gplace/saguenay.odb
 	$(call run_layout_checks,$(FLOW_DIR)/gplace/saguenay.odb,$(FLOW_DIR)/gplace/checks.txt,1)
 	$(call grep_layout_failures,$(FLOW_DIR)/gplace/checks.txt $(FLOW_DIR)/gplace/checks.log,$(LAYOUT_LOGS)/1_synth.log $(LAYOUT_LOGS)/2_1_floorplan.log $(LAYOUT_LOGS)/3_3_place_gp.log)
+
+ci-floorplan-check: $(FLOW_DIR)/gplace/saguenay.odb
+	$(call run_floorplan_check,$(FLOW_DIR)/gplace/saguenay.odb,$(FLOW_DIR)/scan/chains.txt,$(FLOW_DIR)/gplace/floorplan_check.txt)
+
+ci-eqcheck: $(FLOW_DIR)/gplace/saguenay.odb
 	$(call run_eqcheck,$(EQCHECK_DIR)/gplace,$(FLOW_DIR)/gplace/saguenay.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
 
 # SIGN-OFF
-early: $(FLOW_DIR)/place/saguenay.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/saguenay.def --out build/signoff/early
+# Constraints of both modes on the globally placed layout.
+early: $(FLOW_DIR)/gplace/saguenay.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/gplace/saguenay.def --out build/signoff/early -j 4
 
 versions:
 	$(report_tool_versions)

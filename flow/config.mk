@@ -34,7 +34,10 @@ export LOAD_ADDITIONAL_FILES = 0
 export NUM_CORES = 4
 
 # FLOORPLAN
-export CORE_UTILIZATION = 52
+# The netlist has no scan flops or port buffers yet when the core is sized.
+# They add about 9% to the cells and macros together, so 47.5% here gives the
+# planned 52% at global placement.
+export CORE_UTILIZATION = 47.5
 export CORE_ASPECT_RATIO = 0.25
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/io_placement.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl

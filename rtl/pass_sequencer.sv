@@ -95,6 +95,7 @@ module pass_sequencer
   output logic [5:0]           target_address,
 
   // LANE CONTROL, READ-DATA STAGE
+  output logic                 lane_clock_enable,
   output logic [1:0]           lane_source,
   output logic                 lane_sample_from_target,
   output logic                 lane_residual_bank,
@@ -494,6 +495,10 @@ module pass_sequencer
   end
 
   assign engine_quiet = !job_active && !pass_running && !next_job_valid && drain_count == '0;
+
+  // The lanes hold zero rows by the time the count runs out, so their clock
+  // can stop without the accumulator seeing a stale product.
+  assign lane_clock_enable = pass_running || drain_count != '0;
 
   // LANE CONTROL
   logic [2:0] vector_pipe;                  // generator reads in flight

@@ -328,6 +328,7 @@ module saguenay
   logic                       target_enable;
   logic                       target_write;
   logic [5:0]                 target_address;
+  logic                       lane_clock_enable;
   logic [1:0]                 lane_source;
   logic                       lane_sample_from_target;
   logic                       lane_residual_bank;
@@ -421,6 +422,7 @@ module saguenay
     .target_enable           (target_enable),
     .target_write            (target_write),
     .target_address          (target_address),
+    .lane_clock_enable       (lane_clock_enable),
     .lane_source             (lane_source),
     .lane_sample_from_target (lane_sample_from_target),
     .lane_residual_bank      (lane_residual_bank),
@@ -664,6 +666,7 @@ module saguenay
   logic [2*LANES-1:0][ROW_WIDTH-1:0]  lane_rows;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
+    logic        lane_clk;
     logic [15:0] sample;
     logic [15:0] update_u;
     logic [15:0] dot_operand;
@@ -685,8 +688,15 @@ module saguenay
       end
     end
 
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (lane_clock_enable),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
     reflection_lane u_reflection_lane (
-      .clk           (clk),
+      .clk           (lane_clk),
       .rst_n         (core_rst_n),
       .source        (lane_source),
       .residual_data (residual_word[lane/2][24*(lane%2) +: 24]),

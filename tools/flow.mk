@@ -20,7 +20,8 @@ define run_synthesis
 	rm -rf $(1)/stages
 	mkdir -p $(1)
 	gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
-	grep -h "FLOW-04[0-2]\|PROOF-001" $(1)/synth.log > $(1)/notes.txt || true
+	grep -h "FLOW-04[0-6]\|PROOF-001" $(1)/synth.log > $(1)/notes.txt || true
+	sed -n 's/^Note: \[FLOW-040\] /estimate /p' $(1)/synth.log >> $(1)/summary.txt
 	cat $(1)/summary.txt
 endef
 

@@ -95,8 +95,8 @@ foreach cell [get_cells *] {
   set logic_area [expr {$logic_area + $area}]
 }
 
-# Slack here takes ideal clocks and wires by fan-out, so it reads lower than
-# the estimate that the log gives at the end of the run.
+# Slack here takes ideal clocks, wires by fan-out and no buffers on wide nets,
+# so it reads lower than the layout estimate that the log gives (FLOW-040).
 set summary [open $out_dir/summary.txt w]
 puts $summary [format "cells %d" $cells]
 puts $summary [format "cells_without_buffers_and_ties %d" $logic_cells]
@@ -105,5 +105,5 @@ puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "cell_area_without_buffers_and_ties_um2 %.1f" $logic_area]
 puts $summary [format "macros %d" $macro_count]
 puts $summary [format "macro_area_um2 %.1f" $macro_area]
-puts $summary [format "worst_setup_slack_ns %.3f" [worst_slack -max]]
+puts $summary [format "worst_setup_slack_ideal_clock_ns %.3f" [worst_slack -max]]
 close $summary

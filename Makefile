@@ -33,7 +33,7 @@ define update_stamp
 endef
 
 $(STAMP_DIR)/synth.hash: FORCE
-	$(call update_stamp,$(RTL_FILES) $(wildcard design.json) constraints/func.sdc tools/synth.tcl)
+	$(call update_stamp,$(RTL_FILES) $(wildcard design.json) constraints/func.sdc tools/synth.tcl tools/flow.mk)
 
 $(STAMP_DIR)/floorplan.hash: $(SYNTH_DIR)/saguenay.v FORCE
 	$(call update_stamp,$(SYNTH_DIR)/saguenay.v constraints/func.sdc flow/config.mk $(FLOORPLAN_SCRIPTS))

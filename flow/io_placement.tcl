@@ -61,5 +61,5 @@ set_io_pin_constraint -pin_names $test_ports -group -order \
   -region left:[expr {$core_bottom + 0.55 * $core_height}]-[expr {$core_top - $corner}]
 
 # PLACEMENT
-# Metal5 is left to the grid's straps at the west end of the core.
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance $corner -exclude right:*
+# Pins stand 4 um apart, so that a 67-bit stream spreads over most of its zone instead of packing at one end.
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance $corner -min_distance 4 -exclude right:*

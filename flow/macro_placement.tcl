@@ -172,17 +172,13 @@ proc keep_out {block inst sides core_box dbu sliver} {
   remove_rows $block [lmap value $region {expr {round($value * $dbu)}}]
 }
 
+# The pin channel between the target and the raw memory stays free of blockages. A partial blockage of 60% there kept every one of the target's pin registers out of it.
 set core_box [list $core_left $core_bottom $core_right $core_top]
 keep_out $block $target [list $halo $channel_halo $halo $halo] $core_box $dbu $sliver
 keep_out $block $raw_pixels [list $halo $halo $halo $channel_halo] $core_box $dbu $sliver
 foreach inst [concat [list $reflector_even $reflector_odd] $residuals] {
   keep_out $block $inst [list $halo $halo $halo $halo] $core_box $dbu $sliver
 }
-
-# PIN CHANNEL
-# A partial blockage keeps general logic from filling the channel, so the target's pin registers and its buses keep their room.
-create_blockage -region [list $target_left [expr {$raw_top + $channel_halo}] \
-                           $target_right [expr {$target_bottom - $channel_halo}]] -max_density 60
 
 # REPORT
 foreach inst $srams {

@@ -47,7 +47,7 @@ proc microns {value} {
 }
 
 # FLOW SETTINGS
-# The flow exports its settings when it runs this check; run alone, the check reads them from the flow's own file.
+# Settings come from the environment where the flow passes them, and otherwise from the flow's configuration file.
 set config_file [file join [file dirname [file normalize [info script]]] .. flow config.mk]
 if {[info exists ::env(FLOW_CONFIG)]} {
   set config_file $::env(FLOW_CONFIG)
@@ -234,6 +234,38 @@ if {$off_rows > 0} {
 report keep-outs [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : [format "%s, target pin channel %.2f um" $stage $channel]}]
 
+# TARGET PIN CHANNEL
+# The cells that load the target's read data must stand in the channel or at its mouths, or the A_DOUT pins miss their capacitance limit.
+if {[info exists macro_of(u_target)] && [info exists macro_of(u_raw_pixels)]} {
+  set target_box [$macro_of(u_target) getBBox]
+  set channel_left [expr {[$target_box xMin] - $halo * $dbu}]
+  set channel_right [expr {[$target_box xMax] + $halo * $dbu}]
+  set channel_bottom [[$macro_of(u_raw_pixels) getBBox] yMax]
+  set channel_top [$target_box yMin]
+  set loads 0
+  set outside {}
+  foreach iterm [$macro_of(u_target) getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $macro_of(u_target)} {
+        continue
+      }
+      incr loads
+      set box [$inst getBBox]
+      if {[$box xMin] < $channel_left || [$box xMax] > $channel_right || [$box yMin] < $channel_bottom || [$box yMax] > $channel_top} {
+        lappend outside [$inst getName]
+      }
+    }
+  }
+  report pin-channel [expr {$loads > 0 && [llength $outside] == 0}] \
+    [expr {[llength $outside] ? "[llength $outside] of $loads A_DOUT loads outside the channel, such as [lindex $outside 0]" : "$loads A_DOUT loads, all in the channel"}]
+} else {
+  report pin-channel 0 "the target or the raw memory is missing"
+}
+
 # PIN SIDES
 set north_row_left [$core xMax]
 foreach wrapper {u_target u_raw_pixels u_reflector_even u_reflector_odd} {
@@ -321,31 +353,50 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Wire layers are read from the DEF text, which names the layer of every routed segment.
+set def_file $::env(LAYOUT)
+if {[file extension $def_file] eq ".odb"} {
+  set temporary /tmp
+  if {[info exists ::env(TMPDIR)]} {
+    set temporary $::env(TMPDIR)
+  }
+  set def_file [file join $temporary check_floorplan_[pid].def]
+  write_def $def_file
+}
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
-          lappend problems "[$net getName] has a shape on TopMetal2"
-          break
-        }
-      }
+set in_nets 0
+set channel [open $def_file]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets && [regexp {(ROUTED|NEW)\s+(\S+)} $line -> keyword layer_name]} {
+    set layer [$tech findLayer $layer_name]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
+      incr high_wires
     }
+  }
+}
+close $channel
+if {$def_file ne $::env(LAYOUT)} {
+  file delete $def_file
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-        incr high_wires
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+        lappend problems "[$net getName] has a shape on TopMetal2"
         break
       }
     }
   }
 }
 if {$high_wires > 0} {
-  lappend problems "$high_wires signal nets routed above Metal5"
+  lappend problems "$high_wires signal wire segments above Metal5"
 }
 report layers [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "signals on $min_layer to $max_layer, pins on Metal2 to Metal5, TopMetal2 unused"}]

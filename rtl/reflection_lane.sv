@@ -150,8 +150,8 @@ module reflection_lane
   end
 
   // DOT OPERANDS
-  // The energy operand is y rounded by one bit; only its top value can
-  // leave the s23 range.
+  // The energy operand is y rounded by one bit. Only the largest y leaves
+  // the s23 range, so it is caught on y itself, beside the increment.
   logic [23:0] energy_rounded;
   logic [23:0] energy_operand;
   logic [23:0] dot_a;
@@ -159,7 +159,7 @@ module reflection_lane
   logic        keep_dot;
 
   assign energy_rounded = {y_prime[23], y_prime[23:1]} + {23'd0, ~y_prime[23] & y_prime[0]};
-  assign energy_operand = (energy_rounded == 24'h400000) ? 24'h3fffff : energy_rounded;
+  assign energy_operand = (y_prime == 24'h7fffff) ? 24'h3fffff : energy_rounded;
 
   always_ff @(posedge clk) begin
     y_out <= y_prime;

@@ -29,7 +29,8 @@ set ring_ports [ports_matching $block {ring_*}]
 set clock_ports [ports_matching $block {clk rst_n}]
 set test_ports [ports_matching $block {scan_* test_mode}]
 
-# Every port needs a region, because the pin placer may put an unconstrained port on any edge, the east one included.
+# Every port needs a region, because the pin placer may put an unconstrained port on any
+# edge, the east one included.
 set assigned [concat $pixel_ports $result_ports $ring_ports $clock_ports $test_ports]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -52,7 +53,8 @@ set_io_pin_constraint -pin_names $result_ports -group -order \
   -region bottom:[expr {$die_left + $corner}]-[expr {$die_left + $result_zone}]
 
 # WEST EDGE
-# The ring station sits beside the result packer in the south-west, and the clock enters at the height of the lanes.
+# The ring station sits beside the result packer in the south-west, and the clock enters
+# at the height of the lanes.
 set_io_pin_constraint -pin_names $ring_ports -group -order \
   -region left:[expr {$core_bottom + $corner}]-[expr {$core_bottom + 0.35 * $core_height}]
 set_io_pin_constraint -pin_names $clock_ports -group -order \
@@ -61,5 +63,6 @@ set_io_pin_constraint -pin_names $test_ports -group -order \
   -region left:[expr {$core_bottom + 0.55 * $core_height}]-[expr {$core_top - $corner}]
 
 # PLACEMENT
-# Pins stand 4 um apart, so that a 67-bit stream spreads over most of its zone instead of packing at one end.
+# Pins stand 4 um apart, so that a 67-bit stream spreads over most of its zone instead of
+# packing at one end.
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance $corner -min_distance 4 -exclude right:*

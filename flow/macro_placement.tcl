@@ -82,10 +82,11 @@ place_macro -macro_name [$target getName] \
   -location [list $north_left [expr {$core_top - $target_height}]] -orientation R0
 lassign [macro_box $target $dbu] target_left target_bottom target_right target_top
 
-# The channel is rounded up so that whole rows fill it between its 5 um halos, because a part row is cut away and its space is lost to the target's pin registers.
-set first_row [expr {$core_bottom + floor(($target_bottom - $channel_halo - $core_bottom) / $row_height) * $row_height}]
-set channel_rows [expr {int(ceil(($channel_min - 2 * $channel_halo - ($target_bottom - $channel_halo - $first_row)) / $row_height))}]
-set raw_top [expr {$first_row - $channel_rows * $row_height - $channel_halo}]
+# The channel is rounded up so that whole rows fill it between its 5 um halos, because a
+# part row is cut away and its space is lost to the target's pin registers.
+set row_top [expr {$core_bottom + floor(($target_bottom - $channel_halo - $core_bottom) / $row_height) * $row_height}]
+set channel_rows [expr {int(ceil(($channel_min - $channel_halo - ($target_bottom - $row_top)) / $row_height))}]
+set raw_top [expr {$row_top - $channel_rows * $row_height - $channel_halo}]
 place_macro -macro_name [$raw_pixels getName] \
   -location [list $target_left [expr {$raw_top - $raw_height}]] -orientation R0
 lassign [macro_box $raw_pixels $dbu] raw_left raw_bottom raw_right raw_top
@@ -122,7 +123,8 @@ foreach inst $srams {
 }
 
 # KEEP-OUTS
-# Halos go in as hard placement blockages with their rows removed, since an instance halo is stored as one box and cannot hold the channel's unequal sides.
+# Halos go in as hard placement blockages with their rows removed, since an instance halo
+# is stored as one box and cannot hold the channel's unequal sides.
 proc remove_rows {block box} {
   lassign $box left bottom right top
   foreach row [$block getRows] {
@@ -172,7 +174,8 @@ proc keep_out {block inst sides core_box dbu sliver} {
   remove_rows $block [lmap value $region {expr {round($value * $dbu)}}]
 }
 
-# The pin channel between the target and the raw memory stays free of blockages. A partial blockage of 60% there kept every one of the target's pin registers out of it.
+# The pin channel between the target and the raw memory stays free of blockages. A partial
+# blockage of 60% there kept every one of the target's pin registers out of it.
 set core_box [list $core_left $core_bottom $core_right $core_top]
 keep_out $block $target [list $halo $channel_halo $halo $halo] $core_box $dbu $sliver
 keep_out $block $raw_pixels [list $halo $halo $halo $channel_halo] $core_box $dbu $sliver

@@ -36,7 +36,9 @@ if {$rail_width <= 0.0} {
 }
 
 # CORE GRID
-# Metal5 straps run midway between two rails. At 1.6 um and wider they came too close to the stacks that drop from TopMetal1 to the rails, and pdngen left those rails unconnected.
+# Metal5 straps run midway between two rails. At 1.6 um and wider they came too close to
+# the stacks that drop from TopMetal1 to the rails, and pdngen left those rails
+# unconnected.
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
 set metal5_width 1.2
 set metal5_pitch [expr {32 * $row_height}]
@@ -53,8 +55,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
-# The SRAM supply pins are upright Metal4 bars, VDD! in the periphery and VDDARRAY! over the array.
-# The strap pitch stays below the shortest of those spans less one strap, so every span meets a strap of each net in either orientation.
+# The SRAM supply pins are upright Metal4 bars, VDD! in the periphery and VDDARRAY! over
+# the array. The strap pitch stays below the shortest of those spans less one strap, so
+# every span meets a strap of each net in either orientation.
 set sram_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

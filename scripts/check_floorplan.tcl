@@ -47,7 +47,8 @@ proc microns {value} {
 }
 
 # FLOW SETTINGS
-# Settings come from the environment where the flow passes them, and otherwise from the flow's configuration file.
+# Settings come from the environment where the flow passes them, and otherwise from the
+# flow's configuration file.
 set config_file [file join [file dirname [file normalize [info script]]] .. flow config.mk]
 if {[info exists ::env(FLOW_CONFIG)]} {
   set config_file $::env(FLOW_CONFIG)
@@ -96,7 +97,8 @@ foreach {wrapper row orient} $srams {
 }
 
 # UTILIZATION
-# The core is sized for 52% at the floorplan. The tolerance of 3 points covers the rounding of the core to whole rows and the tie cells and buffers that placement adds.
+# The core is sized for 52% at the floorplan. The tolerance of 3 points covers the
+# rounding of the core to whole rows and the tie cells and buffers that placement adds.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -149,8 +151,10 @@ report orientation [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join $problems "; "] : "north row R0, south row MX, all fixed"}]
 
 # KEEP-OUTS
-# Every macro keeps logic 40 um away, except the facing sides of the target's pin channel (5 um).
-# Rows are judged at every stage, because legalization puts cells only on rows. Cells are judged once they stand on rows, since global placement still lets them overlap.
+# Every macro keeps logic 40 um away, except the facing sides of the target's pin channel
+# (5 um).
+# Rows are judged at every stage, because legalization puts cells only on rows. Cells are
+# judged once they stand on rows, since global placement still lets them overlap.
 set halo 40.0
 set channel_halo 5.0
 set problems {}
@@ -235,7 +239,8 @@ report keep-outs [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : [format "%s, target pin channel %.2f um" $stage $channel]}]
 
 # TARGET PIN CHANNEL
-# The cells that load the target's read data must stand in the channel or at its mouths, or the A_DOUT pins miss their capacitance limit.
+# The cells that load the target's read data must stand in the channel or at its mouths,
+# or the A_DOUT pins miss their capacitance limit.
 if {[info exists macro_of(u_target)] && [info exists macro_of(u_raw_pixels)]} {
   set target_box [$macro_of(u_target) getBBox]
   set channel_left [expr {[$target_box xMin] - $halo * $dbu}]
@@ -402,7 +407,8 @@ report layers [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "signals on $min_layer to $max_layer, pins on Metal2 to Metal5, TopMetal2 unused"}]
 
 # SCAN CHAINS
-# The chain list holds a header line for each chain (index, clock, ports and count) and then its flops, one to a line.
+# The chain list holds a header line for each chain (index, clock, ports and count) and
+# then its flops, one to a line.
 # Each flop's clock is traced back to its port through buffers, inverters and clock gates.
 proc clock_port {block inst} {
   set iterm [$inst findITerm CLK]

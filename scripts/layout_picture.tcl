@@ -26,7 +26,8 @@ if {[file extension $::env(LAYOUT)] eq ".odb"} {
 }
 
 # PICTURE
-# Signal wires hide the floorplan at this size, so the picture shows macros, cells, pins and the grid.
+# Signal wires hide the floorplan at this size, so the picture shows macros, cells, pins
+# and the grid.
 set width 1200
 if {[info exists ::env(IMAGE_WIDTH)]} {
   set width $::env(IMAGE_WIDTH)

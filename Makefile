@@ -17,6 +17,16 @@ endif
 FLOORPLAN_SCRIPTS = flow/io_placement.tcl flow/macro_placement.tcl flow/pdn.tcl \
                     flow/scan_insert.tcl flow/tracks.tcl flow/fastroute.tcl
 
+# The kit's SRAM views give A_DOUT a capacitance limit of 6.4e-14 pF, which no
+# driver meets and which sends repair after every read pin. The layout reads
+# copies with the top of the pins' own delay tables, 0.064 pF, which the
+# constraints also set.
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLOW_LIB_DIR = $(FLOW_DIR)/lib
+MACRO_VIEWS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
+                $(macro)_slow_1p08V_125C.lib $(macro)_fast_1p32V_m55C.lib)
+FLOW_MACRO_LIBS = $(addprefix $(FLOW_LIB_DIR)/,$(MACRO_VIEWS))
+
 include tools/flow.mk
 
 .PHONY: all synth floorplan gplace place cts route gds eqcheck early versions FORCE
@@ -35,8 +45,8 @@ endef
 $(STAMP_DIR)/synth.hash: FORCE
 	$(call update_stamp,$(RTL_FILES) $(wildcard design.json) constraints/func.sdc tools/synth.tcl tools/flow.mk)
 
-$(STAMP_DIR)/floorplan.hash: $(SYNTH_DIR)/saguenay.v FORCE
-	$(call update_stamp,$(SYNTH_DIR)/saguenay.v constraints/func.sdc flow/config.mk $(FLOORPLAN_SCRIPTS))
+$(STAMP_DIR)/floorplan.hash: $(SYNTH_DIR)/saguenay.v $(FLOW_MACRO_LIBS) FORCE
+	$(call update_stamp,$(SYNTH_DIR)/saguenay.v $(FLOW_MACRO_LIBS) constraints/func.sdc flow/config.mk $(FLOORPLAN_SCRIPTS))
 
 $(STAMP_DIR)/gplace.hash: $(FLOW_DIR)/floorplan/saguenay.odb FORCE
 	$(call update_stamp,$(STAMP_DIR)/floorplan.hash flow/scan_stitch.tcl)
@@ -63,6 +73,12 @@ $(SYNTH_DIR)/saguenay.v: $(STAMP_DIR)/synth.hash
 	$(call run_synthesis,$(SYNTH_DIR),constraints/func.sdc,$(RTL_FILES))
 
 # LAYOUT
+$(FLOW_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@.new
+	grep -q "max_capacitance : 0.064" $@.new || { echo "FAIL: no A_DOUT limit to replace in $<"; exit 1; }
+	mv -f $@.new $@
+
 # Each stage keeps its database and a DEF under its own folder.
 floorplan: $(FLOW_DIR)/floorplan/saguenay.odb
 

@@ -21,6 +21,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# SRAM READ PINS
+# The kit's views give A_DOUT a limit of 6.4e-14 pF, a slip of units. The read
+# pins are held to 0.064 pF, the top of their own delay tables.
+set_max_capacitance 0.064 [get_pins {*/A_DOUT[*]}]
+
 # CORE CLOCK INTERFACES
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]

@@ -20,10 +20,11 @@ export SCAN_PINS_FREE = 1
 
 # LIBRARIES AND CORNERS
 export CORNERS = slow fast
+# The SRAM views are the build's copies with a usable A_DOUT capacitance limit.
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+                        $(foreach macro,$(MACROS),$(FLOW_BUILD_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+                        $(foreach macro,$(MACROS),$(FLOW_BUILD_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
 

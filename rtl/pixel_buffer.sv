@@ -20,6 +20,7 @@ module pixel_buffer (
 
   // PIXEL QUEUE
   output logic        pixel_avail,
+  output logic        pixel_pair,             // two complete pixels are queued
   output logic [2:0]  pixel_slot,
   output logic        pixel_replay,
   output logic        pixel_line_end,
@@ -285,6 +286,7 @@ module pixel_buffer (
   end
 
   assign pixel_avail = (committed != 4'd0);
+  assign pixel_pair = (committed >= 4'd2);
   assign pixel_slot = queue_slot[queue_head];
   assign pixel_replay = queue_replay[queue_head];
   assign pixel_line_end = queue_line_end[queue_head];

@@ -28,6 +28,7 @@ module frame_buffer_model #(
   int          segment_beat_count = 0;
 
   // SETTINGS
+  logic        enabled = 1'b0;                  // off until the power-on reset has acted
   int          gap_percent = 0;                 // chance of idle cycles before a beat
   int          gap_longest = 0;
   int          ack_delay_longest = 0;
@@ -170,7 +171,7 @@ module frame_buffer_model #(
     // REPLAY HANDSHAKE
     case (replay_state)
       REPLAY_IDLE: begin
-        if (replay_req === 1'b1 && !line_open && !offering) begin
+        if (enabled && replay_req === 1'b1 && !line_open && !offering) begin
           if (ack_wait > 0) begin
             ack_wait = ack_wait - 1;
           end else begin

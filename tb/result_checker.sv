@@ -24,7 +24,7 @@ module result_checker #(
   int          ready_percent = 100;
   int          stall_chance = 0;                // one in this many cycles starts a long stall
   int          stall_wait = 0;
-  logic        hold = 1'b0;                     // bench holds result_ready low
+  logic        hold = 1'b1;                     // bench holds result_ready low
   logic [31:0] random_state = 32'h1357_9bdf;
 
   int          errors = 0;

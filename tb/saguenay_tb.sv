@@ -1009,6 +1009,8 @@ module saguenay_tb;
     ring_rst_n <= 1'b1;
     repeat (2) @(posedge clk);
     rst_n <= 1'b1;
+    u_source.enabled = 1'b1;
+    u_checker.hold = 1'b0;
     repeat (30) @(posedge ring_clk);
 
     if (test_name == "resets") begin

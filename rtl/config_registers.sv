@@ -116,7 +116,7 @@ module config_registers (
   always_comb begin
     read_value = 16'd0;
     execute_status = STATUS_DONE;
-    unique case (access_address)
+    case (access_address)
       ADDRESS_IDENT: begin
         read_value = 16'h5A61;
         if (access_write) begin
@@ -183,7 +183,7 @@ module config_registers (
       access_data <= '0;
       access_write <= 1'b0;
     end else begin
-      unique case (access_state)
+      case (access_state)
         ACCESS_IDLE: begin
           if (request_toggle != request_seen) begin
             request_seen <= request_toggle;

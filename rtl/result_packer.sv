@@ -120,6 +120,7 @@ module result_packer (
   end
 
   // WORD SELECTION
+  logic        running;                  // out of reset for a cycle, so no port takes a word in reset
   logic        in_member;        // between an endmember header and its last spectrum word
   logic [15:0] score_index;      // scores sent for the current line
   logic [15:0] flagged_count;
@@ -144,13 +145,13 @@ module result_packer (
   assign line_complete = record_present & (!record_scored[record_head] | (score_index == record_pixels[record_head]));
   assign score_flag = $signed(score_entry[score_head]) > $signed(threshold);
 
-  assign send_spectrum = in_member & stage_room & spectrum_valid;
+  assign send_spectrum = spectrum_ready & spectrum_valid;
   assign send_line = !in_member & stage_room & line_complete;
   assign send_score = !in_member & stage_room & !line_complete & score_present;
-  assign send_member = !in_member & stage_room & !line_complete & !score_present & (score_index == 16'd0) & member_valid;
+  assign send_member = member_ready & member_valid;
 
-  assign spectrum_ready = in_member & stage_room;
-  assign member_ready = !in_member & stage_room & !line_complete & !score_present & (score_index == 16'd0);
+  assign spectrum_ready = running & in_member & stage_room;
+  assign member_ready = running & !in_member & stage_room & !line_complete & !score_present & (score_index == 16'd0);
   assign score_pop = send_score;
   assign record_pop = send_line;
 
@@ -178,10 +179,12 @@ module result_packer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      running <= 1'b0;
       in_member <= 1'b0;
       score_index <= '0;
       flagged_count <= '0;
     end else begin
+      running <= 1'b1;
       if (send_member) begin
         in_member <= 1'b1;
       end

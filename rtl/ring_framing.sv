@@ -90,7 +90,7 @@ module ring_framing #(
         header_address <= ring_in_data[7:0];
         header_write <= ring_in_data[11];
       end
-      unique case (response_state)
+      case (response_state)
         RESPONSE_IDLE: begin
           if (request_complete) begin
             if (core_ready) begin

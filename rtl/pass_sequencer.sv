@@ -36,6 +36,7 @@ module pass_sequencer
 
   // PIXEL QUEUE AND RAW MEMORY
   input  logic                 pixel_avail,
+  input  logic                 pixel_pair,              // two complete pixels queued
   input  logic [2:0]           pixel_slot,
   input  logic                 pixel_replay,
   input  logic                 pixel_line_end,
@@ -207,7 +208,11 @@ module pass_sequencer
   logic                  take_now;
 
   assign pixel_mode = (state == STATE_ROUND) || (state == STATE_IDLE && reflectors_valid);
-  assign take_now = pixel_mode && pixel_avail && !pixel_take && !next_job_valid;
+  // A first pixel is taken only with its partner queued behind it, or as the
+  // last of its line: a pixel taken early could lose its partner to a partial
+  // pixel and then wait for the next line.
+  assign take_now = pixel_mode && !pixel_take && !next_job_valid
+                 && (gather_waiting ? pixel_avail : (pixel_pair || (pixel_avail && pixel_line_end)));
 
   // ENGINE ADVANCE
   logic                  at_pass_end;

@@ -167,6 +167,17 @@ module reflector_generator #(
                        || ((state == STATE_LANE) && (lane == 2'd3) && !lane_padding && buffer_valid);
   assign issue_read = reading && !buffer_valid && !read_pending && (read_word < data_words);
 
+  // Read latency check only: synthesis drops it, since nothing but the assertion reads it
+  logic [VEC_LATENCY-1:0] read_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_history <= '0;
+    end else begin
+      read_history <= VEC_LATENCY'({read_history, vec_read});
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vec_read <= 1'b0;
@@ -176,7 +187,7 @@ module reflector_generator #(
       read_word <= '0;
       buffer_valid <= 1'b0;
     end else begin
-      assert (vec_valid || $past(vec_read, VEC_LATENCY) !== 1'b1);
+      assert (vec_valid || !read_history[VEC_LATENCY-1]);
 
       vec_read <= 1'b0;
 

@@ -119,6 +119,7 @@ module saguenay
 
   // PIXEL BUFFER
   logic        pixel_avail;
+  logic        pixel_pair;
   logic [2:0]  pixel_slot;
   logic        pixel_replay;
   logic        pixel_line_end;
@@ -155,6 +156,7 @@ module saguenay
     .apply_pending      (apply_pending),
     .at_line_start      (at_line_start),
     .pixel_avail        (pixel_avail),
+    .pixel_pair         (pixel_pair),
     .pixel_slot         (pixel_slot),
     .pixel_replay       (pixel_replay),
     .pixel_line_end     (pixel_line_end),
@@ -373,6 +375,7 @@ module saguenay
     .tracker_slot_free       (tracker_slot_free),
     .tracker_slot_free_id    (tracker_slot_free_id),
     .pixel_avail             (pixel_avail),
+    .pixel_pair              (pixel_pair),
     .pixel_slot              (pixel_slot),
     .pixel_replay            (pixel_replay),
     .pixel_line_end          (pixel_line_end),

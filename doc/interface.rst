@@ -227,16 +227,23 @@ Each reset must last at least three cycles of its own clock, and ``clk`` must
 run while ``rst_n`` is low.
 
 * A core reset (``rst_n``) returns the core to idle with the default
-  configuration, no valid reflector set and ``DEFAULTS`` set. ``pixel_ready``,
-  ``replay_req`` and ``result_valid`` are low from the first ``clk`` edge of the
-  reset until the block leaves it, and the unpacker then drops beats up to the
-  first ``pixel_last``. The ring station answers "not ready" while the core is
+  configuration, no valid reflector set and ``DEFAULTS`` set. Both edges of
+  ``rst_n`` are sampled by ``clk``. Counting the first rising edge that sees
+  ``rst_n`` low as edge 1, a transfer can still complete on edge 2, and
+  ``pixel_ready``, ``replay_req`` and ``result_valid`` are low just after
+  edge 2. They stay low until the second edge after ``rst_n`` has been seen
+  high again, and the unpacker then drops live beats up to the first
+  ``pixel_last``. The ring station answers "not ready" while the core is
   in reset. The core side of the ring crossing stays in reset until the ring
   side has been reset too, so an access that was under way is never repeated.
 * A ring reset (``ring_rst_n``) resets the ring station and both sides of the
   ring crossing. The core, its configuration and its reflectors are kept.
-  ``ring_out_valid`` is low during the reset, and ring words are ignored.
+  ``ring_out_valid`` is low during the reset, and ring words are ignored
+  during it and for two ``ring_clk`` cycles after ``ring_rst_n`` rises.
   An access under way is lost, and the master repeats it.
+* After either reset ends, the station answers "not ready" for up to 16
+  ``ring_clk`` cycles while the two halves of the crossing leave reset in
+  turn. A master that receives "not ready" repeats the access.
 
 Where requests meet
 -------------------

@@ -67,7 +67,7 @@ endef
 # The check refuses links and inputs in its own folder, so it runs in the
 # real path of the build folder with its inputs one folder below.
 # $(1) check folder, $(2) netlist, $(3) stages of synthesis, $(4) sources
-define run_eqcheck
+define run_equivalence
 	rm -rf $(1)
 	mkdir -p $(1)/inputs
 	gatesyn ref --top saguenay --lib $(STDCELL_SLOW_LIB) $(addprefix --lib ,$(MACRO_SLOW_LIBS)) \
@@ -100,6 +100,10 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# The equivalence check under the tool's own name.
+.PHONY: eqcheck
+eqcheck: equivalence
 
 # VERSIONS
 define report_tool_versions

@@ -3,7 +3,7 @@ STAMP_DIR = $(FLOW_DIR)/stamps
 SYNTH_DIR = $(FLOW_DIR)/synth
 LAYOUT_RESULTS = $(FLOW_DIR)/orfs/results/ihp-sg13g2/saguenay/base
 LAYOUT_LOGS = $(FLOW_DIR)/orfs/logs/ihp-sg13g2/saguenay/base
-EQCHECK_DIR = $(shell realpath -m $(FLOW_DIR))/eqcheck
+EQUIVALENCE_DIR = $(shell realpath -m $(FLOW_DIR))/equivalence
 SIGNOFF_CONFIG = signoff/saguenay.toml
 
 # SOURCES
@@ -29,9 +29,10 @@ FLOW_MACRO_LIBS = $(addprefix $(FLOW_LIB_DIR)/,$(MACRO_VIEWS))
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan gplace place cts route gds eqcheck early versions FORCE
-.PHONY: ci-flow ci-layout-checks ci-floorplan-check ci-eqcheck
-all: gds eqcheck
+.PHONY: all synth floorplan gplace place cts route gds equivalence early versions FORCE
+.PHONY: ci-flow ci-layout-checks ci-floorplan-check ci-equivalence
+.DEFAULT_GOAL := all
+all: gds equivalence
 
 # HASH STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
@@ -63,7 +64,7 @@ $(STAMP_DIR)/route.hash: $(FLOW_DIR)/cts/saguenay.odb FORCE
 $(STAMP_DIR)/final.hash: $(FLOW_DIR)/route/saguenay.odb FORCE
 	$(call update_stamp,$(STAMP_DIR)/route.hash)
 
-$(STAMP_DIR)/eqcheck.hash: $(SYNTH_DIR)/saguenay.v FORCE
+$(STAMP_DIR)/equivalence.hash: $(SYNTH_DIR)/saguenay.v FORCE
 	$(call update_stamp,$(SYNTH_DIR)/saguenay.v $(RTL_FILES))
 
 # SYNTHESIS
@@ -134,10 +135,10 @@ $(FLOW_DIR)/final/saguenay.gds: $(STAMP_DIR)/final.hash
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
 # EQUIVALENCE
-eqcheck: $(EQCHECK_DIR)/synth/passed
+equivalence: $(EQUIVALENCE_DIR)/synth/passed
 
-$(EQCHECK_DIR)/synth/passed: $(STAMP_DIR)/eqcheck.hash
-	$(call run_eqcheck,$(EQCHECK_DIR)/synth,$(SYNTH_DIR)/saguenay.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
+$(EQUIVALENCE_DIR)/synth/passed: $(STAMP_DIR)/equivalence.hash
+	$(call run_equivalence,$(EQUIVALENCE_DIR)/synth,$(SYNTH_DIR)/saguenay.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
 	touch $@
 
 # CONTINUOUS INTEGRATION
@@ -146,7 +147,7 @@ $(EQCHECK_DIR)/synth/passed: $(STAMP_DIR)/eqcheck.hash
 # supply, holds the placement to the floorplan and scan targets, and then
 # proves the placed netlist equal to the RTL.
 ci-flow: $(FLOW_DIR)/gplace/saguenay.odb
-	$(MAKE) --no-print-directory -k ci-layout-checks ci-floorplan-check ci-eqcheck early
+	$(MAKE) --no-print-directory -k ci-layout-checks ci-floorplan-check ci-equivalence early
 
 ci-layout-checks: $(FLOW_DIR)/gplace/saguenay.odb
 	$(call run_layout_checks,$(FLOW_DIR)/gplace/saguenay.odb,$(FLOW_DIR)/gplace/checks.txt,1)
@@ -155,8 +156,8 @@ ci-layout-checks: $(FLOW_DIR)/gplace/saguenay.odb
 ci-floorplan-check: $(FLOW_DIR)/gplace/saguenay.odb
 	$(call run_floorplan_check,$(FLOW_DIR)/gplace/saguenay.odb,$(FLOW_DIR)/scan/chains.txt,$(FLOW_DIR)/gplace/floorplan_check.txt)
 
-ci-eqcheck: $(FLOW_DIR)/gplace/saguenay.odb
-	$(call run_eqcheck,$(EQCHECK_DIR)/gplace,$(FLOW_DIR)/gplace/saguenay.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
+ci-equivalence: $(FLOW_DIR)/gplace/saguenay.odb
+	$(call run_equivalence,$(EQUIVALENCE_DIR)/gplace,$(FLOW_DIR)/gplace/saguenay.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
 
 # SIGN-OFF
 # Constraints of both modes on the globally placed layout.

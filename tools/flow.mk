@@ -1,6 +1,3 @@
-# Tool invocations of the flow. The Makefile includes this file and calls
-# these recipes; nothing else in the project names the tools.
-
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 STDCELL_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -54,8 +51,8 @@ define run_floorplan_check
 	  if [ $$status -ne 0 ]; then echo "FAIL: floorplan check exit $$status"; exit 1; fi
 endef
 
-# Messages of the layout tool that fail the CI flow: an SDC object that
-# matches nothing, and an unconstrained endpoint.
+# A constraint that matches nothing fails the CI flow, as does any FAIL line
+# of the layout checks.
 UNMATCHED_PATTERN = STA-[0-9]+\] .*(not found|does nothing)
 # $(1) log of the checks, $(2) layout flow logs
 define grep_layout_failures

@@ -49,7 +49,9 @@ export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(FLOW_BUILD_DIR)/scan/chains.txt
-export GPL_TIMING_DRIVEN = 0
+# The chains are stitched after global placement, so placement stays
+# timing-driven.
+export GPL_TIMING_DRIVEN = 1
 
 # CLOCK TREE
 # Port budgets follow the built tree, so timing repair waits for the hook

@@ -16,6 +16,8 @@ module frame_buffer_model #(
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam real DRIVE_DELAY = 1.0;            // ns after the clock edge
+
   typedef enum logic [1:0] {
     REPLAY_IDLE,
     REPLAY_SENDING,
@@ -220,27 +222,27 @@ module frame_buffer_model #(
 
     // NEXT BEAT
     if (!offering) begin
-      pixel_valid <= 1'b0;
+      pixel_valid <= #(DRIVE_DELAY) 1'b0;
       if (gap_wait > 0) begin
         gap_wait = gap_wait - 1;
       end else if (replay_state == REPLAY_SENDING) begin
         if (segment_index < segment_beat_count) begin
-          pixel_valid <= 1'b1;
-          pixel_data <= segment_beats[segment_index];
-          pixel_last <= (segment_index == segment_beat_count - 1);
+          pixel_valid <= #(DRIVE_DELAY) 1'b1;
+          pixel_data <= #(DRIVE_DELAY) segment_beats[segment_index];
+          pixel_last <= #(DRIVE_DELAY) (segment_index == segment_beat_count - 1);
         end
       end else if (replay_state == REPLAY_IDLE && !ack_next && live_index < live_limit) begin
         // A new live line starts only while no replay is requested.
         if (line_open || replay_req !== 1'b1) begin
           line_open = 1'b1;
-          pixel_valid <= 1'b1;
-          pixel_data <= line_beats[live_index][63:0];
-          pixel_last <= line_beats[live_index][64];
+          pixel_valid <= #(DRIVE_DELAY) 1'b1;
+          pixel_data <= #(DRIVE_DELAY) line_beats[live_index][63:0];
+          pixel_last <= #(DRIVE_DELAY) line_beats[live_index][64];
         end
       end
     end
 
-    replay_ack <= ack_next;
+    replay_ack <= #(DRIVE_DELAY) ack_next;
   end
 
 endmodule

@@ -34,18 +34,17 @@ module port_monitor (
   logic        previous_result_ready = 1'b0;
   logic        previous_result_last = 1'b0;
   logic [63:0] previous_result_data = '0;
-  logic        previous_ring_rst_n = 1'b1;
 
-  // The power-on reset is judged from its fourth edge on, because nothing
-  // defines the outputs before the reset has acted. Later resets are judged
-  // from their first edge.
+  // A transfer can still complete on the second edge that sees a reset, so
+  // the outputs are judged from the third edge on and on the first edge
+  // after it. The power-on reset is judged from its fourth edge, because
+  // nothing defines the outputs before the reset has acted.
   int          core_reset_edges = 0;
   int          ring_reset_edges = 0;
-  logic        core_started = 1'b0;             // the first reset has acted
+  logic        core_started = 1'b0;
   logic        ring_started = 1'b0;
   logic        live_line_open = 1'b0;
   logic        new_offer;
-  logic        core_in_reset;
 
   task automatic fail(input string message);
     errors++;
@@ -57,18 +56,8 @@ module port_monitor (
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    if (rst_n === 1'b0) begin
-      core_reset_edges = core_reset_edges + 1;
-    end else begin
-      core_reset_edges = 0;
-    end
-    if (core_reset_edges >= 4) begin
-      core_started = 1'b1;
-    end
-    core_in_reset = core_started && (previous_rst_n === 1'b0);
-
     // no transfer in reset
-    if (core_in_reset) begin
+    if (core_started && core_reset_edges >= 2) begin
       if (pixel_ready !== 1'b0) begin
         fail($sformatf("pixel_ready is %b while the block is in reset", pixel_ready));
       end
@@ -78,6 +67,14 @@ module port_monitor (
       if (result_valid !== 1'b0) begin
         fail($sformatf("result_valid is %b while the block is in reset", result_valid));
       end
+    end
+    if (rst_n === 1'b0) begin
+      core_reset_edges = core_reset_edges + 1;
+    end else begin
+      core_reset_edges = 0;
+    end
+    if (core_reset_edges >= 4) begin
+      core_started = 1'b1;
     end
 
     // known outputs
@@ -138,19 +135,18 @@ module port_monitor (
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
 
+    if (ring_started && ring_reset_edges >= 2) begin
+      if (ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring_out_valid is %b during the ring reset", ring_out_valid));
+      end
+    end
     if (ring_rst_n === 1'b0) begin
       ring_reset_edges = ring_reset_edges + 1;
     end else begin
       ring_reset_edges = 0;
     end
-
     if (ring_reset_edges >= 4) begin
       ring_started = 1'b1;
-    end
-    if (ring_started && previous_ring_rst_n === 1'b0) begin
-      if (ring_out_valid !== 1'b0) begin
-        fail($sformatf("ring_out_valid is %b during the ring reset", ring_out_valid));
-      end
     end
 
     if (ring_started) begin
@@ -162,7 +158,6 @@ module port_monitor (
       end
     end
 
-    previous_ring_rst_n = ring_rst_n;
   end
 
 endmodule

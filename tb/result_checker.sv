@@ -11,6 +11,8 @@ module result_checker #(
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam real DRIVE_DELAY = 1.0;            // ns after the clock edge
+
   logic [64:0] expected_words [0:MAX_WORDS-1];
   logic [64:0] expected_masks [0:MAX_WORDS-1];
   logic [64:0] file_words [0:MAX_WORDS-1];
@@ -108,17 +110,17 @@ module result_checker #(
     end
 
     if (hold) begin
-      result_ready <= 1'b0;
+      result_ready <= #(DRIVE_DELAY) 1'b0;
     end else if (stall_wait > 0) begin
       stall_wait = stall_wait - 1;
-      result_ready <= 1'b0;
+      result_ready <= #(DRIVE_DELAY) 1'b0;
     end else if (stall_chance > 0 && (random_word() % stall_chance) == 0) begin
       stall_wait = 100 + int'(random_word() % 1900);
-      result_ready <= 1'b0;
+      result_ready <= #(DRIVE_DELAY) 1'b0;
     end else if (ready_percent >= 100) begin
-      result_ready <= 1'b1;
+      result_ready <= #(DRIVE_DELAY) 1'b1;
     end else begin
-      result_ready <= ((random_word() % 100) < ready_percent);
+      result_ready <= #(DRIVE_DELAY) ((random_word() % 100) < ready_percent);
     end
   end
 

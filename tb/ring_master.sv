@@ -10,6 +10,8 @@ module ring_master (
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam real DRIVE_DELAY = 1.0;            // ns after the clock edge
+
   localparam logic [3:0] STATION = 4'h5;
 
   int          errors = 0;
@@ -140,13 +142,13 @@ module ring_master (
     frame_ready = 1'b0;
     waiting = 1'b1;
     accesses++;
-    ring_in_data <= header;
-    ring_in_valid <= 1'b1;
+    ring_in_data <= #(DRIVE_DELAY) header;
+    ring_in_valid <= #(DRIVE_DELAY) 1'b1;
     @(posedge ring_clk);
-    ring_in_data <= data;
+    ring_in_data <= #(DRIVE_DELAY) data;
     @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= '0;
+    ring_in_valid <= #(DRIVE_DELAY) 1'b0;
+    ring_in_data <= #(DRIVE_DELAY) '0;
 
     waited = 0;
     while (!frame_ready && waited < timeout_cycles) begin
@@ -190,12 +192,12 @@ module ring_master (
     forward_count = 0;
     forwarding = 1'b1;
     for (int i = 0; i < count; i++) begin
-      ring_in_data <= words[i];
-      ring_in_valid <= 1'b1;
+      ring_in_data <= #(DRIVE_DELAY) words[i];
+      ring_in_valid <= #(DRIVE_DELAY) 1'b1;
       @(posedge ring_clk);
     end
-    ring_in_valid <= 1'b0;
-    ring_in_data <= '0;
+    ring_in_valid <= #(DRIVE_DELAY) 1'b0;
+    ring_in_data <= #(DRIVE_DELAY) '0;
     repeat (6) @(posedge ring_clk);
     if (forward_count != count || forward_seen != count) begin
       fail($sformatf("%0d of %0d forwarded words seen", forward_seen, count));

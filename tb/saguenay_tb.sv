@@ -3,6 +3,11 @@ module saguenay_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // Inputs of the block change one nanosecond after the clock edge, clear of
+  // the edges of its gated clocks, which a simulator may evaluate after the
+  // bench's own updates of the same time step.
+  localparam real DRIVE_DELAY = 1.0;
+
   localparam int MAX_OPS = 8192;
   localparam int MAX_WORDS = 65536;
   localparam int MAX_LINES = 4096;
@@ -527,13 +532,17 @@ module saguenay_tb;
   endtask
 
   // RESETS
+  // A transfer can still complete on the second edge that sees rst_n low, so
+  // the line and result bookkeeping restarts after that edge.
   task automatic core_reset(input int edges);
     @(posedge clk);
-    rst_n <= 1'b0;
+    rst_n <= #(DRIVE_DELAY) 1'b0;
+    repeat (2) @(posedge clk);
     @(negedge clk);
     drop_next_line = 1'b1;
-    repeat (edges) @(posedge clk);
-    rst_n <= 1'b1;
+    u_checker.drop_pending();
+    repeat (edges - 2) @(posedge clk);
+    rst_n <= #(DRIVE_DELAY) 1'b1;
   endtask
 
   task automatic check_defaults();
@@ -584,7 +593,7 @@ module saguenay_tb;
       u_ring.access(1'b0, BANDS, 16'h0000, RING_LOSS_TIMEOUT, 1'b1, status, read_data, lost);
       begin
         repeat (tear_delay) @(posedge ring_clk);
-        ring_rst_n <= 1'b0;
+        ring_rst_n <= #(DRIVE_DELAY) 1'b0;
       end
     join
     if (!lost && (status != DONE || read_data !== kept_values[2])) begin
@@ -599,7 +608,7 @@ module saguenay_tb;
     fork
       begin
         @(posedge ring_clk);
-        ring_rst_n <= 1'b1;
+        ring_rst_n <= #(DRIVE_DELAY) 1'b1;
       end
       u_ring.access(1'b1, THRESHOLD_LO, 16'h5803, RING_LOSS_TIMEOUT, 1'b1, status, read_data, lost);
     join
@@ -673,13 +682,13 @@ module saguenay_tb;
         break;
       end
     end
-    rst_n <= 1'b0;
+    rst_n <= #(DRIVE_DELAY) 1'b0;
+    repeat (2) @(posedge clk);
     @(negedge clk);
     drop_next_line = 1'b1;
-    @(negedge clk);
     u_checker.drop_pending();
     predicting = 1'b1;
-    repeat (2) @(posedge clk);
+    @(posedge clk);
     if (pixel_valid !== 1'b1) begin
       fail("the frame-buffer model holds no beat in the core reset");
     end
@@ -688,7 +697,7 @@ module saguenay_tb;
       fail($sformatf("read during the core reset answered status %0d, expected not ready", status));
     end
     @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n <= #(DRIVE_DELAY) 1'b1;
     ring_until_done(1'b0, STATUS, 16'h0000, read_data);
     if ((read_data & 16'h003F) !== 16'h0020) begin
       fail($sformatf("STATUS reads %h after the core reset, expected DEFAULTS alone", read_data));
@@ -901,6 +910,26 @@ module saguenay_tb;
              mark_count - 1);
   endtask
 
+  // The estimate leaves out the generator runs and target passes.
+  task automatic report_training();
+    longint estimate;
+    int words;
+    int pass_cycles;
+    int pixels;
+
+    words = scene_bands / 4;
+    pass_cycles = words + (words % 2);
+    pixels = segment_total / words;
+    estimate = 0;
+    for (int k = 0; k < active_endmembers; k++) begin
+      estimate += longint'(pixels) * longint'(((k + 1) * pass_cycles > 2 * words) ? (k + 1) * pass_cycles : 2 * words);
+      estimate += longint'(2 * (k + 1) * pass_cycles);
+    end
+    $display("FIGURE training_cycles %0d", training_cycles);
+    $display("training: %0d pixels, K = %0d, %0d cycles measured from the first replay request, %0d estimated",
+             pixels, active_endmembers, training_cycles, estimate);
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     if (total_errors() == 0 && errors == 0) begin
@@ -915,8 +944,7 @@ module saguenay_tb;
         report_workload();
       end
       if (test_name == "training" && training_cycles >= 0) begin
-        $display("FIGURE training_cycles %0d", training_cycles);
-        $display("training: segment of %0d beats", segment_total);
+        report_training();
       end
     end
     $display("FIGURE cycles %0d", cycle);
@@ -1006,9 +1034,9 @@ module saguenay_tb;
 
     // POWER-ON RESET
     repeat (6) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    ring_rst_n <= #(DRIVE_DELAY) 1'b1;
     repeat (2) @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n <= #(DRIVE_DELAY) 1'b1;
     u_source.enabled = 1'b1;
     u_checker.hold = 1'b0;
     repeat (30) @(posedge ring_clk);

@@ -4,13 +4,14 @@ First layout of the whole block
 We took the whole block from RTL to GDS for the first time with the project's
 flow: synthesis at the slow corner, the floorplan scripts, scan swap after the
 floorplan, scan stitch after global placement, the clock tree with the
-constraints read again, routing and the GDS merge. Two settings came out of
+constraints read again, routing and the GDS merge. Three settings came out of
 these runs. The core is now sized at 47.5% so that the placed block, with its
 scan flops and port buffers, fills the planned 52%. The layout reads SRAM
-views whose read pins carry a usable capacitance limit.
+views whose read pins carry a usable capacitance limit. Global placement is
+timing-driven again.
 
 Runs 1 and 2 used the working tree while the units were still being edited.
-Runs 3 and 4 are clean exports of the commits named, built with ``make`` and
+Runs 3 to 5 are clean exports of the commits named, built with ``make`` and
 ``make ci-flow`` from an empty build folder.
 
 Core size
@@ -40,6 +41,16 @@ build now writes copies of the six SRAM views with that limit for the layout,
 and both constraint files hold the read pins to 0.064 pF. Repair then stopped
 chasing the read pins, and run 4 has no capacitance violation.
 
+Timing-driven placement
+-----------------------
+
+Global placement ran without timing at first, in case the scan stitch needed
+it. The stitch runs after global placement and rewires only the scan pins, so
+run 5 turned timing back on. Repair after the clock tree then ended at
++0.571 ns of setup slack instead of +0.231 ns, with 650 buffers inserted
+instead of 1,375, and sign-off's setup slack rose from +0.219 ns to
++0.443 ns.
+
 Results
 -------
 
@@ -51,6 +62,7 @@ Run   Source       Utilization   A_DOUT over    Setup slack Setup slack  Hold sl
 2     working tree 53.6%         not run        not run     not run      not run      --
 3     c5202d0      52.0%         448            +0.27 ns    not run      not run      0
 4     dd05e94      52.0%         0              +0.31 ns    +0.219 ns    +0.049 ns    0
+5     e40d6fc      52.0%         0              +0.65 ns    +0.443 ns    +0.009 ns    0
 ===== ============ ============= ============== =========== ============ ============ =====
 
 Run 4 in more detail:
@@ -66,7 +78,12 @@ Run 4 in more detail:
 - Routing: no global-route overflow and no detailed-route violations.
 - Sign-off with ``--only slack,electrical,clocks`` on the final DEF passed all
   three groups (setup +0.219 ns and hold +0.049 ns, from extracted
-  parasitics). The whole run from an empty build folder took 2.5 minutes.
+  parasitics). The whole run from an empty build folder took 2.5 minutes,
+  and 3 minutes in run 5.
+
+The hold slack of run 5 is the shift mode's at the fast corner, into
+``A_DIN`` of a residual macro. The flow repaired hold to 0.1 ns on its own
+parasitics, and extraction takes most of that margin away.
 
 Open
 ----

@@ -350,6 +350,8 @@ module saguenay_tb;
     end while ((lost || status == NOT_READY) && tries < 40);
     if (lost || status != DONE) begin
       fail($sformatf("%s of address %h not done after %0d tries (status %0d)", kind, address, tries, status));
+    end else if (tries > 1) begin
+      $display("note: %s of address %h done at try %0d (%s)", kind, address, tries, step);
     end
   endtask
 
@@ -599,6 +601,11 @@ module saguenay_tb;
     if (!lost && (status != DONE || read_data !== kept_values[2])) begin
       fail($sformatf("read torn by the ring reset answered status %0d with %h", status, read_data));
     end
+    if (lost) begin
+      $display("note: read torn by the ring reset was lost");
+    end else begin
+      $display("note: read torn by the ring reset was answered");
+    end
 
     u_ring.access(1'b1, THRESHOLD_HI, 16'h1234, RING_LOSS_TIMEOUT, 1'b1, status, read_data, lost);
     if (!lost) begin
@@ -612,6 +619,7 @@ module saguenay_tb;
       end
       u_ring.access(1'b1, THRESHOLD_LO, 16'h5803, RING_LOSS_TIMEOUT, 1'b1, status, read_data, lost);
     join
+    $display("note: write in the first cycle after the ring reset: lost %0d, status %0d", lost, status);
     if (lost || status == NOT_READY) begin
       ring_until_done(1'b1, THRESHOLD_LO, 16'h5803, read_data);
     end else if (status != DONE) begin
@@ -692,6 +700,8 @@ module saguenay_tb;
     if (pixel_valid !== 1'b1) begin
       fail("the frame-buffer model holds no beat in the core reset");
     end
+    $display("note: core reset at live beat %0d, %0d beats into the line", u_source.live_index,
+             u_source.beats_in_line);
     u_ring.access(1'b0, BANDS, 16'h0000, RING_TIMEOUT, 1'b0, status, read_data, lost);
     if (status != NOT_READY) begin
       fail($sformatf("read during the core reset answered status %0d, expected not ready", status));
@@ -728,6 +738,7 @@ module saguenay_tb;
       if (delay == 3 && status != NOT_READY && !(status == DONE && read_data === 16'h7FFF)) begin
         fail($sformatf("read cut by a core reset answered status %0d with %h", status, read_data));
       end
+      $display("note: read cut by a core reset after %0d ring cycles answered status %0d", delay, status);
       ring_until_done(1'b0, IDENT, 16'h0000, read_data);
       if (read_data !== 16'h5A61) begin
         fail($sformatf("IDENT reads %h after the core reset", read_data));

@@ -12,11 +12,11 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_SCRIPT = $(LAYOUT_TOOL) -exit -no_init -threads 4
 
 # SYNTHESIS
-# $(1) output folder, $(2) constraints, $(3) sources
+# $(1) output folder, $(2) constraints, $(3) sources, $(4) parameter overrides or empty
 define run_synthesis
 	rm -rf $(1)/stages
 	mkdir -p $(1)
-	gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	SYNTH_PARAMETERS="$(4)" gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-04[0-6]\|PROOF-001" $(1)/synth.log > $(1)/notes.txt || true
 	sed -n 's/^Note: \[FLOW-040\] /estimate /p' $(1)/synth.log >> $(1)/summary.txt
 	cat $(1)/summary.txt
@@ -97,6 +97,13 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# FOUR-STATE SIMULATION
+# Each check writes a file list, plusargs included, and appends it to its
+# command. Netlists run on the kit's cell models with their timing off.
+RESET_X_RTL_SIMULATOR = poppy sim --seed 1 --top reset_x_check -f
+RESET_X_NETLIST_SIMULATOR = poppy sim --seed 1 --top reset_x_check -nospecify -f
+SCAN_SHIFT_SIMULATOR = poppy sim --seed 1 --top scan_shift -nospecify -f
 
 # The equivalence check under the tool's own name.
 .PHONY: eqcheck

@@ -52,7 +52,14 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top saguenay {*}$sources
+# SYNTH_PARAMETERS overrides top parameters (LANES=2) for sizing runs only.
+set overrides {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend overrides -parameter $parameter
+  }
+}
+read_rtl -top saguenay {*}$overrides {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages

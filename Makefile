@@ -5,6 +5,7 @@ LAYOUT_RESULTS = $(FLOW_DIR)/orfs/results/ihp-sg13g2/saguenay/base
 LAYOUT_LOGS = $(FLOW_DIR)/orfs/logs/ihp-sg13g2/saguenay/base
 EQUIVALENCE_DIR = $(shell realpath -m $(FLOW_DIR))/equivalence
 SIGNOFF_CONFIG = signoff/saguenay.toml
+CHECKS_DIR = build/checks
 
 # SOURCES
 # The file list comes from design.json. Until that names files, every RTL
@@ -29,8 +30,9 @@ FLOW_MACRO_LIBS = $(addprefix $(FLOW_LIB_DIR)/,$(MACRO_VIEWS))
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan gplace place cts route gds equivalence early versions FORCE
+.PHONY: all synth synth-sizing floorplan gplace place cts route gds equivalence early versions FORCE
 .PHONY: ci-flow ci-layout-checks ci-floorplan-check ci-equivalence
+.PHONY: ci ci-function reset-x-check scan-shift loop-slack floorplan-check signoff views
 .DEFAULT_GOAL := all
 all: gds equivalence
 
@@ -72,6 +74,15 @@ synth: $(SYNTH_DIR)/saguenay.v
 
 $(SYNTH_DIR)/saguenay.v: $(STAMP_DIR)/synth.hash
 	$(call run_synthesis,$(SYNTH_DIR),constraints/func.sdc,$(RTL_FILES))
+
+# SIZING
+# Top parameters overridden at synthesis alone, for cell counts
+# (make synth-sizing PARAMETERS=LANES=2). Nothing downstream reads the result.
+PARAMETERS =
+SIZING_DIR = build/sizing/$(if $(PARAMETERS),$(subst =,_,$(subst $(space),-,$(strip $(PARAMETERS)))),committed)
+
+synth-sizing:
+	$(call run_synthesis,$(SIZING_DIR),constraints/func.sdc,$(RTL_FILES),$(PARAMETERS))
 
 # LAYOUT
 $(FLOW_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
@@ -167,4 +178,131 @@ early: $(FLOW_DIR)/gplace/saguenay.odb
 versions:
 	$(report_tool_versions)
 
-FORCE:
+# CI SUITE
+# Every step runs whatever failed before it, and the suite fails at the end
+# if any step did. The steps behind global placement are marked failed, not
+# run, when placement itself failed.
+CI_DIR = build/ci
+CI_RECORD = $(CI_DIR)/steps.txt
+
+# $(1) record, $(2) step name, $(3) command, $(4) step that must have passed first, or empty
+define run_step
+	@mkdir -p $(dir $(1)); echo "== $(2)"; start=$$(date +%s); note=""; \
+	  if [ -n "$(4)" ] && ! grep -q "^PASS $(4) (" $(1); then result=FAIL; note=", not run since $(4) failed"; \
+	  elif $(3); then result=PASS; else result=FAIL; fi; \
+	  echo "$$result $(2) ($$(( $$(date +%s) - start )) s$$note)" | tee -a $(1)
+endef
+
+# $(1) record
+define report_steps
+	@echo "== summary"
+	@cat $(1)
+	@echo "$$(grep -c '^PASS' $(1)) passed, $$(grep -c '^FAIL' $(1)) failed"
+	@! grep -q '^FAIL' $(1)
+endef
+
+ci:
+	@mkdir -p $(CI_DIR) && : > $(CI_RECORD)
+	$(call run_step,$(CI_RECORD),model self-test,python3 model/test_model.py,)
+	$(call run_step,$(CI_RECORD),function checks,$(MAKE) --no-print-directory ci-function,)
+	$(call run_step,$(CI_RECORD),global placement,$(MAKE) --no-print-directory gplace,)
+	$(call run_step,$(CI_RECORD),layout checks,$(MAKE) --no-print-directory ci-layout-checks,global placement)
+	$(call run_step,$(CI_RECORD),floorplan check,$(MAKE) --no-print-directory ci-floorplan-check,global placement)
+	$(call run_step,$(CI_RECORD),placed netlist equivalence,$(MAKE) --no-print-directory ci-equivalence,global placement)
+	$(call run_step,$(CI_RECORD),early sign-off,$(MAKE) --no-print-directory early,global placement)
+	$(call run_step,$(CI_RECORD),four-state reset check,$(MAKE) --no-print-directory reset-x-check,)
+	$(call report_steps,$(CI_RECORD))
+
+# Mutants run only once the bench passes on the RTL, since a failing bench
+# fails every mutant as well.
+FUNCTION_OUT = build/signoff/ci-function
+
+ci-function:
+	@if signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(FUNCTION_OUT) -j 4; then \
+	  signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(FUNCTION_OUT) -j 4; \
+	else \
+	  echo "mutants not run: the bench fails on the RTL"; \
+	  exit 1; \
+	fi
+
+# FOUR-STATE RESET CHECK
+# The RTL and the synthesized netlist, each from X with no control output
+# unknown after reset.
+RESET_X_DIR = $(CHECKS_DIR)/reset_x
+
+reset-x-check: $(SYNTH_DIR)/saguenay.v
+	@status=0; \
+	  SIMULATOR="$(RESET_X_RTL_SIMULATOR)" tclsh scripts/reset_x_check.tcl $(RESET_X_DIR)/rtl $(RTL_FILES) || status=1; \
+	  SIMULATOR="$(RESET_X_NETLIST_SIMULATOR)" tclsh scripts/reset_x_check.tcl $(RESET_X_DIR)/netlist $(SYNTH_DIR)/saguenay.v || status=1; \
+	  exit $$status
+
+# SCAN SHIFT
+scan-shift: $(FLOW_DIR)/final/saguenay.gds
+	SIMULATOR="$(SCAN_SHIFT_SIMULATOR)" tclsh scripts/scan_shift.tcl \
+	  $(FLOW_DIR)/final/saguenay.v $(FLOW_DIR)/scan/chains.txt $(CHECKS_DIR)/scan_shift
+
+# ACCUMULATOR LOOP SLACK
+# Reads sign-off's slow-corner SPEF when LOOP_SPEF names it, and otherwise
+# extracts the routed DEF itself.
+LOOP_SPEF =
+LOOP_DIR = $(CHECKS_DIR)/loop_slack
+
+loop-slack: $(FLOW_DIR)/final/saguenay.gds
+	mkdir -p $(LOOP_DIR)
+	LOOP_DEF=$(FLOW_DIR)/final/saguenay.def LOOP_SDC=constraints/func.sdc LOOP_SPEF=$(LOOP_SPEF) \
+	  LOOP_LIB_DIR=$(FLOW_LIB_DIR) LOOP_REPORT_DIR=$(LOOP_DIR) \
+	  $(LAYOUT_SCRIPT) scripts/loop_slack.tcl > $(LOOP_DIR)/loop_slack.log 2>&1; status=$$?; \
+	  grep -E "^(loop |parasitics|FAIL)" $(LOOP_DIR)/loop_slack.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^loop setup slack" $(LOOP_DIR)/loop_slack.log; then \
+	    tail -5 $(LOOP_DIR)/loop_slack.log; echo "FAIL loop slack: see $(LOOP_DIR)/loop_slack.log"; exit 1; fi
+
+# FLOORPLAN CHECK OF THE ROUTED LAYOUT
+floorplan-check: $(FLOW_DIR)/final/saguenay.gds
+	$(call run_floorplan_check,$(FLOW_DIR)/final/saguenay.odb,$(FLOW_DIR)/scan/chains.txt,$(CHECKS_DIR)/floorplan_check.txt)
+
+# HAND-OFF VIEWS
+# flow/write_views.tcl runs once per corner, each in a session of its own,
+# because a session with both corners loaded gives the fast view the slow
+# clock-to-output. It gets the routed database, the corner's name and
+# Liberty files, the constraints and the file to write. The slow session
+# also writes the LEF.
+VIEWS_DIR = build/views
+SLOW_VIEW_LIBS = $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(FLOW_MACRO_LIBS))
+FAST_VIEW_LIBS = $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(FLOW_MACRO_LIBS))
+
+# $(1) corner, $(2) Liberty files, $(3) LEF to write or empty
+define write_corner_view
+	VIEWS_DATABASE=$(FLOW_DIR)/final/saguenay.odb VIEWS_CORNER=$(1) VIEWS_LIBERTY="$(2)" \
+	  VIEWS_SDC=constraints/func.sdc VIEWS_LIB_OUTPUT=$(VIEWS_DIR)/saguenay_$(1).lib VIEWS_LEF_OUTPUT=$(3) \
+	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+	test -s $(VIEWS_DIR)/saguenay_$(1).lib || { echo "FAIL views: no $(1) Liberty written"; exit 1; }
+endef
+
+views: $(FLOW_DIR)/final/saguenay.gds
+	@test -f flow/write_views.tcl || { echo "FAIL views: flow/write_views.tcl does not exist yet"; exit 1; }
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	$(call write_corner_view,slow,$(SLOW_VIEW_LIBS),$(VIEWS_DIR)/saguenay.lef)
+	$(call write_corner_view,fast,$(FAST_VIEW_LIBS),)
+	test -s $(VIEWS_DIR)/saguenay.lef || { echo "FAIL views: no LEF written"; exit 1; }
+	cp $(FLOW_DIR)/final/saguenay.gds $(FLOW_DIR)/final/saguenay.v $(FLOW_DIR)/final/saguenay.sdc $(VIEWS_DIR)/
+
+# FULL SIGN-OFF
+# Every level from an empty build folder to GDS, then the sign-off command
+# and the project's own scripts. All of them run, and the summary lists each.
+SIGNOFF_OUT = build/signoff/saguenay
+SIGNOFF_RECORD = $(CHECKS_DIR)/signoff_steps.txt
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+
+signoff:
+	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT) $(CHECKS_DIR)
+	$(MAKE) --no-print-directory gds
+	@mkdir -p $(CHECKS_DIR) && : > $(SIGNOFF_RECORD)
+	$(call run_step,$(SIGNOFF_RECORD),synthesized netlist equivalence,$(MAKE) --no-print-directory equivalence,)
+	$(call run_step,$(SIGNOFF_RECORD),sign-off,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4,)
+	$(call run_step,$(SIGNOFF_RECORD),scan shift,$(MAKE) --no-print-directory scan-shift,)
+	$(call run_step,$(SIGNOFF_RECORD),four-state reset check,$(MAKE) --no-print-directory reset-x-check,)
+	$(call run_step,$(SIGNOFF_RECORD),floorplan check,$(MAKE) --no-print-directory floorplan-check,)
+	$(call run_step,$(SIGNOFF_RECORD),accumulator loop slack,$(MAKE) --no-print-directory loop-slack LOOP_SPEF=$(SIGNOFF_SPEF),)
+	@grep -h "^loop setup slack" $(LOOP_DIR)/loop_slack.log 2>/dev/null || true
+	$(call report_steps,$(SIGNOFF_RECORD))

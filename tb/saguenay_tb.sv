@@ -562,6 +562,15 @@ module saguenay_tb;
   localparam logic [7:0] KEPT_ADDRESSES [0:7] = '{IDENT, STATUS, BANDS, ENDMEMBERS, SEGMENT, THRESHOLD_LO,
                                                  THRESHOLD_HI, FOUND};
 
+  function automatic logic [15:0] kept(input logic [7:0] address);
+    foreach (KEPT_ADDRESSES[n]) begin
+      if (KEPT_ADDRESSES[n] == address) begin
+        return kept_values[n];
+      end
+    end
+    return 16'h0000;
+  endfunction
+
   task automatic snapshot_registers();
     foreach (KEPT_ADDRESSES[n]) begin
       ring_read(KEPT_ADDRESSES[n], kept_values[n]);
@@ -587,7 +596,7 @@ module saguenay_tb;
     bit lost;
 
     for (int n = 0; n < harmless_writes; n++) begin
-      ring_write(THRESHOLD_LO, kept_values[5], DONE);
+      ring_write(THRESHOLD_LO, kept(THRESHOLD_LO), DONE);
     end
 
     step = $sformatf("ring reset after %0d writes", harmless_writes);
@@ -598,7 +607,7 @@ module saguenay_tb;
         ring_rst_n <= #(DRIVE_DELAY) 1'b0;
       end
     join
-    if (!lost && (status != DONE || read_data !== kept_values[2])) begin
+    if (!lost && (status != DONE || read_data !== kept(BANDS))) begin
       fail($sformatf("read torn by the ring reset answered status %0d with %h", status, read_data));
     end
     if (lost) begin
@@ -627,7 +636,7 @@ module saguenay_tb;
     end
 
     check_kept(THRESHOLD_LO, 16'h5803);
-    ring_write(THRESHOLD_LO, kept_values[5], DONE);
+    ring_write(THRESHOLD_LO, kept(THRESHOLD_LO), DONE);
   endtask
 
   // Resend every line of the scene after its first, which the script sends

@@ -213,17 +213,24 @@ ci:
 	$(call run_step,$(CI_RECORD),four-state reset check,$(MAKE) --no-print-directory reset-x-check,)
 	$(call report_steps,$(CI_RECORD))
 
-# Mutants run only once the bench passes on the RTL, since a failing bench
-# fails every mutant as well.
+# Mutants run only once the bench passes on the RTL, since every mutant run
+# fails with it. Sign-off exits 0 on checks that the pending lists hold open,
+# so the step reads each check's own line, and an open check fails it too.
 FUNCTION_OUT = build/signoff/ci-function
+FUNCTION_LOG = $(CI_DIR)/function.log
+
+# $(1) checks
+define run_function_checks
+	@{ signoff run $(SIGNOFF_CONFIG) --only $(1) --out $(FUNCTION_OUT) -j 4; echo $$? > $(FUNCTION_LOG).status; } 2>&1 | tee $(FUNCTION_LOG)
+endef
+FUNCTION_FAILED = [ "$$(cat $(FUNCTION_LOG).status)" != 0 ] || grep -qE "^(FAIL|OPEN|ERROR) " $(FUNCTION_LOG)
 
 ci-function:
-	@if signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(FUNCTION_OUT) -j 4; then \
-	  signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(FUNCTION_OUT) -j 4; \
-	else \
-	  echo "mutants not run: the bench fails on the RTL"; \
-	  exit 1; \
-	fi
+	@mkdir -p $(CI_DIR)
+	$(call run_function_checks,lock$(comma)design$(comma)bench)
+	@if $(FUNCTION_FAILED); then echo "mutants not run: lock, design or bench did not pass"; exit 1; fi
+	$(call run_function_checks,lock$(comma)design$(comma)bench$(comma)mutants)
+	@if $(FUNCTION_FAILED); then exit 1; fi
 
 # FOUR-STATE RESET CHECK
 # The RTL and the synthesized netlist, each from X with no control output

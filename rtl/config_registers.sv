@@ -256,11 +256,13 @@ module config_registers (
   assign target_wdata = access_data;
 
   // STAGED CONFIGURATION
+  // Every gate stays open while the core is in reset, so that a reset that
+  // starts low at power-up still reaches the gated registers on a clock edge.
   logic staged_clk;
 
   clock_gate u_staged_gate (
     .clk       (clk),
-    .enable    (staged_write),
+    .enable    (staged_write | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (staged_clk)
   );
@@ -350,7 +352,7 @@ module config_registers (
 
   clock_gate u_active_gate (
     .clk       (clk),
-    .enable    (copy_now),
+    .enable    (copy_now | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (active_clk)
   );

@@ -178,6 +178,15 @@ module reflector_generator #(
     end
   end
 
+  read_data_on_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_history[VEC_LATENCY-1] |-> vec_valid);
+
+  start_only_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    start |-> state == STATE_IDLE);
+
+  start_arguments_legal: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    start |-> (bands[1:0] == 2'd0 && bands >= 8'd4 && bands <= 8'd128 && {3'd0, pivot} < bands));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vec_read <= 1'b0;
@@ -187,8 +196,6 @@ module reflector_generator #(
       read_word <= '0;
       buffer_valid <= 1'b0;
     end else begin
-      assert (vec_valid || !read_history[VEC_LATENCY-1]);
-
       vec_read <= 1'b0;
 
       if (start_accept) begin
@@ -240,9 +247,6 @@ module reflector_generator #(
       scale_pending <= 1'b0;
       scale_lane <= '0;
     end else begin
-      assert (!start || state == STATE_IDLE);
-      assert (!start || (bands[1:0] == 2'd0 && bands >= 8'd4 && bands <= 8'd128 && {3'd0, pivot} < bands));
-
       done <= 1'b0;
       u_write <= 1'b0;
       scale_pending <= 1'b0;

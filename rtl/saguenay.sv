@@ -693,7 +693,7 @@ module saguenay
 
     clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (lane_clock_enable),
+      .enable    (lane_clock_enable | !core_rst_n),
       .scan_en   (scan_en),
       .gated_clk (lane_clk)
     );

@@ -297,7 +297,10 @@ views: $(FLOW_DIR)/final/saguenay.gds
 # FULL SIGN-OFF
 # Every level from an empty build folder to GDS, then the sign-off command
 # and the project's own scripts. All of them run, and the summary lists each.
+# Sign-off counts as passed only on its SIGNOFF PASS line, since it also
+# exits 0 when the pending list holds checks open.
 SIGNOFF_OUT = build/signoff/saguenay
+SIGNOFF_LOG = $(CHECKS_DIR)/signoff.log
 SIGNOFF_RECORD = $(CHECKS_DIR)/signoff_steps.txt
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 
@@ -306,10 +309,11 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	@mkdir -p $(CHECKS_DIR) && : > $(SIGNOFF_RECORD)
 	$(call run_step,$(SIGNOFF_RECORD),synthesized netlist equivalence,$(MAKE) --no-print-directory equivalence,)
-	$(call run_step,$(SIGNOFF_RECORD),sign-off,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4,)
+	$(call run_step,$(SIGNOFF_RECORD),sign-off,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 2>&1 | tee $(SIGNOFF_LOG) && grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG),)
 	$(call run_step,$(SIGNOFF_RECORD),scan shift,$(MAKE) --no-print-directory scan-shift,)
 	$(call run_step,$(SIGNOFF_RECORD),four-state reset check,$(MAKE) --no-print-directory reset-x-check,)
 	$(call run_step,$(SIGNOFF_RECORD),floorplan check,$(MAKE) --no-print-directory floorplan-check,)
 	$(call run_step,$(SIGNOFF_RECORD),accumulator loop slack,$(MAKE) --no-print-directory loop-slack LOOP_SPEF=$(SIGNOFF_SPEF),)
+	@grep -h "^SIGNOFF " $(SIGNOFF_LOG) 2>/dev/null || true
 	@grep -h "^loop setup slack" $(LOOP_DIR)/loop_slack.log 2>/dev/null || true
 	$(call report_steps,$(SIGNOFF_RECORD))

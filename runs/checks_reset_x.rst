@@ -32,15 +32,10 @@ check itself, in the RTL and in the testbench.
 Assertions in the reflector generator
 -------------------------------------
 
-::
-
-   ERROR: rtl/reflector_generator.sv:190: [ProcAssertFail] immediate assertion failed
-          Time: 3635  Scope: reset_x_check.dut.u_generator
-   ERROR: rtl/reflector_generator.sv:243: [ProcAssertFail] immediate assertion failed
-   ERROR: rtl/reflector_generator.sv:244: [ProcAssertFail] immediate assertion failed
-   ERROR: rtl/reflector_generator.sv:190: [ProcAssertFail] immediate assertion failed
-          Time: 10905  Scope: reset_x_check.dut.u_generator
-   RESET X CHECK PASS: 400 cycles from reset with every control output known
+The simulator reports four failed immediate assertions in the reflector
+generator, at lines 190, 243 and 244 of its source, on the first two core
+edges (3.635 ns and 10.905 ns). The testbench then prints its PASS line. The
+simulator's lines are kept in the tool notes' log excerpts.
 
 ``reset_sync`` asserts the reset synchronously through two stages, so the
 reset that the generator sees is unknown up to the second core edge. An

@@ -120,8 +120,8 @@ Update (lane, every pass after pass 0)
   ``y' = y``.
 
 Reflection sum (kind s)
-  ``acc = sum over all bands of y'[i] * u[i]`` on Q22, saturated to s44 at
-  every step, and ``s = sat25(rnd(acc, 14))``. The factor 2 of ``s = 2 u.y``
+  ``acc = sum over all bands of y'[i] * u[i]`` on Q22, saturated to s44 after
+  every word, and ``s = sat25(rnd(acc, 14))``. The factor 2 of ``s = 2 u.y``
   is the 14 in place of 15.
 
 Energy sum (kind energy)
@@ -132,9 +132,10 @@ Score sum (kind score)
   ``acc = sum over i >= m of y'[i] * t[i]`` on Q6, saturated to s44, and
   ``score = sat32(rnd(acc, 6))``.
 
-The accumulator saturates to s44 after every addition, so the order of the
-additions is part of the definition. Band 0 comes first. In practice no sum
-at the specified input ranges reaches the limit.
+The accumulator adds the products of one word (four bands) exactly and
+saturates to s44 after each word, so the grouping is part of the definition.
+Word 0 comes first. In practice no sum at the specified input ranges reaches
+the limit.
 
 Mask start
   In training round k, m = k. In detection, m is the number of endmembers

@@ -65,10 +65,16 @@ def reciprocal(value):
 
 # SWEEPS
 
-def reflection_sum(y, u):
+def word_sum(terms):
+    """Sum of the terms, saturated to s44 after each word of four bands."""
     acc = 0
-    for band in range(len(y)):
-        acc = sat(acc + y[band] * u[band], 44)
+    for first in range(0, len(terms), 4):
+        acc = sat(acc + sum(terms[first:first + 4]), 44)
+    return acc
+
+
+def reflection_sum(y, u):
+    acc = word_sum([y[band] * u[band] for band in range(len(y))])
     return sat(rnd(acc, 14), 25)
 
 
@@ -77,17 +83,16 @@ def update(y, s, u):
 
 
 def energy_sum(y, mask_start):
-    acc = 0
-    for band in range(mask_start, len(y)):
+    terms = []
+    for band in range(len(y)):
         operand = sat(rnd(y[band], 1), 23)
-        acc = sat(acc + operand * operand, 44)
-    return acc
+        terms.append(operand * operand if band >= mask_start else 0)
+    return word_sum(terms)
 
 
 def score_sum(y, target, mask_start):
-    acc = 0
-    for band in range(mask_start, len(y)):
-        acc = sat(acc + y[band] * target[band], 44)
+    terms = [y[band] * target[band] if band >= mask_start else 0 for band in range(len(y))]
+    acc = word_sum(terms)
     return sat(rnd(acc, 6), 32)
 
 

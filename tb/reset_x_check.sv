@@ -68,10 +68,13 @@ module reset_x_check;
     rst_n <= 1'b1;
   end
 
-  // Outputs are judged from the fourth core edge of the reset on, when three
-  // ring edges have also passed.
+  // Outputs are judged once both reset synchronizers have acted: from the
+  // fourth core edge and the third ring edge of the reset on.
   initial begin
-    repeat (4) @(posedge clk);
+    fork
+      repeat (4) @(posedge clk);
+      repeat (3) @(posedge ring_clk);
+    join
     repeat (CHECK_CYCLES) begin
       @(negedge clk);
       checked++;

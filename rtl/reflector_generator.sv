@@ -120,7 +120,14 @@ module reflector_generator #(
 
   // LANE SELECTION
   assign select_lane = (state == STATE_PRODUCT_LOAD) ? pivot_band[1:0] : lane;
-  assign select_sample = buffer[24*select_lane +: 24];
+  always_comb begin
+    case (select_lane)
+      2'd0:    select_sample = buffer[23:0];
+      2'd1:    select_sample = buffer[47:24];
+      2'd2:    select_sample = buffer[71:48];
+      default: select_sample = buffer[95:72];
+    endcase
+  end
   assign select_magnitude = select_sample[23] ? (24'd0 - select_sample) : select_sample;
 
   assign band = {word[4:0], lane};
@@ -441,11 +448,15 @@ module reflector_generator #(
     if (!rst_n) begin
       u_data <= '0;
     end else begin
-      if (scale_pending) begin
-        u_data[16*scale_lane +: 16] <= scale_value;
-      end
-      if (state == STATE_LANE && lane_ready && lane_zero) begin
-        u_data[16*lane +: 16] <= '0;
+      // Lanes are written by constant index: an index scaled inside the
+      // part-select was cut to the lane's width by one synthesis front end.
+      for (int index = 0; index < 4; index++) begin
+        if (scale_pending && scale_lane == 2'(index)) begin
+          u_data[16*index +: 16] <= scale_value;
+        end
+        if (state == STATE_LANE && lane_ready && lane_zero && lane == 2'(index)) begin
+          u_data[16*index +: 16] <= '0;
+        end
       end
     end
   end

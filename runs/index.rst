@@ -1,0 +1,27 @@
+Runs
+====
+
+One row per run that decided something. Slacks are in ns at the slow corner
+for setup and the worst corner for hold. "Flow" figures come from the layout
+flow's own timing on its estimated parasitics, "sign-off" figures from the
+sign-off command on extracted parasitics. Area is the standard-cell area
+without the 613,430 um2 of SRAM macros.
+
+========================= ========== ============ ============== ========== ========= ======== ====== ===========
+Run                       Commit     Stage        WNS            TNS        Hold      Overflow DRC    Cell area
+========================= ========== ============ ============== ========== ========= ======== ====== ===========
+accumulator loop, unit    a4957d0    synthesis    +0.08 at 4.6   --         --        --       --     --
+first layout, run 3       c5202d0    GDS          +0.27 flow     0          met flow  0        0      --
+first layout, run 4       dd05e94    GDS          +0.219 sign-off 0         +0.049    0        0      546,110
+first layout, run 5       e40d6fc    GDS          +0.443 sign-off 0         +0.009    0        0      545,739
+lanes sizing, 4 and 2     59f5a13    synthesis    -0.648 ideal   --         --        --       --     545,739 / 387,820
+========================= ========== ============ ============== ========== ========= ======== ====== ===========
+
+Records:
+
+* ``accumulator_loop.rst``: the loop and one lane synthesized alone.
+* ``first_layout.rst``: the first layouts of the whole block.
+* ``synthesis_lanes.rst``: cell count with four and with two lanes.
+* ``checks_ci.rst``, ``checks_reset_x.rst``, ``checks_scan_shift.rst``,
+  ``checks_loop_slack.rst``: the project's own checks, each seen to fail once.
+* ``function_checks.rst``: testbench, coverage and mutants.

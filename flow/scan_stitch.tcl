@@ -300,3 +300,6 @@ foreach index [lsort -integer [dict keys $ordered_chains]] {
   puts "scan stitch: chain $index on $clock, [llength $flops] flops"
 }
 close $chain_file
+
+# The output buffers are new cells: tie their supply pins to the grid
+global_connect

@@ -35,11 +35,10 @@ export LOAD_ADDITIONAL_FILES = 0
 export NUM_CORES = 4
 
 # FLOORPLAN
-# The netlist has no scan flops or port buffers yet when the core is sized.
-# They add about 9% to the cells and macros together, so 47.5% here gives the
-# planned 52% at global placement.
-export CORE_UTILIZATION = 47.5
-export CORE_ASPECT_RATIO = 0.25
+# A 4:1 die with a core of 206 rows, 24 sites and 3 rows in from each edge.
+# The floorplan note derives both from the synthesized area at 52%.
+export DIE_AREA = 0 0 3205.44 801.36
+export CORE_AREA = 11.52 11.34 3193.92 790.02
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/io_placement.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_placement.tcl

@@ -42,6 +42,9 @@ export CORE_AREA = 11.52 11.34 3193.92 790.02
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/io_placement.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_placement.tcl
+# The macro script draws every halo as a hard blockage. The macro placer's own
+# halos would add soft blockages of 40 um, which close the target's pin channel.
+export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 
@@ -58,8 +61,9 @@ export GPL_TIMING_DRIVEN = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree builder spends skew on timing unless bounded, and port registers
 # must stay within 500 ps of the mean arrival. Leaf clusters keep to the
-# library's fanout limit of 8.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.45 -max_sink_slew 0.2
+# library's fanout limit of 8, and to 100 um, so that no cluster spans the raw
+# pixel macro between the pin channel and the lanes.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_skew 0.45 -max_sink_slew 0.2
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -55,7 +55,7 @@ if {$block_count != [llength $srams]} {
 # The pin zones match the pin placement, and each row starts one halo east of its zone.
 set halo 40.0              ;# toward logic rows
 set channel_halo 5.0       ;# target and raw faces of the pin channel
-set channel_min 50.0
+set channel_min 70.0       ;# at 10 rows the channel's east end overflowed
 set pixel_zone 360.0       ;# pixel and replay pins, north-west
 set result_zone 340.0      ;# result pins, south-west
 set stack_spacing [expr {2 * $halo}]   ;# leaves the channel's east mouth open
@@ -182,6 +182,127 @@ keep_out $block $raw_pixels [list $halo $halo $halo $channel_halo] $core_box $db
 foreach inst [concat [list $reflector_even $reflector_odd] $residuals] {
   keep_out $block $inst [list $halo $halo $halo $halo] $core_box $dbu $sliver
 }
+
+# TARGET READ BUFFERS
+# The ring read path loads each A_DOUT with a mux input next to another lane's bit, up to
+# 600 um away, which no read pin drives within its limit. Every read pin therefore drives
+# one buffer of its own, fixed under the pin in the channel's top free row. The buffer and
+# the read net are held, because buffers that later steps put on a read net join no group.
+set read_master [[ord::get_db] findMaster sg13g2_buf_4]
+set read_buffers {}
+foreach iterm [$target getITerms] {
+  set pin [[$iterm getMTerm] getName]
+  set net [$iterm getNet]
+  if {![regexp {^A_DOUT\[(\d+)\]$} $pin -> bit] || $net eq "NULL"} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $read_master target_read_buffer_$bit]
+  set buffered [odb::dbNet_create $block target_read_$bit]
+  foreach load [$net getITerms] {
+    if {[$load getInst] ne $target} {
+      $load disconnect
+      $load connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  set pin_box [$iterm getBBox]
+  lappend read_buffers [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $buffer]
+}
+
+# Rows under the whole target, top row first. A buffer that would overlap its western
+# neighbour goes one row down.
+set read_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= round(($raw_top + $channel_halo) * $dbu) && [$box yMax] <= round(($target_bottom - $channel_halo) * $dbu) &&
+      [$box xMin] <= round($target_left * $dbu) && [$box xMax] >= round($target_right * $dbu)} {
+    lappend read_rows [list [$box yMin] [$row getOrient] [lindex [$row getOrigin] 0] [[$row getSite] getWidth]]
+  }
+}
+set read_rows [lsort -integer -decreasing -index 0 $read_rows]
+if {[llength $read_rows] < 2} {
+  error "macro placement: the pin channel has [llength $read_rows] rows under the target"
+}
+set row_ends [lrepeat [llength $read_rows] 0]
+foreach item [lsort -integer -index 0 $read_buffers] {
+  lassign $item pin_x buffer
+  set width [[$buffer getMaster] getWidth]
+  set placed 0
+  for {set index 0} {$index < [llength $read_rows]} {incr index} {
+    lassign [lindex $read_rows $index] row_y orient origin_x site_width
+    set x [expr {$origin_x + round(($pin_x - $width / 2.0 - $origin_x) / $site_width) * $site_width}]
+    if {$x >= [lindex $row_ends $index]} {
+      $buffer setOrient $orient
+      $buffer setLocation $x $row_y
+      $buffer setPlacementStatus FIRM
+      lset row_ends $index [expr {$x + $width}]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "macro placement: no room under the target for [$buffer getName]"
+  }
+}
+
+# TARGET PIN REGISTERS
+# The cells on the target's pins are fenced into the pin channel: the registers, gates and
+# ties on the pins' nets, and the registers behind one buffer, such as the read buffers.
+# The ring read mux behind the read buffers stays free, so that it can stand by the ring
+# station. Buffers that repair puts behind a cell of the channel join its group.
+proc registers_beyond {inst} {
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set master [[$other getInst] getMaster]
+      if {[$other getInst] ne $inst && [$master isSequential] && [$master getType] ne "BLOCK"} {
+        lappend cells [$other getInst]
+      }
+    }
+  }
+  return $cells
+}
+
+set pin_cells {}
+foreach iterm [$target getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "A_CLK"} {
+    continue
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {$inst eq $target} {
+      continue
+    }
+    lappend pin_cells $inst
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend pin_cells {*}[registers_beyond $inst]
+    }
+  }
+}
+set pin_cells [lsort -unique $pin_cells]
+
+set channel_box [list [expr {$target_left - $halo}] [expr {$raw_top + $channel_halo}] \
+                   [expr {$target_right + $halo}] [expr {$target_bottom - $channel_halo}]]
+set region [odb::dbRegion_create $block target_pin_channel]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $channel_box {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region target_pin_channel]
+set pin_cell_area 0.0
+foreach inst $pin_cells {
+  $group addInst $inst
+  set master [$inst getMaster]
+  set pin_cell_area [expr {$pin_cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+}
+set channel_area [expr {([lindex $channel_box 2] - [lindex $channel_box 0]) * ([lindex $channel_box 3] - [lindex $channel_box 1])}]
+puts [format "macro pin channel: %d cells, %.0f um2 in %.0f um2" [llength $pin_cells] $pin_cell_area $channel_area]
 
 # REPORT
 foreach inst $srams {

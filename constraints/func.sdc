@@ -15,13 +15,15 @@ set_timing_derate -late -net_delay 1.05
 
 # MODE
 # Scan shift and test mode are off in functional operation. The layout flow
-# sets SCAN_PINS_FREE to leave both pins free, so that the same run repairs
-# the shift paths' hold as well.
+# sets SCAN_PINS_FREE to leave scan_en free, so that the same run repairs the
+# shift paths' hold as well. test_mode stays low there too, because in shift
+# it only holds the resets inactive, and left free it gave the flow a path
+# from the port into the reset tree that neither mode times.
+# test_mode is low outside scan test
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(SCAN_PINS_FREE)] || !$::env(SCAN_PINS_FREE)} {
   # scan_en is low outside scan shift
   set_case_analysis 0 [get_ports scan_en]
-  # test_mode is low outside scan test
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 # PORT ELECTRICAL
@@ -32,6 +34,14 @@ set_load 0.020 [all_outputs]
 # The kit's views give A_DOUT a limit of 6.4e-14 pF, a slip of units. The read
 # pins are held to 0.064 pF, the top of their own delay tables.
 set_max_capacitance 0.064 [get_pins {*/A_DOUT[*]}]
+
+# SRAM INPUT HOLD
+# Layout only. Hold is repaired before detailed routing, and the routed SRAM
+# inputs came out up to 70 ps faster than their estimate, so the SRAM clock
+# pins carry the flow's SRAM_HOLD_MARGIN on top of the hold uncertainty.
+if {[info exists ::env(SRAM_HOLD_MARGIN)]} {
+  set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] [get_pins {*/A_CLK}]
+}
 
 # CORE CLOCK INTERFACES
 source /opt/signoff/sdc.tcl

@@ -66,6 +66,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_skew 0.45 -max_sink_slew 0.2
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Hold into the SRAM inputs is repaired with this much more, which the
+# functional constraints add at the SRAM clock pins.
+export SRAM_HOLD_MARGIN = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal1

@@ -26,11 +26,19 @@ if {[file extension $::env(LAYOUT)] eq ".odb"} {
 }
 
 # PICTURE
-# Signal wires hide the floorplan at this size, so the picture shows macros, cells, pins
-# and the grid.
+# Wires, the grid and fill hide the floorplan at this size, so the picture shows the macros,
+# the placed cells, the pin channel and the pins.
 set width 1200
 if {[info exists ::env(IMAGE_WIDTH)]} {
   set width $::env(IMAGE_WIDTH)
 }
-save_image -width $width -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-  -display_option {Misc/Instances/Names false} $::env(IMAGE)
+set options {}
+foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground {Instances/Physical/Fill cell} Misc/Instances/Names} {
+  lappend options -display_option [list $control false]
+}
+set drawing [file rootname $::env(IMAGE)].full.png
+save_image -width $width {*}$options $drawing
+
+# A palette of 16 colours keeps the picture small enough to commit.
+exec convert $drawing -colors 16 PNG8:$::env(IMAGE)
+file delete $drawing

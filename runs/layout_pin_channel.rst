@@ -94,6 +94,14 @@ tightest area of the global route is at the raw macro's north-east corner, at
 after global placement and after routing, the layout checks pass, the placed
 netlist is equivalent to the RTL, and early sign-off passes.
 
+With the read buffers in place, the floorplan check's pin channel line would
+pass on the buffers alone, so it now follows each buffer on a read pin to the
+registers that it loads. It reads 128 loads and registers on run 11. With
+``target_data_reg[5]`` moved out of the channel in a copy of that placement it
+fails, as it should::
+
+   FAIL pin-channel  1 of 128 A_DOUT loads and their registers outside the channel, such as target_data_reg\[5\]$_DFF_P_
+
 Not run
 -------
 

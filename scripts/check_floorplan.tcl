@@ -240,7 +240,8 @@ report keep-outs [expr {[llength $problems] == 0}] \
 
 # TARGET PIN CHANNEL
 # The cells that load the target's read data must stand in the channel or at its mouths,
-# or the A_DOUT pins miss their capacitance limit.
+# or the A_DOUT pins miss their capacitance limit. Behind a buffer on a read pin, the
+# registers that it loads are the target's pin registers and must stand there too.
 if {[info exists macro_of(u_target)] && [info exists macro_of(u_raw_pixels)]} {
   set target_box [$macro_of(u_target) getBBox]
   set channel_left [expr {[$target_box xMin] - $halo * $dbu}]
@@ -253,11 +254,22 @@ if {[info exists macro_of(u_target)] && [info exists macro_of(u_raw_pixels)]} {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
+    set cells {}
     foreach load [[$iterm getNet] getITerms] {
       set inst [$load getInst]
       if {$inst eq $macro_of(u_target)} {
         continue
       }
+      lappend cells $inst
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        foreach next [[[$inst findITerm X] getNet] getITerms] {
+          if {[[[$next getInst] getMaster] isSequential] && [$next isInputSignal]} {
+            lappend cells [$next getInst]
+          }
+        }
+      }
+    }
+    foreach inst $cells {
       incr loads
       set box [$inst getBBox]
       if {[$box xMin] < $channel_left || [$box xMax] > $channel_right || [$box yMin] < $channel_bottom || [$box yMax] > $channel_top} {
@@ -266,7 +278,7 @@ if {[info exists macro_of(u_target)] && [info exists macro_of(u_raw_pixels)]} {
     }
   }
   report pin-channel [expr {$loads > 0 && [llength $outside] == 0}] \
-    [expr {[llength $outside] ? "[llength $outside] of $loads A_DOUT loads outside the channel, such as [lindex $outside 0]" : "$loads A_DOUT loads, all in the channel"}]
+    [expr {[llength $outside] ? "[llength $outside] of $loads A_DOUT loads and their registers outside the channel, such as [lindex $outside 0]" : "$loads A_DOUT loads and their registers, all in the channel"}]
 } else {
   report pin-channel 0 "the target or the raw memory is missing"
 }

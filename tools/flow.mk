@@ -116,3 +116,12 @@ define report_tool_versions
 	@poppy --version
 	@eqcheck --version
 endef
+
+# LAYOUT PICTURE
+# $(1) routed DEF, $(2) PNG to write
+define draw_layout
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(1) IMAGE=$(2) \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  ADDITIONAL_LEFS="$(wildcard $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_*.lef)" \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+endef

@@ -32,7 +32,7 @@ include tools/flow.mk
 
 .PHONY: all synth synth-sizing floorplan gplace place cts route gds equivalence early versions FORCE
 .PHONY: ci-flow ci-layout-checks ci-floorplan-check ci-equivalence
-.PHONY: ci ci-function reset-x-check scan-shift loop-slack floorplan-check signoff views
+.PHONY: ci ci-function reset-x-check scan-shift loop-slack floorplan-check signoff views feed-points picture
 .DEFAULT_GOAL := all
 all: gds equivalence
 
@@ -278,8 +278,9 @@ FAST_VIEW_LIBS = $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fa
 
 # $(1) corner, $(2) Liberty files, $(3) LEF to write or empty
 define write_corner_view
-	VIEWS_DATABASE=$(FLOW_DIR)/final/saguenay.odb VIEWS_CORNER=$(1) VIEWS_LIBERTY="$(2)" \
-	  VIEWS_SDC=constraints/func.sdc VIEWS_LIB_OUTPUT=$(VIEWS_DIR)/saguenay_$(1).lib VIEWS_LEF_OUTPUT=$(3) \
+	VIEW_DATABASE=$(FLOW_DIR)/final/saguenay.odb VIEW_CORNER=$(1) VIEW_LIBERTY="$(2)" \
+	  VIEW_SDC=constraints/func.sdc VIEW_DIR=$(VIEWS_DIR) VIEW_LEF=$(3) \
+	  EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
 	test -s $(VIEWS_DIR)/saguenay_$(1).lib || { echo "FAIL views: no $(1) Liberty written"; exit 1; }
 endef
@@ -291,7 +292,17 @@ views: $(FLOW_DIR)/final/saguenay.gds
 	$(call write_corner_view,slow,$(SLOW_VIEW_LIBS),$(VIEWS_DIR)/saguenay.lef)
 	$(call write_corner_view,fast,$(FAST_VIEW_LIBS),)
 	test -s $(VIEWS_DIR)/saguenay.lef || { echo "FAIL views: no LEF written"; exit 1; }
-	cp $(FLOW_DIR)/final/saguenay.gds $(FLOW_DIR)/final/saguenay.v $(FLOW_DIR)/final/saguenay.sdc $(VIEWS_DIR)/
+	cp $(FLOW_DIR)/final/saguenay.gds $(FLOW_DIR)/final/saguenay.v $(VIEWS_DIR)/
+	cp $(VIEWS_DIR)/saguenay_slow.spef $(VIEWS_DIR)/saguenay.spef
+	cp constraints/func.sdc $(VIEWS_DIR)/saguenay.sdc
+
+# FEED POINTS AND PICTURE
+# Both are committed, and both are made from the routed layout.
+feed-points: $(FLOW_DIR)/final/saguenay.gds
+	LAYOUT=$(FLOW_DIR)/final/saguenay.odb FEED_POINTS=signoff/power.toml $(LAYOUT_SCRIPT) scripts/feed_points.tcl
+
+picture: $(FLOW_DIR)/final/saguenay.gds
+	$(call draw_layout,$(FLOW_DIR)/final/saguenay.def,doc/layout.png)
 
 # FULL SIGN-OFF
 # Every level from an empty build folder to GDS, then the sign-off command

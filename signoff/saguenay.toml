@@ -1,4 +1,4 @@
-include = "signoff/saguenay.limits.toml"
+include = ["signoff/saguenay.limits.toml", "signoff/power.toml"]
 design = "design.json"
 
 [files]

@@ -310,6 +310,8 @@ picture: $(FLOW_DIR)/final/saguenay.gds
 # Sign-off counts as passed only on its SIGNOFF PASS line, since it also
 # exits 0 when the pending list holds checks open.
 SIGNOFF_OUT = build/signoff/saguenay
+# make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS =
 SIGNOFF_LOG = $(CHECKS_DIR)/signoff.log
 SIGNOFF_RECORD = $(CHECKS_DIR)/signoff_steps.txt
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
@@ -319,7 +321,7 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	@mkdir -p $(CHECKS_DIR) && : > $(SIGNOFF_RECORD)
 	$(call run_step,$(SIGNOFF_RECORD),synthesized netlist equivalence,$(MAKE) --no-print-directory equivalence,)
-	$(call run_step,$(SIGNOFF_RECORD),sign-off,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 2>&1 | tee $(SIGNOFF_LOG) && grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG),)
+	$(call run_step,$(SIGNOFF_RECORD),sign-off,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) && grep -q "^SIGNOFF PASS" $(SIGNOFF_LOG),)
 	$(call run_step,$(SIGNOFF_RECORD),scan shift,$(MAKE) --no-print-directory scan-shift,)
 	$(call run_step,$(SIGNOFF_RECORD),four-state reset check,$(MAKE) --no-print-directory reset-x-check,)
 	$(call run_step,$(SIGNOFF_RECORD),floorplan check,$(MAKE) --no-print-directory floorplan-check,)

@@ -15,6 +15,10 @@ first layout, run 3       c5202d0    GDS          +0.27 flow     0          met 
 first layout, run 4       dd05e94    GDS          +0.219 sign-off 0         +0.049    0        0      546,110
 first layout, run 5       e40d6fc    GDS          +0.443 sign-off 0         +0.009    0        0      545,739
 lanes sizing, 4 and 2     59f5a13    synthesis    -0.648 ideal   --         --        --       --     545,739 / 387,820
+layout pin channel, run 2 59f5a13    GDS          not run        --         not run   3,492    0      --
+layout outline, run 4     2a89907    GDS          +0.056 sign-off 0         +0.029    3,512    0      --
+first whole sign-off      178ce9c    sign-off     +0.301 sign-off 0         -0.011    --       0      679,150
+layout run 11             8fc0786    GDS          +0.460 sign-off 0         +0.072    1,488    0      678,580
 ========================= ========== ============ ============== ========== ========= ======== ====== ===========
 
 Records:
@@ -25,3 +29,9 @@ Records:
 * ``checks_ci.rst``, ``checks_reset_x.rst``, ``checks_scan_shift.rst``,
   ``checks_loop_slack.rst``: the project's own checks, each seen to fail once.
 * ``function_checks.rst``: testbench, coverage and mutants.
+* ``layout_outline.rst``, ``layout_pin_channel.rst``, ``layout_hold.rst``:
+  the 4:1 outline, the target pin channel and hold into the SRAMs.
+* ``signoff_first.rst``: the first whole sign-off run.
+
+Overflow is the global router's count of overflowing tracks. Runs with
+overflow still routed with no violation.

@@ -534,6 +534,8 @@ module saguenay_tb;
   endtask
 
   // RESETS
+  int          answered_at_reset = 0;          // answered accesses counted up to the last reset
+
   // A transfer can still complete on the second edge that sees rst_n low, so
   // the line and result bookkeeping restarts after that edge.
   task automatic core_reset(input int edges);
@@ -545,6 +547,38 @@ module saguenay_tb;
     u_checker.drop_pending();
     repeat (edges - 2) @(posedge clk);
     rst_n <= #(DRIVE_DELAY) 1'b1;
+    answered_at_reset = u_ring.answered;
+  endtask
+
+  // Both resets overlap, each for more than three cycles of its own clock,
+  // and are released in either order. The access that follows starts in the
+  // first ring cycle after the later release. Its header may be ignored
+  // there and its data word taken as a header, so the written values read
+  // as requests to this station and are not forwarded.
+  task automatic both_resets(input bit ring_first, output logic [15:0] read_data);
+    @(posedge ring_clk);
+    ring_rst_n <= #(DRIVE_DELAY) 1'b0;
+    @(posedge clk);
+    rst_n <= #(DRIVE_DELAY) 1'b0;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    drop_next_line = 1'b1;
+    u_checker.drop_pending();
+    repeat (4) @(posedge ring_clk);
+
+    if (ring_first) begin
+      ring_rst_n <= #(DRIVE_DELAY) 1'b1;
+      repeat (5) @(posedge clk);
+      rst_n <= #(DRIVE_DELAY) 1'b1;
+      @(posedge ring_clk);
+    end else begin
+      @(posedge clk);
+      rst_n <= #(DRIVE_DELAY) 1'b1;
+      repeat (5) @(posedge ring_clk);
+      ring_rst_n <= #(DRIVE_DELAY) 1'b1;
+    end
+    answered_at_reset = u_ring.answered;
+    ring_until_done(1'b1, THRESHOLD_LO, ring_first ? 16'h5806 : 16'h5007, read_data);
   endtask
 
   task automatic check_defaults();
@@ -722,6 +756,18 @@ module saguenay_tb;
       fail($sformatf("STATUS reads %h after the core reset, expected DEFAULTS alone", read_data));
     end
     check_defaults();
+
+    // A read ignores its data word, even one with every sticky bit set.
+    step = "STATUS read and written after the core reset";
+    ring_access(1'b0, STATUS, 16'h003F, status, read_data);
+    if (status != DONE || (read_data & 16'h003F) !== 16'h0020) begin
+      fail($sformatf("STATUS read with data word 003F answered status %0d with %h", status, read_data));
+    end
+    repeat (20) @(posedge clk);
+    ring_expect(STATUS, 16'h0020, 16'h003F);
+    ring_write(STATUS, 16'h0000, DONE);
+    ring_expect(STATUS, 16'h0020, 16'h003F);
+
     ring_write(STATUS, 16'h0020, DONE);
     ring_expect(STATUS, 16'h0000, 16'h003F);
     step = "not-scored lines after the core reset";
@@ -782,6 +828,25 @@ module saguenay_tb;
       check_defaults();
     end
 
+    // BOTH RESETS TOGETHER
+    // Each pair of resets follows an odd count of accesses answered since the
+    // last reset. A crossing that signals by toggling is then left in its odd
+    // state, which the resets must clear.
+    for (int ring_first = 0; ring_first <= 1; ring_first++) begin
+      step = ring_first ? "both resets, ring released first" : "both resets, core released first";
+      ring_write(SEGMENT, 16'h0071, DONE);
+      if ((u_ring.answered - answered_at_reset) % 2 == 0) begin
+        ring_expect(SEGMENT, 16'h0071, 16'hFFFF);
+      end
+      $display("note: both resets after %0d answered accesses", u_ring.answered - answered_at_reset);
+      both_resets(ring_first[0], read_data);
+      ring_expect(THRESHOLD_LO, ring_first ? 16'h5806 : 16'h5007, 16'hFFFF);
+      ring_expect(SEGMENT, 16'd1024, 16'hFFFF);
+      ring_expect(STATUS, 16'h0020, 16'h003F);
+      ring_write(THRESHOLD_LO, 16'hFFFF, DONE);
+      check_defaults();
+    end
+
     // SCENE AGAIN FROM A CORE RESET
     step = "scene after the resets";
     predicting = 1'b0;
@@ -802,6 +867,8 @@ module saguenay_tb;
     logic [15:0] threshold_value;
     logic [15:0] status_value;
     logic [15:0] read_data;
+    logic [15:0] test_value;
+    int status;
     int last_line_start;
     int segments;
     int words;
@@ -878,6 +945,28 @@ module saguenay_tb;
     u_ring.forward_check(16'h5C02, 16'h0000, 2);
     u_ring.forward_check(16'h0A11, 16'h0000, 1);
     ring_expect(BANDS, bands_value, 16'hFFFF);
+
+    step = "frames for other stations next to an access";
+    for (int gap = 0; gap <= 3; gap++) begin
+      for (int leading = 0; leading <= 1; leading++) begin
+        test_value = 16'h1100 + 16'(gap * 2 + leading);
+        u_ring.access_in_traffic(1'b1, THRESHOLD_LO, test_value, leading, gap, status, read_data);
+        if (status != DONE) begin
+          fail($sformatf("write of %h in traffic answered status %0d", test_value, status));
+        end
+        u_ring.access_in_traffic(1'b0, THRESHOLD_LO, 16'h5803, leading, gap, status, read_data);
+        if (status != DONE || read_data !== test_value) begin
+          fail($sformatf("read in traffic answered status %0d with %h, expected %h", status, read_data, test_value));
+        end
+      end
+    end
+    $display("note: responses in traffic: %0d held behind a forwarded frame, %0d followed by one, %0d frames lost",
+             u_ring.held_responses, u_ring.followed_responses, u_ring.lost_frames);
+    if (u_ring.held_responses == 0) begin
+      fail("no response met a forwarded frame's data word, so the hold was not tried");
+    end
+    ring_write(THRESHOLD_LO, threshold_value, DONE);
+    ring_expect(THRESHOLD_LO, threshold_value, 16'hFFFF);
 
     repeat (2000) @(posedge clk);
     if (u_source.segments_sent != segments || u_checker.received != words) begin

@@ -35,6 +35,12 @@ module result_checker #(
 
   logic [64:0] got;
 
+  // Free running: words are counted by kind and not compared, for traffic
+  // whose scores the bench cannot predict.
+  logic        free_running = 1'b0;
+  int          free_line_words = 0;
+  int          free_member_words = 0;
+
   initial begin
     result_ready = 1'b0;
   end
@@ -95,7 +101,14 @@ module result_checker #(
     if (result_valid === 1'b1 && result_ready) begin
       got = {result_last, result_data};
       last_move_cycle = cycle;
-      if (received >= expected_count) begin
+      if (free_running) begin
+        if (result_data[63:60] == 4'h2) begin
+          free_line_words++;
+        end
+        if (result_data[63:60] == 4'h3) begin
+          free_member_words++;
+        end
+      end else if (received >= expected_count) begin
         fail($sformatf("unexpected word %0d: last %b data %h", received, result_last, result_data));
       end else if (((got ^ expected_words[received]) & expected_masks[received]) !== '0) begin
         fail($sformatf("word %0d: got last %b data %h, expected last %b data %h (mask %h)", received,

@@ -413,6 +413,79 @@ module saguenay_tb;
     end
   endtask
 
+  // TRAINING UNDER LIVE TRAFFIC
+  // A training started while live lines keep coming must raise its replay
+  // requests inside live lines, which the controller finishes first. The
+  // scores of lines that straddle the training are not predicted, so the
+  // checker counts words by kind: one line word for every line, and one
+  // endmember block for every endmember found.
+  int          requests_inside_line = 0;
+  logic        previous_request = 1'b0;
+
+  always @(posedge clk) begin
+    if (replay_req === 1'b1 && previous_request !== 1'b1 && u_source.line_open) begin
+      requests_inside_line++;
+    end
+    previous_request = replay_req;
+  end
+
+  task automatic run_training_under_traffic();
+    int lines_before;
+    int line_words;
+    logic [15:0] found;
+    bit training_over;
+    longint limit;
+
+    step = "training under live traffic";
+    u_checker.free_running = 1'b1;
+    lines_before = u_source.lines_closed;
+    requests_inside_line = 0;
+    training_over = 1'b0;
+
+    fork
+      begin
+        while (!training_over) begin
+          if (u_source.live_index >= u_source.live_limit) begin
+            resend_lines();
+          end
+          @(posedge clk);
+        end
+      end
+      begin
+        ring_write(ENDMEMBERS, 16'd2, DONE);
+        staged_endmembers = 2;
+        ring_write(CONTROL, 16'h0003, DONE);
+        active_endmembers = 2;
+        wait_training();
+        training_over = 1'b1;
+      end
+    join
+
+    wait (u_source.live_index >= u_source.live_limit && !u_source.line_open);
+    limit = cycle + 200000;
+    line_words = u_source.lines_closed - lines_before;
+    while (u_checker.free_line_words < line_words && cycle < limit) begin
+      @(posedge clk);
+    end
+
+    if (u_checker.free_line_words != line_words) begin
+      fail($sformatf("%0d line words for %0d lines sent around the training", u_checker.free_line_words,
+                     line_words));
+    end
+    ring_read(FOUND, found);
+    if (u_checker.free_member_words != int'(found)) begin
+      fail($sformatf("%0d endmember blocks for FOUND = %0d", u_checker.free_member_words, found));
+    end
+    if (requests_inside_line == 0) begin
+      fail("no replay request came inside a live line, so the case was not exercised");
+    end
+    $display("note: %0d replay requests inside live lines, %0d lines around the training",
+             requests_inside_line, line_words);
+
+    // The counted words stand in for the expected list from here on
+    u_checker.expected_count = u_checker.received;
+  endtask
+
   // LINE ACCOUNTING
   // The first line that ends after a core reset is dropped by the unpacker.
   // Every other line gives one line block, and while no reflector set is
@@ -1156,6 +1229,9 @@ module saguenay_tb;
       play_script();
       if (test_name == "reconfig") begin
         run_register_extras();
+      end
+      if (test_name == "stalls") begin
+        run_training_under_traffic();
       end
     end
     finish_run();

@@ -40,6 +40,7 @@ module result_checker #(
   logic        free_running = 1'b0;
   int          free_line_words = 0;
   int          free_member_words = 0;
+  logic        free_scored [$];                  // line words in order: 1 if scored
 
   initial begin
     result_ready = 1'b0;
@@ -104,6 +105,7 @@ module result_checker #(
       if (free_running) begin
         if (result_data[63:60] == 4'h2) begin
           free_line_words++;
+          free_scored.push_back(!result_data[59]);
         end
         if (result_data[63:60] == 4'h3) begin
           free_member_words++;

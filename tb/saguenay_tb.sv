@@ -421,17 +421,40 @@ module saguenay_tb;
   // endmember block for every endmember found.
   int          requests_inside_line = 0;
   logic        previous_request = 1'b0;
+  longint      first_request_cycle = -1;
+  longint      last_release_cycle = -1;
+  longint      line_start_cycles [$];           // first beat of each live line that closes
+  longint      open_line_start = -1;
 
   always @(posedge clk) begin
-    if (replay_req === 1'b1 && previous_request !== 1'b1 && u_source.line_open) begin
-      requests_inside_line++;
+    if (replay_req === 1'b1 && previous_request !== 1'b1) begin
+      if (u_source.line_open) begin
+        requests_inside_line++;
+      end
+      if (first_request_cycle < 0) begin
+        first_request_cycle = cycle;
+      end
+    end
+    if (replay_req !== 1'b1 && previous_request === 1'b1) begin
+      last_release_cycle = cycle;
     end
     previous_request = replay_req;
+
+    if (pixel_valid === 1'b1 && pixel_ready === 1'b1 && replay_ack !== 1'b1) begin
+      if (open_line_start < 0) begin
+        open_line_start = cycle;
+      end
+      if (pixel_last === 1'b1) begin
+        line_start_cycles.push_back(open_line_start);
+        open_line_start = -1;
+      end
+    end
   end
 
   task automatic run_training_under_traffic();
     int lines_before;
     int line_words;
+    int inside_training;
     logic [15:0] found;
     bit training_over;
     longint limit;
@@ -439,7 +462,9 @@ module saguenay_tb;
     step = "training under live traffic";
     u_checker.free_running = 1'b1;
     lines_before = u_source.lines_closed;
+    line_start_cycles.delete();
     requests_inside_line = 0;
+    first_request_cycle = -1;
     training_over = 1'b0;
 
     fork
@@ -479,8 +504,29 @@ module saguenay_tb;
     if (requests_inside_line == 0) begin
       fail("no replay request came inside a live line, so the case was not exercised");
     end
-    $display("note: %0d replay requests inside live lines, %0d lines around the training",
-             requests_inside_line, line_words);
+
+    // A line that starts while the training replays its segments is never
+    // scored, since its reflectors are being replaced.
+    inside_training = 0;
+    if (line_start_cycles.size() != u_checker.free_scored.size()) begin
+      fail($sformatf("%0d live lines closed, %0d line words", line_start_cycles.size(),
+                     u_checker.free_scored.size()));
+    end else begin
+      foreach (line_start_cycles[n]) begin
+        if (line_start_cycles[n] >= first_request_cycle && line_start_cycles[n] <= last_release_cycle) begin
+          inside_training++;
+          if (u_checker.free_scored[n]) begin
+            fail($sformatf("line %0d started at cycle %0d inside the training and was scored", n,
+                           line_start_cycles[n]));
+          end
+        end
+      end
+    end
+    if (inside_training == 0) begin
+      fail("no line started inside the training, so the case was not exercised");
+    end
+    $display("note: %0d replay requests inside live lines, %0d lines around the training, %0d started inside it",
+             requests_inside_line, line_words, inside_training);
 
     // The counted words stand in for the expected list from here on
     u_checker.expected_count = u_checker.received;

@@ -170,14 +170,15 @@ placement or the floorplan check.
      - medium
      - ``pixel_ready`` is held low from the next ``pixel_last`` until the
        pixels in flight have drained and the copy is made.
-     - ``+test=reconfig``
+     - ``+test=stalls`` (apply under continuous lines), ``+test=reconfig``
    * - S4
      - Detection was suspended only at the first generator write, so live
        pixels could meet a new K with old reflectors.
      - high
      - The reflector set is invalid from the copy that starts training, and
        a line is scored or not as decided at its first beat.
-     - ``+test=reconfig``
+     - ``+test=stalls`` (no line started during the replays is scored),
+       ``+test=reconfig``
    * - S5
      - Rounds with zero energy left identity reflectors, and a mask from K
        removed their bands from every score.

@@ -519,6 +519,23 @@ first synthesis and is frozen with the RTL. If the measured area leaves the
 core too short for the rows below, the arrangement changes and the 4:1 rule
 stays.
 
+The frozen outline comes from the synthesized block of four lanes (546,922
+um2 of cells). Scan flops add 74,928 um2 and the ties, port buffers and repair
+of placement 48,554 um2, so cells and macros come to 1,283,834 um2, and a core
+at 52% needs 2,468,912 um2. With a margin of 3 rows (11.34 um) north and south
+and 24 sites (11.52 um) east and west, the next even number of rows gives:
+
+=============== =============================== =============================
+Item            Die                             Core
+=============== =============================== =============================
+Size            3205.44 x 801.36 um, 4:1        3182.40 x 778.68 um
+Area            2,568,711 um2                   2,478,071 um2
+Rows                                            206 rows of 6,630 sites
+=============== =============================== =============================
+
+The floorplan note gives the derivation step by step. The layout reads 51.8%
+at global placement and 52.1% after routing.
+
 Macros keep orientation R0 or MX, with their pins facing the logic rows, and
 are never rotated. They keep at least 40 um of halo toward logic and may abut
 the core edge.

@@ -51,10 +51,53 @@ Run          Commit    Bench        Coverage     Mutants
 bench1       59f5a13   14 of 16     not run      not run
 function1    2a89907   16 of 16     pass         error, bench fails
 function2    4044f3b   16 of 16     pass         pass, 4 survivors
+final        1a4cec5   16 of 16     pass         pass, 2 survivors
 ============ ========= ============ ============ ===================
 
 The run function2 caught 28 of 30 mutants over all modules and 18 of 20 in
-control logic. The four survivors (a status write enable, the last-word flag
-of an endmember spectrum, the crossing's acknowledge clear, and a forwarding
-path of the ring framing) are being answered with better tests. The
-workload run measured ``FIGURE cycles_per_pixel 544``.
+control logic. The workload run measured ``FIGURE cycles_per_pixel 544``.
+
+Survivors
+---------
+
+The four survivors of function2 got better tests in the resets, reconfig
+and stalls runs (commit 3136f1d). The run final-function, on the commit that
+adds this record (1a4cec5's parent), caught 29 of 30 and 19 of 20, with one
+mutant of each draw proved equivalent:
+
+=== ======================================================== ===========================
+#   Mutant                                                   Now
+=== ======================================================== ===========================
+5   STATUS write-one-to-clear enable inverted                caught (resets: a STATUS
+                                                             read carrying 0x003F)
+104 forwarded data word forced to zero while a header waits  caught (reconfig: other
+                                                             stations' frames around
+                                                             each access)
+25  end-of-spectrum flag inverted while the export waits     survives
+103 acknowledge clear of the crossing stuck off               survives
+=== ======================================================== ===========================
+
+Each new check was seen to fail on a copy of the RTL with its mutant applied
+by hand. The two survivors are not visible at the ports, and we did not
+change the design to remove them:
+
+* 25: the inverted branch is the hold path of the export wait, which lasts
+  exactly two cycles, so the flag toggles twice and is overwritten before
+  ``spectrum_valid`` rises. The packer reads the flag only with
+  ``spectrum_valid`` high. A hand-made copy of the mutant passed all twelve
+  runs, with 512 spectrum words and 348 stalled cycles inside endmember
+  blocks in the stalls run.
+* 103: in functional mode the clear can only be high while the access
+  sequence is held in reset and idle, and an idle sequence never loads the
+  answer. Only ``test_mode`` high could show it, and the interface does not
+  define that mode with scan off. A hand-made copy passed all twelve runs.
+
+Training under traffic
+----------------------
+
+The stalls run now also starts a training while live lines keep coming. Two
+replay requests rose inside live lines, the controller finished each line, and
+the training ended. A check that no line started during the replays comes
+back scored was seen to fail on a checker copy that marks every line scored,
+and the check that the case happened at all was seen to fail with the
+traffic turned off.

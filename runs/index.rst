@@ -1,25 +1,27 @@
 Runs
 ====
 
-One row per run that decided something. Slacks are in ns at the slow corner
-for setup and the worst corner for hold. "Flow" figures come from the layout
-flow's own timing on its estimated parasitics, "sign-off" figures from the
-sign-off command on extracted parasitics. Area is the standard-cell area
+One row per run that decided something. WNS is the worst setup slack at the
+slow corner and Hold the worst hold slack of every corner. Slacks marked
+"flow" come from the layout flow's own timing on estimated parasitics, and
+"ideal" from synthesis with ideal clocks. All others are the sign-off
+command's, on extracted parasitics. Area is the standard-cell area
 without the 613,430 um2 of SRAM macros.
 
-========================= ========== ============ ============== ========== ========= ======== ====== ===========
-Run                       Commit     Stage        WNS            TNS        Hold      Overflow DRC    Cell area
-========================= ========== ============ ============== ========== ========= ======== ====== ===========
-accumulator loop, unit    a4957d0    synthesis    +0.08 at 4.6   --         --        --       --     --
-first layout, run 3       c5202d0    GDS          +0.27 flow     0          met flow  0        0      --
-first layout, run 4       dd05e94    GDS          +0.219 sign-off 0         +0.049    0        0      546,110
-first layout, run 5       e40d6fc    GDS          +0.443 sign-off 0         +0.009    0        0      545,739
-lanes sizing, 4 and 2     59f5a13    synthesis    -0.648 ideal   --         --        --       --     545,739 / 387,820
-layout pin channel, run 2 59f5a13    GDS          not run        --         not run   3,492    0      --
-layout outline, run 4     2a89907    GDS          +0.056 sign-off 0         +0.029    3,512    0      --
-first whole sign-off      178ce9c    sign-off     +0.301 sign-off 0         -0.011    --       0      679,150
-layout run 11             8fc0786    GDS          +0.460 sign-off 0         +0.072    1,488    0      678,580
-========================= ========== ============ ============== ========== ========= ======== ====== ===========
+========================= ======= ========= =============== === ========= ======== === =================
+Run                       Commit  Stage     WNS (ns)        TNS Hold (ns) Overflow DRC Cell area (um2)
+========================= ======= ========= =============== === ========= ======== === =================
+accumulator loop, unit    a4957d0 synthesis +0.08 at 4.6 ns --  --        --       --  --
+first layout, run 3       c5202d0 GDS       +0.27, flow     0   met, flow 0        0   --
+first layout, run 4       dd05e94 GDS       +0.219          0   +0.049    0        0   546,110
+first layout, run 5       e40d6fc GDS       +0.443          0   +0.009    0        0   545,739
+lanes sizing, 4 and 2     59f5a13 synthesis -0.648, ideal   --  --        --       --  545,739 / 387,820
+layout pin channel, run 2 59f5a13 GDS       not run         --  not run   3,492    0   --
+layout outline, run 4     2a89907 GDS       +0.056          0   +0.029    3,512    0   --
+first whole sign-off      178ce9c sign-off  +0.301          0   -0.011    --       0   679,150
+layout run 11             8fc0786 GDS       +0.460          0   +0.072    1,488    0   678,580
+whole sign-off, pass      701d75a sign-off  +0.460          0   +0.072    --       0   678,602
+========================= ======= ========= =============== === ========= ======== === =================
 
 Records:
 
@@ -32,6 +34,7 @@ Records:
 * ``layout_outline.rst``, ``layout_pin_channel.rst``, ``layout_hold.rst``:
   the 4:1 outline, the target pin channel and hold into the SRAMs.
 * ``signoff_first.rst``: the first whole sign-off run.
+* ``signoff_pass.rst``: the whole sign-off run that passed.
 
 Overflow is the global router's count of overflowing tracks. Runs with
 overflow still routed with no violation.

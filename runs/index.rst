@@ -21,6 +21,7 @@ layout outline, run 4     2a89907 GDS       +0.056          0   +0.029    3,512 
 first whole sign-off      178ce9c sign-off  +0.301          0   -0.011    --       0   679,150
 layout run 11             8fc0786 GDS       +0.460          0   +0.072    1,488    0   678,580
 whole sign-off, pass      701d75a sign-off  +0.460          0   +0.072    --       0   678,602
+release sign-off, pass    058d8c3 sign-off  +0.460          0   +0.072    --       0   678,602
 ========================= ======= ========= =============== === ========= ======== === =================
 
 Records:

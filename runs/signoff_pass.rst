@@ -62,8 +62,19 @@ block's TopMetal1 straps, at the pitch of the floorplan note.
 Not run
 -------
 
-* ``signoff run --release`` was not run.
 * The testbench changed after this commit (better tests for two mutants and
-  the training under live traffic). The RTL did not, so the layout stands;
-  the function checks were run again on the final commit (see the runs
-  table).
+  the training under live traffic). The RTL did not, so the layout stands.
+
+Release run
+-----------
+
+We then pulled commit 058d8c3 into the same clone, with its layout, and ran
+``signoff run signoff/saguenay.toml --release``::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS saguenay: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure lay within 2% of ``runs/signoff.csv``. The testbench of that
+commit passed its twelve runs on the RTL and the two netlists, and caught 29
+of 30 and 19 of 20 mutants.

@@ -52,9 +52,11 @@ Open:
 - Two mutants survive that no test at the ports can reach (an end-of-spectrum
   flag that is overwritten before use, and a clear of the crossing that only
   `test_mode` could expose); `runs/function_checks.rst` gives the reasoning.
-- The release bars (`signoff run --release`) were not run.
-- The testbench changed after commit 701d75a; its function checks were run
-  again on the final commit, but the whole sign-off was not.
+- Nothing else is open. The release bars (`signoff run --release`) also gave
+  SIGNOFF PASS, with 30 checks including `record`, on commit 058d8c3 and the
+  layout built from 701d75a (the RTL is the same). A release of over 10,000
+  cells leaves out the kit's extra DRC rules, which passed in the whole run
+  on 701d75a.
 
 ## Using it
 

@@ -71,3 +71,8 @@ load_ff = 20.0
 figure = "bench_cycles_per_pixel"
 min = 544
 max = 544
+
+[[goal]]
+figure = "die_area_um2"
+min = 2568700
+max = 2568720

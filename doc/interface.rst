@@ -142,6 +142,12 @@ status, and the data word (the value read, or the value written). The ring
 master keeps one request outstanding at a time and sends nothing else while it
 waits. A word that arrives while the station sends its own response is lost.
 
+The response time is not fixed. A ``TARGET`` access waits for a cycle in which
+the engine leaves the target memory free, and a ``TARGET`` read then takes the
+word from the register behind the memory, one ``clk`` cycle after the memory
+has read it. A ``TARGET`` write is answered in the cycle in which the memory
+performs it, and a ``TARGET`` read two ``clk`` cycles later.
+
 Status 1 (not ready) answers every request while the core is in reset, and
 ends an access that a core reset cuts short. Status 2 (refused) answers an
 address that is not in the map, a write to a read-only register, and an

@@ -61,10 +61,11 @@ module config_registers (
   localparam logic [7:0] ADDRESS_FOUND = 8'h08;
 
   // ACCESS SEQUENCE
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ACCESS_IDLE,
     ACCESS_EXECUTE,
     ACCESS_TARGET,
+    ACCESS_TARGET_WAIT,
     ACCESS_TARGET_DATA
   } access_state_t;
 
@@ -202,8 +203,11 @@ module config_registers (
         end
         ACCESS_TARGET: begin
           if (target_gnt) begin
-            access_state <= access_write ? ACCESS_IDLE : ACCESS_TARGET_DATA;
+            access_state <= access_write ? ACCESS_IDLE : ACCESS_TARGET_WAIT;
           end
+        end
+        ACCESS_TARGET_WAIT: begin
+          access_state <= ACCESS_TARGET_DATA;
         end
         ACCESS_TARGET_DATA: begin
           access_state <= ACCESS_IDLE;

@@ -616,7 +616,17 @@ module saguenay
 
   assign ring_capture = ring_target_req && !target_enable && !target_pin_ring;
   assign ring_target_gnt = target_pin_ring;
-  assign ring_target_rdata = target_read_data[16*target_pin_lane +: 16];
+
+  // Ring reads take the registered word, a cycle after the macro's output,
+  // so that every read pin drives one register and nothing else.
+  always_comb begin
+    case (target_pin_lane)
+      2'd0: ring_target_rdata = target_data_reg[15:0];
+      2'd1: ring_target_rdata = target_data_reg[31:16];
+      2'd2: ring_target_rdata = target_data_reg[47:32];
+      default: ring_target_rdata = target_data_reg[63:48];
+    endcase
+  end
 
   // The reflected target is rounded back to s16 on its way into the macro.
   for (genvar lane = 0; lane < 4; lane++) begin : g_target_round

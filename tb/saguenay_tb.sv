@@ -1091,6 +1091,54 @@ module saguenay_tb;
     if (u_source.segments_sent != segments || u_checker.received != words) begin
       fail("a refused or unchanged apply started work");
     end
+
+    read_back_target(last_line_start);
+  endtask
+
+  // Every target word that the script wrote is read back while the last
+  // line is sent again, so that ring reads meet the engine's own reads of
+  // the target memory.
+  task automatic read_back_target(input int last_line_start);
+    logic [15:0] written [0:127];
+    bit          was_written [0:127];
+    logic [15:0] read_data;
+    int          reads_in_line;
+    int          words_read;
+
+    step = "target read back during a live line";
+    foreach (was_written[band]) begin
+      was_written[band] = 1'b0;
+    end
+    for (int index = 0; index < op_total; index++) begin
+      if (script[index][31:24] == 8'h01 && script[index][23]) begin
+        written[script[index][22:16]] = script[index][15:0];
+        was_written[script[index][22:16]] = 1'b1;
+      end
+    end
+
+    u_source.seek(last_line_start);
+    u_checker.expect_file_range(line_block_start[line_blocks - 1],
+                                line_block_end[line_blocks - 1] - line_block_start[line_blocks - 1]);
+    u_source.release_beats(lines_total - last_line_start);
+    reads_in_line = 0;
+    words_read = 0;
+    foreach (written[band]) begin
+      if (was_written[band]) begin
+        ring_read(8'h80 + 8'(band), read_data);
+        if (read_data !== written[band]) begin
+          fail($sformatf("TARGET[%0d] read %h, written %h", band, read_data, written[band]));
+        end
+        words_read++;
+        if (u_source.live_index < lines_total) begin
+          reads_in_line++;
+        end
+      end
+    end
+    $display("note: %0d target words read back, %0d of them while the line was sent", words_read, reads_in_line);
+    if (words_read < 4 || reads_in_line == 0) begin
+      fail("no target word was read back while a line was sent");
+    end
+    wait (u_checker.received >= u_checker.expected_count);
   endtask
 
   // WORKLOAD FIGURES

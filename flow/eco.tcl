@@ -1,0 +1,233 @@
+# LIBRARIES AND DESIGN
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(ECO_INPUT)
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# MARGINS
+# Only real misses on the extracted wires count, so both margins default to 0.
+# The SRAM clock pins still carry SRAM_HOLD_MARGIN through the constraints.
+set setup_margin 0.0
+set hold_margin 0.0
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+if {![info exists ::env(SRAM_HOLD_MARGIN)]} {
+  error "SRAM_HOLD_MARGIN is not set, so hold into the SRAMs would be judged without its margin"
+}
+
+# EXTRACTION
+# One model of the platform's rules serves both corners, as in the flow's
+# final report.
+set spef [file rootname $::env(ECO_OUTPUT)].spef
+proc extract_routed {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# Slacks in ns, worst of each corner.
+proc worst_slack {corner side} {
+  sta::time_sta_ui [sta::worst_slack_scene $corner $side]
+}
+
+proc figures {} {
+  set result {}
+  foreach corner [sta::scenes] {
+    set name [$corner name]
+    dict set result "setup slack $name" [format %.3f [worst_slack $corner max]]
+    dict set result "hold slack $name" [format %.3f [worst_slack $corner min]]
+  }
+  dict set result "setup tns" [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  dict set result "hold tns" [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  dict set result "failing setup endpoints" [sta::endpoint_violation_count max]
+  dict set result "failing hold endpoints" [sta::endpoint_violation_count min]
+  dict set result "slew violations" [sta::max_slew_violation_count]
+  dict set result "capacitance violations" [sta::max_capacitance_violation_count]
+  dict set result "fanout violations" [sta::max_fanout_violation_count]
+  return $result
+}
+
+extract_routed $spef
+set before [figures]
+
+# WHAT IS LEFT
+set setup_left 0
+set hold_left 0
+foreach corner [sta::scenes] {
+  if {[worst_slack $corner max] < $setup_margin} {
+    set setup_left 1
+  }
+  if {[worst_slack $corner min] < $hold_margin} {
+    set hold_left 1
+  }
+}
+set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+
+set report [open $::env(ECO_REPORT) w]
+puts $report "ECO on [file normalize $::env(ECO_INPUT)]"
+puts $report "parasitics extracted with [file tail $::env(RCX_RULES)], one model for the corners [join $::env(CORNERS) {, }]"
+puts $report "margins: setup $setup_margin ns, hold $hold_margin ns, SRAM inputs $::env(SRAM_HOLD_MARGIN) ns more"
+puts $report ""
+
+if {!$setup_left && !$hold_left && !$electrical_left} {
+  puts $report "nothing left: no setup, hold, slew or capacitance miss, so the database is passed on unchanged"
+  puts $report ""
+  dict for {figure value} $before {
+    puts $report [format "%-32s %10s" $figure $value]
+  }
+  close $report
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  puts "eco: nothing left"
+  exit
+}
+
+# STATE BEFORE REPAIR
+# Every instance's master and place, and every net's pins, so that the
+# changes can be listed and only the touched nets rerouted.
+proc snapshot {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+lassign [snapshot] cells_before nets_before
+
+# REPAIR
+# Setup first, then hold, then slew and capacitance, on the extracted wires.
+# Cells that stay are locked through legalization, so that only new and
+# resized cells move.
+global_route -start_incremental
+if {$setup_left} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
+if {$hold_left || $setup_left} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
+repair_design
+
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGES
+lassign [snapshot] cells_after nets_after
+set inserted {}
+set removed {}
+set resized {}
+set moved {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend inserted "$name [lindex $state 0]"
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+    lappend resized "$name [lindex [dict get $cells_before $name] 0] -> [lindex $state 0]"
+  } elseif {[dict get $cells_before $name] ne $state} {
+    lappend moved $name
+  }
+}
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    lappend removed "$name [lindex $state 0]"
+  }
+}
+
+# A net is rerouted when its pins changed or one of its cells changed or moved.
+set touched_cells {}
+foreach line [concat $inserted $resized] {
+  dict set touched_cells [lindex $line 0] 1
+}
+foreach name $moved {
+  dict set touched_cells $name 1
+}
+set rerouted {}
+dict for {name pins} $nets_after {
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+  if {!$changed} {
+    foreach pin $pins {
+      if {[dict exists $touched_cells [lindex [split $pin /] 0]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    lappend rerouted $name
+  }
+}
+
+# ROUTING OF THE CHANGED NETS
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 1
+
+extract_routed $spef
+set after [figures]
+
+# REPORT
+puts $report [format "%-32s %10s %10s" figure before after]
+dict for {figure value} $before {
+  puts $report [format "%-32s %10s %10s" $figure $value [dict get $after $figure]]
+}
+puts $report ""
+puts $report "inserted cells [llength $inserted]"
+puts $report "removed cells [llength $removed]"
+puts $report "resized cells [llength $resized]"
+puts $report "moved cells [llength $moved]"
+puts $report "rerouted nets [llength $rerouted]"
+foreach {title lines} [list inserted $inserted removed $removed resized $resized moved $moved rerouted $rerouted] {
+  puts $report ""
+  puts $report "[string toupper $title]"
+  foreach line $lines {
+    puts $report $line
+  }
+}
+close $report
+
+write_db $::env(ECO_OUTPUT)
+puts "eco: [llength $inserted] inserted, [llength $removed] removed, [llength $resized] resized, [llength $rerouted] nets rerouted"

@@ -202,6 +202,7 @@ switch -- $step {
 
     # TIMING MODEL
     write_timing_model -library_name saguenay_$corner [file join $::env(VIEW_DIR) saguenay_$corner.lib]
+    file delete $sdc_copy
   }
 
   default {

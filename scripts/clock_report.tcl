@@ -1,0 +1,209 @@
+# TARGETS
+# The specification's clock tree targets, in ns, at the slow corner.
+set clk_skew_target 0.150
+set clk_insertion_target 1.6
+set ring_clk_skew_target 0.100
+set sink_slew_target 0.200
+
+proc fail {message} {
+  puts "FAIL clock report: $message"
+  exit 1
+}
+
+foreach name {CLOCK_DEF CLOCK_SDC CLOCK_LIB_DIR CLOCK_REPORT_DIR FLOW_HOME} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+if {![file exists $::env(CLOCK_DEF)]} {
+  fail "no routed DEF at $::env(CLOCK_DEF)"
+}
+if {![file exists $::env(CLOCK_SDC)]} {
+  fail "no constraints at $::env(CLOCK_SDC)"
+}
+set report_dir $::env(CLOCK_REPORT_DIR)
+file mkdir $report_dir
+source [file join [file dirname [info script]] .. flow clock_regions.tcl]
+
+# A reader's warning fails the report, because a line that the reader skips
+# (a SPEF net that the DEF lacks, a constraint that matches nothing) would
+# leave a sink timed without its parasitics or its clock.
+proc read_quietly {what args} {
+  utl::teeStringBegin
+  set status [catch {{*}$args} message]
+  set text [utl::teeStringEnd]
+  if {$status} {
+    fail "$what: $message"
+  }
+  foreach line [split $text \n] {
+    if {[regexp {\[(WARNING|ERROR)} $line]} {
+      fail "$what: $line"
+    }
+  }
+}
+
+# VIEWS
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macros {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set liberty_files [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach macro $macros {
+  lappend liberty_files $::env(CLOCK_LIB_DIR)/${macro}_slow_1p08V_125C.lib
+}
+foreach file $liberty_files {
+  if {![file exists $file]} {
+    fail "no slow view $file"
+  }
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+foreach file $liberty_files {
+  read_quietly "slow view" read_liberty $file
+}
+read_quietly "routed DEF" read_def $::env(CLOCK_DEF)
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_quietly "constraints" read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  if {![file exists $::env(CLOCK_SPEF)]} {
+    fail "no parasitics at $::env(CLOCK_SPEF)"
+  }
+  set parasitics $::env(CLOCK_SPEF)
+  set source "sign-off's slow-corner SPEF"
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set parasitics $report_dir/saguenay.spef
+  write_spef $parasitics
+  set source "extraction with the platform's rules"
+}
+read_quietly "parasitics" read_spef $parasitics
+
+utl::teeStringBegin
+report_parasitic_annotation
+set annotation [utl::teeStringEnd]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "no parasitic annotation summary"
+}
+if {$unannotated > 0} {
+  fail "$unannotated drivers without parasitics from $parasitics"
+}
+
+# SINKS
+# Every clock pin of a register or SRAM, whatever reaches it, so that a sink
+# that lost its clock shows up as an error instead of dropping out.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock] && [get_property $pin lib_pin_name] ne "A_CLK"} {
+    continue
+  }
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {![llength $clocks]} {
+    fail "[get_full_name $pin] ($master) has no clock and no arrival"
+  }
+  if {[llength $clocks] > 1} {
+    fail "[get_full_name $pin] ($master) is reached by [llength $clocks] clocks ([join $clocks {, }])"
+  }
+  if {[lindex $clocks 0] ni {clk ring_clk}} {
+    fail "[get_full_name $pin] ($master) is on clock [lindex $clocks 0], which the report does not cover"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    fail "[get_full_name $pin] ($master) has no arrival"
+  }
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    fail "[get_full_name $pin] ($master) has no slew"
+  }
+  set clock [lindex $clocks 0]
+  set region [expr {$clock eq "clk" ? [clock_region $inst] : $clock}]
+  lappend sinks [list [get_full_name $pin] $master $clock $region $arrival $slew]
+}
+if {![llength $sinks]} {
+  fail "no register or SRAM clock pin found"
+}
+
+set sink_file $report_dir/clock_sinks.txt
+set channel [open $sink_file w]
+puts $channel [format "%-64s %-32s %-9s %-12s %8s %8s" pin cell clock region arrival slew]
+foreach sink [lsort -index 4 -real $sinks] {
+  lassign $sink name master clock region arrival slew
+  puts $channel [format "%-64s %-32s %-9s %-12s %8.3f %8.3f" $name $master $clock $region $arrival $slew]
+}
+close $channel
+
+# FIGURES
+proc spread {arrivals} {
+  set least [tcl::mathfunc::min {*}$arrivals]
+  set most [tcl::mathfunc::max {*}$arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list [llength $arrivals] $least $mean $most [expr {$most - $least}]]
+}
+
+set groups [dict create]
+foreach sink $sinks {
+  lassign $sink name master clock region arrival slew
+  dict lappend groups $clock $arrival
+  dict lappend groups $clock/$region $arrival
+}
+
+puts "arrival: latest rise arrival at each register and SRAM clock pin, slow corner, propagated clocks, the constraints' OCV derates as read"
+puts "parasitics: $source"
+puts [format "%-20s %6s %8s %8s %8s %8s" "insertion (ns)" sinks min mean max skew]
+set figures [dict create]
+foreach {clock regions} [list clk $clock_region_names ring_clk ring_clk] {
+  if {![dict exists $groups $clock]} {
+    fail "no sink on $clock"
+  }
+  dict set figures $clock [spread [dict get $groups $clock]]
+  puts [format "clock %-14s %6d %8.3f %8.3f %8.3f %8.3f" $clock {*}[dict get $figures $clock]]
+  foreach region $regions {
+    if {![dict exists $groups $clock/$region]} {
+      fail "no sink of $clock in region $region"
+    }
+    puts [format "region %-13s %6d %8.3f %8.3f %8.3f %8.3f" $region {*}[spread [dict get $groups $clock/$region]]]
+  }
+}
+set worst [lindex [lsort -index 5 -real -decreasing $sinks] 0]
+puts [format "slew worst %.3f ns at %s (%s)" [lindex $worst 5] [lindex $worst 0] [lindex $worst 2]]
+puts "sinks listed in $sink_file"
+
+# VERDICT
+set misses {}
+lassign [dict get $figures clk] count least mean most skew
+if {$skew > $clk_skew_target} {
+  lappend misses [format "skew on clk %.3f ns, target %.3f ns" $skew $clk_skew_target]
+}
+if {$most > $clk_insertion_target} {
+  lappend misses [format "insertion delay on clk %.3f ns, target %.3f ns" $most $clk_insertion_target]
+}
+lassign [dict get $figures ring_clk] count least mean most skew
+if {$skew > $ring_clk_skew_target} {
+  lappend misses [format "skew on ring_clk %.3f ns, target %.3f ns" $skew $ring_clk_skew_target]
+}
+if {[lindex $worst 5] > $sink_slew_target} {
+  lappend misses [format "clock slew %.3f ns at %s, target %.3f ns" [lindex $worst 5] [lindex $worst 0] $sink_slew_target]
+}
+foreach miss $misses {
+  puts "FAIL clock report: $miss"
+}
+if {[llength $misses]} {
+  exit 1
+}
+puts "PASS clock report"

@@ -59,11 +59,9 @@ export GPL_TIMING_DRIVEN = 1
 # Port budgets follow the built tree, so timing repair waits for the hook
 # that reads the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree builder spends skew on timing unless bounded, and port registers
-# must stay within 500 ps of the mean arrival. Leaf clusters keep to the
-# library's fanout limit of 8, and to 100 um, so that no cluster spans the raw
-# pixel macro between the pin channel and the lanes.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_skew 0.45 -max_sink_slew 0.2
+# The tree script builds the feed, trunk and taps, and hands the tree
+# builder its leaf nets and settings for the stage's own call.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 # Hold into the SRAM inputs is repaired with this much more, which the

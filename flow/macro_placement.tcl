@@ -55,7 +55,6 @@ if {$block_count != [llength $srams]} {
 # The pin zones match the pin placement, and each row starts one halo east of its zone.
 set halo 40.0              ;# toward logic rows
 set channel_halo 5.0       ;# target and raw faces of the pin channel
-set channel_min 70.0       ;# at 10 rows the channel's east end overflowed
 set pixel_zone 360.0       ;# pixel and replay pins, north-west
 set result_zone 340.0      ;# result pins, south-west
 set stack_spacing [expr {2 * $halo}]   ;# leaves the channel's east mouth open
@@ -69,6 +68,73 @@ set raw_height [expr {[[$raw_pixels getMaster] getHeight] / $dbu}]
 set reflector_width [expr {[[$reflector_even getMaster] getWidth] / $dbu}]
 set residual_width [expr {[[[lindex $residuals 0] getMaster] getWidth] / $dbu}]
 set residual_height [expr {[[[lindex $residuals 0] getMaster] getHeight] / $dbu}]
+
+# TARGET PIN REGISTERS
+# Every pin of the target has one register or tie on its net, and these cells are fenced
+# into the pin channel. Buffers that repair later puts on their nets join the group.
+set pin_cells {}
+set pin_nets {}
+foreach iterm [$target getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "A_CLK"} {
+    continue
+  }
+  lappend pin_nets $net
+  foreach other [$net getITerms] {
+    if {[$other getInst] ne $target} {
+      lappend pin_cells [$other getInst]
+    }
+  }
+}
+set pin_cells [lsort -unique $pin_cells]
+
+set pin_cell_area 0.0
+foreach inst $pin_cells {
+  set master [$inst getMaster]
+  set pin_cell_area [expr {$pin_cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Nets that leave the channel, other than the pins' own, ties, and the clock and scan nets.
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaving {}
+foreach inst $pin_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $pin_nets} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {CLK SCE SCD} || [tied $net]} {
+      continue
+    }
+    lappend leaving $net
+  }
+}
+set leaving [lsort -unique $leaving]
+
+# CHANNEL HEIGHT
+# Rows for the channel's cells at half density, or rows for the nets that leave it,
+# whichever is more. Nearly all of them leave at the east end, toward the datapath, and
+# the first channel of this kind (9 rows) showed 1.75 horizontal crossings at that end for
+# each net that leaves, with the repair buffers and scan enables on them. A 3.78 um row
+# gives the global router about 15 horizontal tracks there, on Metal1, Metal3 and Metal5
+# at the channel's own adjustments (flow/fastroute.tcl).
+set channel_density 0.5
+set crossings_per_net 1.75
+set tracks_per_row 15.0
+set channel_width [expr {$sram_width + 2 * $halo}]
+set area_rows [expr {int(ceil($pin_cell_area / $channel_density / ($channel_width * $row_height)))}]
+set track_rows [expr {int(ceil([llength $leaving] * $crossings_per_net / $tracks_per_row))}]
+set channel_rows [expr {max($area_rows, $track_rows)}]
+puts [format "macro pin channel: %d cells of %.0f um2 need %d rows, %d nets leave and need %d rows" \
+        [llength $pin_cells] $pin_cell_area $area_rows [llength $leaving] $track_rows]
 
 # NORTH ROW
 # Pins lie on the bottom edge of these macros, so R0 faces them south.
@@ -85,7 +151,6 @@ lassign [macro_box $target $dbu] target_left target_bottom target_right target_t
 # The channel is rounded up so that whole rows fill it between its 5 um halos, because a
 # part row is cut away and its space is lost to the target's pin registers.
 set row_top [expr {$core_bottom + floor(($target_bottom - $channel_halo - $core_bottom) / $row_height) * $row_height}]
-set channel_rows [expr {int(ceil(($channel_min - $channel_halo - ($target_bottom - $row_top)) / $row_height))}]
 set raw_top [expr {$row_top - $channel_rows * $row_height - $channel_halo}]
 place_macro -macro_name [$raw_pixels getName] \
   -location [list $target_left [expr {$raw_top - $raw_height}]] -orientation R0
@@ -183,123 +248,14 @@ foreach inst [concat [list $reflector_even $reflector_odd] $residuals] {
   keep_out $block $inst [list $halo $halo $halo $halo] $core_box $dbu $sliver
 }
 
-# TARGET READ BUFFERS
-# The ring read path loads each A_DOUT with a mux input next to another lane's bit, up to
-# 600 um away, which no read pin drives within its limit. Every read pin therefore drives
-# one buffer of its own, fixed under the pin in the channel's top free row. The buffer and
-# the read net are held, because buffers that later steps put on a read net join no group.
-set read_master [[ord::get_db] findMaster sg13g2_buf_4]
-set read_buffers {}
-foreach iterm [$target getITerms] {
-  set pin [[$iterm getMTerm] getName]
-  set net [$iterm getNet]
-  if {![regexp {^A_DOUT\[(\d+)\]$} $pin -> bit] || $net eq "NULL"} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block $read_master target_read_buffer_$bit]
-  set buffered [odb::dbNet_create $block target_read_$bit]
-  foreach load [$net getITerms] {
-    if {[$load getInst] ne $target} {
-      $load disconnect
-      $load connect $buffered
-    }
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $buffered
-  $buffer setDoNotTouch 1
-  $net setDoNotTouch 1
-  set pin_box [$iterm getBBox]
-  lappend read_buffers [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $buffer]
-}
-
-# Rows under the whole target, top row first. A buffer that would overlap its western
-# neighbour goes one row down.
-set read_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= round(($raw_top + $channel_halo) * $dbu) && [$box yMax] <= round(($target_bottom - $channel_halo) * $dbu) &&
-      [$box xMin] <= round($target_left * $dbu) && [$box xMax] >= round($target_right * $dbu)} {
-    lappend read_rows [list [$box yMin] [$row getOrient] [lindex [$row getOrigin] 0] [[$row getSite] getWidth]]
-  }
-}
-set read_rows [lsort -integer -decreasing -index 0 $read_rows]
-if {[llength $read_rows] < 2} {
-  error "macro placement: the pin channel has [llength $read_rows] rows under the target"
-}
-set row_ends [lrepeat [llength $read_rows] 0]
-foreach item [lsort -integer -index 0 $read_buffers] {
-  lassign $item pin_x buffer
-  set width [[$buffer getMaster] getWidth]
-  set placed 0
-  for {set index 0} {$index < [llength $read_rows]} {incr index} {
-    lassign [lindex $read_rows $index] row_y orient origin_x site_width
-    set x [expr {$origin_x + round(($pin_x - $width / 2.0 - $origin_x) / $site_width) * $site_width}]
-    if {$x >= [lindex $row_ends $index]} {
-      $buffer setOrient $orient
-      $buffer setLocation $x $row_y
-      $buffer setPlacementStatus FIRM
-      lset row_ends $index [expr {$x + $width}]
-      set placed 1
-      break
-    }
-  }
-  if {!$placed} {
-    error "macro placement: no room under the target for [$buffer getName]"
-  }
-}
-
-# TARGET PIN REGISTERS
-# The cells on the target's pins are fenced into the pin channel: the registers, gates and
-# ties on the pins' nets, and the registers behind one buffer, such as the read buffers.
-# The ring read mux behind the read buffers stays free, so that it can stand by the ring
-# station. Buffers that repair puts behind a cell of the channel join its group.
-proc registers_beyond {inst} {
-  set cells {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isSpecial]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set master [[$other getInst] getMaster]
-      if {[$other getInst] ne $inst && [$master isSequential] && [$master getType] ne "BLOCK"} {
-        lappend cells [$other getInst]
-      }
-    }
-  }
-  return $cells
-}
-
-set pin_cells {}
-foreach iterm [$target getITerms] {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "A_CLK"} {
-    continue
-  }
-  foreach other [$net getITerms] {
-    set inst [$other getInst]
-    if {$inst eq $target} {
-      continue
-    }
-    lappend pin_cells $inst
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend pin_cells {*}[registers_beyond $inst]
-    }
-  }
-}
-set pin_cells [lsort -unique $pin_cells]
-
 set channel_box [list [expr {$target_left - $halo}] [expr {$raw_top + $channel_halo}] \
                    [expr {$target_right + $halo}] [expr {$target_bottom - $channel_halo}]]
 set region [odb::dbRegion_create $block target_pin_channel]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $channel_box {expr {round($value * $dbu)}}]
 set group [odb::dbGroup_create $region target_pin_channel]
-set pin_cell_area 0.0
 foreach inst $pin_cells {
   $group addInst $inst
-  set master [$inst getMaster]
-  set pin_cell_area [expr {$pin_cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
 set channel_area [expr {([lindex $channel_box 2] - [lindex $channel_box 0]) * ([lindex $channel_box 3] - [lindex $channel_box 1])}]
 puts [format "macro pin channel: %d cells, %.0f um2 in %.0f um2" [llength $pin_cells] $pin_cell_area $channel_area]
@@ -310,3 +266,5 @@ foreach inst $srams {
   puts [format "macro %-34s %-3s (%8.2f %7.2f) (%8.2f %7.2f)" [$inst getName] [$inst getOrient] $left $bottom $right $top]
 }
 puts [format "macro channel %.2f um, %d rows" [expr {$target_bottom - $raw_top}] $channel_rows]
+
+source [file join [file dirname [info script]] datapath_regions.tcl]

@@ -1,0 +1,31 @@
+# CLOCK REGIONS
+# The region of a clock sink, from its macro row, its group or its name. The clock tree
+# script puts one tap per region and station, and the clock report groups sinks the same way.
+proc clock_region {inst} {
+  set block [ord::get_db_block]
+  if {[[$inst getMaster] isBlock]} {
+    if {[string match "u_target.*" [$inst getName]]} {
+      return pin_channel
+    }
+    set core [$block getCoreArea]
+    set box [$inst getBBox]
+    if {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]} {
+      return north_srams
+    }
+    return south_srams
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getName] eq "target_pin_channel"} {
+    return pin_channel
+  }
+  set name [$inst getName]
+  if {[regexp {^u_lane\\?\[([0-3])\\?\]\.} $name -> lane]} {
+    return [expr {$lane < 2 ? "lanes_01" : "lanes_23"}]
+  }
+  if {[string match "u_accumulator.*" $name]} {
+    return accumulator
+  }
+  return control
+}
+
+set clock_region_names {control lanes_01 accumulator lanes_23 north_srams south_srams pin_channel}

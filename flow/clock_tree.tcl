@@ -1,0 +1,235 @@
+source [file join [file dirname [info script]] clock_regions.tcl]
+source [file join [file dirname [info script]] clock_cells.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set gate_master_name sg13g2_slgcp_1
+
+# CLOCK SINKS
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set sinks [loads $clock_net]
+foreach iterm $sinks {
+  set master [[$iterm getInst] getMaster]
+  if {![$master isSequential] && ![$master isBlock] && [$master getName] ne $gate_master_name} {
+    error "clock tree: [[$iterm getInst] getName] ([$master getName]) already stands on clk"
+  }
+}
+
+# STATIONS
+set core_left [$core xMin]
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set station_xs {}
+for {set index 0} {$index < 8} {incr index} {
+  lappend station_xs [expr {$core_left + (2 * $index + 1) * $core_width / 16}]
+}
+
+proc nearest_station {station_xs x} {
+  set nearest 0
+  for {set index 1} {$index < [llength $station_xs]} {incr index} {
+    if {abs([lindex $station_xs $index] - $x) < abs([lindex $station_xs $nearest] - $x)} {
+      set nearest $index
+    }
+  }
+  return $nearest
+}
+
+# CLOCK GATES
+# A gate whose registers fall to more than one station is cloned, one gate for the
+# registers of each station, and every gate moves to the centre of its registers.
+set gated_nets {}
+foreach iterm $sinks {
+  set gate [$iterm getInst]
+  if {[[$gate getMaster] getName] ne $gate_master_name} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set by_station [dict create]
+  foreach load [loads $gated_net] {
+    lassign [centre [list $load]] x y
+    dict lappend by_station [nearest_station $station_xs $x] $load
+  }
+  set first 1
+  dict for {station registers} $by_station {
+    if {$first} {
+      set first 0
+      set clone $gate
+      set clone_net $gated_net
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_station$station]
+      set clone_net [odb::dbNet_create $block [$gated_net getName]_station$station]
+      $clone_net setSigType CLOCK
+      foreach pin {GATE SCE CLK} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $clone_net
+      foreach register $registers {
+        $register disconnect
+        $register connect $clone_net
+      }
+      lappend sinks [$clone findITerm CLK]
+    }
+    lappend gated_nets $clone_net
+    lassign [centre $registers] x y
+    place_clock_cell $block $clone $x $y
+  }
+  puts "clock gate [$gate getName]: [llength [loads $gated_net]] registers, [dict size $by_station] stations"
+}
+
+# FEED
+# The root stands at the pin, and repeaters at most 400 um apart carry the clock along the
+# pin's row to the core's centre.
+set pin_box [$clock_port getBBox]
+set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set centre_x [expr {$core_left + $core_width / 2}]
+set repeater_span [expr {400 * $dbu}]
+
+set trunk_nets {}
+set net [clock_buffer $block $trunk_master clk_root $core_left $trunk_y $clock_net]
+lappend trunk_nets $net
+set feed_count [expr {int(ceil(double($centre_x - $core_left) / $repeater_span))}]
+for {set index 1} {$index < $feed_count} {incr index} {
+  set x [expr {$core_left + ($centre_x - $core_left) * $index / $feed_count}]
+  set net [clock_buffer $block $trunk_master clk_feed_$index $x $trunk_y $net]
+  lappend trunk_nets $net
+}
+set net [clock_buffer $block $trunk_master clk_trunk_0_0 $centre_x $trunk_y $net]
+lappend trunk_nets $net
+
+# TRUNK
+# Three mirrored levels of branches, a quarter, an eighth and a sixteenth of the core width
+# long, end in eight stations. A branch longer than the repeater span has a repeater
+# midway, on both sides alike.
+set level_nodes [list [list $centre_x $net]]
+for {set level 1} {$level <= 3} {incr level} {
+  set span [expr {$core_width >> ($level + 1)}]
+  set next {}
+  set index 0
+  foreach node $level_nodes {
+    lassign $node x parent
+    foreach side {-1 1} {
+      set source $parent
+      if {$span > $repeater_span} {
+        set source [clock_buffer $block $trunk_master clk_trunk_${level}_${index}_mid [expr {$x + $side * $span / 2}] $trunk_y $parent]
+        lappend trunk_nets $source
+      }
+      set child_x [expr {$x + $side * $span}]
+      set child [clock_buffer $block $trunk_master clk_trunk_${level}_${index} $child_x $trunk_y $source]
+      lappend trunk_nets $child
+      lappend next [list $child_x $child]
+      incr index
+    }
+  }
+  set level_nodes $next
+}
+set stations $level_nodes
+
+# TAPS
+# Each sink goes to the station nearest to it along the long axis, and each pair of region
+# and station gets a tap at the centre of its sinks. A clock gate and an SRAM clock pin get
+# a tap of their own, since the balance below works tap by tap and a gate's branch is
+# slower than a buffer's.
+set taps [dict create]
+set gate_count 0
+foreach iterm $sinks {
+  lassign [centre [list $iterm]] x y
+  set nearest [nearest_station $station_xs $x]
+  set master [[$iterm getInst] getMaster]
+  set name "[clock_region [$iterm getInst]]_$nearest"
+  if {[$master getName] eq $gate_master_name} {
+    append name _gate[incr gate_count]
+  } elseif {[$master isBlock]} {
+    append name _sram[incr gate_count]
+  }
+  dict lappend taps [list $name $nearest] $iterm
+}
+
+set tap_nets {}
+dict for {key members} $taps {
+  lassign $key name station
+  lassign [centre $members] x y
+  foreach iterm $members {
+    $iterm disconnect
+  }
+  set tap_net [clock_buffer $block $trunk_master clk_tap_$name $x $y [lindex $stations $station 1]]
+  foreach iterm $members {
+    $iterm connect $tap_net
+  }
+  lappend tap_nets $tap_net
+  puts [format "clock tap %-32s %4d sinks at (%7.1f, %6.1f)" clk_tap_$name [llength $members] \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# TRUNK WIRES
+# Double width and spacing on the feed, trunk and station nets.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# CORE RESET
+# Placement repair strings the core reset, which reaches every register of the core, into
+# chains of small buffers more than 4 ns long. Those buffers are taken out, and the tree
+# builder buffers the reset like a clock, in balanced levels of strong cells.
+proc buffer_driver {iterm} {
+  set chain {}
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return [list "" $chain]
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [list $driver $chain]
+    }
+    lappend chain $inst
+    set iterm [$inst findITerm A]
+  }
+}
+
+set reset_roots [dict create]
+set reset_roots_count [dict create]
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  lassign [buffer_driver $pin] driver chain
+  if {$driver ne "" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    dict lappend reset_roots $driver {*}$chain
+    dict update reset_roots_count $driver count {
+      set count [expr {[info exists count] ? $count + 1 : 1}]
+    }
+  }
+}
+set reset_driver ""
+dict for {driver count} $reset_roots_count {
+  if {$reset_driver eq "" || $count > [dict get $reset_roots_count $reset_driver]} {
+    set reset_driver $driver
+  }
+}
+set reset_buffers [lsort -unique [lmap inst [dict get $reset_roots $reset_driver] {$inst getName}]]
+if {[llength $reset_buffers]} {
+  remove_buffers {*}$reset_buffers
+}
+set reset_net [$reset_driver getNet]
+puts [format "core reset: %s drives %d reset pins, %d buffers removed" [$reset_net getName] \
+        [dict get $reset_roots_count $reset_driver] [llength $reset_buffers]]
+
+# LEAVES
+# The tree builder clusters the sinks of every tap and gate, and builds the ring clock's
+# own tree and the core reset's. Its arguments are handed to the flow's clock tree step
+# that follows this hook.
+set leaf_nets [concat $tap_nets $gated_nets [list [[$block findBTerm ring_clk] getNet] $reset_net]]
+set ::env(CTS_ARGS) [list -clk_nets [lmap net $leaf_nets {$net getName}] \
+                       -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+                       -max_sink_slew 0.2 -apply_ndr none]
+puts [format "clock tree: %d sinks, %d trunk nets, %d taps, %d gated nets" \
+        [llength $sinks] [llength $trunk_nets] [llength $tap_nets] [llength $gated_nets]]

@@ -15,8 +15,9 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(wildcard rtl/*.sv))
 endif
 
-FLOORPLAN_SCRIPTS = flow/io_placement.tcl flow/macro_placement.tcl flow/pdn.tcl \
+FLOORPLAN_SCRIPTS = flow/io_placement.tcl flow/macro_placement.tcl flow/datapath_regions.tcl flow/pdn.tcl \
                     flow/scan_insert.tcl flow/tracks.tcl flow/fastroute.tcl
+CLOCK_TREE_SCRIPTS = flow/clock_tree.tcl flow/clock_cells.tcl flow/clock_regions.tcl flow/clock_balance.tcl flow/post_cts.tcl
 
 # The kit's SRAM views give A_DOUT a capacitance limit of 6.4e-14 pF, which no
 # driver meets and which sends repair after every read pin. The layout reads
@@ -30,9 +31,9 @@ FLOW_MACRO_LIBS = $(addprefix $(FLOW_LIB_DIR)/,$(MACRO_VIEWS))
 
 include tools/flow.mk
 
-.PHONY: all synth synth-sizing floorplan gplace place cts route gds equivalence early versions FORCE
+.PHONY: all synth synth-sizing floorplan gplace place cts route eco fill gds equivalence early versions FORCE
 .PHONY: ci-flow ci-layout-checks ci-floorplan-check ci-equivalence
-.PHONY: ci ci-function reset-x-check scan-shift loop-slack floorplan-check signoff views feed-points picture
+.PHONY: ci ci-function reset-x-check scan-shift loop-slack clock-report floorplan-check signoff views feed-points picture
 .DEFAULT_GOAL := all
 all: gds equivalence
 
@@ -58,13 +59,19 @@ $(STAMP_DIR)/place.hash: $(FLOW_DIR)/gplace/saguenay.odb FORCE
 	$(call update_stamp,$(STAMP_DIR)/gplace.hash)
 
 $(STAMP_DIR)/cts.hash: $(FLOW_DIR)/place/saguenay.odb FORCE
-	$(call update_stamp,$(STAMP_DIR)/place.hash flow/post_cts.tcl)
+	$(call update_stamp,$(STAMP_DIR)/place.hash $(CLOCK_TREE_SCRIPTS))
 
 $(STAMP_DIR)/route.hash: $(FLOW_DIR)/cts/saguenay.odb FORCE
 	$(call update_stamp,$(STAMP_DIR)/cts.hash)
 
-$(STAMP_DIR)/final.hash: $(FLOW_DIR)/route/saguenay.odb FORCE
-	$(call update_stamp,$(STAMP_DIR)/route.hash)
+$(STAMP_DIR)/eco.hash: $(FLOW_DIR)/route/saguenay.odb FORCE
+	$(call update_stamp,$(FLOW_DIR)/route/saguenay.odb flow/eco.tcl flow/extract_def.tcl flow/clock_balance.tcl flow/clock_cells.tcl constraints/func.sdc flow/config.mk $(FLOW_MACRO_LIBS))
+
+$(STAMP_DIR)/fill.hash: $(FLOW_DIR)/eco/saguenay.odb FORCE
+	$(call update_stamp,$(STAMP_DIR)/eco.hash)
+
+$(STAMP_DIR)/final.hash: $(FLOW_DIR)/fill/saguenay.odb FORCE
+	$(call update_stamp,$(STAMP_DIR)/fill.hash)
 
 $(STAMP_DIR)/equivalence.hash: $(SYNTH_DIR)/saguenay.v FORCE
 	$(call update_stamp,$(SYNTH_DIR)/saguenay.v $(RTL_FILES))
@@ -130,7 +137,29 @@ route: $(FLOW_DIR)/route/saguenay.odb
 
 $(FLOW_DIR)/route/saguenay.odb: $(STAMP_DIR)/route.hash
 	mkdir -p $(dir $@)
-	$(call run_layout,do-route)
+	$(call run_layout,do-5_1_grt do-5_2_route)
+	cp $(LAYOUT_RESULTS)/5_2_route.odb $@
+
+# The ECO repairs what the extracted wires leave on the routed database, and
+# copies it unchanged when nothing is left. Its report lists every change.
+eco: $(FLOW_DIR)/eco/saguenay.odb
+
+$(FLOW_DIR)/eco/saguenay.odb: $(STAMP_DIR)/eco.hash
+	mkdir -p $(dir $@)
+	rm -f $@
+	ECO_INPUT=$(abspath $(FLOW_DIR)/route/saguenay.odb) ECO_OUTPUT=$(abspath $@) ECO_REPORT=$(abspath $(dir $@)eco.rpt) \
+	  $(call run_layout,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco)
+	test -s $@ || { echo "FAIL eco: no database written"; exit 1; }
+	touch $@
+	cat $(dir $@)eco.rpt | sed -n '1,/^$$/p;/^figure/,/^rerouted/p'
+
+# Fill reads 5_2_route.odb, so the ECO's database takes its place there.
+fill: $(FLOW_DIR)/fill/saguenay.odb
+
+$(FLOW_DIR)/fill/saguenay.odb: $(STAMP_DIR)/fill.hash
+	mkdir -p $(dir $@)
+	cp $(FLOW_DIR)/eco/saguenay.odb $(LAYOUT_RESULTS)/5_2_route.odb
+	$(call run_layout,do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call run_export,$(LAYOUT_RESULTS)/5_route.odb,$(basename $@).def,)
 	cp $(LAYOUT_RESULTS)/5_route.odb $@
 
@@ -262,6 +291,21 @@ loop-slack: $(FLOW_DIR)/final/saguenay.gds
 	  if [ $$status -ne 0 ] || ! grep -q "^loop setup slack" $(LOOP_DIR)/loop_slack.log; then \
 	    tail -5 $(LOOP_DIR)/loop_slack.log; echo "FAIL loop slack: see $(LOOP_DIR)/loop_slack.log"; exit 1; fi
 
+# CLOCK REPORT
+# Reads sign-off's slow-corner SPEF when CLOCK_SPEF names it, and otherwise
+# extracts the routed DEF itself.
+CLOCK_SPEF =
+CLOCK_DIR = $(CHECKS_DIR)/clock_report
+
+clock-report: $(FLOW_DIR)/final/saguenay.gds
+	mkdir -p $(CLOCK_DIR)
+	CLOCK_DEF=$(FLOW_DIR)/final/saguenay.def CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(CLOCK_SPEF) \
+	  CLOCK_LIB_DIR=$(FLOW_LIB_DIR) CLOCK_REPORT_DIR=$(CLOCK_DIR) \
+	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_DIR)/clock_report.log 2>&1; status=$$?; \
+	  grep -E "^(arrival|parasitics|insertion|clock |region |slew |PASS|FAIL)" $(CLOCK_DIR)/clock_report.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS clock report" $(CLOCK_DIR)/clock_report.log; then \
+	    grep -q "^FAIL" $(CLOCK_DIR)/clock_report.log || tail -5 $(CLOCK_DIR)/clock_report.log; echo "FAIL clock report: see $(CLOCK_DIR)/clock_report.log"; exit 1; fi
+
 # FLOORPLAN CHECK OF THE ROUTED LAYOUT
 floorplan-check: $(FLOW_DIR)/final/saguenay.gds
 	$(call run_floorplan_check,$(FLOW_DIR)/final/saguenay.odb,$(FLOW_DIR)/scan/chains.txt,$(CHECKS_DIR)/floorplan_check.txt)
@@ -269,32 +313,77 @@ floorplan-check: $(FLOW_DIR)/final/saguenay.gds
 # HAND-OFF VIEWS
 # flow/write_views.tcl runs once per corner, each in a session of its own,
 # because a session with both corners loaded gives the fast view the slow
-# clock-to-output. It gets the routed database, the corner's name and
-# Liberty files, the constraints and the file to write. The slow session
-# also writes the LEF.
+# clock-to-output. Its parasitics step extracts the routed database and
+# writes the corner's SPEF, and the slow session also the netlist and the
+# LEF. The hand-off constraints of each mode are then written with the port
+# budgets as numbers, and the model step times each corner's Liberty from
+# the functional ones. Every view but the GDS is checked before the target
+# ends: the LEF against the floorplan, each SDC on the netlist, and each
+# Liberty against the block's own timing at its corner.
 VIEWS_DIR = build/views
+VIEW_DATABASE = $(FLOW_DIR)/final/saguenay.odb
 SLOW_VIEW_LIBS = $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(FLOW_MACRO_LIBS))
 FAST_VIEW_LIBS = $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(FLOW_MACRO_LIBS))
+VIEW_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(wildcard $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_*.lef)
 
-# $(1) corner, $(2) Liberty files, $(3) LEF to write or empty
+# The extraction rules hold one nominal corner. As in sign-off, the slow
+# corner takes 12% more capacitance and the fast corner 12% less.
+SLOW_CAPACITANCE_SCALE = 1.12
+FAST_CAPACITANCE_SCALE = 0.88
+
+# $(1) corner, $(2) step, $(3) Liberty files, $(4) further variables
 define write_corner_view
-	VIEW_DATABASE=$(FLOW_DIR)/final/saguenay.odb VIEW_CORNER=$(1) VIEW_LIBERTY="$(2)" \
-	  VIEW_SDC=constraints/func.sdc VIEW_DIR=$(VIEWS_DIR) VIEW_LEF=$(3) \
-	  EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
-	test -s $(VIEWS_DIR)/saguenay_$(1).lib || { echo "FAIL views: no $(1) Liberty written"; exit 1; }
+	VIEW_STEP=$(2) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_CORNER=$(1) VIEW_LIBERTY="$(3)" VIEW_DIR=$(VIEWS_DIR) \
+	  EXTRACTION_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(4) \
+	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEWS_DIR)/logs/$(2)_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(2)_$(1).log; exit 1; }
+endef
+
+# $(1) mode
+define write_handoff_sdc
+	HANDOFF_DATABASE=$(VIEW_DATABASE) HANDOFF_SOURCE=constraints/$(1).sdc HANDOFF_SDC=$(VIEWS_DIR)/saguenay_$(1).sdc \
+	  HANDOFF_SLOW_LIBERTY="$(SLOW_VIEW_LIBS)" HANDOFF_FAST_LIBERTY="$(FAST_VIEW_LIBS)" \
+	  HANDOFF_SLOW_SPEF=$(VIEWS_DIR)/saguenay_slow.spef HANDOFF_FAST_SPEF=$(VIEWS_DIR)/saguenay_fast.spef \
+	  $(LAYOUT_SCRIPT) scripts/handoff_sdc.tcl > $(VIEWS_DIR)/logs/sdc_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/sdc_$(1).log; exit 1; }
+	grep -E "^(clk|ring_clk):" $(VIEWS_DIR)/logs/sdc_$(1).log
+endef
+
+# $(1) mode
+define check_handoff_sdc
+	CHECK_SDC=$(VIEWS_DIR)/saguenay_$(1).sdc CHECK_NETLIST=$(VIEWS_DIR)/saguenay.v CHECK_LEF="$(VIEW_LEFS)" \
+	  CHECK_LIBERTY="$(SLOW_VIEW_LIBS)" CHECK_REPORT=$(VIEWS_DIR)/checks/sdc_$(1).txt \
+	  $(LAYOUT_SCRIPT) scripts/check_handoff_sdc.tcl > $(VIEWS_DIR)/logs/check_sdc_$(1).log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL)" $(VIEWS_DIR)/logs/check_sdc_$(1).log; \
+	  if grep -HE "$(UNMATCHED_PATTERN)" $(VIEWS_DIR)/logs/check_sdc_$(1).log; then status=1; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS" $(VIEWS_DIR)/logs/check_sdc_$(1).log; then echo "FAIL views: saguenay_$(1).sdc"; exit 1; fi
+endef
+
+# $(1) corner, $(2) Liberty files
+define compare_liberty
+	COMPARE_CORNER=$(1) COMPARE_MODEL=$(VIEWS_DIR)/saguenay_$(1).lib COMPARE_LIBERTY="$(2)" COMPARE_LEF="$(VIEW_LEFS)" \
+	  COMPARE_NETLIST=$(VIEWS_DIR)/saguenay.v COMPARE_SPEF=$(VIEWS_DIR)/saguenay_$(1).spef \
+	  COMPARE_SDC=$(VIEWS_DIR)/saguenay_func.sdc COMPARE_TABLE=$(VIEWS_DIR)/checks/liberty_$(1).txt \
+	  $(LAYOUT_SCRIPT) scripts/compare_liberty.tcl > $(VIEWS_DIR)/logs/compare_$(1).log 2>&1; status=$$?; \
+	  grep -vE "^(read |\[INFO|generated-by)" $(VIEWS_DIR)/logs/compare_$(1).log | tail -12; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS" $(VIEWS_DIR)/logs/compare_$(1).log; then echo "FAIL views: $(1) Liberty"; exit 1; fi
 endef
 
 views: $(FLOW_DIR)/final/saguenay.gds
-	@test -f flow/write_views.tcl || { echo "FAIL views: flow/write_views.tcl does not exist yet"; exit 1; }
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	$(call write_corner_view,slow,$(SLOW_VIEW_LIBS),$(VIEWS_DIR)/saguenay.lef)
-	$(call write_corner_view,fast,$(FAST_VIEW_LIBS),)
-	test -s $(VIEWS_DIR)/saguenay.lef || { echo "FAIL views: no LEF written"; exit 1; }
-	cp $(FLOW_DIR)/final/saguenay.gds $(FLOW_DIR)/final/saguenay.v $(VIEWS_DIR)/
-	cp $(VIEWS_DIR)/saguenay_slow.spef $(VIEWS_DIR)/saguenay.spef
-	cp constraints/func.sdc $(VIEWS_DIR)/saguenay.sdc
+	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/checks
+	$(call write_corner_view,slow,parasitics,$(SLOW_VIEW_LIBS),VIEW_CAPACITANCE_SCALE=$(SLOW_CAPACITANCE_SCALE) VIEW_LEF=$(VIEWS_DIR)/saguenay.lef VIEW_NETLIST=$(VIEWS_DIR)/saguenay.v)
+	$(call write_corner_view,fast,parasitics,$(FAST_VIEW_LIBS),VIEW_CAPACITANCE_SCALE=$(FAST_CAPACITANCE_SCALE))
+	$(call write_handoff_sdc,func)
+	$(call write_handoff_sdc,shift)
+	$(call write_corner_view,slow,model,$(SLOW_VIEW_LIBS),VIEW_SDC=$(VIEWS_DIR)/saguenay_func.sdc)
+	$(call write_corner_view,fast,model,$(FAST_VIEW_LIBS),VIEW_SDC=$(VIEWS_DIR)/saguenay_func.sdc)
+	cp $(FLOW_DIR)/final/saguenay.gds $(VIEWS_DIR)/
+	tclsh scripts/check_lef.tcl $(VIEWS_DIR)/saguenay.lef
+	$(call check_handoff_sdc,func)
+	$(call check_handoff_sdc,shift)
+	$(call compare_liberty,slow,$(SLOW_VIEW_LIBS))
+	$(call compare_liberty,fast,$(FAST_VIEW_LIBS))
+	cat $(VIEWS_DIR)/checks/liberty_slow.txt $(VIEWS_DIR)/checks/liberty_fast.txt > $(VIEWS_DIR)/checks/liberty.txt
 
 # FEED POINTS AND PICTURE
 # Both are committed, and both are made from the routed layout.
@@ -326,6 +415,8 @@ signoff:
 	$(call run_step,$(SIGNOFF_RECORD),four-state reset check,$(MAKE) --no-print-directory reset-x-check,)
 	$(call run_step,$(SIGNOFF_RECORD),floorplan check,$(MAKE) --no-print-directory floorplan-check,)
 	$(call run_step,$(SIGNOFF_RECORD),accumulator loop slack,$(MAKE) --no-print-directory loop-slack LOOP_SPEF=$(SIGNOFF_SPEF),)
+	$(call run_step,$(SIGNOFF_RECORD),clock report,$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(SIGNOFF_SPEF),)
 	@grep -h "^SIGNOFF " $(SIGNOFF_LOG) 2>/dev/null || true
 	@grep -h "^loop setup slack" $(LOOP_DIR)/loop_slack.log 2>/dev/null || true
+	@grep -h "^clock clk" $(CLOCK_DIR)/clock_report.log 2>/dev/null || true
 	$(call report_steps,$(SIGNOFF_RECORD))

@@ -5,7 +5,12 @@ The plan was reviewed against the block requirements before design work
 began. The reviewers worked concrete cases through it and reported faults
 they could show, each with its failing case. R1 to R17 are those findings.
 S1 to S6 are further cases in the protocol and mode changes, now settled in
-the interface note and the specification. Test names are the testbench's
+the interface note and the specification. C1 to C8 come from the review of
+the designed clock tree, the datapath regions and the registered target read
+path, which a reviewer with no part in them worked through with the
+specification and the interface note alone. The target read change had
+already been made in the RTL and the testbench when that review ran; the
+tree and the regions had not yet been run. Test names are the testbench's
 run names (``+test=NAME``). Layout findings are covered by the first
 placement or the floorplan check.
 
@@ -192,3 +197,68 @@ placement or the floorplan check.
      - Target writes answer "busy" from the apply until the raw target has
        been read.
      - ``+test=reconfig``
+   * - C1
+     - The insertion delay target of 1.6 ns cannot be met: at the slow
+       corner a buffer level costs 0.14 to 0.20 ns with its load, and the
+       deepest branch (nine trunk levels, tap, gate and leaves) came to
+       2.0 ns with the LEF's wire values and 2.74 ns with the kit's.
+     - medium
+     - The target is 3.0 ns, derived in the specification's clock tree
+       section from the levels and the kit's wire values.
+     - clock report (``make clock-report``)
+   * - C2
+     - One tap held both ungated registers and a clock gate. The balance
+       works on tap means, and a gate's branch is about 0.2 to 0.4 ns slower
+       than a buffer's at the same depth, so one tap alone broke the skew
+       target.
+     - medium
+     - Every clock gate and every SRAM clock pin has a tap of its own, and a
+       gate whose registers fall to several stations is cloned, one gate
+       per station.
+     - clock report, per region; balance lines in the clock tree log
+   * - C3
+     - A tap at the centre of the raw memory's and the target's clock pins
+       fell inside the raw memory, and its wire to the raw memory's pin ran
+       round the macro.
+     - medium
+     - The target's clock pin belongs to the pin channel's region, each SRAM
+       clock pin has its own tap, and a tap goes to the nearest row with
+       room.
+     - clock report (``north_srams``, ``pin_channel``)
+   * - C4
+     - A reflector read register reaches only its own lane, so the lane
+       groups took it away from its pin, up to 600 um, beyond the read
+       pin's 64 fF limit.
+     - medium
+     - Registers on any macro pin stay out of the datapath groups, and strips
+       of rows along both macro rows, sized from those registers, stay
+       outside the regions.
+     - layout timing of the read registers; sign-off's capacitance check
+   * - C5
+     - The loop budget left out the clock derate, saying launch and capture
+       share the tree to the last buffer, but 44 running-sum flops need at
+       least six leaf buffers.
+     - low
+     - The budget counts the derate of the last leaf stage, about 20 ps.
+     - accumulator loop slack (``make loop-slack``)
+   * - C6
+     - The floorplan note still described fixed read buffers under the
+       target and a read mux on its read pins.
+     - low
+     - The note describes the channel as built: one register on each pin,
+       no read buffers, and the height derived from what the channel holds.
+     - floorplan check (``pin-channel`` rule)
+   * - C7
+     - "Every pin of the target drives or is driven by one register" is not
+       true of the read enable, the clock and the test pins.
+     - low
+     - The specification names the pins that have one register.
+     - --
+   * - C8
+     - The target memory is shared by ring and engine, but the interface's
+       table of meeting requests had no row for it.
+     - low
+     - The row is added: the engine goes first and the ring access waits for
+       a free cycle.
+     - ``+test=reconfig`` (target words read back during a live line)
+

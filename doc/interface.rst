@@ -264,5 +264,7 @@ memory in one cycle                          cycle
 result buffer full at the last pass          the pair waits; earlier passes of other pairs go on
 ``replay_req`` raised inside a live line     the line is finished as live; the segment follows it
 target write between apply and target read   answered busy
+ring access and engine access to the target  the engine goes first; the ring access waits for a
+memory in one cycle                          free cycle and is then answered done
 a second apply while one is pending          merged with it, answered done
 ============================================ ====================================================

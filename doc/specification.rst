@@ -447,9 +447,10 @@ The budget at the slow corner (1.08 V, 125 C) is derived below. The cell
 delays are read from the slow-corner Liberty at 0.3 ns input slew and 10 fF
 load, and the flop setup at 0.3 ns data slew and 0.2 ns clock slew, so they
 are estimates before wiring. The 5% OCV derate is applied to
-the data path. The launch and capture flops of the loop share the clock
-tree down to its last buffer, so the derate on the clock paths is left out
-of the estimate.
+the data path. The 44 running-sum flops need at least six leaf buffers,
+so launch and capture share the clock tree down to the last leaf level.
+The derate on that unshared stage, about 0.19 ns on each side, costs
+about 20 ps, which the margin below absorbs.
 
 ============================================= ===========
 Item                                          ns
@@ -541,37 +542,44 @@ are never rotated. They keep at least 40 um of halo toward logic and may abut
 the core edge.
 
 North row
-  The west 400 um are left for the pixel and replay pins and the pixel
-  buffer. From x = 440 um (the gap plus a halo) comes a stack of the target
-  macro on the north edge and the raw pixel macro below it, both R0. The two
-  are 50 um apart and their facing halos are cut to 5 um, which leaves
-  40 um, or ten rows, for the target's pin registers, ties and hold buffers.
-  A wider halo would leave no row there, and the target's outputs could not
-  be registered within reach of their load limit. The registered buses leave
-  the channel at both ends. The reflector macros follow at x = 1,264.48 um
-  (even) and x = 2,088.96 um (odd), 40 um apart, and the row ends at
-  2,873.44 um, 56.56 um from the east edge. The stack is 64.36 + 50 + 118.78
-  = 233.14 um deep.
+  The west end is left for the pixel and replay pins and the pixel buffer.
+  East of it stands a stack of the target macro on the north edge and the raw
+  pixel macro below it, both R0, with a pin channel between them for the
+  target's pin registers and ties. The reflector macros follow, even then
+  odd, 40 um apart. The floorplan note gives every position.
 
 South row
-  The four residual macros, MX, from x = 380 um, 40 um apart (bank 0 and
-  bank 1 of lanes 0-1, then bank 0 and bank 1 of lanes 2-3, at 380, 1,016.48,
-  1,652.96 and 2,289.44 um). The row ends at 2,885.92 um, 44.08 um from the
-  east edge, so the east halo fits.
+  The four residual macros, MX, 40 um apart: bank 0 and bank 1 of lanes 0-1,
+  then bank 0 and bank 1 of lanes 2-3. The west end is left for the result
+  pins and the result packer.
+
+Target pin channel
+  Every data, address and write pin of the target macro drives or is
+  driven by one register, and each read pin drives one register (the ring
+  reads the registered target word). The read enable comes from a gate and
+  the test pins from ties. The channel holds these cells and what repair
+  adds. Its
+  height is set from what it holds, in the floorplan note.
 
 Central band
-  Between the rows, after halos, the band is 730 - 233.14 - 40 - 118.78 - 40
-  = 298 um tall under the stack and 730 - 118.78 - 40 - 118.78 - 40 = 412 um
-  under the reflectors. The four lanes sit between the reflector and residual
-  rows, lanes 0-1 over their residual macros and lanes 2-3 over theirs, with
-  the accumulator at the centre where the two pairs meet. The sequencer,
-  generator and tracker are west of the lanes, the pixel buffer under the
-  pixel pins in the north-west, the result packer in the south-west, and the
-  ring station at the west edge.
+  Between the rows, after halos, lies the band that holds the logic. The
+  datapath stands under the reflector row, whose words every lane reads:
+  lane 0, lane 1, the sweep accumulator, lane 2 and lane 3 from west to east,
+  each in a placement region of its own that spans the band's height. A
+  region's width is its group's cell area at 50% density, so that repair and
+  clock buffers and other logic can share it, and the five regions fill the
+  reflector row's length. Each group is found by query: a lane's registers
+  and the cells whose output reaches only that lane's registers, the
+  accumulator's registers and the cells that reach only them. This keeps
+  every lane's multipliers and row adders together, where a free placement
+  spread each lane over 1.3 mm of the long axis. The sequencer, generator and
+  tracker are west of the datapath, the pixel buffer under the pixel pins in
+  the north-west, the result packer in the south-west, and the ring station
+  at the west edge.
 
 Pins
-  The 69 pixel and replay pins are on the north edge in the 400-um gap, the
-  67 result pins on the south edge west of x = 340 um, and the ring, clock,
+  The 69 pixel and replay pins are on the north edge in the west gap, the
+  67 result pins on the south edge in the west gap, and the ring, clock,
   reset and scan pins (58) on the west edge. The east edge has none.
 
 Power
@@ -582,13 +590,77 @@ Power
   It is analysed with feed points where the chip's TopMetal2 straps would
   cross our TopMetal1 straps, at the pitch given in the integration notes.
 
+Clock tree
+  ``clk`` enters at the west edge, about midway up, and reaches 5,300 or so
+  register clock pins, eight SRAM clock pins and eight clock gates spread
+  over 3.2 mm. The tree is built by our own script in four parts.
+
+  * Feed and trunk. A root buffer stands at the pin. A buffered feed runs
+    east along the band's centre line to the core's centre, and from there a
+    trunk of three mirrored levels (branches of a quarter, an eighth and a
+    sixteenth of the core width) ends in eight stations at
+    x = x0 + (2k + 1) W / 16 along the same line (x0 and W the core's west edge
+    and width, k = 0 to 7). Each station is the same number of buffers and
+    the same wire length from the root, so the trunk is balanced by
+    construction. The feed and trunk use the strongest buffer and a
+    non-default rule of double width and spacing: they are few long nets
+    whose resistance sets most of the insertion delay and whose coupling
+    would otherwise add skew.
+  * Taps. Every sink is sorted into a region by query: west control
+    (everything not named below), lanes 0-1, lanes 2-3, the accumulator, the
+    north SRAM row's clock pins, the south SRAM row's clock pins and the
+    target pin channel. A sink goes to the station nearest to it in x, and
+    each pair of region and station gets one tap buffer, placed at the
+    centre of its sinks and driven by the station. A clock gate is placed at
+    the centre of the registers that it gates and is a sink of its region's
+    tap. The channel's taps join the channel's group.
+  * Leaves. The tree builder clusters the sinks of each tap, and of each
+    gate's output, at most eight to a buffer (the library's fanout limit)
+    and within 100 um.
+  * Balance. The tap arrivals differ by the depth and wiring of their
+    leaves. Each tap's mean sink arrival is measured at the slow corner with
+    placement parasitics, early taps get delay buffers in front of them
+    (about 0.13 ns each), and the tap cell's size takes up the rest. The
+    routed design is trimmed the same way on extracted wires in the ECO
+    stage when the tap means spread over more than 50 ps.
+
+  The targets hold at the slow corner on sign-off's parasitics, over every
+  register and SRAM clock pin:
+
+  ========================== ========= ===========================================
+  Figure                     Target    Reason
+  ========================== ========= ===========================================
+  skew on ``clk``            150 ps    about 2% of the period; with the hold
+                                       uncertainty it leaves hold buffers only on
+                                       the shortest paths
+  insertion delay, ``clk``   3.0 ns    nine buffer levels to the stations at
+                                       about 0.14 ns, then the tap, a gate and up
+                                       to four leaf levels on the slowest branch,
+                                       which the balance brings every tap to;
+                                       about 2.7 ns with the kit's clock wire
+                                       values, and 10% for extraction
+  skew on ``ring_clk``       100 ps    one small tree at the west edge
+  clock slew at every sink   200 ps    a leaf buffer drives eight sinks within
+                                       100 um
+  ========================== ========= ===========================================
+
+  The insertion delay counts for the chip only through the port budgets,
+  which are taken from the mean arrival, so the chip must deliver its clock
+  that much earlier at the block's pin. The west control units wait for the
+  whole feed and trunk although they sit next to the pin: that is the price
+  of balance on a long block. ``scripts/clock_report.tcl`` reads sign-off's
+  parasitics and reports the insertion delay (minimum, mean and maximum) and
+  skew of each region and of each clock, and fails above these targets.
+
+  ``ring_clk`` reaches only the ring station at the west edge and gets the
+  tree builder's own tree.
+
 Clocks and scan
-  ``clk`` enters at the west edge and its tree is built after placement.
-  ``ring_clk`` reaches only the ring station. Clock gates on
-  ``sg13g2_slgcp_1``, open while ``scan_en`` is high, gate the generator, the
-  tracker, the ring configuration registers and idle lanes. Scan runs at
-  25 MHz on nine chains, chains 0 to 7 on ``clk`` and chain 8 on
-  ``ring_clk``, stitched by location after the first global placement.
+  Clock gates on ``sg13g2_slgcp_1``, open while ``scan_en`` is high, gate
+  the generator, the tracker, the ring configuration registers and idle
+  lanes. Scan runs at 25 MHz on nine chains, chains 0 to 7 on ``clk`` and
+  chain 8 on ``ring_clk``, stitched by location after the first global
+  placement.
 
 Reference model and test scenes
 -------------------------------

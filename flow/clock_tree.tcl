@@ -37,8 +37,9 @@ proc nearest_station {station_xs x} {
 }
 
 # CLOCK GATES
-# A gate whose registers fall to more than one station is cloned, one gate for the
-# registers of each station, and every gate moves to the centre of its registers.
+# A gate whose registers fall to more than one station, or number more than 120, is
+# cloned: one gate for each station's registers, in groups of at most 120 along the long
+# axis. Every gate moves to the centre of its registers.
 set gated_nets {}
 foreach iterm $sinks {
   set gate [$iterm getInst]
@@ -47,10 +48,19 @@ foreach iterm $sinks {
   }
   set gated_net [[$gate findITerm GCLK] getNet]
   set by_station [dict create]
-  foreach load [loads $gated_net] {
+  foreach load [lsort -command {apply {{a b} {expr {[lindex [centre [list $a]] 0] - [lindex [centre [list $b]] 0]}}}} [loads $gated_net]] {
     lassign [centre [list $load]] x y
     dict lappend by_station [nearest_station $station_xs $x] $load
   }
+  set chunks [dict create]
+  dict for {station registers} $by_station {
+    set parts [expr {int(ceil([llength $registers] / 120.0))}]
+    set size [expr {int(ceil([llength $registers] / double($parts)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      dict set chunks ${station}_$part [lrange $registers [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    }
+  }
+  set by_station $chunks
   set first 1
   dict for {station registers} $by_station {
     if {$first} {
@@ -75,7 +85,7 @@ foreach iterm $sinks {
     lassign [centre $registers] x y
     place_clock_cell $block $clone $x $y
   }
-  puts "clock gate [$gate getName]: [llength [loads $gated_net]] registers, [dict size $by_station] stations"
+  puts "clock gate [$gate getName]: [dict size $by_station] gates"
 }
 
 # FEED
@@ -145,6 +155,24 @@ foreach iterm $sinks {
   }
   dict lappend taps [list $name $nearest] $iterm
 }
+
+# A tap of more than 120 sinks is split along the long axis, since the spread of a leaf
+# tree's arrivals grows with the area that it covers.
+set split_taps [dict create]
+dict for {key members} $taps {
+  lassign $key name station
+  set parts [expr {int(ceil([llength $members] / 120.0))}]
+  if {$parts == 1} {
+    dict set split_taps $key $members
+    continue
+  }
+  set ordered [lsort -integer -command {apply {{a b} {expr {[lindex [centre [list $a]] 0] - [lindex [centre [list $b]] 0]}}}} $members]
+  set size [expr {int(ceil([llength $ordered] / double($parts)))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    dict set split_taps [list ${name}_part$part $station] [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+  }
+}
+set taps $split_taps
 
 set tap_nets {}
 dict for {key members} $taps {

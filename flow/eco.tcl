@@ -32,10 +32,14 @@ if {![info exists ::env(SRAM_HOLD_MARGIN)]} {
 # One model of the platform's rules serves both corners, as in the flow's
 # final report.
 set spef [file rootname $::env(ECO_OUTPUT)].spef
+# The routed design goes out as DEF and is extracted in a session of its own, as
+# sign-off reads it (flow/extract_def.tcl).
 proc extract_routed {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set ::env(EXTRACT_DEF) [file rootname $spef].def
+  set ::env(EXTRACT_SPEF) $spef
+  write_def $::env(EXTRACT_DEF)
+  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(DESIGN_DIR)/extract_def.tcl \
+    > [file rootname $spef].extract.log 2>@1
   read_spef $spef
 }
 
@@ -77,13 +81,22 @@ foreach corner [sta::scenes] {
 }
 set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 
+# The clock taps are balanced on placement parasitics. On the extracted wires their mean
+# arrivals may spread wider, and more than 50 ps is trimmed here.
+source $::env(DESIGN_DIR)/clock_balance.tcl
+set block [ord::get_db_block]
+set tap_means [dict values [tap_arrivals]]
+set tap_spread [expr {[tcl::mathfunc::max {*}$tap_means] - [tcl::mathfunc::min {*}$tap_means]}]
+set clock_left [expr {$tap_spread > 0.05}]
+
 set report [open $::env(ECO_REPORT) w]
 puts $report "ECO on [file normalize $::env(ECO_INPUT)]"
 puts $report "parasitics extracted with [file tail $::env(RCX_RULES)], one model for the corners [join $::env(CORNERS) {, }]"
 puts $report "margins: setup $setup_margin ns, hold $hold_margin ns, SRAM inputs $::env(SRAM_HOLD_MARGIN) ns more"
 puts $report ""
 
-if {!$setup_left && !$hold_left && !$electrical_left} {
+puts $report [format "clock tap means spread over %.3f ns" $tap_spread]
+if {!$setup_left && !$hold_left && !$electrical_left && !$clock_left} {
   puts $report "nothing left: no setup, hold, slew or capacitance miss, so the database is passed on unchanged"
   puts $report ""
   dict for {figure value} $before {
@@ -120,94 +133,136 @@ proc snapshot {} {
   }
   return [list $cells $nets]
 }
-lassign [snapshot] cells_before nets_before
-
-# REPAIR
-# Setup first, then hold, then slew and capacitance, on the extracted wires.
-# Cells that stay are locked through legalization, so that only new and
-# resized cells move.
-global_route -start_incremental
-if {$setup_left} {
-  repair_timing -setup -setup_margin $setup_margin -verbose
-}
-if {$hold_left || $setup_left} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
-}
-repair_design
-
-set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# CHANGES
-lassign [snapshot] cells_after nets_after
+# Up to three rounds, each on newly extracted wires, while the clock taps' mean arrivals
+# spread over 50 ps or a setup or hold miss is left.
 set inserted {}
 set removed {}
 set resized {}
 set moved {}
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name]} {
-    lappend inserted "$name [lindex $state 0]"
-  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
-    lappend resized "$name [lindex [dict get $cells_before $name] 0] -> [lindex $state 0]"
-  } elseif {[dict get $cells_before $name] ne $state} {
-    lappend moved $name
-  }
-}
-dict for {name state} $cells_before {
-  if {![dict exists $cells_after $name]} {
-    lappend removed "$name [lindex $state 0]"
-  }
-}
-
-# A net is rerouted when its pins changed or one of its cells changed or moved.
-set touched_cells {}
-foreach line [concat $inserted $resized] {
-  dict set touched_cells [lindex $line 0] 1
-}
-foreach name $moved {
-  dict set touched_cells $name 1
-}
 set rerouted {}
-dict for {name pins} $nets_after {
-  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-  if {!$changed} {
-    foreach pin $pins {
-      if {[dict exists $touched_cells [lindex [split $pin /] 0]]} {
-        set changed 1
-        break
-      }
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [snapshot] cells_before nets_before
+
+  # REPAIR
+  # Setup first, then hold, then slew and capacitance, on the extracted wires.
+  # Cells that stay are locked through legalization, so that only new and
+  # resized cells move.
+  global_route -start_incremental
+  if {$clock_left} {
+    lassign [balance_taps $block 0.13] aim pads_added pads_removed taps_resized
+    puts $report [format "round %d clock taps: aim %.3f ns, %d delay buffers added, %d removed, %d taps resized" \
+                    $round $aim $pads_added $pads_removed $taps_resized]
+  }
+  if {$setup_left} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+  }
+  if {$hold_left || $setup_left} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
+  repair_design
+
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if {$changed} {
-    lappend rerouted $name
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # CHANGES
+  lassign [snapshot] cells_after nets_after
+  set round_inserted {}
+  set round_resized {}
+  set round_moved {}
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      lappend round_inserted "$name [lindex $state 0]"
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+      lappend round_resized "$name [lindex [dict get $cells_before $name] 0] -> [lindex $state 0]"
+    } elseif {[dict get $cells_before $name] ne $state} {
+      lappend round_moved $name
+    }
+  }
+  dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} {
+      lappend removed "$name [lindex $state 0]"
+    }
+  }
+  lappend inserted {*}$round_inserted
+  lappend resized {*}$round_resized
+  lappend moved {*}$round_moved
+
+  # A net is rerouted when its pins changed or one of its cells changed or moved.
+  set touched_cells {}
+  foreach line [concat $round_inserted $round_resized] {
+    dict set touched_cells [lindex $line 0] 1
+  }
+  foreach name $round_moved {
+    dict set touched_cells $name 1
+  }
+  set round_rerouted {}
+  dict for {name pins} $nets_after {
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    if {!$changed} {
+      foreach pin $pins {
+        if {[dict exists $touched_cells [lindex [split $pin /] 0]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      lappend round_rerouted $name
+    }
+  }
+
+  # ROUTING OF THE CHANGED NETS
+  foreach name $round_rerouted {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 1
+
+  extract_routed $spef
+  lappend rerouted {*}$round_rerouted
+  set tap_means [dict values [tap_arrivals]]
+  set tap_spread [expr {[tcl::mathfunc::max {*}$tap_means] - [tcl::mathfunc::min {*}$tap_means]}]
+  puts $report [format "round %d: %d nets rerouted, clock tap means spread over %.3f ns" $round [llength $round_rerouted] $tap_spread]
+  set clock_left [expr {$tap_spread > 0.05}]
+  set setup_left 0
+  set hold_left 0
+  foreach corner [sta::scenes] {
+    if {[worst_slack $corner max] < $setup_margin} {
+      set setup_left 1
+    }
+    if {[worst_slack $corner min] < $hold_margin} {
+      set hold_left 1
+    }
+  }
+  if {!$clock_left && !$setup_left && !$hold_left} {
+    break
   }
 }
-
-# ROUTING OF THE CHANGED NETS
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 1
-
-extract_routed $spef
 set after [figures]
+
+puts $report ""
+puts $report "CLOCK TAPS"
+dict for {name mean} [tap_arrivals] {
+  set tap [tap_buffer $block $name]
+  puts $report [format "%-34s %.3f ns, %d delay buffers, %s" $name $mean [llength [tap_pads $tap]] [[$tap getMaster] getName]]
+}
+puts $report ""
 
 # REPORT
 puts $report [format "%-32s %10s %10s" figure before after]

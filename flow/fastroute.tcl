@@ -9,14 +9,22 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # The target's pin channel holds only its pin registers at half density, so pin access
-# needs little of Metal3 there, and every net that leaves the channel runs along it.
+# needs less of Metal1 and Metal3 there, and every net that leaves the channel runs along
+# it and turns south at its east mouth, between the stack and the reflector row. The
+# first layouts of this channel overflowed there and nowhere else.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # The floorplan step reads this file before the macros, and with them the channel, exist.
 set channel [$block findRegion target_pin_channel]
 foreach box [expr {$channel eq "NULL" ? {} : [$channel getBoundaries]}] {
-  set_global_routing_region_adjustment \
-    [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
-    -layer Metal3 -adjustment 0.25
+  set mouth_right [$box xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] >= [$box xMax]} {
+      set mouth_right [expr {$mouth_right == [$box xMax] ? [[$inst getBBox] xMin] : min($mouth_right, [[$inst getBBox] xMin])}]
+    }
+  }
+  set area [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                 [expr {$mouth_right / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  set_global_routing_region_adjustment $area -layer Metal1 -adjustment 0.6
+  set_global_routing_region_adjustment $area -layer Metal3 -adjustment 0.25
 }

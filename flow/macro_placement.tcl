@@ -57,7 +57,7 @@ set halo 40.0              ;# toward logic rows
 set channel_halo 5.0       ;# target and raw faces of the pin channel
 set pixel_zone 360.0       ;# pixel and replay pins, north-west
 set result_zone 340.0      ;# result pins, south-west
-set stack_spacing [expr {2 * $halo}]   ;# leaves the channel's east mouth open
+set stack_spacing [expr {3 * $halo}]   ;# the channel's nets turn south at its east mouth
 set reflector_spacing 40.0
 set residual_spacing 40.0
 set sliver 20.0            ;# narrower strips beside a halo are blocked

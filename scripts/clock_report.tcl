@@ -1,7 +1,7 @@
 # TARGETS
 # The specification's clock tree targets, in ns, at the slow corner.
 set clk_skew_target 0.150
-set clk_insertion_target 1.6
+set clk_insertion_target 3.0
 set ring_clk_skew_target 0.100
 set sink_slew_target 0.200
 

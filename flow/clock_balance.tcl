@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] clock_cells.tcl]
 
 # TAP ARRIVALS
 # The tap of a sink is found by walking up its clock net's drivers to a net named
-# clk_tap_*, and a tap's arrival is the mean latest arrival of its sinks at the slow corner.
+# clk_tap_*. A tap's arrival is taken midway between the earliest and the latest arrival of
+# its sinks at the slow corner, since the skew that counts is that of the extremes.
 proc tap_of {iterm} {
   while {1} {
     set net [$iterm getNet]
@@ -45,14 +46,14 @@ proc tap_arrivals {} {
       continue
     }
     dict update sums [$tap getName] entry {
-      lassign [expr {[info exists entry] ? $entry : {0.0 0}}] total count
-      set entry [list [expr {$total + $arrival}] [expr {$count + 1}]]
+      lassign [expr {[info exists entry] ? $entry : [list $arrival $arrival]}] earliest latest
+      set entry [list [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}]]
     }
   }
   set means [dict create]
   dict for {name entry} $sums {
-    lassign $entry total count
-    dict set means $name [expr {$total / $count}]
+    lassign $entry earliest latest
+    dict set means $name [expr {($earliest + $latest) / 2}]
   }
   return $means
 }
@@ -110,30 +111,40 @@ proc remove_pad {tap} {
   [$tap findITerm A] connect $input_net
 }
 
-proc balance_taps {block pad_delay} {
+# A later round passes the aim of the first and leaves alone every tap within the given
+# tolerance of it, so that few nets change and need routing again.
+proc balance_taps {block pad_delay {aim ""} {tolerance 0.0}} {
   set fastest [[ord::get_db] findMaster sg13g2_buf_16]
   set taps [dict create]
   foreach net [$block getNets] {
     if {[string match clk_tap_* [$net getName]]} {
-      set tap [tap_buffer $block [$net getName]]
-      dict set taps [$net getName] $tap
+      dict set taps [$net getName] [tap_buffer $block [$net getName]]
+    }
+  }
+  if {$aim eq ""} {
+    dict for {name tap} $taps {
       if {[$tap getMaster] ne $fastest} {
         $tap swapMaster $fastest
       }
     }
+    set means [tap_arrivals]
+    set bare [dict create]
+    dict for {name mean} $means {
+      dict set bare $name [expr {$mean - [llength [tap_pads [dict get $taps $name]]] * $pad_delay}]
+    }
+    set aim [tcl::mathfunc::max {*}[dict values $bare]]
+  } else {
+    set means [tap_arrivals]
   }
-  set means [tap_arrivals]
-  set bare [dict create]
-  dict for {name mean} $means {
-    dict set bare $name [expr {$mean - [llength [tap_pads [dict get $taps $name]]] * $pad_delay}]
-  }
-  set aim [tcl::mathfunc::max {*}[dict values $bare]]
 
   set added 0
   set removed 0
   set resized 0
   dict for {name tap} $taps {
     set mean [dict get $means $name]
+    if {abs($mean - $aim) <= $tolerance} {
+      continue
+    }
     for {set trial 0} {$trial < 12} {incr trial} {
       if {$mean > $aim && [llength [tap_pads $tap]]} {
         remove_pad $tap
@@ -174,7 +185,7 @@ proc balance_taps {block pad_delay} {
   return [list $aim $added $removed $resized]
 }
 
-# The mean arrival of one tap's sinks, for the size trials.
+# The arrival of one tap, for the size trials.
 proc tap_arrivals_of {name} {
   set block [ord::get_db_block]
   set total 0.0
@@ -191,8 +202,9 @@ proc tap_arrivals_of {name} {
       set master [$inst getMaster]
       if {[$master isSequential] || [$master isBlock]} {
         if {[[$iterm getMTerm] getName] in {CLK A_CLK} && [$master getName] ne "sg13g2_slgcp_1"} {
-          set pin [sta::db_to_sta_pin $iterm]
-          set total [expr {$total + [get_property $pin arrival_max_rise]}]
+          set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+          set earliest [expr {$count ? min($earliest, $arrival) : $arrival}]
+          set latest [expr {$count ? max($latest, $arrival) : $arrival}]
           incr count
           continue
         }
@@ -204,7 +216,7 @@ proc tap_arrivals_of {name} {
       }
     }
   }
-  return [dict create $name [expr {$count ? $total / $count : 0.0}]]
+  return [dict create $name [expr {$count ? ($earliest + $latest) / 2 : 0.0}]]
 }
 
 set ::clock_pad_count 0
@@ -212,4 +224,45 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^clk_pad_(\d+)$} [$inst getName] -> index] && $index > $::clock_pad_count} {
     set ::clock_pad_count $index
   }
+}
+
+# TRIM
+# After the first balance on routed wires, the taps are trimmed by cell sizes alone, one
+# step at a time: a size change keeps every net and its extracted wiring, where a delay
+# buffer added or removed takes the station net's parasitics with it until the next
+# extraction. The aim is the median tap arrival.
+proc trim_taps {block tolerance} {
+  set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set means [tap_arrivals]
+  set aim [lindex [lsort -real [dict values $means]] [expr {[dict size $means] / 2}]]
+  set steps 0
+  dict for {name mean} $means {
+    set tap [tap_buffer $block $name]
+    set cells [concat [list $tap] [tap_pads $tap]]
+    for {set step 0} {$step < 12 && abs($mean - $aim) > $tolerance} {incr step} {
+      set faster [expr {$mean > $aim}]
+      set best ""
+      foreach cell $cells {
+        set index [lsearch $ladder [[$cell getMaster] getName]]
+        set next [expr {$faster ? $index + 1 : $index - 1}]
+        if {$index < 0 || $next < 0 || $next >= [llength $ladder] || ($cell eq $tap && $next < 2)} {
+          continue
+        }
+        set original [$cell getMaster]
+        $cell swapMaster [[ord::get_db] findMaster [lindex $ladder $next]]
+        set trial [dict get [tap_arrivals_of $name] $name]
+        $cell swapMaster $original
+        if {$best eq "" || abs($trial - $aim) < abs([lindex $best 1] - $aim)} {
+          set best [list $cell $trial [lindex $ladder $next]]
+        }
+      }
+      if {$best eq "" || abs([lindex $best 1] - $aim) >= abs($mean - $aim)} {
+        break
+      }
+      [lindex $best 0] swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+      set mean [lindex $best 1]
+      incr steps
+    }
+  }
+  return [list $aim $steps]
 }

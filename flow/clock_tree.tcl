@@ -39,7 +39,7 @@ proc nearest_station {station_xs x} {
 # CLOCK GATES
 # A gate whose registers fall to more than one station, or number more than 120, is
 # cloned: one gate for each station's registers, in groups of at most 120 along the long
-# axis. Every gate moves to the centre of its registers.
+# axis. Groups of 64 gave wider skew than 120 after routing. Every gate moves to the centre of its registers.
 set gated_nets {}
 foreach iterm $sinks {
   set gate [$iterm getInst]

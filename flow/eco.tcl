@@ -149,9 +149,14 @@ for {set round 1} {$round <= 3} {incr round} {
   # resized cells move.
   global_route -start_incremental
   if {$clock_left} {
-    lassign [balance_taps $block 0.13] aim pads_added pads_removed taps_resized
-    puts $report [format "round %d clock taps: aim %.3f ns, %d delay buffers added, %d removed, %d taps resized" \
-                    $round $aim $pads_added $pads_removed $taps_resized]
+    if {$round == 1} {
+      lassign [balance_taps $block 0.13] clock_aim pads_added pads_removed taps_resized
+      puts $report [format "round %d clock taps: aim %.3f ns, %d delay buffers added, %d removed, %d taps resized" \
+                      $round $clock_aim $pads_added $pads_removed $taps_resized]
+    } else {
+      lassign [trim_taps $block 0.015] clock_aim steps
+      puts $report [format "round %d clock taps: aim %.3f ns, %d size steps" $round $clock_aim $steps]
+    }
   }
   if {$setup_left} {
     repair_timing -setup -setup_margin $setup_margin -verbose

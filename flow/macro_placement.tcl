@@ -122,12 +122,13 @@ set leaving [lsort -unique $leaving]
 # CHANNEL HEIGHT
 # Rows for the channel's cells at half density, or rows for the nets that leave it,
 # whichever is more. Nearly all of them leave at the east end, toward the datapath, and
-# the first channel of this kind (9 rows) showed 1.75 horizontal crossings at that end for
-# each net that leaves, with the repair buffers and scan enables on them. A 3.78 um row
+# the first channels of this kind (9 and 18 rows) showed up to 2 horizontal crossings at
+# that end for each net that leaves, with the repair buffers and scan enables on them. A
+# 3.78 um row
 # gives the global router about 15 horizontal tracks there, on Metal1, Metal3 and Metal5
 # at the channel's own adjustments (flow/fastroute.tcl).
 set channel_density 0.5
-set crossings_per_net 1.75
+set crossings_per_net 2.0
 set tracks_per_row 15.0
 set channel_width [expr {$sram_width + 2 * $halo}]
 set area_rows [expr {int(ceil($pin_cell_area / $channel_density / ($channel_width * $row_height)))}]

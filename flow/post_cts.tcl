@@ -69,9 +69,10 @@ puts "clock taps: $split buffers added under taps with more than eight loads"
 source [file join [file dirname [info script]] clock_balance.tcl]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+set aim ""
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
-  lassign [balance_taps $block 0.13] aim added removed resized
+  lassign [balance_taps $block 0.13 $aim 0.02] aim added removed resized
   puts [format "clock balance round %d: aim %.3f ns, %d delay buffers added, %d removed, %d taps resized" \
           $round $aim $added $removed $resized]
 }

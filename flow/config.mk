@@ -72,6 +72,9 @@ export SRAM_HOLD_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+# The last few overflowing tracks, at the raw memory's corners, clear with more
+# rounds of rip-up and reroute than the stock 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # FINISHING
 # Decap cells break rule M1.b, so only fill cells close the rows.

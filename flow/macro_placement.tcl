@@ -124,12 +124,11 @@ set leaving [lsort -unique $leaving]
 # whichever is more. Nearly all of them leave at the east end, toward the datapath, and
 # the first channels of this kind (9 and 18 rows) showed up to 2 horizontal crossings at
 # that end for each net that leaves, with the repair buffers and scan enables on them. A
-# 3.78 um row
-# gives the global router about 15 horizontal tracks there, on Metal1, Metal3 and Metal5
-# at the channel's own adjustments (flow/fastroute.tcl).
+# 3.78 um row holds nine tracks on each of Metal3 and Metal5, of which the global router
+# keeps 70% and 85% (flow/fastroute.tcl), about 14 in all.
 set channel_density 0.5
 set crossings_per_net 2.0
-set tracks_per_row 15.0
+set tracks_per_row 14.0
 set channel_width [expr {$sram_width + 2 * $halo}]
 set area_rows [expr {int(ceil($pin_cell_area / $channel_density / ($channel_width * $row_height)))}]
 set track_rows [expr {int(ceil([llength $leaving] * $crossings_per_net / $tracks_per_row))}]

@@ -3,11 +3,16 @@ Floorplan
 
 The block is a strip four times as long as it is high. The eight SRAMs stand in
 two rows along the long edges with their pins facing inward, and the logic
-fills the band between them. The stream pins sit at the west end of the north
-and south edges, and the ring, clocks, resets and scan enter on the west edge.
-Every position below is found by query from the core edges and the macro
-sizes in ``flow/macro_placement.tcl`` and ``flow/io_placement.tcl``, and
-``scripts/check_floorplan.tcl`` holds the placed block to these rules.
+fills the band between them. The datapath stands under the reflector row, the
+control units fill the west end, and the stream pins sit at the west end of
+the north and south edges. The ring, clocks, resets and scan enter on the west
+edge. Every position below is found by query from the core edges and the
+macro sizes in ``flow/io_placement.tcl``, ``flow/macro_placement.tcl`` and
+``flow/datapath_regions.tcl``, and ``scripts/check_floorplan.tcl`` holds the
+placed block to these rules.
+
+Positions and counts that depend on the netlist are those of the layout run
+on e8989d6.
 
 Outline
 -------
@@ -50,23 +55,24 @@ Rows, sites  212 rows                        206 rows of 6,630 sites
 Area         2,568,711 um2                   2,478,071 um2
 ============ =============================== =============================
 
-At global placement the check reads 51.8% (670,404 um2 of cells), and 52.1%
-after routing.
+The floorplan check reads 52.0% at global placement (675,635 um2 of cells)
+and 53.6% after routing (713,631 um2), with the clock tree's delay buffers
+and the repair of the later stages in.
 
 Macros
 ------
 
 Macros keep R0 in the north row and MX in the south row, so that the pins on
-their bottom edges face the logic. They stand on the core edge, 40 um apart
-where logic passes between them.
+their bottom edges face the logic. All but the raw pixel macro stand on the
+core edge.
 
 =================================== ====== =================== ====================
 Macro                               Orient Lower left (um)     Upper right (um)
 =================================== ====== =================== ====================
 ``u_target`` (64x64)                R0     (411.78, 725.66)    (1196.26, 790.02)
-``u_raw_pixels`` (256x64)           R0     (411.78, 533.94)    (1196.26, 652.72)
-``u_reflector_even`` (256x64)       R0     (1276.26, 671.24)   (2060.74, 790.02)
-``u_reflector_odd`` (256x64)        R0     (2100.90, 671.24)   (2885.38, 790.02)
+``u_raw_pixels`` (256x64)           R0     (411.78, 511.26)    (1196.26, 630.04)
+``u_reflector_even`` (256x64)       R0     (1316.58, 671.24)   (2101.06, 790.02)
+``u_reflector_odd`` (256x64)        R0     (2141.22, 671.24)   (2925.70, 790.02)
 ``u_residual_bank0_lanes01``        MX     (391.62, 11.34)     (988.10, 130.12)
 ``u_residual_bank1_lanes01``        MX     (1028.10, 11.34)    (1624.58, 130.12)
 ``u_residual_bank0_lanes23``        MX     (1664.58, 11.34)    (2261.06, 130.12)
@@ -74,9 +80,18 @@ Macro                               Orient Lower left (um)     Upper right (um)
 =================================== ====== =================== ====================
 
 The north row starts 400 um east of the core edge, one halo past the pixel pin
-zone, and the south row 380 um, one halo past the result pin zone. The band
-between the halos of the two rows is 323.8 um high (85 rows), and holds the
-lanes, the accumulator, the sequencer, the generator and the tracker.
+zone, and the south row 380 um, one halo past the result pin zone. The target
+and the raw pixel macro form a stack with the target's pin channel between
+them. The reflectors follow the stack three halos (120 um) to the east,
+because nearly every net that leaves the channel turns south at its east
+mouth, and the two reflectors stand 40 um apart. The four residual macros
+also stand 40 um apart.
+
+The band between the halos of the two rows is 301.1 um high under the stack
+and 461.1 um under the reflectors. The west end, under the stack and west of
+it, holds the sequencer, the generator, the tracker, the pixel buffer under
+the pixel pins, the result packer over the result pins and the ring station
+at the west edge.
 
 Keep-outs
 ---------
@@ -91,28 +106,73 @@ soft blockages of 40 um covered the whole pin channel.
 Target pin channel
 ------------------
 
-The target and the raw pixel macro form a stack with a channel between them.
-Its facing halos are cut to 5 um, and it is 72.94 um high, with 16 rows
-between the halos. The plan asks for at least 50 um. At 10 rows the global
-route overflowed at the channel's east end by a third of its capacity and
-detailed routing took ten minutes, so we added six rows.
-
-The channel is a placement region (``target_pin_channel``) whose group holds,
-by query through the target's nets:
+The facing halos of the target and the raw pixel macro are cut to 5 um. The
+channel between them is a placement region (``target_pin_channel``) as wide
+as the target and its side halos (x = 371.78 um to 1236.26 um), and it
+spans y = 635.04 um to 720.66 um. Its group holds, by query through the
+target's nets, every cell on a target pin other than the clock:
 
 * the registers that drive ``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN`` and
   ``A_WEN``, and the gate that drives ``A_REN``;
-* one ``sg13g2_buf_4`` for each ``A_DOUT`` pin, fixed in the channel's top row
-  under its pin, and the register that it loads;
+* the register on each ``A_DOUT`` pin, since ring reads of the target take
+  the registered target word and every read pin drives this one register;
 * the ties on the BIST and delay pins.
 
-The read buffers are needed because the ring read mux takes bits 16 apart on
-each of its inputs, so that a read pin would otherwise drive up to 600 um of
-wire against its limit of 64 fF. The mux itself stays free and is placed by
-the ring station. Buffers that repair puts behind a cell of the group join the
-group, and after the clock tree every leaf buffer whose registers all lie in
-the channel is moved into it. The registered buses leave the channel at both
-ends, round the raw pixel macro.
+Buffers that repair puts on these nets later join the group.
+
+The height is whichever is more of two counts, taken in
+``flow/macro_placement.tcl`` from what the channel holds:
+
+* rows for the group's cells at half density over the channel's width;
+* rows for the nets that leave the channel. Nearly all leave at the east end
+  toward the datapath, and the first channels of this kind (9 and 18 rows)
+  showed up to two horizontal crossings there for each net that leaves. A row
+  carries about 14 horizontal tracks that the global router keeps, nine on
+  each of Metal3 and Metal5 less the router's adjustments (section "Routing").
+
+=================================== ========== ======
+Count                               Value      Rows
+=================================== ========== ======
+cells in the group                  341
+their area (um2)                    13,726     9
+nets that leave the channel         149        22
+=================================== ========== ======
+
+The nets set the height at 22 rows (83.16 um). With the two 5 um halos and
+the rounding to whole rows the channel is 95.62 um from the raw macro's top
+to the target's bottom, against the minimum of 50 um from the design review
+(finding R14) that the floorplan check holds. The group fills about 19% of
+its region.
+
+Datapath regions
+----------------
+
+The lanes and the accumulator stand in five placement regions side by side
+under the reflector row, whose words every lane reads.
+``flow/datapath_regions.tcl`` finds each group by query: a lane's registers
+and every cell whose output reaches only that lane's registers, and the same
+for the accumulator. A cell that reaches two groups, and every cell on a
+macro pin, stays free. The regions share the reflector row's length
+(x = 1316.58 um to 2925.70 um) in proportion to their groups' cell area.
+
+Along both macro rows a strip of rows stays outside the regions for the
+registers on the macros' pins, so that they can stand under their pins. Each
+strip holds those registers at half density over the row's length, which
+gives 5 rows (18.9 um) on each side. The regions therefore span
+y = 189.02 um to 612.34 um.
+
+============== ====== ============= ======================
+Region         Cells  Area (um2)    x (um)
+============== ====== ============= ======================
+lane 0         5,373  73,363        1316.58 to 1642.02
+lane 1         5,385  73,487        1642.02 to 1967.94
+accumulator    3,463  69,394        1967.94 to 2275.62
+lane 2         5,357  73,345        2275.62 to 2600.58
+lane 3         5,373  73,378        2600.58 to 2925.70
+============== ====== ============= ======================
+
+The groups hold 362,967 um2 of cells in 681,173 um2, or 53.3%, which leaves
+room for repair buffers, clock cells and free logic in the same rows.
 
 Pins
 ----
@@ -130,14 +190,72 @@ Ports                           Edge   Zone
 ``scan_*``, ``test_mode``       west   55% of the core height to 20 um below its top
 =============================== ====== ======================================
 
-No pin is placed on the east edge.
+No pin is placed on the east edge. ``clk`` lands at y = 344.82 um.
+
+Clock tree
+----------
+
+The specification (section "Floorplan and clocking") gives the structure of
+the ``clk`` tree. Its cells stand as follows.
+
+* The root, an ``sg13g2_buf_16``, stands at the ``clk`` pin. Three repeaters
+  carry the clock east along the pin's row to the trunk's first buffer at
+  the core's centre (x = 1602.72 um).
+* The trunk's branches are 795.6, 397.8 and 198.9 um long, and each branch
+  of the first level has a repeater midway. The eight stations stand on the
+  same row at x = 210.42 um + k x 397.8 um (k = 0 to 7). The 21 feed and
+  trunk nets are routed with double width and spacing.
+* The eight clock gates are cloned, one for each station's registers and at
+  most 120 registers a gate, which gives 28 gates. Each stands at the centre
+  of its registers.
+* Each region and station gets a tap at the centre of its sinks, split at 120
+  sinks, and each clock gate and SRAM clock pin a tap of its own. The 67 taps
+  drive 2,818 sinks, the rest lying behind the gates.
+
+============== ====== ======= ==========================================
+Region         Taps   Sinks   Of which
+============== ====== ======= ==========================================
+control        34     1,915   12 taps of the tracker, ring and generator gates
+lanes 0 and 1  8      8       one tap for each lane gate clone
+accumulator    6      679
+lanes 2 and 3  8      8       one tap for each lane gate clone
+north SRAMs    3      3       reflectors and raw pixel macro
+south SRAMs    4      4
+pin channel    4      201     one tap for the target's clock pin
+============== ====== ======= ==========================================
+
+The tree builder adds the leaf buffers under every tap and gate. A leaf
+buffer whose sinks all stand in one placement region is then moved back into
+it (513 buffers), and taps and stations with more than eight loads get a
+level of ``sg13g2_buf_16`` branches (58 buffers). The balance measured the
+taps on placement parasitics and added 267 delay buffers in front of the
+early taps, which left the tap means between 2.341 ns and 2.479 ns. On the
+extracted wires of the routed layout the tap means spread over 0.193 ns. The
+ECO stage balanced them once more and trimmed cell sizes in two more rounds,
+down to 0.097 ns. The insertion delay and skew that the chip sees are in the
+integration notes (section "Clocks").
+
+``ring_clk`` gets the tree builder's own tree at the ring station. The core
+reset reaches 2,123 reset pins. The 588 buffers that placement repair strung
+along it are taken out before the clock tree, and the tree builder buffers
+the reset in balanced levels.
+
+Routing
+-------
+
+Global routing uses Metal2 to Metal5 (``flow/fastroute.tcl``). Metal1 holds
+the cells' pins and rails and is left to pin access. The router gives up 45%
+of Metal2, 30% of Metal3 and 15% of Metal4 and Metal5, since a crowded Metal2
+slows the detailed router, and runs up to 100 congestion rounds. Global
+routing ended with 6 gcell edges above the adjusted capacity, all with free
+tracks, at 28% of the routing resources. Detailed routing took 15 s and left
+no violation.
 
 Power grid
 ----------
 
 The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
-straps. The TopMetal1 straps are the block's supply
-pins. There is no ring.
+straps. The TopMetal1 straps are the block's supply pins. There is no ring.
 
 ============= ========== ======== ========== ==========================================
 Layer         Direction  Width    Pitch      Placement
@@ -156,13 +274,17 @@ via stacks between TopMetal1 and the rails, which then stayed unconnected. The
 SRAM strap pitch is below the shortest Metal4 supply bar less one strap, so
 that every bar meets a strap of its net.
 
+No VDD strap crosses the 40 um strip of rows between the target's east halo
+and the even reflector's west halo. The grid has a short VDD strap
+there on TopMetal1, at x = 1255.46 um from y = 717.57 um to the core top, in
+five pieces. It is part of the ``VDD`` pin,
+so the abstract lists 36 ``VDD`` shapes.
+
 Feed points
 -----------
 
-The chip feeds the block from horizontal TopMetal2 straps, 10 um wide, VDD
-and VSS alternating 75 um apart, so that each net has a strap every 150 um.
-Counted from the block's south edge, the VDD straps lie at 37.5 um + k x 150 um
-and the VSS straps at 112.5 um + k x 150 um. Static IR drop is computed with
+The chip feeds the block from horizontal TopMetal2 straps at the pitch given
+in the integration notes (section "Power"). Static IR drop is computed with
 current fed only where such a strap lies wholly on a TopMetal1 strap of its
 own net, which gives five straps of each net over the block:
 
@@ -175,7 +297,4 @@ VSS    112.5 to 712.5           32                     160
 
 ``scripts/feed_points.tcl`` reads these crossings from the routed database
 and writes them into ``signoff/power.toml``, which must be generated again
-whenever the grid or the outline changes. With that file included, sign-off's
-power and IR drop checks read 91.2 mW for the workload at the typical corner
-and a worst static drop of 1.20 mV on VDD (0.10% of 1.2 V) and 0.92 mV on
-VSS. The chip's own grid above these points takes the rest of the 3%.
+whenever the grid or the outline changes.

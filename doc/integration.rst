@@ -1,87 +1,323 @@
 Saguenay-OSP integration notes
 ==============================
 
-Saguenay-OSP is delivered as one flat hard macro on IHP SG13G2. These notes
-list what the chip needs to know to place it, feed it and connect it. Ports,
-registers and stream rules are in the *Saguenay-OSP interface* note.
+Saguenay-OSP is delivered as one flat hard macro on IHP SG13G2. It takes
+pixels from the frame-buffer controller on its north edge, sends scores,
+flags and endmember spectra to the downlink compressor on its south edge, and
+is configured through station 5 of the register ring on its west edge. Ports,
+registers and the stream rules are given in the *Saguenay-OSP interface*
+note, and positions inside the block in the *Floorplan* note.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-database:
+database of the layout. The views handed to the chip are those of the release run, and the
+figures of the views in these notes come from it. Each paragraph with
+figures names the run that they come from.
 
-============================ ==============================================
-View                         Content
-============================ ==============================================
-``saguenay.gds``             layout, with the eight SRAMs merged in
-``saguenay.lef``             abstract: outline, pins, obstructions
-``saguenay_slow.lib``        timing model at 1.08 V, 125 C
-``saguenay_fast.lib``        timing model at 1.32 V, -40 C
-``saguenay.v``               final netlist, scan chains stitched
-``saguenay.spef``            extracted parasitics, slow corner
-``saguenay.sdc``             the functional constraints as signed off
-============================ ==============================================
+============================= ================================================
+View                          Content
+============================= ================================================
+``saguenay.gds``              layout, with the eight SRAMs merged in
+``saguenay.lef``              abstract: outline, pins, supply straps, obstructions
+``saguenay_slow.lib``         timing model at 1.08 V, 125 C
+``saguenay_fast.lib``         timing model at 1.32 V, -40 C (SRAMs at -55 C)
+``saguenay.v``                netlist with scan chains and clock tree
+``saguenay_slow.spef``        parasitics, slow corner
+``saguenay_fast.spef``        parasitics, fast corner
+``saguenay_func.sdc``         functional constraints
+``saguenay_shift.sdc``        scan shift constraints
+============================= ================================================
 
-The timing models are written one corner a session, from constraints without
-driving cells, so the fast model carries the fast clock-to-output.
+The views are made as follows.
+
+* The GDS is the flow's final layout, copied.
+* The layout tool extracts the routed database with the platform's rules.
+  These hold one nominal corner, so the slow SPEF takes 1.12 times its
+  capacitance and the fast SPEF 0.88 times, as sign-off does.
+* The netlist and the abstract are written in the slow corner's session. In
+  the abstract every layer from Metal1 to TopMetal1 is blocked over the whole
+  die, except around the pins and supply straps, which are cut out with the
+  layer's spacing. TopMetal2 is not blocked. The abstract carries
+  ``SYMMETRY X``.
+* The SDC of each mode is the block's own constraint file with the port
+  budgets written as plain numbers (section "Port timing"). Layout-only
+  settings are left out, and so is the call of sign-off's
+  ``at_mean_arrival``, whose result the numbers replace.
+* Each timing model is written in a session of its own, from the functional
+  hand-off SDC without its driving cells and from the corner's SPEF. With
+  both corners in one session the fast model took the slow clock-to-output.
+
+Before it ends, ``make views`` checks every view but the GDS:
+
+* the abstract against the outline, the edge and layer of each pin, the
+  supply pins on TopMetal1, and obstructions that cover no pin and leave
+  TopMetal2 free;
+* each SDC on the hand-off netlist, for plain SDC with every object matched
+  and every endpoint constrained;
+* each timing model against the block's own timing at its corner, for the
+  setup and hold of ``pixel_data`` and ``ring_in_data`` and the clock to
+  output of ``result_data`` and ``ring_out_data``, within 10 ps.
+
+On the layout run on e8989d6 every check passed. The abstract check read::
+
+   PASS outline 3205.44 x 801.36 um
+   PASS signal pins: north 69, south 67, west 58, east 0, each on its edge's layers
+   PASS supply pins on TopMetal1: VDD 36, VSS 32 straps
+   PASS obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, none on TopMetal2, no pin covered
+
+The 36 ``VDD`` shapes are the 31 straps and five pieces of one short strap
+(*Floorplan*, section "Power grid"). The timing models matched the block
+within 2.7 ps on every arc at both corners.
 
 Placement and pins
 ------------------
 
-* The block is a 4:1 rectangle with its long axis east to west, and it is
-  placed in R0 or MX only. Its outline and pin positions are in the LEF.
-* Pixel stream and replay pins are on the north edge, at the west end. The
-  result stream is on the south edge, at the west end. The ring, both
-  clocks, both resets and the scan pins are on the west edge. The east edge
-  has no pins.
-* Signals use Metal1 to Metal5. TopMetal1 holds the block's supply straps.
-  TopMetal2 is free for the chip.
+The block is 3205.44 x 801.36 um, with its long axis east to west. It is
+placed in R0, which puts the pixel pins toward the frame-buffer controller
+and the result pins toward the compressor. The abstract also allows MX, for
+a chip in which the two neighbours change places.
+
+====== ============== ===== ============================================
+Edge   Layers         Pins  Ports
+====== ============== ===== ============================================
+north  Metal2, Metal4 69    ``pixel_*``, ``replay_*``, at the west end
+south  Metal2, Metal4 67    ``result_*``, at the west end
+west   Metal3         58    ``ring_*``, ``clk``, ``rst_n``, ``scan_*``,
+                            ``test_mode``
+east                  0
+====== ============== ===== ============================================
+
+The LEF gives every pin's position. Signals inside the block use Metal1 to
+Metal5, TopMetal1 holds the supply straps, and TopMetal2 is left to the chip
+for its own routing and power straps over the block.
 
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
-``VSS``). The chip feeds them from its horizontal TopMetal2 straps, with vias
-where the two cross. Sign-off computes the static IR drop with current fed
-only at those crossings, at the pitch given in the floorplan note. The
-block's own share of the 3% drop limit is its figure in the README, and the
-chip's grid above it must keep the sum within 3% per rail.
+The supply pins are the block's vertical TopMetal1 straps, which run the
+full core height (*Floorplan*, section "Power grid"). There is no ring. The
+chip feeds them from horizontal TopMetal2 straps, with
+vias where a chip strap lies wholly on a block strap of its own net.
 
-Clocks and resets
------------------
+Sign-off computes the static IR drop with current fed only at those
+crossings, and assumes chip straps at this pitch, counted from the block's
+south edge:
 
-* ``clk`` runs at up to 137.5 MHz and must run while ``rst_n`` is low.
-  ``ring_clk`` runs at up to 50 MHz, asynchronous to ``clk``. In scan shift
-  both run at 25 MHz.
+========================= ==========================================
+Item                      Value
+========================= ==========================================
+chip strap width          10 um
+strap pitch               75 um, VDD and VSS alternating
+pitch of each net         150 um
+VDD strap centres         37.5 um + k x 150 um
+VSS strap centres         112.5 um + k x 150 um
+========================= ==========================================
+
+The whole sign-off run on 701d75a read 91.2 mW for the workload at the
+typical corner and a worst static drop of 1.20 mV on ``VDD`` (0.10% of
+1.2 V) and 0.92 mV on ``VSS``. The block thus uses 0.10% of the 3% limit
+per rail, and the chip's grid down to the feed points may use the other
+2.90%. The feed points that this pitch gives are counted in the *Floorplan*
+note (section "Feed points"). A sparser feed raises the block's share.
+
+Clocks
+------
+
+``clk`` runs at up to 137.5 MHz and ``ring_clk`` at up to 50 MHz,
+asynchronous to each other. In scan shift both run at 25 MHz.
+
+Each clock enters on the west edge. ``clk`` drives the block's own tree, a
+balanced feed and trunk to eight stations along the block with taps and
+leaves under them, and ``ring_clk`` a small tree at the ring station. The
+clock report measures every register and SRAM clock pin at the slow corner
+with the late derate. On the layout run on e8989d6, with the layout tool's
+own extraction, it read (times in ns):
+
+============ ======== ======== ======== ======== ========
+Clock        Sinks    Min      Mean     Max      Skew
+============ ======== ======== ======== ======== ========
+``clk``      5,085    2.391    2.484    2.519    0.128
+``ring_clk`` 86       0.376    0.377    0.380    0.004
+============ ======== ======== ======== ======== ========
+
+The worst slew at a sink was 77 ps. Every figure is within the
+specification's clock tree targets (section "Floorplan and clocking").
+
+The chip must allow for this insertion delay. The timing models count every
+port arc from the clock pin, so the chip's timer sees it without further
+constraints. The block was timed with every input, the clocks included,
+driven by an ``sg13g2_buf_4``. On the pins' own load (19 fF on ``clk``,
+48 fF on ``ring_clk``) that gives a rising slew of 54 ps on ``clk`` and 96 ps
+on ``ring_clk`` at the slow corner, on the layout run on e8989d6. The chip
+must deliver each clock at its pin with an edge no slower than that.
+
+Resets and test mode
+--------------------
+
+Both resets are active low and asynchronous at the pins. Each is
+synchronized inside the block on assertion and release, so it can be driven
+from any domain.
+
 * Each reset must be held low for at least three cycles of its own clock.
-  Both are synchronized inside the block, on assertion and release, so a
-  reset can be driven from any domain.
-* ``test_mode`` holds both internal resets inactive, and ``scan_en`` opens
-  every clock gate. Both must be low in functional operation.
+  ``clk`` must run while ``rst_n`` is low, and ``ring_rst_n`` acts only on
+  edges of ``ring_clk``.
+* At power-up both resets must be asserted with both clocks running and
+  with ``scan_en`` and ``test_mode`` low.
+* Either reset may later be asserted alone. A core reset returns the core to
+  its default configuration with no valid reflector set, and the ring station
+  answers "not ready" during it. A ring reset clears only the ring station,
+  and the ring master repeats the access that it cut short.
+* After either reset ends, the station answers "not ready" for up to 16
+  ``ring_clk`` cycles. After a core reset the block drops live beats up to
+  and including the first ``pixel_last``.
 
-Scan
-----
+``test_mode`` holds both internal resets inactive, and ``scan_en`` opens
+every clock gate and selects the scan path. Both must be low in functional
+operation. For scan test ``test_mode`` is raised first and stays high for
+the whole test. After the test both pins go low before the two resets are
+asserted, since the registers still hold scan data and a reset has no
+effect while ``test_mode`` is high.
 
-Nine chains are stitched by placement: ``scan_in[7:0]`` to ``scan_out[7:0]``
-on ``clk`` and ``scan_in[8]`` to ``scan_out[8]`` on ``ring_clk``. Chain
-lengths are in ``build/flow/scan/chains.txt`` of the build.
+Port timing
+-----------
+
+The block's constraints give each port a budget for the logic outside it.
+The budgets count from the mean arrival of the clock at the block's
+registers, not from the clock pin. The hand-off SDC states them as numbers
+from the clock pin. An input's ``-max`` adds the late mean arrival at the
+slow corner and its ``-min`` the early one at the fast corner, and an
+output's ``-max`` loses the early slow arrival and its ``-min`` the late fast
+one. Every input is driven by an ``sg13g2_buf_4`` and every
+output loaded with 20 fF, and every output comes from a register.
+
+On the layout run on e8989d6 the mean arrivals on the views' own SPEF were:
+
+============ ========== ============================ ============================
+Clock        Registers  Slow corner (ns)             Fast corner (ns)
+============ ========== ============================ ============================
+``clk``      5,085      2.353 (2.235 early, 2.471    0.968 (0.919 early, 1.016
+                        late)                        late)
+``ring_clk`` 86         0.357 (0.339 early, 0.374    0.148 (0.140 early, 0.155
+                        late)                        late)
+============ ========== ============================ ============================
+
+Functional mode, with ``clk`` at 7.27 ns and ``ring_clk`` at 20 ns (budgets,
+then the hand-off numbers of the layout run on e8989d6, in ns):
+
+================================================ ============ ===== ====== ====== ======== ========
+Ports                                            Clock        Dir   Budget Budget Hand-off Hand-off
+                                                                    max    min    max      min
+================================================ ============ ===== ====== ====== ======== ========
+``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    2.9    0.0    5.371    0.919
+``replay_ack``
+``pixel_ready``, ``replay_req``                  ``clk``      out   3.3    0.0    1.065    -1.016
+``result_ready``                                 ``clk``      in    3.3    0.0    5.771    0.919
+``result_data``, ``result_valid``,               ``clk``      out   3.3    0.0    1.065    -1.016
+``result_last``
+``scan_en``, ``test_mode``, ``scan_in[7:0]``     ``clk``      in    3.3    0.0    5.771    0.919
+``scan_out[7:0]``                                ``clk``      out   3.3    0.0    1.065    -1.016
+``ring_in_data``, ``ring_in_valid``              ``ring_clk`` in    9.0    0.0    9.374    0.140
+``ring_out_data``, ``ring_out_valid``            ``ring_clk`` out   9.0    0.0    8.661    -0.155
+``scan_in[8]``                                   ``ring_clk`` in    3.3    0.0    3.674    0.140
+``scan_out[8]``                                  ``ring_clk`` out   3.3    0.0    2.961    -0.155
+================================================ ============ ===== ====== ====== ======== ========
+
+In functional mode ``scan_en`` and ``test_mode`` are held low, so their
+budgets time no path. The resets have no budget. A zero input delay only
+starts their paths at a clock, and a maximum delay of 7.27 ns, from the pin
+and ignoring clock latency, bounds their arrival at the synchronizers of
+both clocks, with no hold check. The ring crossing inside the block is
+bounded the same way, and the constraints hold no clock groups.
+
+Scan shift, with both clocks at 40 ns and ``scan_en`` and ``test_mode``
+high:
+
+================================================ ============ ===== ====== ====== ======== ========
+Ports                                            Clock        Dir   Budget Budget Hand-off Hand-off
+                                                                    max    min    max      min
+================================================ ============ ===== ====== ====== ======== ========
+``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    10.0   0.0    12.471   0.919
+``replay_ack``, ``result_ready``, ``scan_en``,
+``test_mode``, ``scan_in[7:0]``
+``pixel_ready``, ``replay_req``,                 ``clk``      out   10.0   0.0    7.765    -1.016
+``result_data``, ``result_valid``,
+``result_last``, ``scan_out[7:0]``
+``ring_in_data``, ``ring_in_valid``,             ``ring_clk`` in    10.0   0.0    10.374   0.140
+``scan_in[8]``
+``ring_out_data``, ``ring_out_valid``,           ``ring_clk`` out   10.0   0.0    9.661    -0.155
+``scan_out[8]``
+================================================ ============ ===== ====== ====== ======== ========
+
+Scan chains
+-----------
+
+Placement stitches nine chains by location after the first global
+placement, so their order and lengths change with each layout. The
+hand-off netlist holds the chains as built, and the build also lists
+every flop of each chain in order (``scan/chains.txt`` in the flow's
+folder). Each chain shifts on its own clock at 25 MHz, and no chain crosses
+between the clocks. On the layout run on e8989d6:
+
+===== ============ ================ ================= ======
+Chain Clock        Input            Output            Flops
+===== ============ ================ ================= ======
+0     ``clk``      ``scan_in[0]``   ``scan_out[0]``   635
+1     ``clk``      ``scan_in[1]``   ``scan_out[1]``   635
+2     ``clk``      ``scan_in[2]``   ``scan_out[2]``   634
+3     ``clk``      ``scan_in[3]``   ``scan_out[3]``   635
+4     ``clk``      ``scan_in[4]``   ``scan_out[4]``   635
+5     ``clk``      ``scan_in[5]``   ``scan_out[5]``   634
+6     ``clk``      ``scan_in[6]``   ``scan_out[6]``   635
+7     ``clk``      ``scan_in[7]``   ``scan_out[7]``   634
+8     ``ring_clk`` ``scan_in[8]``   ``scan_out[8]``   86
+===== ============ ================ ================= ======
+
+The 5,163 flops need 635 shift cycles to load, 25.4 us at 25 MHz.
 
 Frame-buffer controller
 -----------------------
 
-The controller must follow the replay handshake of the interface note. In
-short, it finishes a live line that it has begun when ``replay_req`` rises,
-starts no new live line while ``replay_req`` is high, raises ``replay_ack``
-only at a line boundary, and drops it after the segment's last beat. With
-K = 16 and a segment of N pixels, training takes about 4,384 N + 8,704
-cycles of passes plus about 22,600 cycles of generator and target runs, or
-33 ms for N = 1,024 at 137.5 MHz. The training run of the testbench (N = 14)
-measured 92,661 cycles against 70,080 + 22,600 from these figures. Live lines that arrive during a training are accepted, dropped and
-reported as not scored.
+The controller sends live lines and replays the training segment on the
+same pixel stream. It must:
+
+* offer a pixel as ``bands/4`` beats, band 0 first, and mark the last beat
+  of a line with ``pixel_last``, with at most 65,535 pixels a line;
+* hold an offered beat unchanged until it moves, and accept that
+  ``pixel_ready`` can fall in any cycle;
+* on a rise of ``replay_req``, finish a live line that it has begun and
+  start no new one while ``replay_req`` is high;
+* at that line boundary, with no live beat pending, raise ``replay_ack`` and
+  send the training segment, ``SEGMENT`` pixels with ``pixel_last`` on the
+  last beat;
+* send the same segment for every round of a training;
+* drop ``replay_ack`` once the block has dropped ``replay_req`` after the
+  segment's last beat, and only then send live lines again.
+
+A segment with another pixel count sets ``SEGMENT_ERROR``, and the round
+goes on with the pixels received. Live lines that start while no reflector
+set is valid, during every training and before the first, are accepted and
+dropped, and their line words are marked "not scored". The first live line
+after a core reset is lost up to its ``pixel_last``, so the controller may
+send a short line first.
+
+Training time
+-------------
+
+A training asks for one replay of the segment per round, K rounds at most.
+The specification (section "Training time") gives its length at 128 bands
+and K = 16 as about 4,384 N + 8,704 cycles of passes for a segment of N
+pixels, plus one generator run and one target pass per round. The
+testbench's training run (14 pixels, K = 16) measured 92,661 cycles from the
+first replay request, against 70,080 cycles of passes, so the generator
+runs, target passes and handshakes take about 22,600 cycles in all. For
+N = 1,024 this gives about 4.52 million cycles, or 33 ms at 137.5 MHz,
+which is more than six line times at 200 lines/s.
 
 Register ring
 -------------
 
-The block is station 5 of the ring. The ring master must keep one request
-outstanding at a time and repeat an access that is answered "not ready".
+The block is station 5 of the ring, and every ring output is registered. The
+ring master must keep one request outstanding at a time and repeat an access
+that is answered "not ready".

@@ -534,8 +534,8 @@ Area            2,568,711 um2                   2,478,071 um2
 Rows                                            206 rows of 6,630 sites
 =============== =============================== =============================
 
-The floorplan note gives the derivation step by step. The layout reads 51.8%
-at global placement and 52.1% after routing.
+The floorplan note gives the derivation step by step and the utilization of
+the built layout.
 
 Macros keep orientation R0 or MX, with their pins facing the logic rows, and
 are never rotated. They keep at least 40 um of halo toward logic and may abut
@@ -565,10 +565,11 @@ Central band
   Between the rows, after halos, lies the band that holds the logic. The
   datapath stands under the reflector row, whose words every lane reads:
   lane 0, lane 1, the sweep accumulator, lane 2 and lane 3 from west to east,
-  each in a placement region of its own that spans the band's height. A
-  region's width is its group's cell area at 50% density, so that repair and
-  clock buffers and other logic can share it, and the five regions fill the
-  reflector row's length. Each group is found by query: a lane's registers
+  each in a placement region of its own that spans the band's height, less a
+  strip along each macro row for the registers on the macros' pins. The five
+  regions share the reflector row's length in proportion to their groups'
+  cell areas, which fills them about half, so that repair and clock buffers
+  can join them. Registers on a macro pin stay out of the groups. Each group is found by query: a lane's registers
   and the cells whose output reaches only that lane's registers, the
   accumulator's registers and the cells that reach only them. This keeps
   every lane's multipliers and row adders together, where a free placement

@@ -221,7 +221,7 @@ proc tap_arrivals_of {name} {
 
 set ::clock_pad_count 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^clk_pad_(\d+)$} [$inst getName] -> index] && $index > $::clock_pad_count} {
+  if {[regexp {^clk_pad_(\d+)_buffer$} [$inst getName] -> index] && $index > $::clock_pad_count} {
     set ::clock_pad_count $index
   }
 }

@@ -43,8 +43,10 @@ proc place_clock_cell {block inst x y} {
   }
 }
 
+# A clock cell takes the name of the net that it drives with "_buffer" added, since a
+# Verilog netlist cannot give a net and a cell the same name.
 proc clock_buffer {block master name x y input_net} {
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
   set output_net [odb::dbNet_create $block $name]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net

@@ -230,11 +230,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # After the first balance on routed wires, the taps are trimmed by cell sizes alone, one
 # step at a time: a size change keeps every net and its extracted wiring, where a delay
 # buffer added or removed takes the station net's parasitics with it until the next
-# extraction. The aim is the median tap arrival.
-proc trim_taps {block tolerance} {
+# extraction.
+proc trim_taps {block aim tolerance} {
   set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set means [tap_arrivals]
-  set aim [lindex [lsort -real [dict values $means]] [expr {[dict size $means] / 2}]]
   set steps 0
   dict for {name mean} $means {
     set tap [tap_buffer $block $name]
@@ -265,4 +264,30 @@ proc trim_taps {block tolerance} {
     }
   }
   return [list $aim $steps]
+}
+
+# PADS BY PREDICTION
+# Between extractions a delay buffer's effect is predicted, not measured: each tap more than
+# the tolerance away from the aim gains or loses as many delay buffers as its distance from
+# the aim in buffer delays, rounded.
+proc pad_taps {block aim tolerance pad_delay} {
+  set added 0
+  set removed 0
+  dict for {name mean} [tap_arrivals] {
+    if {abs($mean - $aim) <= $tolerance} {
+      continue
+    }
+    set tap [tap_buffer $block $name]
+    set change [expr {round(($aim - $mean) / $pad_delay)}]
+    for {set index 0} {$index < abs($change)} {incr index} {
+      if {$change > 0} {
+        add_pad $block $tap
+        incr added
+      } elseif {[llength [tap_pads $tap]]} {
+        remove_pad $tap
+        incr removed
+      }
+    }
+  }
+  return [list $added $removed]
 }

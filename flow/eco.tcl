@@ -33,14 +33,30 @@ if {![info exists ::env(SRAM_HOLD_MARGIN)]} {
 # final report.
 set spef [file rootname $::env(ECO_OUTPUT)].spef
 # The routed design goes out as DEF and is extracted in a session of its own, as
-# sign-off reads it (flow/extract_def.tcl).
+# sign-off reads it (flow/extract_def.tcl). Like sign-off's, the slow corner's
+# parasitics take 12% more capacitance and the fast corner's 12% less, written into
+# each corner's copy as its capacitance unit.
+set ::capacitance_scale {slow 1.12 fast 0.88}
 proc extract_routed {spef} {
   set ::env(EXTRACT_DEF) [file rootname $spef].def
   set ::env(EXTRACT_SPEF) $spef
   write_def $::env(EXTRACT_DEF)
   exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(DESIGN_DIR)/extract_def.tcl \
     > [file rootname $spef].extract.log 2>@1
-  read_spef $spef
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  foreach corner $::env(CORNERS) {
+    set scale [dict get $::capacitance_scale $corner]
+    if {![regsub -line {^\*C_UNIT\s+1\s+PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "eco: no capacitance unit of 1 PF in $spef"
+    }
+    set copy [file rootname $spef]_$corner.spef
+    set target [open $copy w]
+    puts -nonewline $target $scaled
+    close $target
+    read_spef -corner $corner $copy
+  }
 }
 
 # Slacks in ns, worst of each corner.
@@ -79,7 +95,18 @@ foreach corner [sta::scenes] {
     set hold_left 1
   }
 }
-set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+# Slew and capacitance count as left within 10% of their limits, since the routed
+# wires change a little at every round.
+set electrical_margin 0.1
+proc electrical_short {margin} {
+  foreach ratio [list [sta::max_slew_check_slack_limit] [sta::max_capacitance_check_slack_limit]] {
+    if {$ratio ne "" && $ratio < $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+set electrical_left [electrical_short $electrical_margin]
 
 # The clock taps are balanced on placement parasitics. On the extracted wires their mean
 # arrivals may spread wider, and more than 50 ps is trimmed here.
@@ -91,7 +118,7 @@ set clock_left [expr {$tap_spread > 0.05}]
 
 set report [open $::env(ECO_REPORT) w]
 puts $report "ECO on [file normalize $::env(ECO_INPUT)]"
-puts $report "parasitics extracted with [file tail $::env(RCX_RULES)], one model for the corners [join $::env(CORNERS) {, }]"
+puts $report "parasitics extracted from the routed DEF with [file tail $::env(RCX_RULES)], capacitance scaled [join $::capacitance_scale {, }]"
 puts $report "margins: setup $setup_margin ns, hold $hold_margin ns, SRAM inputs $::env(SRAM_HOLD_MARGIN) ns more"
 puts $report ""
 
@@ -133,14 +160,16 @@ proc snapshot {} {
   }
   return [list $cells $nets]
 }
-# Up to three rounds, each on newly extracted wires, while the clock taps' mean arrivals
-# spread over 50 ps or a setup or hold miss is left.
+# Up to four rounds, each on newly extracted wires, while the clock taps' arrivals spread
+# over 50 ps or a setup, hold, slew or capacitance miss is left. The clock taps get a
+# balance in the first round, delay buffers by prediction in the second and cell sizes in
+# the rest.
 set inserted {}
 set removed {}
 set resized {}
 set moved {}
 set rerouted {}
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   lassign [snapshot] cells_before nets_before
 
   # REPAIR
@@ -153,8 +182,12 @@ for {set round 1} {$round <= 3} {incr round} {
       lassign [balance_taps $block 0.13] clock_aim pads_added pads_removed taps_resized
       puts $report [format "round %d clock taps: aim %.3f ns, %d delay buffers added, %d removed, %d taps resized" \
                       $round $clock_aim $pads_added $pads_removed $taps_resized]
+    } elseif {$round == 2} {
+      lassign [pad_taps $block $clock_aim 0.065 0.13] pads_added pads_removed
+      puts $report [format "round %d clock taps: aim %.3f ns, %d delay buffers added, %d removed" \
+                      $round $clock_aim $pads_added $pads_removed]
     } else {
-      lassign [trim_taps $block 0.015] clock_aim steps
+      lassign [trim_taps $block $clock_aim 0.015] clock_aim steps
       puts $report [format "round %d clock taps: aim %.3f ns, %d size steps" $round $clock_aim $steps]
     }
   }
@@ -164,7 +197,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$hold_left || $setup_left} {
     repair_timing -hold -hold_margin $hold_margin -verbose
   }
-  repair_design
+  repair_design -slew_margin [expr {100 * $electrical_margin}] -cap_margin [expr {100 * $electrical_margin}]
 
   set block [ord::get_db_block]
   set locked {}
@@ -255,7 +288,8 @@ for {set round 1} {$round <= 3} {incr round} {
       set hold_left 1
     }
   }
-  if {!$clock_left && !$setup_left && !$hold_left} {
+  set electrical_left [electrical_short $electrical_margin]
+  if {!$clock_left && !$setup_left && !$hold_left && !$electrical_left} {
     break
   }
 }

@@ -128,6 +128,47 @@ The first runs of the comparison differed by exactly the setup uncertainty
 which is how we found what the model leaves out. The script fails above
 10 ps.
 
+Views of the release build
+--------------------------
+
+We ran ``make views`` again in the clean clone of d3325db, on the layout that
+its whole sign-off judged (``signoff_closure.rst``). Every check passed::
+
+   clk: 5085 registers, mean arrival 2.375 ns slow (2.256 to 2.493), 0.976 ns fast (0.927 to 1.025)
+   ring_clk: 86 registers, mean arrival 0.357 ns slow (0.339 to 0.374), 0.148 ns fast (0.141 to 0.155)
+   PASS outline 3205.44 x 801.36 um
+   PASS signal pins: north 69, south 67, west 58, east 0, each on its edge's layers
+   PASS supply pins on TopMetal1: VDD 36, VSS 32 straps
+   PASS obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, none on TopMetal2, no pin covered
+   PASS saguenay_func.sdc: plain SDC, every object matched, every endpoint constrained
+   PASS saguenay_shift.sdc: plain SDC, every object matched, every endpoint constrained
+   PASS Liberty comparison: 8 arcs at the slow corner within 10.0 ps of the block's timing
+   PASS Liberty comparison: 8 arcs at the fast corner within 10.0 ps of the block's timing
+
+The Liberty models against the block's own timing of the same paths, in ns
+(slack or delay as the model states it, then the block's, then the
+difference in ps):
+
+================================= ====== ====== ====== ===
+Arc                               Corner Model  Block  ps
+================================= ====== ====== ====== ===
+``pixel_data`` setup              slow   -1.096 -1.096 0.0
+``pixel_data`` hold               slow   1.939  1.939  0.0
+``ring_in_data`` setup            slow   1.809  1.807  2.1
+``ring_in_data`` hold             slow   -0.290 -0.290 0.0
+``result_data`` clock to output   slow   3.122  3.122  0.4
+``ring_out_data`` clock to output slow   0.887  0.886  0.9
+``pixel_data`` setup              fast   -0.501 -0.501 0.0
+``pixel_data`` hold               fast   0.803  0.803  0.0
+``ring_in_data`` setup            fast   0.681  0.678  2.7
+``ring_in_data`` hold             fast   -0.100 -0.100 0.0
+``result_data`` clock to output   fast   1.259  1.258  0.4
+``ring_out_data`` clock to output fast   0.357  0.356  0.7
+================================= ====== ====== ====== ===
+
+The 36 VDD shapes of the abstract are the 31 straps and five pieces of the
+short strap beside the target (floorplan note, "Power grid").
+
 Checks seen to fail
 -------------------
 

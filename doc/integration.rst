@@ -60,7 +60,8 @@ Before it ends, ``make views`` checks every view but the GDS:
   setup and hold of ``pixel_data`` and ``ring_in_data`` and the clock to
   output of ``result_data`` and ``ring_out_data``, within 10 ps.
 
-On the layout run on e8989d6 every check passed. The abstract check read::
+On the build of the whole sign-off run on d3325db every check passed. The
+abstract check read::
 
    PASS outline 3205.44 x 801.36 um
    PASS signal pins: north 69, south 67, west 58, east 0, each on its edge's layers
@@ -115,11 +116,10 @@ VDD strap centres         37.5 um + k x 150 um
 VSS strap centres         112.5 um + k x 150 um
 ========================= ==========================================
 
-The whole sign-off run on 701d75a read 91.2 mW for the workload at the
-typical corner and a worst static drop of 1.20 mV on ``VDD`` (0.10% of
-1.2 V) and 0.92 mV on ``VSS``. The block thus uses 0.10% of the 3% limit
-per rail, and the chip's grid down to the feed points may use the other
-2.90%. The feed points that this pitch gives are counted in the *Floorplan*
+The whole sign-off run on d3325db read 99.5 mW for the workload at the
+typical corner and a worst static drop of 2.5 mV (0.21% of 1.2 V). The block
+thus uses 0.21% of the 3% limit per rail, and the chip's grid down to the
+feed points may use the other 2.79%. The feed points that this pitch gives are counted in the *Floorplan*
 note (section "Feed points"). A sparser feed raises the block's share.
 
 Clocks
@@ -132,17 +132,17 @@ Each clock enters on the west edge. ``clk`` drives the block's own tree, a
 balanced feed and trunk to eight stations along the block with taps and
 leaves under them, and ``ring_clk`` a small tree at the ring station. The
 clock report measures every register and SRAM clock pin at the slow corner
-with the late derate. On the layout run on e8989d6, with the layout tool's
-own extraction, it read (times in ns):
+with the late derate. In the whole sign-off run on d3325db, on sign-off's
+slow-corner parasitics, it read (times in ns):
 
 ============ ======== ======== ======== ======== ========
 Clock        Sinks    Min      Mean     Max      Skew
 ============ ======== ======== ======== ======== ========
-``clk``      5,085    2.391    2.484    2.519    0.128
-``ring_clk`` 86       0.376    0.377    0.380    0.004
+``clk``      5,085    2.477    2.546    2.605    0.128
+``ring_clk`` 86       0.383    0.385    0.388    0.005
 ============ ======== ======== ======== ======== ========
 
-The worst slew at a sink was 77 ps. Every figure is within the
+The worst slew at a sink was 82 ps. Every figure is within the
 specification's clock tree targets (section "Floorplan and clocking").
 
 The chip must allow for this insertion delay. The timing models count every
@@ -192,35 +192,36 @@ output's ``-max`` loses the early slow arrival and its ``-min`` the late fast
 one. Every input is driven by an ``sg13g2_buf_4`` and every
 output loaded with 20 fF, and every output comes from a register.
 
-On the layout run on e8989d6 the mean arrivals on the views' own SPEF were:
+On the build of the whole sign-off run on d3325db the mean arrivals on the
+views' own SPEF were:
 
 ============ ========== ============================ ============================
 Clock        Registers  Slow corner (ns)             Fast corner (ns)
 ============ ========== ============================ ============================
-``clk``      5,085      2.353 (2.235 early, 2.471    0.968 (0.919 early, 1.016
+``clk``      5,085      2.375 (2.256 early, 2.493    0.976 (0.927 early, 1.025
                         late)                        late)
-``ring_clk`` 86         0.357 (0.339 early, 0.374    0.148 (0.140 early, 0.155
+``ring_clk`` 86         0.357 (0.339 early, 0.374    0.148 (0.141 early, 0.155
                         late)                        late)
 ============ ========== ============================ ============================
 
 Functional mode, with ``clk`` at 7.27 ns and ``ring_clk`` at 20 ns (budgets,
-then the hand-off numbers of the layout run on e8989d6, in ns):
+then the hand-off numbers of the build of d3325db, in ns):
 
 ================================================ ============ ===== ====== ====== ======== ========
 Ports                                            Clock        Dir   Budget Budget Hand-off Hand-off
                                                                     max    min    max      min
 ================================================ ============ ===== ====== ====== ======== ========
-``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    2.9    0.0    5.371    0.919
+``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    2.9    0.0    5.393    0.927
 ``replay_ack``
-``pixel_ready``, ``replay_req``                  ``clk``      out   3.3    0.0    1.065    -1.016
-``result_ready``                                 ``clk``      in    3.3    0.0    5.771    0.919
-``result_data``, ``result_valid``,               ``clk``      out   3.3    0.0    1.065    -1.016
+``pixel_ready``, ``replay_req``                  ``clk``      out   3.3    0.0    1.044    -1.025
+``result_ready``                                 ``clk``      in    3.3    0.0    5.793    0.927
+``result_data``, ``result_valid``,               ``clk``      out   3.3    0.0    1.044    -1.025
 ``result_last``
-``scan_en``, ``test_mode``, ``scan_in[7:0]``     ``clk``      in    3.3    0.0    5.771    0.919
-``scan_out[7:0]``                                ``clk``      out   3.3    0.0    1.065    -1.016
-``ring_in_data``, ``ring_in_valid``              ``ring_clk`` in    9.0    0.0    9.374    0.140
+``scan_en``, ``test_mode``, ``scan_in[7:0]``     ``clk``      in    3.3    0.0    5.793    0.927
+``scan_out[7:0]``                                ``clk``      out   3.3    0.0    1.044    -1.025
+``ring_in_data``, ``ring_in_valid``              ``ring_clk`` in    9.0    0.0    9.374    0.141
 ``ring_out_data``, ``ring_out_valid``            ``ring_clk`` out   9.0    0.0    8.661    -0.155
-``scan_in[8]``                                   ``ring_clk`` in    3.3    0.0    3.674    0.140
+``scan_in[8]``                                   ``ring_clk`` in    3.3    0.0    3.674    0.141
 ``scan_out[8]``                                  ``ring_clk`` out   3.3    0.0    2.961    -0.155
 ================================================ ============ ===== ====== ====== ======== ========
 
@@ -238,13 +239,13 @@ high:
 Ports                                            Clock        Dir   Budget Budget Hand-off Hand-off
                                                                     max    min    max      min
 ================================================ ============ ===== ====== ====== ======== ========
-``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    10.0   0.0    12.471   0.919
+``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    10.0   0.0    12.493   0.927
 ``replay_ack``, ``result_ready``, ``scan_en``,
 ``test_mode``, ``scan_in[7:0]``
-``pixel_ready``, ``replay_req``,                 ``clk``      out   10.0   0.0    7.765    -1.016
+``pixel_ready``, ``replay_req``,                 ``clk``      out   10.0   0.0    7.744    -1.025
 ``result_data``, ``result_valid``,
 ``result_last``, ``scan_out[7:0]``
-``ring_in_data``, ``ring_in_valid``,             ``ring_clk`` in    10.0   0.0    10.374   0.140
+``ring_in_data``, ``ring_in_valid``,             ``ring_clk`` in    10.0   0.0    10.374   0.141
 ``scan_in[8]``
 ``ring_out_data``, ``ring_out_valid``,           ``ring_clk`` out   10.0   0.0    9.661    -0.155
 ``scan_out[8]``

@@ -33,15 +33,17 @@ and balance), built from a working tree whose clock tree scripts were not yet
 committed. No sign-off SPEF exists for the second, so its figures come from
 the script's own extraction. Figures are in ns.
 
-=================== ================= ===== ===== ===== ========== ============ ===== ======
-Layout              Parasitics        clk insertion     clk skew   ring_clk     Worst Result
-                                      min   mean  max              skew         slew
-=================== ================= ===== ===== ===== ========== ============ ===== ======
-builder's tree      sign-off SPEF     1.418 1.899 2.200 0.782      0.009        0.095 FAIL
-builder's tree      own extraction    1.360 1.831 2.111 0.751      0.009        0.090 FAIL
-designed tree       own extraction    2.489 2.713 2.842 0.353      0.010        0.088 FAIL
-target                                            1.600 0.150      0.100        0.200
-=================== ================= ===== ===== ===== ========== ============ ===== ======
+============== ============== ===== ===== ===== ===== ========= ===== ======
+Layout         Parasitics     Min   Mean  Max   Skew  Ring skew Slew  Result
+============== ============== ===== ===== ===== ===== ========= ===== ======
+builder's tree sign-off SPEF  1.418 1.899 2.200 0.782 0.009     0.095 FAIL
+builder's tree own extraction 1.360 1.831 2.111 0.751 0.009     0.090 FAIL
+designed tree  own extraction 2.489 2.713 2.842 0.353 0.010     0.088 FAIL
+target                                    1.600 0.150 0.100     0.200
+============== ============== ===== ===== ===== ===== ========= ===== ======
+
+Min, mean and max are the insertion delay of ``clk``. The insertion target
+was later set to 3.0 ns (design review, finding C1).
 
 Both layouts miss the skew and the insertion delay on ``clk``. The regions of
 the designed tree read::

@@ -8,21 +8,25 @@ slow corner and Hold the worst hold slack of every corner. Slacks marked
 command's, on extracted parasitics. Area is the standard-cell area
 without the 613,430 um2 of SRAM macros.
 
-========================= ======= ========= =============== === ========= ======== === =================
-Run                       Commit  Stage     WNS (ns)        TNS Hold (ns) Overflow DRC Cell area (um2)
-========================= ======= ========= =============== === ========= ======== === =================
-accumulator loop, unit    a4957d0 synthesis +0.08 at 4.6 ns --  --        --       --  --
-first layout, run 3       c5202d0 GDS       +0.27, flow     0   met, flow 0        0   --
-first layout, run 4       dd05e94 GDS       +0.219          0   +0.049    0        0   546,110
-first layout, run 5       e40d6fc GDS       +0.443          0   +0.009    0        0   545,739
-lanes sizing, 4 and 2     59f5a13 synthesis -0.648, ideal   --  --        --       --  545,739 / 387,820
-layout pin channel, run 2 59f5a13 GDS       not run         --  not run   3,492    0   --
-layout outline, run 4     2a89907 GDS       +0.056          0   +0.029    3,512    0   --
-first whole sign-off      178ce9c sign-off  +0.301          0   -0.011    --       0   679,150
-layout run 11             8fc0786 GDS       +0.460          0   +0.072    1,488    0   678,580
-whole sign-off, pass      701d75a sign-off  +0.460          0   +0.072    --       0   678,602
-release sign-off, pass    058d8c3 sign-off  +0.460          0   +0.072    --       0   678,602
-========================= ======= ========= =============== === ========= ======== === =================
+========================= ======= ========= =============== ===== ========= ======== === =================
+Run                       Commit  Stage     WNS (ns)        TNS   Hold (ns) Overflow DRC Cell area (um2)
+========================= ======= ========= =============== ===== ========= ======== === =================
+accumulator loop, unit    a4957d0 synthesis +0.08 at 4.6 ns --    --        --       --  --
+first layout, run 3       c5202d0 GDS       +0.27, flow     0     met, flow 0        0   --
+first layout, run 4       dd05e94 GDS       +0.219          0     +0.049    0        0   546,110
+first layout, run 5       e40d6fc GDS       +0.443          0     +0.009    0        0   545,739
+lanes sizing, 4 and 2     59f5a13 synthesis -0.648, ideal   --    --        --       --  545,739 / 387,820
+layout pin channel, run 2 59f5a13 GDS       not run         --    not run   3,492    0   --
+layout outline, run 4     2a89907 GDS       +0.056          0     +0.029    3,512    0   --
+first whole sign-off      178ce9c sign-off  +0.301          0     -0.011    --       0   679,150
+layout run 11             8fc0786 GDS       +0.460          0     +0.072    1,488    0   678,580
+whole sign-off, pass      701d75a sign-off  +0.460          0     +0.072    --       0   678,602
+release sign-off, pass    058d8c3 sign-off  +0.460          0     +0.072    --       0   678,602
+closure, 9-row channel    --      GDS       -0.51, flow     -7.58 --        3,165    0   --
+closure, twice            e8989d6 GDS       +0.218, own     0     +0.074,   6, free  0   --
+                                                                  own
+whole sign-off, closure   d3325db sign-off  +0.173          0     +0.053    --       0   713,856
+========================= ======= ========= =============== ===== ========= ======== === =================
 
 Records:
 
@@ -36,6 +40,18 @@ Records:
   the 4:1 outline, the target pin channel and hold into the SRAMs.
 * ``signoff_first.rst``: the first whole sign-off run.
 * ``signoff_pass.rst``: the whole sign-off run that passed.
+* ``eco_stage.rst``, ``views.rst``, ``checks_clock_report.rst``: the ECO
+  stage, the hand-off views and the clock report, each seen to fail once
+  where it is a check.
+* ``layout_closure.rst``: the pin channel at its cause, global routing, the
+  designed clock tree, the core reset tree, the lane regions and a repeated
+  layout, with the congestion maps ``congestion_first.svg`` and
+  ``congestion_final.svg``.
+* ``signoff_closure.rst``: the whole sign-off of the closed layout.
+* ``release_1_0.rst``: the release bars on the release commit.
 
-Overflow is the global router's count of overflowing tracks. Runs with
+Overflow is the global router's count of overflowing tracks; "free" marks
+edges over the adjusted capacity that still had free tracks. "own" marks
+figures of the ECO stage's extraction of the routed DEF, and the row without
+a commit ran on changes that were not committed in that form. Runs with
 overflow still routed with no violation.

@@ -26,7 +26,7 @@ Unless a row names another run, the figures come from the whole sign-off of
 | Outline, frozen at RTL freeze | 3205.44 x 801.36 um (4:1) | 3205.44 x 801.36 um, 53.6% after routing |
 | Clock skew on `clk`, slow corner (specification) | 150 ps | 128 ps (clock report on sign-off's parasitics) |
 | Clock insertion delay on `clk` (specification) | 3.0 ns | 2.605 ns at the latest sink, 2.546 ns mean |
-| Global routing | no overflow | no edge short of tracks (`runs/layout_closure.rst`) |
+| Global routing | no overflow | no edge short of tracks; one edge one track over its adjusted capacity, with free tracks (`runs/layout_closure.rst`) |
 | Static IR drop, fed at the chip strap crossings | 3% per rail | 0.21% |
 | DRC, LVS, antennas | clean | clean (0 markers, 0 router violations), LVS pass, antennas pass |
 | Testbench, coverage, mutants | pass | pass; 29 of 30 and 19 of 20 mutants caught |

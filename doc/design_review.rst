@@ -10,9 +10,16 @@ the designed clock tree, the datapath regions and the registered target read
 path, which a reviewer with no part in them worked through with the
 specification and the interface note alone. The target read change had
 already been made in the RTL and the testbench when that review ran; the
-tree and the regions had not yet been run. Test names are the testbench's
-run names (``+test=NAME``). Layout findings are covered by the first
-placement or the floorplan check.
+tree and the regions had not yet been run. D1 to D14 come from the review
+of the release 1.1 clock plan (the SRAM clock offset, the late taps, the
+``scan_en`` tree and its shift timing, and the clock report's new figures),
+which a reviewer with no part in it worked through with the specification,
+the constraints and the flow scripts, and with short timing runs on the
+release 1.0 layout. The first trial layouts of the change were running
+when that review was given, and none had been signed off; the plan was then
+changed as the table says. Test names are the testbench's run names
+(``+test=NAME``). Layout findings are covered by the first placement or the
+floorplan check.
 
 .. list-table::
    :header-rows: 1
@@ -261,4 +268,120 @@ placement or the floorplan check.
      - The row is added: the engine goes first and the ring access waits for
        a free cycle.
      - ``+test=reconfig`` (target words read back during a live line)
-
+   * - D1
+     - The offset was sized for sign-off's hold uncertainty alone, while the
+       flow repaired the SRAM inputs with 0.2 ns more, so most ``A_DIN``
+       pins would still have got a delay cell.
+     - high
+     - The margins before routing are derived from the measured gap between
+       the global router's estimate and the extracted wires (at most
+       0.069 ns at any endpoint class): 0.08 ns for every endpoint and
+       nothing more at the SRAM inputs. The hold cells are counted by the
+       endpoint that they serve.
+     - hold chains by endpoint (``make added-cells``) in the release 1.1
+       record; sign-off's hold items
+   * - D2
+     - Sign-off times the typical corner, where the offset has the least
+       margin against the SRAMs' hold time, but the derivation, the flow and
+       the clock report covered only slow and fast.
+     - high
+     - The derivation and the windows include the typical corner, the flow
+       repairs and the ECO stage judges all three corners, and the clock
+       report runs at each.
+     - sign-off's hold items at the typical corner; clock report at the
+       typical corner
+   * - D3
+     - With ``scan_en`` constant in the functional flow and in both of
+       sign-off's modes, nothing timed it on the routed layout.
+     - high
+     - After the ECO stage, a check in shift mode with ``scan_en`` free
+       fails on any setup or hold miss from ``scan_en`` to the core clock's
+       registers and on any shift-mode hold miss. Leaving ``scan_en`` free
+       in sign-off's shift mode was not taken: its paths into the ring
+       clock's registers would meet the crossing bound between the clocks,
+       which is meant for functional data.
+     - shift check in ``make eco``
+   * - D4
+     - Moving every tap within 0.25 ns of the latest was blocked by the
+       trunk nodes' fanout and could leave the aim where it was.
+     - medium
+     - The window is 0.1 ns, the aim is logged before and after, and the
+       moves are taken back unless the latest tap comes at least 20 ps
+       earlier. On this floorplan they are always taken back (see the
+       release 1.1 record); the gate's drive buffer brought the gated taps
+       forward instead.
+     - clock tree step log
+   * - D5
+     - The hold bound left out the clock derates, the lost reconvergence
+       credit, the rise of the hold time with a sharp data edge, and took
+       the measured skew in place of the target.
+     - medium
+     - The bound has a term for each and is stated as a bound. The offset
+       is built below it and the few short paths get a delay cell.
+     - SRAM timing (``make sram-timing``) on the release 1.1 layout
+   * - D6
+     - The text had the offset cost the SRAM read paths, which it helps, and
+       named no upper bound.
+     - medium
+     - The upper bounds are named: setup at the SRAM inputs (2.59 ns at the
+       slow corner) and hold on the read paths (1.74 ns at the fast corner).
+     - SRAM timing
+   * - D7
+     - The window is taken against the mean of all registers, its upper
+       bounds had no timing reason, and the windows stand apart from the
+       flow's offset.
+     - medium
+     - Each bound now has its reason. The offset against each SRAM's own
+       registers is not reported, since sign-off's setup and hold items time
+       every SRAM path. The windows and the offset stand once each in the
+       specification, and the clock report and the flow settings carry
+       them.
+     - clock report
+   * - D8
+     - The shift pass never failed and was followed by no functional check.
+       The shift constraints said that ``test_mode`` opens the clock gates.
+     - medium
+     - The pass fails on a hold miss in shift mode. The functional repair at
+       global routing and the ECO stage follow it. The comment names
+       ``scan_en``.
+     - shift pass log
+   * - D9
+     - Taps moved up a level and the SRAM taps lose some reconvergence
+       credit.
+     - low
+     - None. The hold cells by endpoint show the effect.
+     - release 1.1 record
+   * - D10
+     - The trunk is no longer balanced by construction once nodes carry
+       taps, and nothing checked a node's fanout.
+     - low
+     - The text says so and the balance takes up the difference. The SRAM
+       taps hang on the two first-level nodes (two trunk loads and at most
+       four SRAM taps each), and a moved tap needs a node with fewer than
+       eight loads.
+     - global routing overflow; sign-off's fanout check
+   * - D11
+     - Taking out ``scan_en``'s repeaters also takes out its port buffer,
+       and nothing checked the tree that the builder then makes.
+     - low
+     - The tree script stops when a load is lost or takes ``scan_en``
+       inverted. The builder's tree stands at the port with at most eight
+       loads a cell, and the hand-off views give the port's load.
+     - clock tree step log; sign-off's fanout check; ``make views``
+   * - D12
+     - The integration notes mix SRAM and register clock figures, and the
+       first sign-off of release 1.1 must record its figures.
+     - low
+     - The notes give them apart, and the first whole sign-off of release
+       1.1 ran with ``--record``.
+     - release 1.1 record
+   * - D13
+     - A slow-corner failure of the clock report stopped the fast run.
+     - low
+     - Every corner runs and the target fails at the end.
+     - ``make clock-report``
+   * - D14
+     - New scripts were not yet committed and some comments were stale.
+     - low
+     - Committed with the change; comments corrected.
+     - --

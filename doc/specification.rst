@@ -592,8 +592,8 @@ Power
   cross our TopMetal1 straps, at the pitch given in the integration notes.
 
 Clock tree
-  ``clk`` enters at the west edge, about midway up, and reaches 5,300 or so
-  register clock pins, eight SRAM clock pins and eight clock gates spread
+  ``clk`` enters at the west edge, about midway up, and reaches 5,077
+  register clock pins, eight SRAM clock pins and the clock gates, spread
   over 3.2 mm. The tree is built by our own script in four parts.
 
   * Feed and trunk. A root buffer stands at the pin. A buffered feed runs
@@ -602,42 +602,142 @@ Clock tree
     sixteenth of the core width) ends in eight stations at
     x = x0 + (2k + 1) W / 16 along the same line (x0 and W the core's west edge
     and width, k = 0 to 7). Each station is the same number of buffers and
-    the same wire length from the root, so the trunk is balanced by
-    construction. The feed and trunk use the strongest buffer and a
-    non-default rule of double width and spacing: they are few long nets
-    whose resistance sets most of the insertion delay and whose coupling
-    would otherwise add skew.
+    the same wire length from the root. The SRAM taps hang on the first
+    level, so its two nodes carry more load than the rest, and the balance
+    below takes up the difference. The feed and trunk use the strongest
+    buffer and a non-default rule of double width and spacing: they are few
+    long nets whose resistance sets most of the insertion delay and whose
+    coupling would otherwise add skew.
   * Taps. Every sink is sorted into a region by query: west control
     (everything not named below), lanes 0-1, lanes 2-3, the accumulator, the
     north SRAM row's clock pins, the south SRAM row's clock pins and the
     target pin channel. A sink goes to the station nearest to it in x, and
     each pair of region and station gets one tap buffer, placed at the
-    centre of its sinks and driven by the station. A clock gate is placed at
-    the centre of the registers that it gates and is a sink of its region's
-    tap. The channel's taps join the channel's group.
+    centre of its sinks and driven by the station. A tap of more than 120
+    sinks is split along the long axis.
+  * Clock gates. A gate whose registers fall to more than one station, or
+    number more than 120, is cloned, one gate for each group. Each gate is
+    placed at the centre of its registers and gets a tap of its own. The
+    gate cell is weak, so a strong buffer beside it drives the registers,
+    and the tree builder gives that buffer one level of leaves, as under a
+    tap. Under the bare gate the builder had hung four levels of inverters,
+    which made the gated taps 0.6 ns later than the plain ones.
+  * SRAM taps. Each SRAM clock pin gets a tap of its own on the first trunk
+    level, two levels above its station, so that it runs ahead of the
+    registers by the SRAM clock offset below.
   * Leaves. The tree builder clusters the sinks of each tap, and of each
-    gate's output, at most eight to a buffer (the library's fanout limit)
-    and within 100 um.
+    gate's buffer, at most eight to a buffer (the library's fanout limit)
+    and within 100 um. A tap or station that ends up with more than eight
+    loads gets branch buffers, eight loads each. The builder's leaf buffers
+    (buf_8) and the branch buffers (buf_16) then go one size down, to save
+    the clock's power, except where the slew at one of their loads would
+    pass 120 ps on placement parasitics. The sink slew stays well inside its
+    200 ps target.
   * Balance. The tap arrivals differ by the depth and wiring of their
     leaves. Each tap's mean sink arrival is measured at the slow corner with
-    placement parasitics, early taps get delay buffers in front of them
-    (about 0.13 ns each), and the tap cell's size takes up the rest. The
-    routed design is trimmed the same way on extracted wires in the ECO
-    stage when the tap means spread over more than 50 ps.
+    placement parasitics. The latest taps set the aim that every other tap
+    is brought to. Taps within 0.1 ns of the latest are moved up to the
+    trunk node above their station, as long as no trunk buffer drives more
+    than eight loads, and the moves are taken back unless the latest tap
+    comes at least 20 ps earlier. Then each tap gets delay cells in front of
+    it: the kit's delay cells of about 0.55, 0.26 and 0.18 ns for the bulk,
+    and buffers of about 0.1 ns and the tap cell's size for the rest (down
+    to a buf_1 for a tap that drives one gate). An SRAM tap aims at the
+    register aim less the SRAM clock offset. On the extracted wires the
+    taps move by up to 80 ps from this estimate, and the ECO stage trims
+    them again, by cell sizes first, which keep every wire, and by a delay
+    buffer where sizes cannot reach, while they spread over more than 50 ps
+    from their aims.
+
+  SRAM clock offset
+    The SRAM inputs need a long hold time, and the clock pins of the eight
+    SRAMs therefore run ahead of the registers' mean arrival by an offset E.
+    With the SRAMs clocked with the registers, as in release 1.0, each
+    input path needed up to five delay cells, about 1,000 cells in all. The
+    figures below are from the release 1.0 layout on the layout flow's
+    extraction (``scripts/sram_timing.tcl``), at the worst pin of each kind.
+
+    ================================== ======= ======= =======
+    Figure (ns)                        slow    typ     fast
+    ================================== ======= ======= =======
+    hold time of ``A_DIN``             1.014   0.613   0.396
+    hold time of ``A_BM``              0.958   0.583   0.376
+    hold time of ``A_ADDR``            0.737   0.463   0.303
+    clock-to-output of the pin         0.32    0.19    0.13
+    register (``sdfrbpq_1``)
+    mean register clock arrival        2.57    1.62    1.10
+    ================================== ======= ======= =======
+
+    Hold at an SRAM input is met without a delay cell when
+
+      E >= t_hold + 0.05 ns - t_cq - d + s + v
+
+    with 0.05 ns the hold uncertainty, d the wire delay (taken as 0), s the
+    distance of the earliest register from the mean (half the 150 ps skew
+    target) and v the 5% derates on the clock paths below their common trunk
+    node (0.085 ns slow, 0.055 ns typical, 0.036 ns fast). The hold time
+    also rises by up to 40 ps when the data edge at the pin is sharp, as it
+    is without delay cells. This gives E >= 0.94 ns slow, 0.63 ns typical and
+    0.45 ns fast. The offset is built from buffers and wires and scales with
+    the tree (typical 0.62 and fast 0.41 of the slow figure), so the fast
+    corner sets the bound, at 1.1 ns slow. The terms seldom meet on one
+    path, and the sum is a bound, not an estimate.
+
+    The offset costs setup on the SRAM input paths, whose worst slack at the
+    slow corner was 2.59 ns (``A_DIN``), and hold on the SRAM read paths,
+    whose worst slack at the fast corner was 1.74 ns. It gains setup on the
+    read paths, which set the block's worst slack in release 1.0 (+0.17 ns).
+    The SRAM taps hang two trunk levels above the stations and reach their
+    pins 0.9 to 1.0 ns ahead of the gated taps. A larger offset would have
+    made the SRAM taps the latest of all and padded every register tap. We
+    build E = 0.90 ns at the slow corner, which leaves a delay cell on the
+    shortest few SRAM input paths, and hold the clock report to:
+
+    ======== ============== ==================================================
+    Corner   Window (ns)    Reason
+    ======== ============== ==================================================
+    slow     0.80 to 1.00   E within 0.1 ns. Below 0.8 ns, several hundred
+                            SRAM inputs need a delay cell. Setup at the SRAM
+                            inputs would allow 2.3 ns.
+    typical  0.49 to 0.64   the slow window scaled by the tree's ratio
+    fast     0.32 to 0.44   the slow window scaled by the tree's ratio; read
+                            hold would allow 1.7 ns
+    ======== ============== ==================================================
+
+  Scan enable
+    ``scan_en`` reaches every scan flop and clock gate. It is constant in
+    functional operation, and sign-off holds it constant in both modes, so
+    the layout flow times it in shift mode's terms: the shift clock of
+    40 ns with a 10 ns port budget. Placement strings it into repeater
+    trees of small buffers and inverter pairs across the die. The tree
+    script takes those cells out and the tree builder buffers ``scan_en``
+    in balanced levels of strong cells, as it does the core reset, and both
+    trees are then kept from timing repair, which had rebuilt the reset's
+    into chains 30 buffers deep. After the tree, one pass in shift mode with
+    ``scan_en`` free times it and repairs hold on every shift path. After
+    the ECO stage, a check in the same terms on the extracted wires fails
+    on any setup or hold miss from ``scan_en`` to the core clock's
+    registers or on any shift-mode hold miss. Its paths into the ring
+    clock's registers meet the crossing bound between the clocks, which is
+    meant for functional data, and are listed without a verdict.
 
   The targets hold at the slow corner on sign-off's parasitics, over every
-  register and SRAM clock pin:
+  register clock pin, and the SRAM offset at every corner:
 
   ========================== ========= ===========================================
   Figure                     Target    Reason
   ========================== ========= ===========================================
-  skew on ``clk``            150 ps    about 2% of the period; with the hold
+  skew on ``clk``, registers 150 ps    about 2% of the period; with the hold
                                        uncertainty it leaves hold buffers only on
                                        the shortest paths
+  SRAM clock offset          above     the SRAM clock pins against the register
+                                       mean, each within its corner's window
+                                       mean, each within its corner's window
   insertion delay, ``clk``   3.0 ns    nine buffer levels to the stations at
-                                       about 0.14 ns, then the tap, a gate and up
-                                       to four leaf levels on the slowest branch,
-                                       which the balance brings every tap to;
+                                       about 0.14 ns, then the tap, a gate, its
+                                       buffer and up to two leaf levels on the
+                                       slowest branch, which the balance brings
+                                       every tap to;
                                        about 2.7 ns with the kit's clock wire
                                        values, and 10% for extraction
   skew on ``ring_clk``       100 ps    one small tree at the west edge
@@ -650,8 +750,10 @@ Clock tree
   that much earlier at the block's pin. The west control units wait for the
   whole feed and trunk although they sit next to the pin: that is the price
   of balance on a long block. ``scripts/clock_report.tcl`` reads sign-off's
-  parasitics and reports the insertion delay (minimum, mean and maximum) and
-  skew of each region and of each clock, and fails above these targets.
+  parasitics of one corner at a time and reports the insertion delay (minimum, mean
+  and maximum) and skew of each region and of each clock, with the SRAM
+  clock pins apart from the registers, and the offset of every SRAM clock
+  pin. It fails above these targets or outside the offset window.
 
   ``ring_clk`` reaches only the ring station at the west edge and gets the
   tree builder's own tree.

@@ -17,7 +17,8 @@ endif
 
 FLOORPLAN_SCRIPTS = flow/io_placement.tcl flow/macro_placement.tcl flow/datapath_regions.tcl flow/pdn.tcl \
                     flow/scan_insert.tcl flow/tracks.tcl flow/fastroute.tcl
-CLOCK_TREE_SCRIPTS = flow/clock_tree.tcl flow/clock_cells.tcl flow/clock_regions.tcl flow/clock_balance.tcl flow/post_cts.tcl
+CLOCK_TREE_SCRIPTS = flow/clock_tree.tcl flow/clock_cells.tcl flow/clock_regions.tcl flow/clock_balance.tcl flow/post_cts.tcl \
+                     flow/repair_timing.tcl flow/shift_hold.tcl constraints/shift.sdc
 
 # The kit's SRAM views give A_DOUT a capacitance limit of 6.4e-14 pF, which no
 # driver meets and which sends repair after every read pin. The layout reads
@@ -26,7 +27,7 @@ CLOCK_TREE_SCRIPTS = flow/clock_tree.tcl flow/clock_cells.tcl flow/clock_regions
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLOW_LIB_DIR = $(FLOW_DIR)/lib
 MACRO_VIEWS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
-                $(macro)_slow_1p08V_125C.lib $(macro)_fast_1p32V_m55C.lib)
+                $(macro)_slow_1p08V_125C.lib $(macro)_typ_1p20V_25C.lib $(macro)_fast_1p32V_m55C.lib)
 FLOW_MACRO_LIBS = $(addprefix $(FLOW_LIB_DIR)/,$(MACRO_VIEWS))
 
 include tools/flow.mk
@@ -34,6 +35,7 @@ include tools/flow.mk
 .PHONY: all synth synth-sizing floorplan gplace place cts route eco fill gds equivalence early versions FORCE
 .PHONY: ci-flow ci-layout-checks ci-floorplan-check ci-equivalence
 .PHONY: ci ci-function reset-x-check scan-shift loop-slack clock-report floorplan-check signoff views feed-points picture
+.PHONY: added-cells power-breakdown hold-gap sram-timing
 .DEFAULT_GOAL := all
 all: gds equivalence
 
@@ -65,7 +67,7 @@ $(STAMP_DIR)/route.hash: $(FLOW_DIR)/cts/saguenay.odb FORCE
 	$(call update_stamp,$(STAMP_DIR)/cts.hash)
 
 $(STAMP_DIR)/eco.hash: $(FLOW_DIR)/route/saguenay.odb FORCE
-	$(call update_stamp,$(FLOW_DIR)/route/saguenay.odb flow/eco.tcl flow/extract_def.tcl flow/clock_balance.tcl flow/clock_cells.tcl constraints/func.sdc flow/config.mk $(FLOW_MACRO_LIBS))
+	$(call update_stamp,$(FLOW_DIR)/route/saguenay.odb flow/eco.tcl flow/extract_def.tcl flow/clock_balance.tcl flow/clock_cells.tcl flow/shift_check.tcl constraints/func.sdc constraints/shift.sdc flow/config.mk $(FLOW_MACRO_LIBS))
 
 $(STAMP_DIR)/fill.hash: $(FLOW_DIR)/eco/saguenay.odb FORCE
 	$(call update_stamp,$(STAMP_DIR)/eco.hash)
@@ -130,6 +132,9 @@ cts: $(FLOW_DIR)/cts/saguenay.odb
 $(FLOW_DIR)/cts/saguenay.odb: $(STAMP_DIR)/cts.hash
 	mkdir -p $(dir $@)
 	$(call run_layout,do-cts)
+	SHIFT_INPUT=$(abspath $(LAYOUT_RESULTS)/4_cts.odb) SHIFT_OUTPUT=$(abspath $(LAYOUT_RESULTS)/4_cts_shift.odb) \
+	  $(call run_layout,run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold)
+	mv -f $(LAYOUT_RESULTS)/4_cts_shift.odb $(LAYOUT_RESULTS)/4_cts.odb
 	$(call run_export,$(LAYOUT_RESULTS)/4_cts.odb,$(basename $@).def,)
 	cp $(LAYOUT_RESULTS)/4_cts.odb $@
 
@@ -150,6 +155,9 @@ $(FLOW_DIR)/eco/saguenay.odb: $(STAMP_DIR)/eco.hash
 	ECO_INPUT=$(abspath $(FLOW_DIR)/route/saguenay.odb) ECO_OUTPUT=$(abspath $@) ECO_REPORT=$(abspath $(dir $@)eco.rpt) \
 	  $(call run_layout,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco)
 	test -s $@ || { echo "FAIL eco: no database written"; exit 1; }
+	SHIFT_INPUT=$(abspath $@) $(call run_layout,run RUN_SCRIPT=$(CURDIR)/flow/shift_check.tcl RUN_LOG_NAME_STEM=5_2_shift_check) \
+	  > $(dir $@)shift_check.log 2>&1; status=$$?; grep -E "^(scan_en|shift|PASS|FAIL)" $(dir $@)shift_check.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS shift check" $(dir $@)shift_check.log; then rm -f $@; echo "FAIL eco: shift check"; exit 1; fi
 	touch $@
 	cat $(dir $@)eco.rpt | sed -n '1,/^$$/p;/^figure/,/^rerouted/p'
 
@@ -292,19 +300,32 @@ loop-slack: $(FLOW_DIR)/final/saguenay.gds
 	    tail -5 $(LOOP_DIR)/loop_slack.log; echo "FAIL loop slack: see $(LOOP_DIR)/loop_slack.log"; exit 1; fi
 
 # CLOCK REPORT
-# Reads sign-off's slow-corner SPEF when CLOCK_SPEF names it, and otherwise
-# extracts the routed DEF itself.
-CLOCK_SPEF =
+# One run for each corner. Each reads sign-off's SPEF of its corner when
+# CLOCK_SPEF_slow, CLOCK_SPEF_typ and CLOCK_SPEF_fast name them, and otherwise extracts the
+# routed DEF itself.
+CLOCK_SPEF_slow =
+CLOCK_SPEF_typ =
+CLOCK_SPEF_fast =
 CLOCK_DIR = $(CHECKS_DIR)/clock_report
 
+# $(1) corner
+define run_clock_report
+	mkdir -p $(CLOCK_DIR)/$(1)
+	CLOCK_DEF=$(FLOW_DIR)/final/saguenay.def CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(CLOCK_SPEF_$(1)) CLOCK_CORNER=$(1) \
+	  CLOCK_LIB_DIR=$(FLOW_LIB_DIR) CLOCK_REPORT_DIR=$(CLOCK_DIR)/$(1) \
+	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_DIR)/$(1)/clock_report.log 2>&1; status=$$?; \
+	  grep -E "^(arrival|parasitics|insertion|clock |region |slew |sram offset window|PASS|FAIL)" $(CLOCK_DIR)/$(1)/clock_report.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS clock report" $(CLOCK_DIR)/$(1)/clock_report.log; then \
+	    grep -q "^FAIL" $(CLOCK_DIR)/$(1)/clock_report.log || tail -5 $(CLOCK_DIR)/$(1)/clock_report.log; \
+	    echo "FAIL clock report: see $(CLOCK_DIR)/$(1)/clock_report.log"; fi
+endef
+
+# Every corner runs, and the target fails at the end if one of them failed.
 clock-report: $(FLOW_DIR)/final/saguenay.gds
-	mkdir -p $(CLOCK_DIR)
-	CLOCK_DEF=$(FLOW_DIR)/final/saguenay.def CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(CLOCK_SPEF) \
-	  CLOCK_LIB_DIR=$(FLOW_LIB_DIR) CLOCK_REPORT_DIR=$(CLOCK_DIR) \
-	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_DIR)/clock_report.log 2>&1; status=$$?; \
-	  grep -E "^(arrival|parasitics|insertion|clock |region |slew |PASS|FAIL)" $(CLOCK_DIR)/clock_report.log; \
-	  if [ $$status -ne 0 ] || ! grep -q "^PASS clock report" $(CLOCK_DIR)/clock_report.log; then \
-	    grep -q "^FAIL" $(CLOCK_DIR)/clock_report.log || tail -5 $(CLOCK_DIR)/clock_report.log; echo "FAIL clock report: see $(CLOCK_DIR)/clock_report.log"; exit 1; fi
+	$(call run_clock_report,slow)
+	$(call run_clock_report,typ)
+	$(call run_clock_report,fast)
+	@for corner in slow typ fast; do grep -q "^PASS clock report" $(CLOCK_DIR)/$$corner/clock_report.log || exit 1; done
 
 # FLOORPLAN CHECK OF THE ROUTED LAYOUT
 floorplan-check: $(FLOW_DIR)/final/saguenay.gds
@@ -393,6 +414,42 @@ feed-points: $(FLOW_DIR)/final/saguenay.gds
 picture: $(FLOW_DIR)/final/saguenay.gds
 	$(call draw_layout,$(FLOW_DIR)/final/saguenay.def,doc/layout.png)
 
+# MEASUREMENTS
+# Figures for the run records: where the layout's cells and the workload's
+# power go, the hold gap between estimate and extraction, and the SRAM paths
+# at each corner. The power split reads a power run of the sign-off command
+# (POWER_RUN, by default the whole run's folder) and runs in OpenROAD, whose
+# timer reproduces the sign-off figure.
+POWER_RUN = $(SIGNOFF_OUT)
+MEASURE_DIR = $(CHECKS_DIR)/measure
+
+added-cells: $(FLOW_DIR)/final/saguenay.gds
+	mkdir -p $(MEASURE_DIR)
+	FLOW_DIR=$(FLOW_DIR) $(LAYOUT_SCRIPT) scripts/added_cells.tcl > $(MEASURE_DIR)/added_cells.log 2>&1 || { tail -5 $(MEASURE_DIR)/added_cells.log; exit 1; }
+	grep -v "^\[" $(MEASURE_DIR)/added_cells.log
+
+power-breakdown: $(FLOW_DIR)/final/saguenay.gds
+	mkdir -p $(MEASURE_DIR)
+	FLOW_DIR=$(FLOW_DIR) POWER_RUN=$(POWER_RUN) openroad -no_splash -no_init -threads 4 -exit scripts/power_breakdown.tcl \
+	  > $(MEASURE_DIR)/power_breakdown.log 2>&1 || { tail -5 $(MEASURE_DIR)/power_breakdown.log; exit 1; }
+	grep -v "^\[" $(MEASURE_DIR)/power_breakdown.log
+
+hold-gap: $(FLOW_DIR)/final/saguenay.gds
+	mkdir -p $(MEASURE_DIR)/hold_gap
+	GAP_DATABASE=$(FLOW_DIR)/eco/saguenay.odb GAP_LIB_DIR=$(FLOW_LIB_DIR) GAP_SDC=constraints/func.sdc \
+	  GAP_REPORT_DIR=$(MEASURE_DIR)/hold_gap OPENROAD_EXE=$(LAYOUT_TOOL) \
+	  $(LAYOUT_SCRIPT) scripts/hold_gap.tcl > $(MEASURE_DIR)/hold_gap/hold_gap.log 2>&1 || { tail -5 $(MEASURE_DIR)/hold_gap/hold_gap.log; exit 1; }
+	cat $(MEASURE_DIR)/hold_gap/hold_gap.txt
+
+sram-timing: $(FLOW_DIR)/final/saguenay.gds
+	mkdir -p $(MEASURE_DIR)
+	for corner in slow typ fast; do \
+	  SRAM_DEF=$(FLOW_DIR)/final/saguenay.def SRAM_SPEF=$(FLOW_DIR)/eco/saguenay_$$corner.spef SRAM_CORNER=$$corner \
+	    SRAM_LIB_DIR=$(FLOW_LIB_DIR) $(LAYOUT_SCRIPT) scripts/sram_timing.tcl > $(MEASURE_DIR)/sram_timing_$$corner.log 2>&1 \
+	    || { tail -5 $(MEASURE_DIR)/sram_timing_$$corner.log; exit 1; }; \
+	  grep -E "^(corner|sram)" $(MEASURE_DIR)/sram_timing_$$corner.log; \
+	done
+
 # FULL SIGN-OFF
 # Every level from an empty build folder to GDS, then the sign-off command
 # and the project's own scripts. All of them run, and the summary lists each.
@@ -404,6 +461,8 @@ SIGNOFF_ARGS =
 SIGNOFF_LOG = $(CHECKS_DIR)/signoff.log
 SIGNOFF_RECORD = $(CHECKS_DIR)/signoff_steps.txt
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_TYP_SPEF = $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+SIGNOFF_FAST_SPEF = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
 signoff:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT) $(CHECKS_DIR)
@@ -415,8 +474,8 @@ signoff:
 	$(call run_step,$(SIGNOFF_RECORD),four-state reset check,$(MAKE) --no-print-directory reset-x-check,)
 	$(call run_step,$(SIGNOFF_RECORD),floorplan check,$(MAKE) --no-print-directory floorplan-check,)
 	$(call run_step,$(SIGNOFF_RECORD),accumulator loop slack,$(MAKE) --no-print-directory loop-slack LOOP_SPEF=$(SIGNOFF_SPEF),)
-	$(call run_step,$(SIGNOFF_RECORD),clock report,$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(SIGNOFF_SPEF),)
+	$(call run_step,$(SIGNOFF_RECORD),clock report,$(MAKE) --no-print-directory clock-report CLOCK_SPEF_slow=$(SIGNOFF_SPEF) CLOCK_SPEF_typ=$(SIGNOFF_TYP_SPEF) CLOCK_SPEF_fast=$(SIGNOFF_FAST_SPEF),)
 	@grep -h "^SIGNOFF " $(SIGNOFF_LOG) 2>/dev/null || true
 	@grep -h "^loop setup slack" $(LOOP_DIR)/loop_slack.log 2>/dev/null || true
-	@grep -h "^clock clk" $(CLOCK_DIR)/clock_report.log 2>/dev/null || true
+	@grep -h "^clock clk\|^sram offset window" $(CLOCK_DIR)/*/clock_report.log 2>/dev/null || true
 	$(call report_steps,$(SIGNOFF_RECORD))

@@ -14,11 +14,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Scan shift and test mode are off in functional operation. The layout flow
-# sets SCAN_PINS_FREE to leave scan_en free, so that the same run repairs the
-# shift paths' hold as well. test_mode stays low there too, because in shift
-# it only holds the resets inactive, and left free it gave the flow a path
-# from the port into the reset tree that neither mode times.
+# Scan shift and test mode are off in functional operation. The shift paths
+# into the scan inputs keep their setup and hold checks here, and the layout
+# flow times scan_en in shift mode. test_mode stays low in the flow too,
+# because in shift it only holds the resets inactive, and left free it gave
+# the flow a path from the port into the reset tree that neither mode times.
 # test_mode is low outside scan test
 set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(SCAN_PINS_FREE)] || !$::env(SCAN_PINS_FREE)} {

@@ -12,9 +12,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# scan_en is high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
-# test_mode holds both resets inactive and every clock gate open
+# The layout flow sets SCAN_PINS_FREE to time scan_en itself in shift mode's
+# terms, from the port to every scan flop and clock gate.
+if {![info exists ::env(SCAN_PINS_FREE)] || !$::env(SCAN_PINS_FREE)} {
+  # scan_en is high for the whole shift and holds every clock gate open
+  set_case_analysis 1 [get_ports scan_en]
+}
+# test_mode holds both resets inactive
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT ELECTRICAL

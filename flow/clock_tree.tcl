@@ -39,8 +39,10 @@ proc nearest_station {station_xs x} {
 # CLOCK GATES
 # A gate whose registers fall to more than one station, or number more than 120, is
 # cloned: one gate for each station's registers, in groups of at most 120 along the long
-# axis. Groups of 64 gave wider skew than 120 after routing. Every gate moves to the centre of its registers.
+# axis. Every gate moves to the centre of its registers. Groups of 64 gave 15 more gated
+# taps, each with its own delay cells.
 set gated_nets {}
+set gate_drive_count 0
 foreach iterm $sinks {
   set gate [$iterm getInst]
   if {[[$gate getMaster] getName] ne $gate_master_name} {
@@ -81,9 +83,20 @@ foreach iterm $sinks {
       }
       lappend sinks [$clone findITerm CLK]
     }
-    lappend gated_nets $clone_net
     lassign [centre $registers] x y
     place_clock_cell $block $clone $x $y
+
+    # The gate cell is weak, and the tree builder hung four levels of inverters on it. A
+    # strong buffer beside the gate drives the registers instead, and the builder gives
+    # its net one level of leaf buffers, as under a tap.
+    foreach register $registers {
+      $register disconnect
+    }
+    set drive_net [clock_buffer $block $trunk_master clk_gate_[incr gate_drive_count] $x $y $clone_net]
+    foreach register $registers {
+      $register connect $drive_net
+    }
+    lappend gated_nets $drive_net
   }
   puts "clock gate [$gate getName]: [dict size $by_station] gates"
 }
@@ -133,6 +146,9 @@ for {set level 1} {$level <= 3} {incr level} {
     }
   }
   set level_nodes $next
+  if {$level == 1} {
+    set first_level $next
+  }
 }
 set stations $level_nodes
 
@@ -174,6 +190,10 @@ dict for {key members} $taps {
 }
 set taps $split_taps
 
+# An SRAM clock pin runs ahead of the registers by the offset in SRAM_CLOCK_OFFSET, so its
+# tap hangs on the first level of the trunk, two levels above its station, and the balance
+# takes up the rest. One level up left the SRAM taps later than the gated taps less the
+# offset, so that they would have set the aim.
 set tap_nets {}
 dict for {key members} $taps {
   lassign $key name station
@@ -181,7 +201,11 @@ dict for {key members} $taps {
   foreach iterm $members {
     $iterm disconnect
   }
-  set tap_net [clock_buffer $block $trunk_master clk_tap_$name $x $y [lindex $stations $station 1]]
+  set source [lindex $stations $station 1]
+  if {[string match *_sram* $name]} {
+    set source [lindex $first_level [expr {$station / 4}] 1]
+  }
+  set tap_net [clock_buffer $block $trunk_master clk_tap_$name $x $y $source]
   foreach iterm $members {
     $iterm connect $tap_net
   }
@@ -251,11 +275,60 @@ set reset_net [$reset_driver getNet]
 puts [format "core reset: %s drives %d reset pins, %d buffers removed" [$reset_net getName] \
         [dict get $reset_roots_count $reset_driver] [llength $reset_buffers]]
 
+# SCAN ENABLE
+# scan_en reaches every scan flop and clock gate, and only shift mode times it. Placement
+# strings it into repeater trees of buffers and inverter pairs across the die, so those
+# cells are taken out and the tree builder buffers scan_en like the core reset. A load
+# behind an odd number of inverters would need the inverse, and stops the script.
+set scan_net [[$block findBTerm scan_en] getNet]
+set scan_cells {}
+set scan_leaves {}
+set pending [list [list $scan_net 0]]
+while {[llength $pending]} {
+  lassign [lindex $pending end] net inverted
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend scan_cells $inst
+      lappend pending [list [[$inst findITerm X] getNet] $inverted]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      lappend scan_cells $inst
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    } elseif {$inverted} {
+      error "scan enable: [$inst getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
+    } else {
+      lappend scan_leaves $iterm
+    }
+  }
+}
+foreach iterm $scan_leaves {
+  $iterm disconnect
+}
+foreach inst $scan_cells {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    odb::dbNet_destroy $net
+  }
+}
+foreach iterm $scan_leaves {
+  $iterm connect $scan_net
+}
+puts [format "scan enable: %s drives %d pins, %d repeaters removed" [$scan_net getName] [llength $scan_leaves] [llength $scan_cells]]
+
 # LEAVES
 # The tree builder clusters the sinks of every tap and gate, and builds the ring clock's
-# own tree and the core reset's. Its arguments are handed to the flow's clock tree step
-# that follows this hook.
-set leaf_nets [concat $tap_nets $gated_nets [list [[$block findBTerm ring_clk] getNet] $reset_net]]
+# own tree, the core reset's and scan_en's. Its arguments are handed to the flow's clock
+# tree step that follows this hook.
+set leaf_nets [concat $tap_nets $gated_nets [list [[$block findBTerm ring_clk] getNet] $reset_net $scan_net]]
+set ::designed_tree_roots [list [$reset_net getName] [$scan_net getName]]
 set ::env(CTS_ARGS) [list -clk_nets [lmap net $leaf_nets {$net getName}] \
                        -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
                        -max_sink_slew 0.2 -apply_ndr none]

@@ -36,7 +36,7 @@ set spef [file rootname $::env(ECO_OUTPUT)].spef
 # sign-off reads it (flow/extract_def.tcl). Like sign-off's, the slow corner's
 # parasitics take 12% more capacitance and the fast corner's 12% less, written into
 # each corner's copy as its capacitance unit.
-set ::capacitance_scale {slow 1.12 fast 0.88}
+set ::capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 proc extract_routed {spef} {
   set ::env(EXTRACT_DEF) [file rootname $spef].def
   set ::env(EXTRACT_SPEF) $spef
@@ -109,10 +109,11 @@ proc electrical_short {margin} {
 set electrical_left [electrical_short $electrical_margin]
 
 # The clock taps are balanced on placement parasitics. On the extracted wires their mean
-# arrivals may spread wider, and more than 50 ps is trimmed here.
+# arrivals, SRAM taps counted with their offset, may spread wider, and more than 50 ps is
+# trimmed here.
 source $::env(DESIGN_DIR)/clock_balance.tcl
 set block [ord::get_db_block]
-set tap_means [dict values [tap_arrivals]]
+set tap_means [dict values [tap_errors 0.0]]
 set tap_spread [expr {[tcl::mathfunc::max {*}$tap_means] - [tcl::mathfunc::min {*}$tap_means]}]
 set clock_left [expr {$tap_spread > 0.05}]
 
@@ -160,16 +161,18 @@ proc snapshot {} {
   }
   return [list $cells $nets]
 }
-# Up to four rounds, each on newly extracted wires, while the clock taps' arrivals spread
-# over 50 ps or a setup, hold, slew or capacitance miss is left. The clock taps get a
-# balance in the first round, delay buffers by prediction in the second and cell sizes in
-# the rest.
+# Up to six rounds, each on newly extracted wires, while the clock taps' arrivals spread
+# over 50 ps or a setup, hold, slew or capacitance miss is left. The clock taps get cell
+# sizes in the odd rounds. In the second and fourth, every tap still more than 40 ps from
+# its aim has its delay cells built again. A size change keeps every net and its extracted wiring, so it is timed
+# exactly. A full balance here, which adds and removes delay cells on wires not yet
+# extracted, left the taps spread wider than it found them.
 set inserted {}
 set removed {}
 set resized {}
 set moved {}
 set rerouted {}
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   lassign [snapshot] cells_before nets_before
 
   # REPAIR
@@ -179,16 +182,22 @@ for {set round 1} {$round <= 4} {incr round} {
   global_route -start_incremental
   if {$clock_left} {
     if {$round == 1} {
-      lassign [balance_taps $block 0.13] clock_aim pads_added pads_removed taps_resized
-      puts $report [format "round %d clock taps: aim %.3f ns, %d delay buffers added, %d removed, %d taps resized" \
-                      $round $clock_aim $pads_added $pads_removed $taps_resized]
-    } elseif {$round == 2} {
-      lassign [pad_taps $block $clock_aim 0.065 0.13] pads_added pads_removed
-      puts $report [format "round %d clock taps: aim %.3f ns, %d delay buffers added, %d removed" \
-                      $round $clock_aim $pads_added $pads_removed]
+      set clock_aim [extracted_aim $block]
+      lassign [trim_taps $block $clock_aim 0.015] clock_aim steps
+      puts $report [format "round %d clock taps: aim %.3f ns, %d taps resized" $round $clock_aim $steps]
+    } elseif {$round == 2 || $round == 4} {
+      set far_taps {}
+      dict for {name error} [tap_errors $clock_aim] {
+        if {abs($error) > 0.04} {
+          lappend far_taps $name
+        }
+      }
+      lassign [balance_taps $block $clock_aim 0.0 1 $far_taps] clock_aim pads_added pads_removed taps_resized
+      puts $report [format "round %d clock taps: aim %.3f ns, %d taps rebuilt, %d delay cells added, %d removed" \
+                      $round $clock_aim [llength $far_taps] $pads_added $pads_removed]
     } else {
       lassign [trim_taps $block $clock_aim 0.015] clock_aim steps
-      puts $report [format "round %d clock taps: aim %.3f ns, %d size steps" $round $clock_aim $steps]
+      puts $report [format "round %d clock taps: aim %.3f ns, %d taps resized" $round $clock_aim $steps]
     }
   }
   if {$setup_left} {
@@ -274,7 +283,7 @@ for {set round 1} {$round <= 4} {incr round} {
 
   extract_routed $spef
   lappend rerouted {*}$round_rerouted
-  set tap_means [dict values [tap_arrivals]]
+  set tap_means [dict values [tap_errors 0.0]]
   set tap_spread [expr {[tcl::mathfunc::max {*}$tap_means] - [tcl::mathfunc::min {*}$tap_means]}]
   puts $report [format "round %d: %d nets rerouted, clock tap means spread over %.3f ns" $round [llength $round_rerouted] $tap_spread]
   set clock_left [expr {$tap_spread > 0.05}]
@@ -299,7 +308,8 @@ puts $report ""
 puts $report "CLOCK TAPS"
 dict for {name mean} [tap_arrivals] {
   set tap [tap_buffer $block $name]
-  puts $report [format "%-34s %.3f ns, %d delay buffers, %s" $name $mean [llength [tap_pads $tap]] [[$tap getMaster] getName]]
+  puts $report [format "%-34s %.3f ns, %d delay cells, %s %s" $name $mean [llength [tap_pads $tap]] [[$tap getMaster] getName] \
+                  [join [lmap pad [tap_pads $tap] {[$pad getMaster] getName}] " "]]
 }
 puts $report ""
 

@@ -25,11 +25,10 @@ set cap_margin 10    ;# percent of each limit
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # SETUP AND HOLD AFTER BUFFERING
-# Buffering scan_en's long nets into the target's pin channel cost up to
-# 1.4 ns of setup at the SCE pins there, and new slew buffers ate into the
-# hold margin of SRAM inputs, so both repairs run once more. This setup pass
-# keeps every buffer, because removing them left target address pins at a slew
-# of 1.6 ns, and the last buffering pass finds little to do.
+# New slew buffers can take setup slack and eat into hold margins, so both
+# repairs run once more. This setup pass keeps every buffer, because removing
+# them left target address pins at a slew of 1.6 ns, and the last buffering
+# pass finds little to do.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

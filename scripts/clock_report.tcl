@@ -1,9 +1,12 @@
 # TARGETS
-# The specification's clock tree targets, in ns, at the slow corner.
+# The specification's clock tree targets, in ns. Skew, insertion delay and slew hold at
+# the slow corner. The SRAM clock offset, the register mean less an SRAM clock pin's
+# arrival, has a window at each corner.
 set clk_skew_target 0.150
 set clk_insertion_target 3.0
 set ring_clk_skew_target 0.100
 set sink_slew_target 0.200
+set sram_offset_windows {slow {0.80 1.00} typ {0.49 0.64} fast {0.32 0.44}}
 
 proc fail {message} {
   puts "FAIL clock report: $message"
@@ -20,6 +23,13 @@ if {![file exists $::env(CLOCK_DEF)]} {
 }
 if {![file exists $::env(CLOCK_SDC)]} {
   fail "no constraints at $::env(CLOCK_SDC)"
+}
+set corner slow
+if {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne ""} {
+  set corner $::env(CLOCK_CORNER)
+}
+if {![dict exists $sram_offset_windows $corner]} {
+  fail "corner $corner is not slow, typ or fast"
 }
 set report_dir $::env(CLOCK_REPORT_DIR)
 file mkdir $report_dir
@@ -49,13 +59,18 @@ set macros {
   RM_IHPSG13_1P_256x48_c2_bm_bist
   RM_IHPSG13_1P_64x64_c2_bm_bist
 }
-set liberty_files [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+lassign [dict get {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner] cell_suffix macro_suffix
+set liberty_files [list $platform/lib/sg13g2_stdcell_$cell_suffix.lib]
 foreach macro $macros {
-  lappend liberty_files $::env(CLOCK_LIB_DIR)/${macro}_slow_1p08V_125C.lib
+  set view $::env(CLOCK_LIB_DIR)/${macro}_$macro_suffix.lib
+  if {![file exists $view]} {
+    set view $platform/lib/${macro}_$macro_suffix.lib
+  }
+  lappend liberty_files $view
 }
 foreach file $liberty_files {
   if {![file exists $file]} {
-    fail "no slow view $file"
+    fail "no $corner view $file"
   }
 }
 
@@ -65,7 +80,7 @@ foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 foreach file $liberty_files {
-  read_quietly "slow view" read_liberty $file
+  read_quietly "$corner view" read_liberty $file
 }
 read_quietly "routed DEF" read_def $::env(CLOCK_DEF)
 
@@ -80,7 +95,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     fail "no parasitics at $::env(CLOCK_SPEF)"
   }
   set parasitics $::env(CLOCK_SPEF)
-  set source "sign-off's slow-corner SPEF"
+  set source "sign-off's $corner-corner SPEF"
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -133,6 +148,9 @@ foreach pin [all_registers -clock_pins] {
   }
   set clock [lindex $clocks 0]
   set region [expr {$clock eq "clk" ? [clock_region $inst] : $clock}]
+  if {$clock eq "clk" && [[$inst getMaster] isBlock]} {
+    set clock clk_sram
+  }
   lappend sinks [list [get_full_name $pin] $master $clock $region $arrival $slew]
 }
 if {![llength $sinks]} {
@@ -163,11 +181,13 @@ foreach sink $sinks {
   dict lappend groups $clock/$region $arrival
 }
 
-puts "arrival: latest rise arrival at each register and SRAM clock pin, slow corner, propagated clocks, the constraints' OCV derates as read"
+puts "arrival: latest rise arrival at each register and SRAM clock pin, $corner corner, propagated clocks, the constraints' OCV derates as read"
 puts "parasitics: $source"
+puts "clk counts registers, clk_sram the SRAM clock pins of clk"
 puts [format "%-20s %6s %8s %8s %8s %8s" "insertion (ns)" sinks min mean max skew]
 set figures [dict create]
-foreach {clock regions} [list clk $clock_region_names ring_clk ring_clk] {
+set register_regions [lsearch -all -inline -not -regexp $clock_region_names {srams$}]
+foreach {clock regions} [list clk $register_regions clk_sram {north_srams south_srams pin_channel} ring_clk ring_clk] {
   if {![dict exists $groups $clock]} {
     fail "no sink on $clock"
   }
@@ -182,23 +202,49 @@ foreach {clock regions} [list clk $clock_region_names ring_clk ring_clk] {
 }
 set worst [lindex [lsort -index 5 -real -decreasing $sinks] 0]
 puts [format "slew worst %.3f ns at %s (%s)" [lindex $worst 5] [lindex $worst 0] [lindex $worst 2]]
+
+# SRAM OFFSET
+lassign [dict get $figures clk] count least register_mean most skew
+lassign [dict get $sram_offset_windows $corner] offset_least offset_most
+set offsets {}
+foreach sink $sinks {
+  lassign $sink name master clock region arrival slew
+  if {$clock eq "clk_sram"} {
+    set offset [expr {$register_mean - $arrival}]
+    lappend offsets $offset
+    puts [format "sram offset %-44s %6.3f ns" $name $offset]
+  }
+}
+if {[llength $offsets] != 8} {
+  fail "[llength $offsets] SRAM clock pins on clk, eight expected"
+}
+puts [format "sram offset window %.3f to %.3f ns, measured %.3f to %.3f ns" $offset_least $offset_most \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 puts "sinks listed in $sink_file"
 
 # VERDICT
 set misses {}
-lassign [dict get $figures clk] count least mean most skew
-if {$skew > $clk_skew_target} {
-  lappend misses [format "skew on clk %.3f ns, target %.3f ns" $skew $clk_skew_target]
+if {$corner eq "slow"} {
+  lassign [dict get $figures clk] count least mean most skew
+  if {$skew > $clk_skew_target} {
+    lappend misses [format "register skew on clk %.3f ns, target %.3f ns" $skew $clk_skew_target]
+  }
+  set most [tcl::mathfunc::max $most [lindex [dict get $figures clk_sram] 3]]
+  if {$most > $clk_insertion_target} {
+    lappend misses [format "insertion delay on clk %.3f ns, target %.3f ns" $most $clk_insertion_target]
+  }
+  lassign [dict get $figures ring_clk] count least mean most skew
+  if {$skew > $ring_clk_skew_target} {
+    lappend misses [format "skew on ring_clk %.3f ns, target %.3f ns" $skew $ring_clk_skew_target]
+  }
+  if {[lindex $worst 5] > $sink_slew_target} {
+    lappend misses [format "clock slew %.3f ns at %s, target %.3f ns" [lindex $worst 5] [lindex $worst 0] $sink_slew_target]
+  }
 }
-if {$most > $clk_insertion_target} {
-  lappend misses [format "insertion delay on clk %.3f ns, target %.3f ns" $most $clk_insertion_target]
-}
-lassign [dict get $figures ring_clk] count least mean most skew
-if {$skew > $ring_clk_skew_target} {
-  lappend misses [format "skew on ring_clk %.3f ns, target %.3f ns" $skew $ring_clk_skew_target]
-}
-if {[lindex $worst 5] > $sink_slew_target} {
-  lappend misses [format "clock slew %.3f ns at %s, target %.3f ns" [lindex $worst 5] [lindex $worst 0] $sink_slew_target]
+foreach offset $offsets {
+  if {$offset < $offset_least || $offset > $offset_most} {
+    lappend misses [format "SRAM clock offset %.3f ns outside %.3f to %.3f ns at the %s corner" $offset $offset_least $offset_most $corner]
+  }
 }
 foreach miss $misses {
   puts "FAIL clock report: $miss"

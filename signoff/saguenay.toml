@@ -51,3 +51,11 @@ scheme = "qualified"
 from = ["u_ring_station.u_registers.response_status", "u_ring_station.u_registers.response_data"]
 to = ["u_ring_station.u_framing.answer_status", "u_ring_station.u_framing.answer_data"]
 reason = "held by the core side while its acknowledge toggle is open, and taken by the ring side only after the toggle has passed its synchronizer"
+
+[[goal]]
+figure = "power_mw"
+max = 96.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 700000

@@ -4,16 +4,16 @@ saguenay,bench_cycles_per_pixel,544
 saguenay,bench_training_cycles,92661
 saguenay,bench_workload_end_ns,1.15276e+06
 saguenay,bench_workload_start_ns,915471
-saguenay,cell_area_um2,713856
+saguenay,cell_area_um2,686271
 saguenay,core_area_um2,2.47807e+06
 saguenay,die_area_um2,2.56871e+06
 saguenay,excepted_endpoints,216
 saguenay,exceptions,16
-saguenay,hold_slack_ns,0.053005
+saguenay,hold_slack_ns,0.062528
 saguenay,max_delays_ns,7.27
 saguenay,period_ns,7.27
-saguenay,power_mw,99.5171
-saguenay,setup_slack_ns,0.173278
+saguenay,power_mw,93.7955
+saguenay,setup_slack_ns,0.552748
 saguenay,synth_cells,35592
-saguenay,timed_endpoints,24249
-saguenay,wire_length_um,3.48692e+06
+saguenay,timed_endpoints,24255
+saguenay,wire_length_um,3.18908e+06

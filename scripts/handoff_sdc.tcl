@@ -236,7 +236,7 @@ proc clock_sinks {clock} {
   set sinks {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro]} {
+    if {[get_property $cell is_macro] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       continue
     }
     set gate 0

@@ -307,9 +307,10 @@ floorplan check.
      - medium
      - The window is 0.1 ns, the aim is logged before and after, and the
        moves are taken back unless the latest tap comes at least 20 ps
-       earlier. On this floorplan they are always taken back (see the
-       release 1.1 record); the gate's drive buffer brought the gated taps
-       forward instead.
+       earlier. On trial layouts with gates cloned in groups of 64 they were
+       taken back; on the release 1.1 layout 12 taps moved and the latest
+       came 37 ps earlier. The gate's drive buffer brought the gated taps
+       forward by about 0.3 ns.
      - clock tree step log
    * - D5
      - The hold bound left out the clock derates, the lost reconvergence

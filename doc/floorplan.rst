@@ -55,9 +55,10 @@ Rows, sites  212 rows                        206 rows of 6,630 sites
 Area         2,568,711 um2                   2,478,071 um2
 ============ =============================== =============================
 
-The floorplan check reads 52.0% at global placement (675,635 um2 of cells)
-and 53.6% after routing (713,631 um2), with the clock tree's delay buffers
-and the repair of the later stages in.
+On the release 1.1 layout (d86358b) the floorplan check reads 51.9% at
+global placement (672,415 um2 of cells) and 52.4% after routing
+(686,239 um2), with the clock tree, its delay cells and the repair of the
+later stages in.
 
 Macros
 ------
@@ -206,39 +207,46 @@ the ``clk`` tree. Its cells stand as follows.
   same row at x = 210.42 um + k x 397.8 um (k = 0 to 7). The 21 feed and
   trunk nets are routed with double width and spacing.
 * The eight clock gates are cloned, one for each station's registers and at
-  most 120 registers a gate, which gives 28 gates. Each stands at the centre
-  of its registers.
+  most 120 registers a gate, which gives 31 gates. Each stands at the centre
+  of its registers, and an ``sg13g2_buf_16`` beside it drives them.
 * Each region and station gets a tap at the centre of its sinks, split at 120
-  sinks, and each clock gate and SRAM clock pin a tap of its own. The 67 taps
-  drive 2,818 sinks, the rest lying behind the gates.
+  sinks, and each clock gate and SRAM clock pin a tap of its own. The 71 taps
+  drive 2,821 sinks, the rest lying behind the gates. The SRAM taps hang on
+  the trunk's first level, whose buffers stand at x = 806.88 um and
+  2398.08 um.
 
 ============== ====== ======= ==========================================
 Region         Taps   Sinks   Of which
 ============== ====== ======= ==========================================
-control        34     1,915   12 taps of the tracker, ring and generator gates
+control        36     1,918   15 taps of the tracker, ring and generator gates
 lanes 0 and 1  8      8       one tap for each lane gate clone
 accumulator    6      679
 lanes 2 and 3  8      8       one tap for each lane gate clone
 north SRAMs    3      3       reflectors and raw pixel macro
 south SRAMs    4      4
-pin channel    4      201     one tap for the target's clock pin
+pin channel    6      201     one tap for the target's clock pin
 ============== ====== ======= ==========================================
 
-The tree builder adds the leaf buffers under every tap and gate. A leaf
-buffer whose sinks all stand in one placement region is then moved back into
-it (513 buffers), and taps and stations with more than eight loads get a
-level of ``sg13g2_buf_16`` branches (58 buffers). The balance measured the
-taps on placement parasitics and added 267 delay buffers in front of the
-early taps, which left the tap means between 2.341 ns and 2.479 ns. On the
-extracted wires of the routed layout the tap means spread over 0.193 ns. The
-ECO stage balanced them once more and trimmed cell sizes in two more rounds,
-down to 0.097 ns. The insertion delay and skew that the chip sees are in the
-integration notes (section "Clocks").
+The tree builder adds the leaf buffers under every tap and gate buffer. A
+leaf buffer whose sinks all stand in one placement region is then moved
+back into it (836 buffers). The taps within 0.1 ns of the latest, 12 of the
+gated taps, moved to the trunk node above their station, which brought the
+latest tap from 2.241 to 2.204 ns on placement parasitics. Taps and stations
+with more than eight loads get a level of branch buffers (104), and the leaf
+and branch buffers then go one size down (781 of them, 5 put back for slew).
+The balance added 91 delay cells in front of the taps in two rounds, which
+left the taps between 57 ps early and 27 ps late on placement parasitics. On
+the extracted wires of the routed layout the taps spread over 0.181 ns from
+their aims. The ECO stage trimmed their sizes in four rounds and built the
+delay cells of five taps again, down to 0.070 ns. The insertion delay, skew
+and SRAM offsets that the chip sees are in the integration notes (section
+"Clocks").
 
 ``ring_clk`` gets the tree builder's own tree at the ring station. The core
-reset reaches 2,123 reset pins. The 588 buffers that placement repair strung
-along it are taken out before the clock tree, and the tree builder buffers
-the reset in balanced levels.
+reset reaches 2,123 reset pins and ``scan_en`` 5,194 scan and gate pins.
+The 608 buffers and 910 repeaters that placement strung along them are
+taken out before the clock tree, the tree builder buffers both in balanced
+levels, and their 1,570 nets are then kept from timing repair.
 
 Routing
 -------
@@ -246,10 +254,10 @@ Routing
 Global routing uses Metal2 to Metal5 (``flow/fastroute.tcl``). Metal1 holds
 the cells' pins and rails and is left to pin access. The router gives up 45%
 of Metal2, 30% of Metal3 and 15% of Metal4 and Metal5, since a crowded Metal2
-slows the detailed router, and runs up to 100 congestion rounds. Global
-routing ended with 6 gcell edges above the adjusted capacity, all with free
-tracks, at 28% of the routing resources. Detailed routing took 15 s and left
-no violation.
+slows the detailed router, and runs up to 100 congestion rounds. On the
+release 1.1 layout global routing ended with no gcell edge above the
+adjusted capacity, at 26% of the routing resources (3.95 m of wire), and
+detailed routing left no violation.
 
 Power grid
 ----------

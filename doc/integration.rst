@@ -60,7 +60,7 @@ Before it ends, ``make views`` checks every view but the GDS:
   setup and hold of ``pixel_data`` and ``ring_in_data`` and the clock to
   output of ``result_data`` and ``ring_out_data``, within 10 ps.
 
-On the build of the whole sign-off run on d3325db every check passed. The
+On the build of the whole sign-off run on d86358b every check passed. The
 abstract check read::
 
    PASS outline 3205.44 x 801.36 um
@@ -70,7 +70,7 @@ abstract check read::
 
 The 36 ``VDD`` shapes are the 31 straps and five pieces of one short strap
 (*Floorplan*, section "Power grid"). The timing models matched the block
-within 2.7 ps on every arc at both corners.
+within 2.6 ps on every arc at both corners.
 
 Placement and pins
 ------------------
@@ -116,10 +116,10 @@ VDD strap centres         37.5 um + k x 150 um
 VSS strap centres         112.5 um + k x 150 um
 ========================= ==========================================
 
-The whole sign-off run on d3325db read 99.5 mW for the workload at the
-typical corner and a worst static drop of 2.5 mV (0.21% of 1.2 V). The block
-thus uses 0.21% of the 3% limit per rail, and the chip's grid down to the
-feed points may use the other 2.79%. The feed points that this pitch gives are counted in the *Floorplan*
+The whole sign-off run on d86358b read 93.8 mW for the workload at the
+typical corner and a worst static drop of 2.7 mV (0.22% of 1.2 V). The block
+thus uses 0.22% of the 3% limit per rail, and the chip's grid down to the
+feed points may use the other 2.78%. The feed points that this pitch gives are counted in the *Floorplan*
 note (section "Feed points"). A sparser feed raises the block's share.
 
 Clocks
@@ -131,19 +131,25 @@ asynchronous to each other. In scan shift both run at 25 MHz.
 Each clock enters on the west edge. ``clk`` drives the block's own tree, a
 balanced feed and trunk to eight stations along the block with taps and
 leaves under them, and ``ring_clk`` a small tree at the ring station. The
-clock report measures every register and SRAM clock pin at the slow corner
-with the late derate. In the whole sign-off run on d3325db, on sign-off's
-slow-corner parasitics, it read (times in ns):
+eight SRAM clock pins run ahead of the registers by a designed offset, so
+that their inputs meet the macros' hold time without delay cells. The clock
+report measures every register and SRAM clock pin with the late derate, at
+each corner. In the whole sign-off run on d86358b, on sign-off's parasitics,
+it read at the slow corner (times in ns):
 
-============ ======== ======== ======== ======== ========
-Clock        Sinks    Min      Mean     Max      Skew
-============ ======== ======== ======== ======== ========
-``clk``      5,085    2.477    2.546    2.605    0.128
-``ring_clk`` 86       0.383    0.385    0.388    0.005
-============ ======== ======== ======== ======== ========
+================================ ======== ======== ======== ======== ========
+Clock pins                       Sinks    Min      Mean     Max      Skew
+================================ ======== ======== ======== ======== ========
+``clk``, registers               5,077    2.487    2.561    2.617    0.130
+``clk``, SRAMs                   8        1.645    1.667    1.681    0.036
+``ring_clk``                     86       0.378    0.381    0.385    0.007
+================================ ======== ======== ======== ======== ========
 
-The worst slew at a sink was 82 ps. Every figure is within the
-specification's clock tree targets (section "Floorplan and clocking").
+The SRAMs' offset from the register mean was 0.881 to 0.917 ns at the slow
+corner, 0.558 to 0.611 ns at the typical corner and 0.375 to 0.431 ns at the
+fast corner, each within the specification's window. The worst slew at a
+sink was 118 ps. Every figure is within the specification's clock tree
+targets (section "Floorplan and clocking").
 
 The chip must allow for this insertion delay. The timing models count every
 port arc from the clock pin, so the chip's timer sees it without further
@@ -192,37 +198,38 @@ output's ``-max`` loses the early slow arrival and its ``-min`` the late fast
 one. Every input is driven by an ``sg13g2_buf_4`` and every
 output loaded with 20 fF, and every output comes from a register.
 
-On the build of the whole sign-off run on d3325db the mean arrivals on the
-views' own SPEF were:
+The SRAM clock pins and the clock gates take no part in the mean. On the
+build of the whole sign-off run on d86358b the mean arrivals on the views'
+own SPEF were:
 
 ============ ========== ============================ ============================
 Clock        Registers  Slow corner (ns)             Fast corner (ns)
 ============ ========== ============================ ============================
-``clk``      5,085      2.375 (2.256 early, 2.493    0.976 (0.927 early, 1.025
+``clk``      5,077      2.358 (2.240 early, 2.476    0.962 (0.914 early, 1.010
                         late)                        late)
-``ring_clk`` 86         0.357 (0.339 early, 0.374    0.148 (0.141 early, 0.155
+``ring_clk`` 86         0.354 (0.337 early, 0.372    0.148 (0.141 early, 0.156
                         late)                        late)
 ============ ========== ============================ ============================
 
 Functional mode, with ``clk`` at 7.27 ns and ``ring_clk`` at 20 ns (budgets,
-then the hand-off numbers of the build of d3325db, in ns):
+then the hand-off numbers of the build of d86358b, in ns):
 
 ================================================ ============ ===== ====== ====== ======== ========
 Ports                                            Clock        Dir   Budget Budget Hand-off Hand-off
                                                                     max    min    max      min
 ================================================ ============ ===== ====== ====== ======== ========
-``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    2.9    0.0    5.393    0.927
+``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    2.9    0.0    5.376    0.914
 ``replay_ack``
-``pixel_ready``, ``replay_req``                  ``clk``      out   3.3    0.0    1.044    -1.025
-``result_ready``                                 ``clk``      in    3.3    0.0    5.793    0.927
-``result_data``, ``result_valid``,               ``clk``      out   3.3    0.0    1.044    -1.025
+``pixel_ready``, ``replay_req``                  ``clk``      out   3.3    0.0    1.060    -1.010
+``result_ready``                                 ``clk``      in    3.3    0.0    5.776    0.914
+``result_data``, ``result_valid``,               ``clk``      out   3.3    0.0    1.060    -1.010
 ``result_last``
-``scan_en``, ``test_mode``, ``scan_in[7:0]``     ``clk``      in    3.3    0.0    5.793    0.927
-``scan_out[7:0]``                                ``clk``      out   3.3    0.0    1.044    -1.025
-``ring_in_data``, ``ring_in_valid``              ``ring_clk`` in    9.0    0.0    9.374    0.141
-``ring_out_data``, ``ring_out_valid``            ``ring_clk`` out   9.0    0.0    8.661    -0.155
-``scan_in[8]``                                   ``ring_clk`` in    3.3    0.0    3.674    0.141
-``scan_out[8]``                                  ``ring_clk`` out   3.3    0.0    2.961    -0.155
+``scan_en``, ``test_mode``, ``scan_in[7:0]``     ``clk``      in    3.3    0.0    5.776    0.914
+``scan_out[7:0]``                                ``clk``      out   3.3    0.0    1.060    -1.010
+``ring_in_data``, ``ring_in_valid``              ``ring_clk`` in    9.0    0.0    9.372    0.141
+``ring_out_data``, ``ring_out_valid``            ``ring_clk`` out   9.0    0.0    8.663    -0.156
+``scan_in[8]``                                   ``ring_clk`` in    3.3    0.0    3.672    0.141
+``scan_out[8]``                                  ``ring_clk`` out   3.3    0.0    2.963    -0.156
 ================================================ ============ ===== ====== ====== ======== ========
 
 In functional mode ``scan_en`` and ``test_mode`` are held low, so their
@@ -239,15 +246,15 @@ high:
 Ports                                            Clock        Dir   Budget Budget Hand-off Hand-off
                                                                     max    min    max      min
 ================================================ ============ ===== ====== ====== ======== ========
-``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    10.0   0.0    12.493   0.927
+``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    10.0   0.0    12.476   0.914
 ``replay_ack``, ``result_ready``, ``scan_en``,
 ``test_mode``, ``scan_in[7:0]``
-``pixel_ready``, ``replay_req``,                 ``clk``      out   10.0   0.0    7.744    -1.025
+``pixel_ready``, ``replay_req``,                 ``clk``      out   10.0   0.0    7.760    -1.010
 ``result_data``, ``result_valid``,
 ``result_last``, ``scan_out[7:0]``
-``ring_in_data``, ``ring_in_valid``,             ``ring_clk`` in    10.0   0.0    10.374   0.141
+``ring_in_data``, ``ring_in_valid``,             ``ring_clk`` in    10.0   0.0    10.372   0.141
 ``scan_in[8]``
-``ring_out_data``, ``ring_out_valid``,           ``ring_clk`` out   10.0   0.0    9.661    -0.155
+``ring_out_data``, ``ring_out_valid``,           ``ring_clk`` out   10.0   0.0    9.663    -0.156
 ``scan_out[8]``
 ================================================ ============ ===== ====== ====== ======== ========
 
@@ -276,6 +283,12 @@ Chain Clock        Input            Output            Flops
 ===== ============ ================ ================= ======
 
 The 5,163 flops need 635 shift cycles to load, 25.4 us at 25 MHz.
+
+``scan_en`` enters the root of its own buffer tree, which reaches every scan
+flop and clock gate (5,194 pins), and loads its pin with 71 fF in the slow
+timing model. The block times it in shift mode's terms: it may change up
+to 10 ns after an edge of the 40 ns shift clock, and it reaches every pin
+before the next edge. It is not timed against the functional clock.
 
 Frame-buffer controller
 -----------------------

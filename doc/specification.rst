@@ -690,8 +690,10 @@ Clock tree
     The SRAM taps hang two trunk levels above the stations and reach their
     pins 0.9 to 1.0 ns ahead of the gated taps. A larger offset would have
     made the SRAM taps the latest of all and padded every register tap. We
-    build E = 0.90 ns at the slow corner, which leaves a delay cell on the
-    shortest few SRAM input paths, and hold the clock report to:
+    build E = 0.90 ns at the slow corner, which leaves a delay cell or two
+    on the shortest SRAM input paths (61 chains on the release 1.1 layout,
+    60 of them at the target's bit-mask pins, against 471 in release 1.0),
+    and hold the clock report to:
 
     ======== ============== ==================================================
     Corner   Window (ns)    Reason

@@ -107,3 +107,35 @@ Not checked
 - Reading the routed database in place of the DEF. With its own extraction
   it gave 80 ps less insertion delay on ``clk`` than the DEF written from the
   same database, so the script reads the DEF, as sign-off does.
+
+Registers and SRAM offsets apart
+--------------------------------
+
+For release 1.1 the report runs once for each corner (slow, typical and
+fast), each on that corner's views and parasitics, and gives the register
+clock pins (``clk``) and the SRAM clock pins (``clk_sram``) apart. The skew
+and insertion targets are held at the slow corner over the registers. The
+offset of each SRAM clock pin, the register mean less its arrival, must lie
+within its corner's window (specification, "SRAM clock offset"). Every
+corner runs, and ``make clock-report`` fails at the end if one did.
+
+On the release 1.0 layout, rebuilt clean from 71fca53, with the ECO stage's
+extraction at each corner, it failed at every corner, since that tree clocks
+the SRAMs with the registers::
+
+   clock clk              5077    2.489    2.572    2.626    0.137
+   clock clk_sram            8    2.529    2.559    2.594    0.065
+   sram offset window 0.800 to 1.000 ns, measured -0.022 to 0.043 ns
+   FAIL clock report: SRAM clock offset -0.006 ns outside 0.800 to 1.000 ns at the slow corner
+
+and the same at the typical corner (window 0.49 to 0.64 ns, measured -0.016
+to 0.029 ns) and at the fast corner (window 0.32 to 0.44 ns, measured -0.013
+to 0.019 ns), with one FAIL line for each of the eight SRAMs. A trial layout
+of release 1.1 whose taps the ECO stage left spread over 0.107 ns failed on
+the registers alone::
+
+   FAIL clock report: register skew on clk 0.166 ns, target 0.150 ns
+
+Not checked: the typical corner's figures on sign-off's typical SPEF before
+the whole sign-off of release 1.1, and the offset against each SRAM's own
+registers, which the report does not compute.

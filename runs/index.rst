@@ -26,6 +26,13 @@ closure, 9-row channel    --      GDS       -0.51, flow     -7.58 --        3,16
 closure, twice            e8989d6 GDS       +0.218, own     0     +0.074,   6, free  0   --
                                                                   own
 whole sign-off, closure   d3325db sign-off  +0.173          0     +0.053    --       0   713,856
+1.1 trial 2               --      GDS       +0.439, own     0     +0.024,   --       --  688,886
+                                                                  own
+1.1 trial 12              --      GDS       +0.639, own     0     +0.030,   --       --  692,437
+                                                                  own
+1.1 trial 18              --      GDS       +0.470, own     0     +0.035,   --       --  686,685
+                                                                  own
+whole sign-off, 1.1       d86358b sign-off  +0.553          0     +0.063    0        0   686,271
 ========================= ======= ========= =============== ===== ========= ======== === =================
 
 Records:
@@ -49,6 +56,10 @@ Records:
   ``congestion_final.svg``.
 * ``signoff_closure.rst``: the whole sign-off of the closed layout.
 * ``release_1_0.rst``: the release bars on the release commit.
+* ``power_area_1_0.rst``, ``hold_gap_1_0.rst``: where the power, the added
+  cells and the hold margins of release 1.0 went.
+* ``release_1_1.rst``: the levers of release 1.1, their trials, its whole
+  sign-off and release bars, with a before-and-after table.
 
 Overflow is the global router's count of overflowing tracks; "free" marks
 edges over the adjusted capacity that still had free tracks. "own" marks

@@ -169,6 +169,45 @@ Arc                               Corner Model  Block  ps
 The 36 VDD shapes of the abstract are the 31 straps and five pieces of the
 short strap beside the target (floorplan note, "Power grid").
 
+Views of release 1.1
+--------------------
+
+We ran ``make views`` in the clean clone of the whole sign-off of d86358b,
+on the layout that it judged, once the hand-off SDC left the SRAM clock
+pins out of the mean arrival as sign-off's helper does (11ccd68; the eight
+SRAMs, now 0.9 ns early, had moved the mean by 1 ps). Every check passed::
+
+   clk: 5077 registers, mean arrival 2.358 ns slow (2.240 to 2.476), 0.962 ns fast (0.914 to 1.010)
+   ring_clk: 86 registers, mean arrival 0.354 ns slow (0.337 to 0.372), 0.148 ns fast (0.141 to 0.156)
+   PASS outline 3205.44 x 801.36 um
+   PASS signal pins: north 69, south 67, west 58, east 0, each on its edge's layers
+   PASS supply pins on TopMetal1: VDD 36, VSS 32 straps
+   PASS obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, none on TopMetal2, no pin covered
+   PASS saguenay_func.sdc: plain SDC, every object matched, every endpoint constrained
+   PASS saguenay_shift.sdc: plain SDC, every object matched, every endpoint constrained
+   PASS Liberty comparison: 8 arcs at the slow corner within 10.0 ps of the block's timing
+   PASS Liberty comparison: 8 arcs at the fast corner within 10.0 ps of the block's timing
+
+================================= ====== ====== ====== ===
+Arc                               Corner Model  Block  ps
+================================= ====== ====== ====== ===
+``pixel_data`` setup              slow   -1.005 -1.005 0.0
+``pixel_data`` hold               slow   1.725  1.725  0.0
+``ring_in_data`` setup            slow   2.085  2.083  2.0
+``ring_in_data`` hold             slow   -0.249 -0.249 0.0
+``result_data`` clock to output   slow   3.050  3.050  0.6
+``ring_out_data`` clock to output slow   0.912  0.911  0.8
+``pixel_data`` setup              fast   -0.437 -0.437 0.0
+``pixel_data`` hold               fast   0.705  0.705  0.0
+``ring_in_data`` setup            fast   0.790  0.787  2.6
+``ring_in_data`` hold             fast   -0.089 -0.089 0.0
+``result_data`` clock to output   fast   1.228  1.228  0.5
+``ring_out_data`` clock to output fast   0.364  0.364  0.6
+================================= ====== ====== ====== ===
+
+The views were not rewritten from a clean checkout of 11ccd68 itself; that
+commit changes no layout input, and the clone was brought to it by a pull.
+
 Checks seen to fail
 -------------------
 

@@ -1,8 +1,18 @@
+# SPEED GRADE
+# One source serves every speed grade. The core clock's period is the
+# grade's, from CORE_PERIOD, which the grade's make settings and sign-off's
+# mode variables set; the setup uncertainty (3% of the period) and the
+# crossing bounds below follow from it.
+if {![info exists ::env(CORE_PERIOD)] || ![string is double -strict $::env(CORE_PERIOD)]} {
+  error "func.sdc: CORE_PERIOD names no period in ns"
+}
+set core_period $::env(CORE_PERIOD)
+
 # CLOCKS
-create_clock -name clk -period 7.27 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 20.0 [get_ports ring_clk]
 
-set_clock_uncertainty -setup 0.2181 [get_clocks clk]
+set_clock_uncertainty -setup [format %.4f [expr {0.03 * $core_period}]] [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_clock_uncertainty -setup 0.6 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
@@ -97,7 +107,7 @@ set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
 # stage may go metastable. The bound keeps each reset's arrival at the
 # synchronizers of both clocks within one core period, so that the two halves
 # of every crossing leave reset within a cycle of each other.
-set_max_delay -ignore_clock_latency 7.27 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
 # No hold relation exists to an asynchronous input.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -105,9 +115,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Ring writes cross to the core as a request toggle with the address and data
 # held until the answer. One core period bounds the skew of the held word
 # against the toggle, far inside the synchronizer's two cycles.
-set_max_delay -ignore_clock_latency 7.27 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # Reads and status come back the same way.
-set_max_delay -ignore_clock_latency 7.27 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The same holds for the way back.

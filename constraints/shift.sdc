@@ -1,3 +1,11 @@
+# SPEED GRADE
+# The crossing bounds below are the core clock's period in the grade, from
+# CORE_PERIOD, as in the functional constraints.
+if {![info exists ::env(CORE_PERIOD)] || ![string is double -strict $::env(CORE_PERIOD)]} {
+  error "shift.sdc: CORE_PERIOD names no period in ns"
+}
+set core_period $::env(CORE_PERIOD)
+
 # CLOCKS
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -53,6 +61,21 @@ set ring_outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[8]}]
 set_output_delay {*}$ring_clock -max 10.0 $ring_outputs
 set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 
+# SCAN ENABLE IN THE LAYOUT FLOW
+# Sign-off holds scan_en high here. The layout flow frees it (SCAN_PINS_FREE)
+# to time it and repair its hold. The tester drives scan_en with both shift
+# clocks running, so it is timed against each clock whose scan flops it
+# reaches: against clk with the core inputs above, and with the same budget
+# against ring_clk for chain 8. Each arrival is judged only at its own clock's
+# registers, since the crossing bound between the clocks holds for functional
+# data, not for a level that the tester sets against both clocks.
+if {[info exists ::env(SCAN_PINS_FREE)] && $::env(SCAN_PINS_FREE)} {
+  set_input_delay {*}$ring_clock -max 10.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_clock -min 0.0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
+
 # RESETS
 # The reset inputs take a zero delay only so that their paths start at a
 # clock. The bound below replaces a budget for both.
@@ -61,16 +84,16 @@ set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
 
 # Both resets are asynchronous and enter only reset synchronizers. test_mode
 # holds them inactive here, and the bound stays for the paths that remain.
-set_max_delay -ignore_clock_latency 7.27 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
 # No hold relation exists to an asynchronous input.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # RING CROSSING
 # No chain crosses between the clocks, which stay asynchronous during shift.
 # The functional crossing keeps its bound from the functional mode.
-set_max_delay -ignore_clock_latency 7.27 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # Reads and status come back the same way.
-set_max_delay -ignore_clock_latency 7.27 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The same holds for the way back.

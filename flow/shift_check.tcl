@@ -24,9 +24,9 @@ foreach corner $::env(CORNERS) {
 }
 
 # SCAN ENABLE
-# Setup is judged at the core clock's registers. Its paths into the ring clock's registers
-# meet the crossing bound between the clocks, which holds for functional data only, since
-# scan_en is launched against the core clock's budget; they are listed and not judged.
+# Setup and hold are judged at the registers of both clocks. The tester drives scan_en with
+# both shift clocks running, and the constraints time it against each clock whose scan
+# flops it reaches (chains 0 to 7 on clk, chain 8 on ring_clk), at the shift period.
 proc worst {paths} {
   if {![llength $paths]} {
     return ""
@@ -38,13 +38,15 @@ set ring_registers [all_registers -clock ring_clk]
 set setup [worst [find_timing_paths -from [get_ports scan_en] -to $core_registers -path_delay max]]
 set hold [worst [find_timing_paths -from [get_ports scan_en] -path_delay min]]
 set ring_setup [worst [find_timing_paths -from [get_ports scan_en] -to $ring_registers -path_delay max]]
-if {$setup eq "" || $hold eq ""} {
-  puts "FAIL shift check: no timed path from scan_en"
+set ring_hold [worst [find_timing_paths -from [get_ports scan_en] -to $ring_registers -path_delay min]]
+if {$setup eq "" || $hold eq "" || $ring_setup eq "" || $ring_hold eq ""} {
+  puts "FAIL shift check: no timed path from scan_en to the registers of one of the clocks"
   exit 1
 }
 puts [format "scan_en setup slack %.3f ns at the core clock's registers" $setup]
-puts [format "scan_en hold slack %.3f ns" $hold]
-puts [format "scan_en setup slack %.3f ns at the ring clock's registers, against the crossing bound, not judged" $ring_setup]
+puts [format "scan_en setup slack %.3f ns at the ring clock's registers" $ring_setup]
+puts [format "scan_en hold slack %.3f ns, %.3f ns at the ring clock's registers" $hold $ring_hold]
+report_checks -path_delay max -from [get_ports scan_en] -to $ring_registers -format full -digits 3
 report_checks -path_delay min -from [get_ports scan_en] -format full -digits 3
 
 # SHIFT PATHS
@@ -57,7 +59,7 @@ foreach scene [sta::scenes] {
 }
 puts [format "shift mode hold slack %.3f ns" $shift_hold]
 
-if {$setup < 0 || $hold < 0 || $shift_hold < 0} {
+if {$setup < 0 || $hold < 0 || $ring_setup < 0 || $ring_hold < 0 || $shift_hold < 0} {
   puts "FAIL shift check: a shift-mode path misses on the routed layout"
   exit 1
 }

@@ -25,10 +25,9 @@ detailed_placement
 check_placement -verbose
 
 # RESULT
-# Setup is only reported. Every shift path has about 30 ns to spare, and scan_en's paths
-# into the ring clock's registers meet the crossing bound between the clocks, which is
-# meant for functional data. The functional repair at global routing and the ECO stage
-# follow this pass.
+# Setup is only reported: every shift path has about 30 ns to spare, scan_en's paths into
+# the ring clock's registers among them, which are timed against ring_clk. The functional
+# repair at global routing and the ECO stage follow this pass.
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -from [get_ports scan_en] -format end

@@ -125,6 +125,21 @@ lappend trunk_nets $net
 # Three mirrored levels of branches, a quarter, an eighth and a sixteenth of the core width
 # long, end in eight stations. A branch longer than the repeater span has a repeater
 # midway, on both sides alike.
+# REGISTER CLOCK STAGE
+# A grade whose SRAM clock offset is larger than the trunk gives by itself delays the
+# registers' side of each first-level node by the cells in REGISTER_CLOCK_STAGE, which
+# stand beside the node. The SRAM taps hang on the node ahead of the stage, so the stage
+# is shared by every register of that half of the core.
+set register_stage {}
+if {[info exists ::env(REGISTER_CLOCK_STAGE)]} {
+  set register_stage $::env(REGISTER_CLOCK_STAGE)
+}
+foreach name $register_stage {
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    error "clock tree: REGISTER_CLOCK_STAGE names $name, which the library lacks"
+  }
+}
+
 set level_nodes [list [list $centre_x $net]]
 for {set level 1} {$level <= 3} {incr level} {
   set span [expr {$core_width >> ($level + 1)}]
@@ -132,6 +147,14 @@ for {set level 1} {$level <= 3} {incr level} {
   set index 0
   foreach node $level_nodes {
     lassign $node x parent
+    if {$level == 2} {
+      set stage_index 0
+      foreach name $register_stage {
+        set parent [clock_buffer $block [[ord::get_db] findMaster $name] \
+                      clk_stage_[expr {$index / 2}]_[incr stage_index] $x $trunk_y $parent]
+        lappend trunk_nets $parent
+      }
+    }
     foreach side {-1 1} {
       set source $parent
       if {$span > $repeater_span} {

@@ -3,7 +3,15 @@ export DESIGN_NICKNAME = saguenay
 export PLATFORM = ihp-sg13g2
 
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
-FLOW_BUILD_DIR ?= $(PROJECT_DIR)/build/flow
+
+# SPEED GRADE
+# GRADE (137 or 160) picks the grade's settings; the project's make file
+# passes it on.
+ifeq ($(wildcard $(PROJECT_DIR)/flow/grade_$(GRADE).mk),)
+$(error GRADE names no speed grade: set GRADE=137 or GRADE=160)
+endif
+include $(PROJECT_DIR)/flow/grade_$(GRADE).mk
+FLOW_BUILD_DIR ?= $(PROJECT_DIR)/build/flow$(GRADE_SUFFIX)
 
 MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist \
          RM_IHPSG13_1P_256x48_c2_bm_bist \
@@ -66,9 +74,7 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 # scan_en is timed in shift mode after the tree, with its hold repaired there.
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
-# The SRAM clock pins run this much ahead of the registers at the slow corner
-# (specification, clock tree).
-export SRAM_CLOCK_OFFSET = 0.90
+# The SRAM clock offset and the register stage of the trunk are the grade's.
 # The last hold repair before routing works on the global router's estimate,
 # which came out at most 0.069 ns slower than the extracted routing at any
 # endpoint class, SRAM inputs included. Both margins cover that gap, and the

@@ -1,17 +1,35 @@
-# TARGETS
-# The specification's clock tree targets, in ns. Skew, insertion delay and slew hold at
-# the slow corner. The SRAM clock offset, the register mean less an SRAM clock pin's
-# arrival, has a window at each corner.
-set clk_skew_target 0.150
-set clk_insertion_target 3.0
-set ring_clk_skew_target 0.100
-set sink_slew_target 0.200
-set sram_offset_windows {slow {0.80 1.00} typ {0.49 0.64} fast {0.32 0.44}}
-
 proc fail {message} {
   puts "FAIL clock report: $message"
   exit 1
 }
+
+# TARGETS
+# The specification's clock tree targets, in ns. Skew, insertion delay and slew hold at
+# the slow corner. The SRAM clock offset, the register mean less an SRAM clock pin's
+# arrival, has a window at each corner. The insertion delay and the windows are the
+# speed grade's, from its make settings: CLOCK_INSERTION_TARGET and SRAM_OFFSET_WINDOWS
+# (corner, least and most, for slow, typ and fast).
+set clk_skew_target 0.150
+set ring_clk_skew_target 0.100
+set sink_slew_target 0.200
+foreach name {CLOCK_INSERTION_TARGET SRAM_OFFSET_WINDOWS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set clk_insertion_target $::env(CLOCK_INSERTION_TARGET)
+set sram_offset_windows {}
+foreach {corner least most} $::env(SRAM_OFFSET_WINDOWS) {
+  if {![string is double -strict $least] || ![string is double -strict $most] || $least >= $most} {
+    fail "SRAM_OFFSET_WINDOWS: no window at $corner"
+  }
+  dict set sram_offset_windows $corner [list $least $most]
+}
+if {[lsort [dict keys $sram_offset_windows]] ne {fast slow typ} || ![string is double -strict $clk_insertion_target]} {
+  fail "the grade's targets name no window for each of slow, typ and fast, or no insertion delay"
+}
+puts [format "targets: insertion %.2f ns, register skew %.3f ns, SRAM offset windows %s" \
+        $clk_insertion_target $clk_skew_target $::env(SRAM_OFFSET_WINDOWS)]
 
 foreach name {CLOCK_DEF CLOCK_SDC CLOCK_LIB_DIR CLOCK_REPORT_DIR FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -1,0 +1,24 @@
+# SPEED GRADE: 160 MHz
+# The faster grade of the same RTL, outline and pins. The project's make file
+# and the layout settings both read this file; the core clock's period comes
+# from the grade's design description, and the constraints take it from
+# CORE_PERIOD.
+GRADE_SUFFIX = _160
+GRADE_DESIGN = design_160.json
+GRADE_SIGNOFF_CONFIG = signoff/saguenay_160.toml
+
+# The SRAM reads bind at 6.25 ns, and the offset that closes them is larger
+# than the first-level trunk nodes give: a stage of strong buffers on the
+# registers' side of each first-level node supplies the rest (specification,
+# clock tree).
+export SRAM_CLOCK_OFFSET = 1.30
+export REGISTER_CLOCK_STAGE = sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16
+
+# Clock report targets (specification, clock tree): the insertion delay at the
+# latest register and the SRAM offset window at each corner, in ns.
+export CLOCK_INSERTION_TARGET = 3.4
+export SRAM_OFFSET_WINDOWS = slow 1.20 1.40 typ 0.73 0.90 fast 0.48 0.62
+
+# CI's function checks under this grade's configuration; coverage and mutants
+# run under the 137.5 MHz grade, on the same RTL and bench.
+GRADE_FUNCTION_CHECKS = lock,design,bench

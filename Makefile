@@ -1,11 +1,31 @@
-FLOW_DIR = build/flow
+# SPEED GRADES
+# One RTL serves two speed grades, 137.5 MHz (GRADE=137, the default) and
+# 160 MHz (GRADE=160). Each builds its own layout in its own folder from its
+# settings in flow/grade_$(GRADE).mk, and is signed off under its own
+# configuration. The core clock's period is the grade's design description's,
+# and the constraints read it from CORE_PERIOD. all, signoff, views and ci
+# serve both grades; the other targets serve GRADE.
+GRADES = 137 160
+GRADE = 137
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE names no speed grade: set GRADE to one of $(GRADES))
+endif
+include flow/grade_$(GRADE).mk
+CORE_PERIOD := $(shell python3 -c 'import json,sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0])' $(GRADE_DESIGN))
+ifeq ($(strip $(CORE_PERIOD)),)
+$(error no period of clk in $(GRADE_DESIGN))
+endif
+export GRADE CORE_PERIOD
+
+FLOW_DIR = build/flow$(GRADE_SUFFIX)
+export FLOW_BUILD_DIR = $(abspath $(FLOW_DIR))
 STAMP_DIR = $(FLOW_DIR)/stamps
 SYNTH_DIR = $(FLOW_DIR)/synth
 LAYOUT_RESULTS = $(FLOW_DIR)/orfs/results/ihp-sg13g2/saguenay/base
 LAYOUT_LOGS = $(FLOW_DIR)/orfs/logs/ihp-sg13g2/saguenay/base
 EQUIVALENCE_DIR = $(shell realpath -m $(FLOW_DIR))/equivalence
-SIGNOFF_CONFIG = signoff/saguenay.toml
-CHECKS_DIR = build/checks
+SIGNOFF_CONFIG = $(GRADE_SIGNOFF_CONFIG)
+CHECKS_DIR = build/checks$(GRADE_SUFFIX)
 
 # SOURCES
 # The file list comes from design.json. Until that names files, every RTL
@@ -35,9 +55,30 @@ include tools/flow.mk
 .PHONY: all synth synth-sizing floorplan gplace place cts route eco fill gds equivalence early versions FORCE
 .PHONY: ci-flow ci-layout-checks ci-floorplan-check ci-equivalence
 .PHONY: ci ci-function reset-x-check scan-shift loop-slack clock-report floorplan-check signoff views feed-points picture
-.PHONY: added-cells power-breakdown hold-gap sram-timing
+.PHONY: added-cells power-breakdown hold-gap sram-timing grade-paths grade-all grade-ci grade-signoff grade-views
 .DEFAULT_GOAL := all
-all: gds equivalence
+
+# BOTH GRADES
+# all, signoff, views and ci run their grade target for every grade side by
+# side, each in a make of its own (-j1, since the layout flow's stages must
+# run in order) with its own log, and then print the logs. The target fails
+# if either grade failed.
+GRADE_LOG_DIR = build/logs
+
+# $(1) grade target
+define for_grades
+	@mkdir -p $(GRADE_LOG_DIR)
+	@pids=""; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory -j1 GRADE=$$grade $(1) > $(GRADE_LOG_DIR)/$(1)_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do echo "==== grade $$grade: make $(1)"; cat $(GRADE_LOG_DIR)/$(1)_$$grade.log; done; \
+	exit $$status
+endef
+
+all:
+	$(call for_grades,grade-all)
+
+grade-all: gds equivalence
 
 # HASH STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
@@ -49,10 +90,10 @@ define update_stamp
 endef
 
 $(STAMP_DIR)/synth.hash: FORCE
-	$(call update_stamp,$(RTL_FILES) $(wildcard design.json) constraints/func.sdc tools/synth.tcl tools/flow.mk)
+	$(call update_stamp,$(RTL_FILES) $(wildcard design.json) $(GRADE_DESIGN) constraints/func.sdc tools/synth.tcl tools/flow.mk)
 
 $(STAMP_DIR)/floorplan.hash: $(SYNTH_DIR)/saguenay.v $(FLOW_MACRO_LIBS) FORCE
-	$(call update_stamp,$(SYNTH_DIR)/saguenay.v $(FLOW_MACRO_LIBS) constraints/func.sdc flow/config.mk $(FLOORPLAN_SCRIPTS))
+	$(call update_stamp,$(SYNTH_DIR)/saguenay.v $(FLOW_MACRO_LIBS) constraints/func.sdc flow/config.mk flow/grade_$(GRADE).mk $(FLOORPLAN_SCRIPTS))
 
 $(STAMP_DIR)/gplace.hash: $(FLOW_DIR)/floorplan/saguenay.odb FORCE
 	$(call update_stamp,$(STAMP_DIR)/floorplan.hash flow/scan_stitch.tcl)
@@ -67,7 +108,7 @@ $(STAMP_DIR)/route.hash: $(FLOW_DIR)/cts/saguenay.odb FORCE
 	$(call update_stamp,$(STAMP_DIR)/cts.hash)
 
 $(STAMP_DIR)/eco.hash: $(FLOW_DIR)/route/saguenay.odb FORCE
-	$(call update_stamp,$(FLOW_DIR)/route/saguenay.odb flow/eco.tcl flow/extract_def.tcl flow/clock_balance.tcl flow/clock_cells.tcl flow/shift_check.tcl constraints/func.sdc constraints/shift.sdc flow/config.mk $(FLOW_MACRO_LIBS))
+	$(call update_stamp,$(FLOW_DIR)/route/saguenay.odb flow/eco.tcl flow/extract_def.tcl flow/clock_balance.tcl flow/clock_cells.tcl flow/shift_check.tcl constraints/func.sdc constraints/shift.sdc flow/config.mk flow/grade_$(GRADE).mk $(FLOW_MACRO_LIBS))
 
 $(STAMP_DIR)/fill.hash: $(FLOW_DIR)/eco/saguenay.odb FORCE
 	$(call update_stamp,$(STAMP_DIR)/eco.hash)
@@ -210,7 +251,7 @@ ci-equivalence: $(FLOW_DIR)/gplace/saguenay.odb
 # SIGN-OFF
 # Constraints of both modes on the globally placed layout.
 early: $(FLOW_DIR)/gplace/saguenay.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/gplace/saguenay.def --out build/signoff/early -j 4
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/gplace/saguenay.def --out build/signoff/early$(GRADE_SUFFIX) -j 4
 
 versions:
 	$(report_tool_versions)
@@ -219,8 +260,9 @@ versions:
 # Every step runs whatever failed before it, and the suite fails at the end
 # if any step did. The steps behind global placement are marked failed, not
 # run, when placement itself failed.
-CI_DIR = build/ci
+CI_DIR = build/ci_$(GRADE)
 CI_RECORD = $(CI_DIR)/steps.txt
+CI_BOTH_RECORD = build/ci_grades/steps.txt
 
 # $(1) record, $(2) step name, $(3) command, $(4) step that must have passed first, or empty
 define run_step
@@ -238,9 +280,25 @@ define report_steps
 	@! grep -q '^FAIL' $(1)
 endef
 
+# The grades' own steps run side by side after the shared ones, and the
+# summary lists every step of both.
 ci:
+	@mkdir -p $(dir $(CI_BOTH_RECORD)) && : > $(CI_BOTH_RECORD)
+	$(call run_step,$(CI_BOTH_RECORD),model self-test,python3 model/test_model.py,)
+	$(call run_step,$(CI_BOTH_RECORD),grade design descriptions,python3 scripts/grade_design.py signoff/saguenay_160.limits.toml design_160.json --check,)
+	$(call run_step,$(CI_BOTH_RECORD),speed grades,$(MAKE) --no-print-directory both-grades-ci,)
+	@for grade in $(GRADES); do sed "s/^\(PASS\|FAIL\) /&grade $$grade: /" build/ci_$$grade/steps.txt >> $(CI_BOTH_RECORD) 2>/dev/null \
+	  || echo "FAIL grade $$grade: no record of its steps" >> $(CI_BOTH_RECORD); done
+	$(call report_steps,$(CI_BOTH_RECORD))
+
+.PHONY: both-grades-ci
+both-grades-ci:
+	$(call for_grades,grade-ci)
+
+# One grade's steps. Coverage and mutants run under the first grade only,
+# since both grades simulate the same RTL and bench.
+grade-ci:
 	@mkdir -p $(CI_DIR) && : > $(CI_RECORD)
-	$(call run_step,$(CI_RECORD),model self-test,python3 model/test_model.py,)
 	$(call run_step,$(CI_RECORD),function checks,$(MAKE) --no-print-directory ci-function,)
 	$(call run_step,$(CI_RECORD),global placement,$(MAKE) --no-print-directory gplace,)
 	$(call run_step,$(CI_RECORD),layout checks,$(MAKE) --no-print-directory ci-layout-checks,global placement)
@@ -253,7 +311,7 @@ ci:
 # Sign-off exits 0 on checks that the pending lists hold open. A listed miss
 # lets work land, as the pending list says, and is printed; a check that fails
 # or cannot run fails the step.
-FUNCTION_OUT = build/signoff/ci-function
+FUNCTION_OUT = build/signoff/ci-function$(GRADE_SUFFIX)
 FUNCTION_LOG = $(CI_DIR)/function.log
 
 # $(1) checks
@@ -264,7 +322,7 @@ FUNCTION_FAILED = [ "$$(cat $(FUNCTION_LOG).status)" != 0 ] || grep -qE "^(FAIL|
 
 ci-function:
 	@mkdir -p $(CI_DIR)
-	$(call run_function_checks,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+	$(call run_function_checks,$(GRADE_FUNCTION_CHECKS))
 	@grep -E "^OPEN " $(FUNCTION_LOG) || true
 	@if $(FUNCTION_FAILED); then exit 1; fi
 
@@ -314,7 +372,7 @@ define run_clock_report
 	CLOCK_DEF=$(FLOW_DIR)/final/saguenay.def CLOCK_SDC=constraints/func.sdc CLOCK_SPEF=$(CLOCK_SPEF_$(1)) CLOCK_CORNER=$(1) \
 	  CLOCK_LIB_DIR=$(FLOW_LIB_DIR) CLOCK_REPORT_DIR=$(CLOCK_DIR)/$(1) \
 	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_DIR)/$(1)/clock_report.log 2>&1; status=$$?; \
-	  grep -E "^(arrival|parasitics|insertion|clock |region |slew |sram offset window|PASS|FAIL)" $(CLOCK_DIR)/$(1)/clock_report.log; \
+	  grep -E "^(targets|arrival|parasitics|insertion|clock |region |slew |sram offset window|PASS|FAIL)" $(CLOCK_DIR)/$(1)/clock_report.log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS clock report" $(CLOCK_DIR)/$(1)/clock_report.log; then \
 	    grep -q "^FAIL" $(CLOCK_DIR)/$(1)/clock_report.log || tail -5 $(CLOCK_DIR)/$(1)/clock_report.log; \
 	    echo "FAIL clock report: see $(CLOCK_DIR)/$(1)/clock_report.log"; fi
@@ -341,7 +399,7 @@ floorplan-check: $(FLOW_DIR)/final/saguenay.gds
 # the functional ones. Every view but the GDS is checked before the target
 # ends: the LEF against the floorplan, each SDC on the netlist, and each
 # Liberty against the block's own timing at its corner.
-VIEWS_DIR = build/views
+VIEWS_DIR = build/views$(GRADE_SUFFIX)
 VIEW_DATABASE = $(FLOW_DIR)/final/saguenay.odb
 SLOW_VIEW_LIBS = $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(FLOW_MACRO_LIBS))
 FAST_VIEW_LIBS = $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(FLOW_MACRO_LIBS))
@@ -389,7 +447,11 @@ define compare_liberty
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS" $(VIEWS_DIR)/logs/compare_$(1).log; then echo "FAIL views: $(1) Liberty"; exit 1; fi
 endef
 
-views: $(FLOW_DIR)/final/saguenay.gds
+# Both grades side by side; make grade-views GRADE=160 writes one grade's.
+views:
+	$(call for_grades,grade-views)
+
+grade-views: $(FLOW_DIR)/final/saguenay.gds
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/checks
 	$(call write_corner_view,slow,parasitics,$(SLOW_VIEW_LIBS),VIEW_CAPACITANCE_SCALE=$(SLOW_CAPACITANCE_SCALE) VIEW_LEF=$(VIEWS_DIR)/saguenay.lef VIEW_NETLIST=$(VIEWS_DIR)/saguenay.v)
@@ -441,6 +503,17 @@ hold-gap: $(FLOW_DIR)/final/saguenay.gds
 	  $(LAYOUT_SCRIPT) scripts/hold_gap.tcl > $(MEASURE_DIR)/hold_gap/hold_gap.log 2>&1 || { tail -5 $(MEASURE_DIR)/hold_gap/hold_gap.log; exit 1; }
 	cat $(MEASURE_DIR)/hold_gap/hold_gap.txt
 
+# Setup endpoints by class on the ECO stage's slow-corner extraction. The
+# period is the grade's unless given: make grade-paths GRADE=137 CORE_PERIOD=6.25
+# times the 137.5 MHz layout at 160 MHz.
+grade-paths: $(FLOW_DIR)/final/saguenay.gds
+	mkdir -p $(MEASURE_DIR)/grade_paths
+	PATHS_DEF=$(FLOW_DIR)/final/saguenay.def PATHS_SPEF=$(FLOW_DIR)/eco/saguenay_slow.spef PATHS_LIB_DIR=$(FLOW_LIB_DIR) \
+	  PATHS_REPORT_DIR=$(MEASURE_DIR)/grade_paths PATHS_BOUNDS="0.0 0.25 1.0" \
+	  $(LAYOUT_SCRIPT) scripts/grade_paths.tcl > $(MEASURE_DIR)/grade_paths/grade_paths.log 2>&1 \
+	  || { tail -5 $(MEASURE_DIR)/grade_paths/grade_paths.log; exit 1; }
+	grep -E "^(grade|class|worst)" $(MEASURE_DIR)/grade_paths/grade_paths.log
+
 sram-timing: $(FLOW_DIR)/final/saguenay.gds
 	mkdir -p $(MEASURE_DIR)
 	for corner in slow typ fast; do \
@@ -455,7 +528,7 @@ sram-timing: $(FLOW_DIR)/final/saguenay.gds
 # and the project's own scripts. All of them run, and the summary lists each.
 # Sign-off counts as passed only on its SIGNOFF PASS line, since it also
 # exits 0 when the pending list holds checks open.
-SIGNOFF_OUT = build/signoff/saguenay
+SIGNOFF_OUT = build/signoff/saguenay$(GRADE_SUFFIX)
 # make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS =
 SIGNOFF_LOG = $(CHECKS_DIR)/signoff.log
@@ -464,7 +537,11 @@ SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_TYP_SPEF = $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 SIGNOFF_FAST_SPEF = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
+# Both grades side by side; make grade-signoff GRADE=160 signs off one.
 signoff:
+	$(call for_grades,grade-signoff)
+
+grade-signoff:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_OUT) $(CHECKS_DIR)
 	$(MAKE) --no-print-directory gds
 	@mkdir -p $(CHECKS_DIR) && : > $(SIGNOFF_RECORD)

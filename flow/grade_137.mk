@@ -17,5 +17,10 @@ export REGISTER_CLOCK_STAGE =
 export CLOCK_INSERTION_TARGET = 3.0
 export SRAM_OFFSET_WINDOWS = slow 0.80 1.00 typ 0.49 0.64 fast 0.32 0.44
 
+# The ECO stage repairs setup on the extracted wires up to this slack. Long
+# nets on single-drive cells came out up to 0.3 ns slower there than on the
+# global router's estimate, and the specification's target is 0.25 ns.
+export ECO_SETUP_MARGIN = 0.3
+
 # CI's function checks under this grade's configuration.
 GRADE_FUNCTION_CHECKS = lock,design,bench,coverage,mutants

@@ -285,7 +285,8 @@ endef
 ci:
 	@mkdir -p $(dir $(CI_BOTH_RECORD)) && : > $(CI_BOTH_RECORD)
 	$(call run_step,$(CI_BOTH_RECORD),model self-test,python3 model/test_model.py,)
-	$(call run_step,$(CI_BOTH_RECORD),grade design descriptions,python3 scripts/grade_design.py signoff/saguenay_160.limits.toml design_160.json --check,)
+	$(call run_step,$(CI_BOTH_RECORD),grade design descriptions,python3 scripts/grade_design.py signoff/saguenay.limits.toml design.json --check signoff/saguenay.toml \
+	  && python3 scripts/grade_design.py signoff/saguenay_160.limits.toml design_160.json --check signoff/saguenay_160.toml,)
 	$(call run_step,$(CI_BOTH_RECORD),speed grades,$(MAKE) --no-print-directory both-grades-ci,)
 	@for grade in $(GRADES); do sed "s/^\(PASS\|FAIL\) /&grade $$grade: /" build/ci_$$grade/steps.txt >> $(CI_BOTH_RECORD) 2>/dev/null \
 	  || echo "FAIL grade $$grade: no record of its steps" >> $(CI_BOTH_RECORD); done

@@ -17,7 +17,14 @@ which a reviewer with no part in it worked through with the specification,
 the constraints and the flow scripts, and with short timing runs on the
 release 1.0 layout. The first trial layouts of the change were running
 when that review was given, and none had been signed off; the plan was then
-changed as the table says. Test names are the testbench's run names
+changed as the table says. P1 to P4 come from a check of the 160 MHz speed
+grade's plan against its budgets before the work began, and G1 to G10 from
+the review of that plan as the specification's Speed grades section gives
+it, which a reviewer with no part in it worked through with the
+specification, the constraints, the grade settings and the kit's Liberty
+tables, without running a layout. The first trial layout of the grade was
+running when that review was given; the plan was then changed as the table
+says. Test names are the testbench's run names
 (``+test=NAME``). Layout findings are covered by the first placement or the
 floorplan check.
 
@@ -385,4 +392,114 @@ floorplan check.
      - New scripts were not yet committed and some comments were stale.
      - low
      - Committed with the change; comments corrected.
+     - --
+   * - P1
+     - The offset closes the reads only above 3.0 ns of insertion, and
+       padding each tap breaks the delay-cell bar: E = 1.3 ns needs a
+       register mean near 2.97 ns, and 102 taps at 0.35 ns each is 190 to
+       290 delay cells.
+     - high
+     - A shared register stage below the SRAM branch point on each
+       first-level trunk node; the grade's insertion target is derived
+       anew (3.4 ns).
+     - clock report at three corners and the delay-cell count of the
+       160 MHz layout
+   * - P2
+     - One layout cannot serve both grades as specified: the 137.5 MHz
+       window tops out at 1.00 ns, and the 160 MHz reads need about
+       1.07 ns.
+     - medium
+     - A layout for each grade, from one RTL.
+     - both grades' clock reports and sign-off runs
+   * - P3
+     - A skew target scaled with the period has no reason: 150 ps rests on
+       hold, which the period does not change, and 125 ps would need more
+       delay cells.
+     - low
+     - 150 ps for both grades.
+     - clock report
+   * - P4
+     - ``scan_en`` into the ring clock's scan flops had no verdict, and
+       the obvious exception fails sign-off: ``-add_delay`` leaves the
+       ``clk`` arrival at about -8.3 ns against a 6.25 ns bound, and an
+       exception that names ``scan_en`` matches no path in sign-off's modes.
+     - medium
+     - The arrival on ``ring_clk`` and the exclusions of the other pairing
+       stand only in the shift constraints' branch where the layout flow
+       frees ``scan_en``; the shift check judges both clocks.
+     - shift check on each grade's extracted layout; sign-off's exceptions
+       check
+   * - G1
+     - Three ``buf_16`` in the register stage give the offset only about
+       0.34 ns (the node loses the branch's load), so the SRAM taps would
+       set the balance's aim and pad every register tap.
+     - medium
+     - Four cells. The first trial, with three, showed the SRAM taps 40 ps
+       past the latest register tap less the offset.
+     - clock step log and clock report of the 160 MHz layout
+   * - G2
+     - The read margin was overstated (setup takes the capturing clock
+       early, so slack gains 0.905 of each step of E: +0.21 ns at 1.30 ns,
+       not +0.25), and the ECO stage's setup margin of 0.3 ns could never be
+       met by the reads, so every 160 MHz build would run all its rounds.
+     - medium
+     - Bounds corrected in the specification; the ECO margin is the grade's
+       (0.15 ns at 160 MHz).
+     - ECO report of the 160 MHz layout
+   * - G3
+     - Both grades built side by side use eight threads.
+     - medium
+     - None. The machine has 15 cores, and two runs of four threads side by
+       side leave room; each run keeps its thread count pinned, so it
+       repeats exactly.
+     - --
+   * - G4
+     - The typical and fast offset windows assumed a narrower tree ratio
+       than release 1.1 measured (typical up to 0.67, fast up to 0.47), so
+       a layout inside the slow window could fail the others.
+     - low
+     - Upper edges raised to 0.94 ns (typical) and 0.66 ns (fast); the lower
+       edges stay above the input hold bounds.
+     - clock report at three corners
+   * - G5
+     - Each half of the core has its own stage, so paths across the centre
+       line (lane 0's region straddles it) carry about 0.05 ns more derate.
+     - low
+     - None. The term is in the specification, and the grade's timing
+       shows such paths.
+     - sign-off timing of the 160 MHz layout
+   * - G6
+     - The rule for an RTL change named neither the odd residual write
+       latency nor the one common latency into the accumulator, nor the
+       new sign-off of the 137.5 MHz grade that such a change needs.
+     - low
+     - Both invariants and the second sign-off are in the rule.
+     - testbench (``+test=k1``, ``+test=reconfig``) if the RTL changes
+   * - G7
+     - The reason given for two layouts was not physical: a 160 MHz layout
+       meets every 137.5 MHz bound but the project's own offset window.
+     - low
+     - The specification gives the reason: the slower grade keeps release
+       1.1's layout, window and power.
+     - --
+   * - G8
+     - Recording both grades' sign-offs side by side writes one record
+       file from two runs.
+     - low
+     - The record is checked for both grades' rows after the run.
+     - release 1.2 record
+   * - G9
+     - The period that sign-off's modes give the constraints is typed apart
+       from the grade's description, so a tighter figure would judge a
+       grade that was never built.
+     - low
+     - CI checks each configuration's modes against its locked period.
+     - CI step "grade design descriptions"
+   * - G10
+     - Stale text: the clock tree section still said that ``scan_en``'s
+       ring paths go without a verdict, one table line was doubled, the
+       input hold bound read 0.94 ns for 1.1 ns, and the integration and
+       interface notes gave 137.5 MHz only.
+     - low
+     - Corrected; the integration notes give each grade's figures.
      - --

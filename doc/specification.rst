@@ -11,8 +11,9 @@ band, and a pixel sent through all K reflectors holds its background in bands
 dot product of that part with the target, which has been sent through the
 same reflectors.
 
-The block runs on ``clk`` at 137.5 MHz. The register ring station runs on
-``ring_clk`` at 50 MHz. Ports, result words and registers are given in the
+The block runs on ``clk`` at 137.5 MHz, or at 160 MHz in its faster speed
+grade (Speed grades). The register ring station runs on ``ring_clk`` at
+50 MHz. Ports, result words and registers are given in the
 *Saguenay-OSP interface* note and are not repeated here.
 
 Design
@@ -718,10 +719,9 @@ Clock tree
     into chains 30 buffers deep. After the tree, one pass in shift mode with
     ``scan_en`` free times it and repairs hold on every shift path. After
     the ECO stage, a check in the same terms on the extracted wires fails
-    on any setup or hold miss from ``scan_en`` to the core clock's
-    registers or on any shift-mode hold miss. Its paths into the ring
-    clock's registers meet the crossing bound between the clocks, which is
-    meant for functional data, and are listed without a verdict.
+    on any setup or hold miss from ``scan_en`` to the registers of either
+    clock or on any shift-mode hold miss. Its paths into the ring clock's
+    registers are timed against ``ring_clk`` (Speed grades).
 
   The targets hold at the slow corner on sign-off's parasitics, over every
   register clock pin, and the SRAM offset at every corner:
@@ -733,7 +733,6 @@ Clock tree
                                        uncertainty it leaves hold buffers only on
                                        the shortest paths
   SRAM clock offset          above     the SRAM clock pins against the register
-                                       mean, each within its corner's window
                                        mean, each within its corner's window
   insertion delay, ``clk``   3.0 ns    nine buffer levels to the stations at
                                        about 0.14 ns, then the tap, a gate, its
@@ -766,6 +765,171 @@ Clocks and scan
   lanes. Scan runs at 25 MHz on nine chains, chains 0 to 7 on ``clk`` and
   chain 8 on ``ring_clk``, stitched by location after the first global
   placement.
+
+Speed grades
+------------
+
+The block comes in two speed grades of one RTL: 137.5 MHz (``clk`` at
+7.27 ns) and 160 MHz (6.25 ns). Both have the same outline, pins, SRAMs,
+ring clock (50 MHz) and shift clock (25 MHz), and both take 544 cycles a
+pixel: 3.96 us or 252,757 pixels/s at 137.5 MHz, 3.40 us or 294,118
+pixels/s at 160 MHz. A chip that needs a higher line rate or longer training
+replays takes the faster grade. Each grade has its own layout, built from the
+same RTL with its own settings, and its own sign-off configuration. A
+160 MHz layout would also meet the 137.5 MHz grade's timing, but the slower
+grade keeps release 1.1's layout, offset window and power, and the faster
+grade's register stage, larger offset and upsizing cost it nothing.
+
+Figures of the grades
+~~~~~~~~~~~~~~~~~~~~~
+
+One constraint source for each mode serves both grades. It takes the period
+from the grade and derives the rest from it, so that the grades cannot drift
+apart.
+
+=============================== ============ ============ ====================================
+Figure                          137.5 MHz    160 MHz      Reason
+=============================== ============ ============ ====================================
+``clk`` period                  7.27 ns      6.25 ns      the grade
+setup uncertainty on ``clk``    0.2181 ns    0.1875 ns    3% of the period
+hold uncertainty                0.05 ns      0.05 ns      does not scale with the period
+crossing bounds (resets, ring   7.27 ns      6.25 ns      one core period, as in Timing
+crossing, both modes)                                     structure
+port budgets                    2.9 / 3.3 /  the same     the neighbours' budgets in ns; the
+                                9.0 ns       in ns        chip's timing owns them
+SRAM clock offset E, slow       0.90 ns      1.30 ns      below
+insertion delay on ``clk``      3.0 ns       3.4 ns       below
+register skew on ``clk``        150 ps       150 ps       hold, which the period does not
+                                                          change
+workload power (goal)           96.0 mW      111.7 mW     the same energy a cycle:
+                                                          96.0 x 160 / 137.5
+standard-cell area (goal)       700,000 um2  700,000 um2  the same outline
+=============================== ============ ============ ====================================
+
+Accumulator loop at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget of Timing structure at 6.25 ns: 6.25 - 0.19 - 0.38 = 5.68 ns for
+the derated path, 5.41 ns before the derate, against the 4.66 ns estimate,
+which leaves 0.75 ns for wiring against 1.69 ns at 7.27 ns. The release 1.1
+layout, timed at 6.25 ns on the layout flow's extraction, gives the loop
++0.278 ns, so the loop does not set the grade. The loop stays one cycle with
+no partial sums, and the project's loop script reports its slack for each
+grade.
+
+SRAM clock offset at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner the SRAMs' clock-to-output is 5.15 to 5.57 ns, and with
+the derate, the capturing flop's setup and the uncertainty a read takes
+6.0 to 6.2 ns of the 6.25 ns period. Every read output already goes straight
+into a register next to its macro, so the RTL has nothing to give, and the
+offset E is the lever. The bounds below come from the release 1.1 layout
+(E about 0.90 ns) timed with the 160 MHz constraints on the layout flow's
+extraction at each corner (``scripts/sram_timing.tcl``), at the worst pin:
+
+======================================= ============ ======================
+Path, corner                            slack at     bound on E (slow)
+                                        E = 0.90 ns
+======================================= ============ ======================
+SRAM read setup, slow                   -0.152 ns    E >= 1.07 ns
+SRAM input setup (``A_WEN``), slow      +1.583 ns    E <= 2.48 ns
+SRAM read hold, fast                    +1.359 ns    fast E <= 1.76 ns
+SRAM input hold, each corner            release 1.1  E >= 1.1 ns, set by the
+                                        derivation   fast corner
+======================================= ============ ======================
+
+The offset is measured with late arrivals on both sides, but setup takes the
+capturing register's clock early, so the read slack gains only 0.95/1.05 of
+each step of E, and the read bound is 0.90 + 0.152/0.905 = 1.07 ns. The read
+bound sets the grade. We build E = 1.30 ns at the slow corner, which gives
+the reads about +0.21 ns and leaves the SRAM inputs more than 1 ns. Its
+windows, the slow one within 0.1 ns and the others from the tree's ratio as
+measured on release 1.1 (typical 0.61 to 0.67, fast 0.41 to 0.47 of the slow
+figure):
+
+======== ============== ==================================================
+Corner   Window (ns)    Margin at the window's edges
+======== ============== ==================================================
+slow     1.20 to 1.40   reads about +0.12 ns at 1.20; SRAM inputs +1.08 ns
+                        at 1.40
+typical  0.73 to 0.94   the slow window by the tree's ratio
+fast     0.48 to 0.66   the slow window by the tree's ratio; input hold
+                        needs 0.45 ns, read hold allows 1.76 ns
+======== ============== ==================================================
+
+Building the offset
+~~~~~~~~~~~~~~~~~~~
+
+On release 1.1 the SRAM taps on the first trunk level reach their pins 0.9
+to 1.0 ns ahead of the latest gated taps, and the SRAM pins arrive at 1.65
+to 1.68 ns. An offset of 1.30 ns with the same trunk would make the SRAM taps
+set the balance's aim, and padding the other taps by 0.35 ns each would cost
+190 to 290 delay cells against the bar of 100. The 160 MHz grade therefore
+puts one shared stage of three ``sg13g2_buf_16`` cells on the registers' side
+of each first-level trunk node, below the point where the SRAM taps leave
+the node. From the Liberty tables three cells would give the offset only
+about 0.34 ns, because the node also loses the branch's load, and the first
+trial layout confirmed it: its SRAM taps, with three cells, came out 40 ps
+later than the latest register tap less 1.30 ns and set the balance's aim.
+The grade takes four cells, about 0.45 ns for every register and none for
+the SRAMs. The balance then pads only the SRAM taps that come out early
+against the register aim less 1.30 ns. The two halves of the core have a
+stage each, so paths that cross the core's centre line (lane 0's region
+straddles it) see about 2 x 5% x 0.45 = 0.05 ns more of the derate.
+
+The stage adds its delay to every register's clock, so the grade's insertion
+target is the 137.5 MHz grade's 3.0 ns plus the stage's 0.4 to 0.45 ns:
+3.4 ns at the latest register. The insertion delay counts for the chip only through
+the port budgets, taken from the mean arrival (Timing structure). The skew
+target stays 150 ps.
+
+RTL and layout of the faster grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 layout timed at 6.25 ns misses on these classes of endpoint
+(slow corner, layout flow's extraction; the run record of release 1.2 gives
+the table):
+
+================================= ======== ========= ====================================
+Class                             failing  worst     worst path
+================================= ======== ========= ====================================
+ring station configuration        3        -0.451    ``access_state[0]`` to
+                                                     ``response_data[12]``
+lanes                             15       -0.370    ``u_sequencer.stages[3][29]`` to a
+                                                     lane's ``y_reg``
+control and pin registers         78       -0.326    ``u_tracker.best_energy[16]`` to
+                                                     ``slot_free_id``
+target pin channel                12       -0.325    ``u_sequencer.word[0]`` to
+                                                     ``target_pin_mask``
+SRAM reads                        8        -0.152    offset, above
+ports                             8        -0.031    ``pixel_valid``
+================================= ======== ========= ====================================
+
+Release 1.1's repair worked to +0.3 ns at 7.27 ns, and the worst paths of
+the four register classes had +0.54 to +0.66 ns there, so repair never
+touched them; the worst holds a ``nand4_1`` driving 79 fF of wire in the
+ring station's read multiplexer. The grade's layout repairs at its own
+period first. An RTL change is made only for a class that still fails on
+the grade's layout at global routing, with the report line that calls for
+it named here. It keeps the accumulator at one cycle with no partial sums,
+544 cycles a pixel, the odd residual write latency L and the one common
+latency into the accumulator (Memories), and the testbench unchanged. It
+serves both grades, so the 137.5 MHz grade is then built and signed off
+again.
+
+Scan enable in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tester drives ``scan_en`` with both shift clocks running. Where the
+layout flow frees ``scan_en``, the shift constraints time it against each
+clock whose scan flops it reaches, with the 10 ns budget at the 40 ns shift
+period: against ``clk`` for chains 0 to 7 and against ``ring_clk`` for
+chain 8, each arrival judged only at its own clock's registers. The crossing
+bound between the clocks stays for functional data. Sign-off holds
+``scan_en`` constant in both modes, so these lines stand only in the flow's
+branch where it is free, and the shift check on the extracted layout judges
+both clocks' paths for each grade.
 
 Reference model and test scenes
 -------------------------------

@@ -470,12 +470,14 @@ grade-views: $(FLOW_DIR)/final/saguenay.gds
 	cat $(VIEWS_DIR)/checks/liberty_slow.txt $(VIEWS_DIR)/checks/liberty_fast.txt > $(VIEWS_DIR)/checks/liberty.txt
 
 # FEED POINTS AND PICTURE
-# Both are committed, and both are made from the routed layout.
+# Both are committed, and both are made from the routed layout. The grades
+# share the grid, and their layouts give the same feed points; each grade has
+# its own picture.
 feed-points: $(FLOW_DIR)/final/saguenay.gds
 	LAYOUT=$(FLOW_DIR)/final/saguenay.odb FEED_POINTS=signoff/power.toml $(LAYOUT_SCRIPT) scripts/feed_points.tcl
 
 picture: $(FLOW_DIR)/final/saguenay.gds
-	$(call draw_layout,$(FLOW_DIR)/final/saguenay.def,doc/layout.png)
+	$(call draw_layout,$(FLOW_DIR)/final/saguenay.def,doc/layout$(GRADE_SUFFIX).png)
 
 # MEASUREMENTS
 # Figures for the run records: where the layout's cells and the workload's

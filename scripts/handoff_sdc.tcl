@@ -50,9 +50,21 @@ proc split_commands {lines} {
   return $items
 }
 
+# GRADE VARIABLES
+# Sign-off's modes set the speed grade's period, and so does the make file here; the
+# written file holds the number.
+set ::grade_variables {}
+foreach name {CORE_PERIOD} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+  dict set ::grade_variables $name $::env($name)
+}
+
 # LAYOUT-ONLY BRANCHES
 # A branch on an environment variable is settled as sign-off reads the file, with
-# none of the layout flow's variables set. Its body is kept or dropped whole.
+# the grade's variables set and none of the layout flow's. Its body is kept or
+# dropped whole.
 proc settle_branches {items} {
   set settled {}
   foreach item $items {
@@ -69,7 +81,8 @@ proc settle_branches {items} {
       dict set ::layout_variables $name 1
     }
     set judge [interp create -safe]
-    $judge eval {catch {unset ::env}; array set ::env {}}
+    $judge eval {catch {unset ::env}}
+    $judge eval [list array set ::env $::grade_variables]
     if {[catch {$judge eval [list expr $condition]} taken]} {
       fail "cannot settle the branch on $condition: $taken"
     }
@@ -138,6 +151,9 @@ for {set index 0} {$index < $count} {incr index} {
       if {$next_kind eq "comment" && [is_header $next_text]} {
         break
       }
+      if {$next_kind eq "command" && [regexp {^set\s+\w+\s+\$::env\(\w+\)$} $next_text]} {
+        continue
+      }
       if {$next_kind ne "blank"} {
         set empty 0
         break
@@ -179,8 +195,27 @@ foreach item $items {
     dict set variables $name $value
     continue
   }
+  if {[regexp {^set\s+(\w+)\s+\$::env\((\w+)\)$} $text -> name variable]} {
+    if {![dict exists $::grade_variables $variable]} {
+      fail "$variable is no grade variable: $text"
+    }
+    dict set variables $name [dict get $::grade_variables $variable]
+    continue
+  }
   foreach {name value} $variables {
     regsub -all "\\\$$name\\M" $text [string map {\\ \\\\ & \\&} $value] text
+  }
+
+  # Arithmetic on the grade's figures is written out as its result.
+  set arithmetic {\[(?:expr|format)\s[^][]*\]}
+  while {[regexp -indices $arithmetic $text span]} {
+    set judge [interp create -safe]
+    set status [catch {$judge eval [string range $text [lindex $span 0]+1 [lindex $span 1]-1]} value]
+    interp delete $judge
+    if {$status} {
+      fail "cannot work out [string range $text {*}$span]: $value"
+    }
+    set text [string replace $text {*}$span $value]
   }
   if {[regexp $delay_pattern $text -> command name side budget objects]} {
     if {![dict exists $clock_of $name]} {
@@ -287,7 +322,12 @@ foreach clock [lsort -unique [dict values $clock_of]] {
 # Input delays grow by the arrival and output delays shrink by it, so that both
 # count from the clock at the block's pin.
 set channel [open $::env(HANDOFF_SDC) w]
+set written 0
 foreach item $plan {
+  if {[lindex $item 0] eq "blank" && !$written} {
+    continue
+  }
+  set written 1
   switch -- [lindex $item 0] {
     blank {
       puts $channel ""

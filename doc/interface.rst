@@ -12,7 +12,7 @@ Ports
 =================== ===== ==== ============ ===============================================
 Port                Dir   Bits Clock        Use
 =================== ===== ==== ============ ===============================================
-``clk``             in    1                 core clock, 137.5 MHz
+``clk``             in    1                 core clock, 137.5 MHz or 160 MHz by grade
 ``rst_n``           in    1    async        core reset, active low
 ``ring_clk``        in    1                 register ring clock, 50 MHz
 ``ring_rst_n``      in    1    async        ring reset, active low

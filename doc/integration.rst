@@ -1,7 +1,9 @@
 Saguenay-OSP integration notes
 ==============================
 
-Saguenay-OSP is delivered as one flat hard macro on IHP SG13G2. It takes
+Saguenay-OSP is delivered as one flat hard macro on IHP SG13G2, in two
+speed grades of the same RTL, outline and pins: 137.5 MHz and 160 MHz. Each
+grade has its own layout and views, and the chip takes one of them. It takes
 pixels from the frame-buffer controller on its north edge, sends scores,
 flags and endmember spectra to the downlink compressor on its south edge, and
 is configured through station 5 of the register ring on its west edge. Ports,
@@ -11,8 +13,9 @@ note, and positions inside the block in the *Floorplan* note.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the final
-database of the layout. The views handed to the chip are those of the release run, and the
+``make views`` writes the hand-off views of each grade, into ``build/views/``
+(137.5 MHz) and ``build/views_160/`` (160 MHz), from the final database of
+the grade's layout. The views handed to the chip are those of the release run, and the
 figures of the views in these notes come from it. Each paragraph with
 figures names the run that they come from.
 
@@ -60,8 +63,10 @@ Before it ends, ``make views`` checks every view but the GDS:
   setup and hold of ``pixel_data`` and ``ring_in_data`` and the clock to
   output of ``result_data`` and ``ring_out_data``, within 10 ps.
 
-On the build of the whole sign-off run on d86358b every check passed. The
-abstract check read::
+On the build of the whole sign-off run on d86358b every check passed, and
+so they did on both grades of release 1.2 (the build of 399a50f, views
+written with 2585e14's scripts). The 137.5 MHz grade's abstract check
+read, and the 160 MHz grade's read the same::
 
    PASS outline 3205.44 x 801.36 um
    PASS signal pins: north 69, south 67, west 58, east 0, each on its edge's layers
@@ -70,7 +75,8 @@ abstract check read::
 
 The 36 ``VDD`` shapes are the 31 straps and five pieces of one short strap
 (*Floorplan*, section "Power grid"). The timing models matched the block
-within 2.6 ps on every arc at both corners.
+within 2.6 ps on every arc at both corners at 137.5 MHz, and within 1.1 ps
+at 160 MHz.
 
 Placement and pins
 ------------------
@@ -119,14 +125,18 @@ VSS strap centres         112.5 um + k x 150 um
 The whole sign-off run on d86358b read 93.8 mW for the workload at the
 typical corner and a worst static drop of 2.7 mV (0.22% of 1.2 V). The block
 thus uses 0.22% of the 3% limit per rail, and the chip's grid down to the
-feed points may use the other 2.78%. The feed points that this pitch gives are counted in the *Floorplan*
+feed points may use the other 2.78%. The 160 MHz grade's whole sign-off on
+399a50f read 109.4 mW at 160 MHz, the same energy a cycle, and a worst drop
+of 1.2 mV (0.10%), with an average drop of 0.37 mV against 0.32 mV at
+137.5 MHz. The feed points that this pitch gives are counted in the *Floorplan*
 note (section "Feed points"). A sparser feed raises the block's share.
 
 Clocks
 ------
 
-``clk`` runs at up to 137.5 MHz and ``ring_clk`` at up to 50 MHz,
-asynchronous to each other. In scan shift both run at 25 MHz.
+``clk`` runs at up to 137.5 MHz, or 160 MHz in the faster grade, and
+``ring_clk`` at up to 50 MHz, asynchronous to each other. In scan shift both
+run at 25 MHz.
 
 Each clock enters on the west edge. ``clk`` drives the block's own tree, a
 balanced feed and trunk to eight stations along the block with taps and
@@ -134,22 +144,30 @@ leaves under them, and ``ring_clk`` a small tree at the ring station. The
 eight SRAM clock pins run ahead of the registers by a designed offset, so
 that their inputs meet the macros' hold time without delay cells. The clock
 report measures every register and SRAM clock pin with the late derate, at
-each corner. In the whole sign-off run on d86358b, on sign-off's parasitics,
-it read at the slow corner (times in ns):
+each corner. The 160 MHz grade clocks the SRAMs further ahead, through a
+stage of four buffers on the registers' side of the trunk, so its registers
+see about 0.28 ns more insertion delay. In the whole sign-off runs on
+d86358b (137.5 MHz) and on 399a50f (160 MHz), on sign-off's parasitics, the
+report read at the slow corner (times in ns):
 
-================================ ======== ======== ======== ======== ========
-Clock pins                       Sinks    Min      Mean     Max      Skew
-================================ ======== ======== ======== ======== ========
-``clk``, registers               5,077    2.487    2.561    2.617    0.130
-``clk``, SRAMs                   8        1.645    1.667    1.681    0.036
-``ring_clk``                     86       0.378    0.381    0.385    0.007
-================================ ======== ======== ======== ======== ========
+========= ================================ ======== ======== ======== ======== ========
+Grade     Clock pins                       Sinks    Min      Mean     Max      Skew
+========= ================================ ======== ======== ======== ======== ========
+137.5 MHz ``clk``, registers               5,077    2.487    2.561    2.617    0.130
+137.5 MHz ``clk``, SRAMs                   8        1.645    1.667    1.681    0.036
+137.5 MHz ``ring_clk``                     86       0.378    0.381    0.385    0.007
+160 MHz   ``clk``, registers               5,077    2.769    2.838    2.898    0.129
+160 MHz   ``clk``, SRAMs                   8        1.543    1.577    1.602    0.059
+160 MHz   ``ring_clk``                     86       0.380    0.385    0.389    0.008
+========= ================================ ======== ======== ======== ======== ========
 
 The SRAMs' offset from the register mean was 0.881 to 0.917 ns at the slow
 corner, 0.558 to 0.611 ns at the typical corner and 0.375 to 0.431 ns at the
-fast corner, each within the specification's window. The worst slew at a
-sink was 118 ps. Every figure is within the specification's clock tree
-targets (section "Floorplan and clocking").
+fast corner at 137.5 MHz, and 1.236 to 1.295, 0.752 to 0.815 and 0.501 to
+0.555 ns at 160 MHz, each within its grade's window. The worst slew at a
+sink was 118 ps and 114 ps. Every figure is within the grade's clock tree
+targets (specification, sections "Floorplan and clocking" and "Speed
+grades").
 
 The chip must allow for this insertion delay. The timing models count every
 port arc from the clock pin, so the chip's timer sees it without further
@@ -199,64 +217,73 @@ one. Every input is driven by an ``sg13g2_buf_4`` and every
 output loaded with 20 fF, and every output comes from a register.
 
 The SRAM clock pins and the clock gates take no part in the mean. On the
-build of the whole sign-off run on d86358b the mean arrivals on the views'
-own SPEF were:
+builds of the whole sign-off runs on d86358b (137.5 MHz, whose layout the
+137.5 MHz grade of release 1.2 keeps) and on 399a50f (160 MHz) the mean
+arrivals on the views' own SPEF were:
 
-============ ========== ============================ ============================
-Clock        Registers  Slow corner (ns)             Fast corner (ns)
-============ ========== ============================ ============================
-``clk``      5,077      2.358 (2.240 early, 2.476    0.962 (0.914 early, 1.010
-                        late)                        late)
-``ring_clk`` 86         0.354 (0.337 early, 0.372    0.148 (0.141 early, 0.156
-                        late)                        late)
-============ ========== ============================ ============================
+========= ============ ========== ============================ ============================
+Grade     Clock        Registers  Slow corner (ns)             Fast corner (ns)
+========= ============ ========== ============================ ============================
+137.5 MHz ``clk``      5,077      2.358 (2.240 early, 2.476    0.962 (0.914 early, 1.010
+                                  late)                        late)
+137.5 MHz ``ring_clk`` 86         0.354 (0.337 early, 0.372    0.148 (0.141 early, 0.156
+                                  late)                        late)
+160 MHz   ``clk``      5,077      2.681 (2.547 early, 2.815    1.093 (1.038 early, 1.148
+                                  late)                        late)
+160 MHz   ``ring_clk`` 86         0.356 (0.338 early, 0.373    0.148 (0.140 early, 0.155
+                                  late)                        late)
+========= ============ ========== ============================ ============================
 
-Functional mode, with ``clk`` at 7.27 ns and ``ring_clk`` at 20 ns (budgets,
-then the hand-off numbers of the build of d86358b, in ns):
+Functional mode, with ``clk`` at 7.27 ns or 6.25 ns and ``ring_clk`` at
+20 ns. The budgets are the same in both grades; the hand-off numbers follow
+each grade's mean arrivals (in ns):
 
-================================================ ============ ===== ====== ====== ======== ========
-Ports                                            Clock        Dir   Budget Budget Hand-off Hand-off
-                                                                    max    min    max      min
-================================================ ============ ===== ====== ====== ======== ========
-``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    2.9    0.0    5.376    0.914
+================================================ ============ ===== ====== ====== ================= =================
+Ports                                            Clock        Dir   Budget Budget Hand-off,         Hand-off,
+                                                                    max    min    137.5 MHz         160 MHz
+                                                                                  max / min         max / min
+================================================ ============ ===== ====== ====== ================= =================
+``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    2.9    0.0    5.376 / 0.914     5.715 / 1.038
 ``replay_ack``
-``pixel_ready``, ``replay_req``                  ``clk``      out   3.3    0.0    1.060    -1.010
-``result_ready``                                 ``clk``      in    3.3    0.0    5.776    0.914
-``result_data``, ``result_valid``,               ``clk``      out   3.3    0.0    1.060    -1.010
+``pixel_ready``, ``replay_req``                  ``clk``      out   3.3    0.0    1.060 / -1.010    0.753 / -1.148
+``result_ready``                                 ``clk``      in    3.3    0.0    5.776 / 0.914     6.115 / 1.038
+``result_data``, ``result_valid``,               ``clk``      out   3.3    0.0    1.060 / -1.010    0.753 / -1.148
 ``result_last``
-``scan_en``, ``test_mode``, ``scan_in[7:0]``     ``clk``      in    3.3    0.0    5.776    0.914
-``scan_out[7:0]``                                ``clk``      out   3.3    0.0    1.060    -1.010
-``ring_in_data``, ``ring_in_valid``              ``ring_clk`` in    9.0    0.0    9.372    0.141
-``ring_out_data``, ``ring_out_valid``            ``ring_clk`` out   9.0    0.0    8.663    -0.156
-``scan_in[8]``                                   ``ring_clk`` in    3.3    0.0    3.672    0.141
-``scan_out[8]``                                  ``ring_clk`` out   3.3    0.0    2.963    -0.156
-================================================ ============ ===== ====== ====== ======== ========
+``scan_en``, ``test_mode``, ``scan_in[7:0]``     ``clk``      in    3.3    0.0    5.776 / 0.914     6.115 / 1.038
+``scan_out[7:0]``                                ``clk``      out   3.3    0.0    1.060 / -1.010    0.753 / -1.148
+``ring_in_data``, ``ring_in_valid``              ``ring_clk`` in    9.0    0.0    9.372 / 0.141     9.373 / 0.140
+``ring_out_data``, ``ring_out_valid``            ``ring_clk`` out   9.0    0.0    8.663 / -0.156    8.662 / -0.155
+``scan_in[8]``                                   ``ring_clk`` in    3.3    0.0    3.672 / 0.141     3.673 / 0.140
+``scan_out[8]``                                  ``ring_clk`` out   3.3    0.0    2.963 / -0.156    2.962 / -0.155
+================================================ ============ ===== ====== ====== ================= =================
 
 In functional mode ``scan_en`` and ``test_mode`` are held low, so their
 budgets time no path. The resets have no budget. A zero input delay only
-starts their paths at a clock, and a maximum delay of 7.27 ns, from the pin
-and ignoring clock latency, bounds their arrival at the synchronizers of
+starts their paths at a clock, and a maximum delay of one core period
+(7.27 ns, or 6.25 ns at 160 MHz), from the pin and ignoring clock latency,
+bounds their arrival at the synchronizers of
 both clocks, with no hold check. The ring crossing inside the block is
 bounded the same way, and the constraints hold no clock groups.
 
 Scan shift, with both clocks at 40 ns and ``scan_en`` and ``test_mode``
 high:
 
-================================================ ============ ===== ====== ====== ======== ========
-Ports                                            Clock        Dir   Budget Budget Hand-off Hand-off
-                                                                    max    min    max      min
-================================================ ============ ===== ====== ====== ======== ========
-``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    10.0   0.0    12.476   0.914
+================================================ ============ ===== ====== ====== ================= =================
+Ports                                            Clock        Dir   Budget Budget Hand-off,         Hand-off,
+                                                                    max    min    137.5 MHz         160 MHz
+                                                                                  max / min         max / min
+================================================ ============ ===== ====== ====== ================= =================
+``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    10.0   0.0    12.476 / 0.914    12.815 / 1.038
 ``replay_ack``, ``result_ready``, ``scan_en``,
 ``test_mode``, ``scan_in[7:0]``
-``pixel_ready``, ``replay_req``,                 ``clk``      out   10.0   0.0    7.760    -1.010
+``pixel_ready``, ``replay_req``,                 ``clk``      out   10.0   0.0    7.760 / -1.010    7.453 / -1.148
 ``result_data``, ``result_valid``,
 ``result_last``, ``scan_out[7:0]``
-``ring_in_data``, ``ring_in_valid``,             ``ring_clk`` in    10.0   0.0    10.372   0.141
+``ring_in_data``, ``ring_in_valid``,             ``ring_clk`` in    10.0   0.0    10.372 / 0.141    10.373 / 0.140
 ``scan_in[8]``
-``ring_out_data``, ``ring_out_valid``,           ``ring_clk`` out   10.0   0.0    9.663    -0.156
+``ring_out_data``, ``ring_out_valid``,           ``ring_clk`` out   10.0   0.0    9.663 / -0.156    9.662 / -0.155
 ``scan_out[8]``
-================================================ ============ ===== ====== ====== ======== ========
+================================================ ============ ===== ====== ====== ================= =================
 
 Scan chains
 -----------
@@ -285,10 +312,14 @@ Chain Clock        Input            Output            Flops
 The 5,163 flops need 635 shift cycles to load, 25.4 us at 25 MHz.
 
 ``scan_en`` enters the root of its own buffer tree, which reaches every scan
-flop and clock gate (5,194 pins), and loads its pin with 71 fF in the slow
-timing model. The block times it in shift mode's terms: it may change up
-to 10 ns after an edge of the 40 ns shift clock, and it reaches every pin
-before the next edge. It is not timed against the functional clock.
+flop and clock gate (5,194 pins), and loads its pin with 71 fF in the
+137.5 MHz grade's slow timing model and 13 fF in the 160 MHz grade's. Both
+trees start at an ``sg13g2_inv_4``; we did not look into where the
+difference lies. The block times it in shift mode's terms, against each shift
+clock whose scan flops it reaches (``clk`` for chains 0 to 7, ``ring_clk``
+for chain 8): it may change up to 10 ns after an edge of either 40 ns shift
+clock, and it reaches every pin before the next edge. It is not timed
+against the functional clock.
 
 Frame-buffer controller
 -----------------------
@@ -326,8 +357,9 @@ pixels, plus one generator run and one target pass per round. The
 testbench's training run (14 pixels, K = 16) measured 92,661 cycles from the
 first replay request, against 70,080 cycles of passes, so the generator
 runs, target passes and handshakes take about 22,600 cycles in all. For
-N = 1,024 this gives about 4.52 million cycles, or 33 ms at 137.5 MHz,
-which is more than six line times at 200 lines/s.
+N = 1,024 this gives about 4.52 million cycles, or 33 ms at 137.5 MHz and
+28 ms at 160 MHz, more than six and more than five line times at
+200 lines/s.
 
 Register ring
 -------------

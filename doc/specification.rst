@@ -916,7 +916,9 @@ it named here. It keeps the accumulator at one cycle with no partial sums,
 544 cycles a pixel, the odd residual write latency L and the one common
 latency into the accumulator (Memories), and the testbench unchanged. It
 serves both grades, so the 137.5 MHz grade is then built and signed off
-again.
+again. None was needed: on the 160 MHz grade's layout every class met at
+6.25 ns, the ring station's read multiplexer at +0.247 ns on the layout
+flow's extraction (run record of release 1.2).
 
 Scan enable in shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~

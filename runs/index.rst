@@ -33,6 +33,13 @@ whole sign-off, closure   d3325db sign-off  +0.173          0     +0.053    --  
 1.1 trial 18              --      GDS       +0.470, own     0     +0.035,   --       --  686,685
                                                                   own
 whole sign-off, 1.1       d86358b sign-off  +0.553          0     +0.063    0        0   686,271
+1.1 layout at 6.25 ns     --      GDS       -0.451, own     --    --        --       --  686,271
+1.2 trial 1, 160 MHz      --      GDS       +0.343, own     0     +0.016,   --       --  --
+                                                                  own
+1.2 trial 2, 160 MHz      --      GDS       +0.178, own     0     +0.040,   --       --  686,660
+                                                                  own
+whole sign-off, 137.5 MHz 399a50f sign-off  +0.553          0     +0.063    0        0   686,271
+whole sign-off, 160 MHz   399a50f sign-off  +0.163          0     +0.062    0        0   686,660
 ========================= ======= ========= =============== ===== ========= ======== === =================
 
 Records:
@@ -60,6 +67,9 @@ Records:
   cells and the hold margins of release 1.0 went.
 * ``release_1_1.rst``: the levers of release 1.1, their trials, its whole
   sign-off and release bars, with a before-and-after table.
+* ``release_1_2.rst``: the 160 MHz speed grade, the release 1.1 layout timed
+  at 6.25 ns by class of endpoint, the grade's trials, the whole sign-off
+  of both grades and their release bars, with a before-and-after table.
 
 Overflow is the global router's count of overflowing tracks; "free" marks
 edges over the adjusted capacity that still had free tracks. "own" marks

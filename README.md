@@ -5,59 +5,69 @@ payload processor. It learns up to 16 background endmembers from replayed
 training pixels, keeps them as Householder reflectors, and scores every live
 pixel of 128 bands against the part of a target signature that the background
 cannot explain (orthogonal subspace projection in Householder-QR form). It is
-one flat hard macro on IHP SG13G2 at 137.5 MHz, with four reflection lanes,
-about 36,000 synthesized cells and eight single-port SRAMs.
+one flat hard macro on IHP SG13G2 with four reflection lanes, about 36,000
+synthesized cells and eight single-port SRAMs, in two speed grades of the
+same RTL, outline and pins: 137.5 MHz and 160 MHz.
 
-![Layout](doc/layout.png)
+![Layout of the 160 MHz grade](doc/layout_160.png)
 
 ## Targets and results
 
-Release 1.1 figures come from the whole sign-off of `make signoff` on a
-clean checkout of commit d86358b (`runs/release_1_1.rst`), recorded in
-`runs/signoff.csv` at d2753b1. Release 1.0 figures come from the whole
-sign-off of d3325db (`runs/signoff_closure.rst`). A figure that another
-run gave names that run.
+Release 1.2 figures come from the whole sign-off of `make signoff` on a
+clean checkout of commit 399a50f, which built and signed off both grades
+(`runs/release_1_2.rst`), recorded in `runs/signoff.csv` at ccf5949.
+Release 1.1 figures come from the whole sign-off of d86358b
+(`runs/release_1_1.rst`), and release 1.0 figures from that of d3325db
+(`runs/signoff_closure.rst`). The 137.5 MHz grade of release 1.2 has release
+1.1's layout, byte for byte. A figure that another run gave names that run.
 
-| Target | Required | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted | 7.27 ns; +0.25 ns for 1.1 | setup slack +0.173 ns | +0.553 ns |
-| Hold, every corner and mode | 0 ns | +0.053 ns | +0.063 ns (fast corner) |
-| Workload power at 137.5 MHz (sign-off goal) | at most 96.0 mW | 99.5 mW | 93.8 mW |
-| Standard-cell area (sign-off goal) | at most 700,000 um2 | 713,856 um2 | 686,271 um2 |
-| Hold cells (project's count) | at most 300 | 1,085 (rebuild of 71fca53) | 258 |
-| Delay cells of the clock balance (project's count) | at most 100 | 252 (rebuild of 71fca53) | 90 |
-| Register skew on `clk`, slow corner (specification) | 150 ps | 128 ps (SRAMs included) | 130 ps |
-| SRAM clock offset, slow / typical / fast (specification) | 0.80-1.00 / 0.49-0.64 / 0.32-0.44 ns | none | 0.88-0.92 / 0.56-0.61 / 0.38-0.43 ns |
-| Clock insertion delay on `clk` (specification) | 3.0 ns | 2.605 ns | 2.617 ns at the latest sink, 2.561 ns mean |
-| Accumulator loop in one cycle, slow corner, extracted | met | +1.145 ns | +1.337 ns |
-| Throughput, sustained workload | 544 cycles a pixel | 544 | 544 |
-| Outline, frozen at RTL freeze | 3205.44 x 801.36 um (4:1) | 53.6% after routing | 52.4% after routing |
-| Global routing | no overflow | one edge one track over its adjusted capacity | no edge over its adjusted capacity |
-| Static IR drop, fed at the chip strap crossings | 3% per rail | 0.21% | 0.22% |
-| DRC, LVS, antennas | clean | clean | clean (0 markers, 0 router violations), LVS pass, antennas pass |
-| Testbench, coverage, mutants | pass | pass; 29 of 30 and 19 of 20 | pass; 29 of 30 and 19 of 20 |
-| Cells | about 31,000 | 35,592 synthesized (33,586 logic) | the same netlist |
+| Target | Required | Release 1.0 | Release 1.1 | 1.2, 137.5 MHz | 1.2, 160 MHz |
+|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV, extracted: setup slack | 7.27 ns, at least +0.25 ns from 1.1; 6.25 ns, at least 0 | +0.173 ns | +0.553 ns | +0.553 ns | +0.163 ns |
+| Hold, every corner and mode | 0 ns | +0.053 ns | +0.063 ns (fast corner) | +0.063 ns | +0.062 ns |
+| Workload power at the grade's clock (sign-off goal) | at most 96.0 mW; 111.7 mW at 160 MHz | 99.5 mW | 93.8 mW | 93.8 mW | 109.4 mW |
+| Standard-cell area (sign-off goal) | at most 700,000 um2 | 713,856 um2 | 686,271 um2 | 686,271 um2 | 686,660 um2 |
+| Hold cells (project's count) | at most 300 | 1,085 (rebuild of 71fca53) | 258 | 258 | 72 |
+| Delay cells of the clock balance (project's count) | at most 100 | 252 (rebuild of 71fca53) | 90 | 90 | 78 |
+| Register skew on `clk`, slow corner (specification) | 150 ps | 128 ps (SRAMs included) | 130 ps | 130 ps | 129 ps |
+| SRAM clock offset, slow / typical / fast (specification) | 0.80-1.00 / 0.49-0.64 / 0.32-0.44 ns; 1.20-1.40 / 0.73-0.94 / 0.48-0.66 ns at 160 MHz | none | 0.88-0.92 / 0.56-0.61 / 0.38-0.43 ns | the same | 1.24-1.30 / 0.75-0.82 / 0.50-0.56 ns |
+| Clock insertion delay on `clk`, latest register (specification) | 3.0 ns; 3.4 ns at 160 MHz | 2.605 ns | 2.617 ns | 2.617 ns | 2.898 ns |
+| Accumulator loop in one cycle, slow corner, extracted | met | +1.145 ns | +1.337 ns | +1.337 ns | +0.887 ns |
+| Throughput, sustained workload | 544 cycles a pixel | 544 | 544 | 544 | 544 |
+| Outline, frozen at RTL freeze | 3205.44 x 801.36 um (4:1) | 53.6% after routing | 52.4% after routing | 52.4% | 52.5% |
+| Global routing | no overflow | one edge one track over its adjusted capacity | no edge over its adjusted capacity | the same | no edge over its adjusted capacity |
+| Static IR drop, fed at the chip strap crossings | 3% per rail | 0.21% | 0.22% | 0.22% | 0.10% |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean (0 markers, 0 router violations) |
+| Testbench, coverage, mutants | pass | pass; 29 of 30 and 19 of 20 | pass; 29 of 30 and 19 of 20 | the same | pass at 6.25 ns; 29 of 30 and 19 of 20 |
+| Cells | about 31,000 | 35,592 synthesized (33,586 logic) | the same netlist | the same netlist | 35,593 synthesized (33,954 logic) |
 
 The skew, offset and insertion figures are the clock report's on sign-off's
 parasitics. The cell count is 15% over the estimate of 31,000, almost all
 in the four lanes' Booth multipliers (`runs/synthesis_lanes.rst`). Two lanes
-would halve the throughput, so four stay.
+would halve the throughput, so four stay. At 160 MHz a pixel takes 3.40 us
+(294,118 pixels/s against 252,757 at 137.5 MHz) at the same energy a cycle.
 
 ## Releases
 
-Release 1.1 is commit d2753b1. `make signoff SIGNOFF_ARGS=--record` on a
-clean checkout of d86358b gave SIGNOFF PASS with 29 checks, the power and
-area goals among them, and every project check passing; d2753b1 adds only
-the figures that run recorded and its layout picture. `signoff run
-signoff/saguenay.toml --release` on d2753b1 then gave SIGNOFF PASS with 30
-checks, `record` and `goals` included (`runs/release_1_1.rst`). Nothing stands in `signoff/pending`.
+Release 1.2 is commit ccf5949. `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of 399a50f built both grades side by side and gave SIGNOFF
+PASS with 29 checks under each configuration (`signoff/saguenay.toml` and
+`signoff/saguenay_160.toml`), the power and area goals among them, and
+every project check passing on each layout; ccf5949 adds only the figures
+that run recorded and the picture of the 160 MHz layout. `signoff run
+signoff/saguenay.toml --release` and `signoff run signoff/saguenay_160.toml
+--release` on ccf5949 then gave SIGNOFF PASS with 30 checks each, `record`
+and `goals` included (`runs/release_1_2.rst`). Nothing
+stands in `signoff/pending`.
 
-Release 1.0 is commit ac9b037, signed off the same way on d3325db
-(`runs/release_1_0.rst`). It is still built from its own commit: check out
-ac9b037 and run `make signoff`, which rebuilds every level from an empty
-build folder with that commit's flow; at four threads the layout repeats
-exactly. Its `runs/signoff.csv` holds the figures of that build, which its
-`--release` run compares against.
+Release 1.1 is commit d2753b1, signed off on d86358b
+(`runs/release_1_1.rst`), and release 1.0 is commit ac9b037, signed off on
+d3325db (`runs/release_1_0.rst`). Each is rebuilt from its own commit:
+check out the commit and run `make signoff`, which rebuilds every level
+from an empty build folder with that commit's flow (one grade, 137.5 MHz,
+in both); at four threads the layout repeats exactly. Each commit's
+`runs/signoff.csv` holds the figures of its build, which its `--release`
+run compares against.
 
 ## Closed and open
 
@@ -65,29 +75,29 @@ Closed:
 
 - Specification, interface, integration and floorplan notes, the reference
   model and the design review table, including the reviews of the clock
-  tree and of the release 1.1 clock plan (`doc/`).
+  tree, of the release 1.1 clock plan and of the 160 MHz grade (`doc/`).
 - Full RTL at planned size, with a self-checking testbench of twelve runs,
   coverage and mutants in CI.
 - RTL to GDS on the designed floorplan: datapath regions for each lane and
   the accumulator, the target's pin channel sized from what it holds, the
-  project's own clock tree with the SRAMs clocked 0.9 ns ahead of the
-  registers, `scan_en` on its own tree and timed in shift mode, repair and
-  ECO stages, and global routing with no overflow.
-- Release 1.1: every target of the table met, with the measurements of
-  release 1.0 that ordered the work (`runs/power_area_1_0.rst`,
-  `runs/hold_gap_1_0.rst`) and a before-and-after table for each lever.
-- The hand-off views with their checks (`make views`).
+  project's own clock tree with the SRAMs clocked ahead of the registers,
+  `scan_en` on its own tree and timed in shift mode against both clocks,
+  repair and ECO stages, and global routing with no overflow.
+- Release 1.1: every target met, with the measurements of release 1.0 that
+  ordered the work (`runs/power_area_1_0.rst`, `runs/hold_gap_1_0.rst`).
+- Release 1.2: the 160 MHz grade beside the 137.5 MHz grade, from one RTL
+  and one constraint source for each mode, each grade with its own layout
+  and sign-off configuration, every target of both grades met
+  (`runs/release_1_2.rst`). The 160 MHz grade needed no RTL change.
+- The hand-off views of both grades with their checks (`make views`).
 
 Open:
 
 - Two mutants survive that no test at the ports can reach (an end-of-spectrum
   flag that is overwritten before use, and a clear of the crossing that only
   `test_mode` could expose); `runs/function_checks.rst` gives the reasoning.
-- `scan_en`'s paths into the ring clock's registers are listed and not
-  judged by the shift check, since the crossing bound between the clocks
-  applies to them; sign-off holds `scan_en` constant in both modes.
 - No further clock gating was tried in the RTL; the registers' clock pins
-  take 22.1 mW of the 93.8 mW.
+  take 22.1 mW of the 93.8 mW at 137.5 MHz.
 - The reset handshake of the ring crossing assumes `clk` faster than
   `ring_clk` and is covered by the testbench only; two lanes elaborate but
   were not simulated.
@@ -99,13 +109,19 @@ The tools that the project needs are the machine's sign-off command
 Yosys and KLayout, plus the four tools that `tools/README.rst` lists with
 their versions and the steps they run.
 
+`all`, `signoff`, `views` and `ci` serve both grades side by side, each in
+a make of its own with its log in `build/logs/`. Every other target serves
+the grade that `GRADE` names: 137 (the default) or 160, whose settings stand
+in `flow/grade_137.mk` and `flow/grade_160.mk`, with their layouts in
+`build/flow/` and `build/flow_160/`.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, testbench, coverage and mutants, the flow through global placement with its checks, equivalence, early sign-off and the four-state reset check |
-| `make` | synthesis to GDS (with the ECO stage) and equivalence |
-| `make signoff` | rebuilds everything from an empty build folder and runs the whole sign-off and the project's own checks: scan shift, four-state reset, floorplan, accumulator loop slack and clock report at three corners |
-| `make views` | the hand-off views and their checks: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF per corner and one SDC per mode |
-| `make added-cells`, `make power-breakdown`, `make hold-gap`, `make sram-timing` | the measurements of the run records: added cells by class, the workload power split, the hold gap between estimate and extraction, and the SRAM paths at each corner |
+| `make ci` | the test command: model self-test, the check of each grade's design description and configuration, and for each grade the testbench (coverage and mutants under 137.5 MHz), the flow through global placement with its checks, equivalence, early sign-off and the four-state reset check |
+| `make` | synthesis to GDS (with the ECO stage) and equivalence, for both grades |
+| `make signoff` | rebuilds both grades from empty build folders and runs the whole sign-off and the project's own checks on each: scan shift, four-state reset, floorplan, accumulator loop slack and clock report at three corners (`make grade-signoff GRADE=160` for one grade) |
+| `make views` | each grade's hand-off views and their checks: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF per corner and one SDC per mode, in `build/views/` and `build/views_160/` |
+| `make added-cells`, `make power-breakdown`, `make hold-gap`, `make sram-timing`, `make grade-paths` | the measurements of the run records: added cells by class, the workload power split, the hold gap between estimate and extraction, the SRAM paths at each corner, and setup endpoints by class (`make grade-paths GRADE=137 CORE_PERIOD=6.25` times the 137.5 MHz layout at 160 MHz) |
 
 `build/` is where every result goes. It can be a link to a cache folder.
 
@@ -113,11 +129,14 @@ their versions and the steps they run.
 
 - `rtl/`: the RTL, one module per file; `tb/`: the testbench.
 - `model/`: the bit-exact reference model and the scene generator.
-- `constraints/`: one SDC per mode; `flow/`: the layout settings and scripts,
-  clock tree and ECO included; `scripts/`: the project's own checks, the
+- `design.json` and `design_160.json`: the design description of each grade
+  (the second generated from the first by `scripts/grade_design.py`).
+- `constraints/`: one SDC per mode for both grades; `flow/`: the layout
+  settings, the grades' settings and the scripts, clock tree and ECO
+  included; `scripts/`: the project's own checks, the
   hand-off view scripts and the pictures.
-- `signoff/`: the sign-off configuration, the locked limits and the feed
-  points of the IR-drop analysis; `runs/`: the runs table and the records
+- `signoff/`: each grade's sign-off configuration and locked limits, what
+  the grades share, and the feed points of the IR-drop analysis; `runs/`: the runs table and the records
   of each run.
 - `doc/`: specification, interface, integration notes, floorplan and design
   review.

@@ -19,7 +19,7 @@ clean checkout of commit 399a50f, which built and signed off both grades
 Release 1.1 figures come from the whole sign-off of d86358b
 (`runs/release_1_1.rst`), and release 1.0 figures from that of d3325db
 (`runs/signoff_closure.rst`). The 137.5 MHz grade of release 1.2 has release
-1.1's layout, byte for byte. A figure that another run gave names that run.
+1.1's routed DEF, byte for byte. A figure that another run gave names that run.
 
 | Target | Required | Release 1.0 | Release 1.1 | 1.2, 137.5 MHz | 1.2, 160 MHz |
 |---|---|---|---|---|---|

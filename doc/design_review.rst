@@ -24,7 +24,9 @@ it, which a reviewer with no part in it worked through with the
 specification, the constraints, the grade settings and the kit's Liberty
 tables, without running a layout. The first trial layout of the grade was
 running when that review was given; the plan was then changed as the table
-says. Test names are the testbench's run names
+says. E1 to E4 come from the review of the line peak ECO's plan, which a
+reviewer with no part in it read against the requirements and release 1.2
+as built, working cases through the packer and the frozen layout. Test names are the testbench's run names
 (``+test=NAME``). Layout findings are covered by the first placement or the
 floorplan check.
 
@@ -503,3 +505,43 @@ floorplan check.
      - low
      - Corrected; the integration notes give each grade's figures.
      - --
+   * - E1
+     - The new flops cannot reach the reset and ``scan_en`` trees: the flow
+       keeps every net and buffer of both designed trees from repair, so the
+       first connect of a new ``RESET_B`` or ``SCE`` pin is refused, the
+       leaves already drive eight pins each, and ``scan_en``'s tree starts at
+       an inverter, so a net chosen by distance can carry the inverted
+       enable.
+     - high
+     - The ECO hangs each tree's 48 new pins on six new leaf buffers of
+       eight pins. No node net of true polarity near the packer had room for
+       six more loads, so the leaves hang on one new branch buffer under the
+       nearest true node net with room for one. The kept flag is cleared on
+       that net alone for the connection and set again on it and on every
+       new net and cell.
+     - ECO sign-off (electrical, crossings, equiv), the ECO stage's shift
+       check and the scan shift simulation on each ECO layout
+   * - E2
+     - The frozen start named as the rebuilt database cannot be read, and a
+       start inside the ECO's own folder is the final layout itself.
+     - medium
+     - The start is the DEF of the database that the ECO edits, copied to
+       ``build/eco/start`` (``start_160``), which the ECO never writes, and
+       held to release 1.2's checksum.
+     - ``frozen`` check of each ECO configuration
+   * - E3
+     - An ``except`` entry for removed filler matches nothing and fails,
+       since filler is not compared.
+     - low
+     - ``except`` names only the new flops, which the clock tree reports as
+       added sinks. The ECO removes no start cell, and its report lists the
+       filler under new cells.
+     - ``frozen`` check of each ECO configuration
+   * - E4
+     - The nearest chain can be the ring clock's chain 8, or the stitch can
+       fall between a synchronizer's first and second stage.
+     - low
+     - Only the ``clk`` chains 0 to 7 are candidates, and no link that
+       starts at a first stage is cut. The ECO writes the new chain list.
+     - floorplan check, scan shift simulation and ``crossings`` on each ECO
+       layout

@@ -93,6 +93,23 @@ Closed:
 
 Open:
 
+- Release 1.3, the line peak (the index of each line's highest-scoring
+  pixel in bits 31:16 of the line word), is built but not signed off. The
+  change is a patch (`eco/line_peak.patch`) that make applies to a copy of
+  the sources under `build/eco/source`, and a scripted ECO stage
+  (`flow/line_peak_eco.tcl`) on each grade's frozen release 1.2 database;
+  `make signoff` and `make views` now judge the ECO layouts, and
+  `make signoff-frozen` and `make views-frozen` release 1.2's. Run so far,
+  at commit 35a8ff6's sources: `--only lock,design,bench` under
+  `signoff/saguenay_eco.toml` passed (16 of 16 bench runs, 544 cycles a
+  pixel), and the ECO stage of each grade on its own extraction gave
+  575 (137.5 MHz) and 584 (160 MHz) new cells, none moved, resized or
+  removed, chain 1 grown from 635 to 683 flops, a passing shift check, and
+  slow-corner setup slack of +0.480 ns and +0.045 ns. Not yet run: coverage
+  and mutants on the patched copy, the whole sign-off of either ECO
+  configuration (`frozen` included), the own checks on the ECO layouts, the
+  views, CI with the new line peak step, and `--release`. The specification
+  and the interface notes do not yet describe the field.
 - Two mutants survive that no test at the ports can reach (an end-of-spectrum
   flag that is overwritten before use, and a clear of the crossing that only
   `test_mode` could expose); `runs/function_checks.rst` gives the reasoning.

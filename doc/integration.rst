@@ -10,14 +10,32 @@ is configured through station 5 of the register ring on its west edge. Ports,
 registers and the stream rules are given in the *Saguenay-OSP interface*
 note, and positions inside the block in the *Floorplan* note.
 
+Releases
+--------
+
+A chip gets release 1.3 of its grade. Release 1.3 is release 1.2's routed
+layout with one functional ECO, the line peak: the line word's bits 31:16
+give the pixel index of the line's highest score, where release 1.2 and
+earlier send 0 (*Saguenay-OSP interface*, section "Result stream"). Its
+ports, pins, outline, placement of every release 1.2 cell and clock tree are
+release 1.2's, and it adds cells only in the result packer's region. A chip
+that already holds release 1.2 can keep it only if its compressor ignores
+bits 31:16 of the line word.
+
+Release 1.2's layouts still rebuild from the same commit's RTL and scripts,
+byte for byte (``make signoff-frozen`` and ``make views-frozen``); release
+1.0 and 1.1 rebuild from their release commits, named in the README.
+
 Views
 -----
 
-``make views`` writes the hand-off views of each grade, into ``build/views/``
-(137.5 MHz) and ``build/views_160/`` (160 MHz), from the final database of
-the grade's layout. The views handed to the chip are those of the release run, and the
-figures of the views in these notes come from it. Each paragraph with
-figures names the run that they come from.
+``make views`` writes the hand-off views of release 1.3 of each grade, into
+``build/views_eco/`` (137.5 MHz) and ``build/views_160_eco/`` (160 MHz), from
+the final database of the grade's ECO layout; ``make views-frozen`` writes
+release 1.2's into ``build/views/`` and ``build/views_160/``. The views
+handed to the chip are those of the release run, and the figures of the
+views in these notes come from it. Each paragraph with figures names the run
+that they come from.
 
 ============================= ================================================
 View                          Content

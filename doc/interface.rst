@@ -107,6 +107,10 @@ line        63:60  type, ``4'h2``
 line        59     not scored
 line        58     partial pixel dropped
 line        47:32  complete pixels in the line
+line        31:16  peak: pixel index of the line's highest score, the
+                   earliest of equal ones; 0 for a line without score
+                   words. Added in release 1.3; release 1.2 and earlier
+                   send 0
 line        15:0   flagged pixels in the line
 endmember   63:60  type, ``4'h3``
 endmember   55:48  endmember number, 1 to 16

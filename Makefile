@@ -340,6 +340,7 @@ grade-ci:
 	@mkdir -p $(CI_DIR) && : > $(CI_RECORD)
 	$(call run_step,$(CI_RECORD),function checks,$(MAKE) --no-print-directory ci-function,)
 	$(call run_step,$(CI_RECORD),line peak function checks,$(MAKE) --no-print-directory ci-eco-function,)
+	$(if $(filter 137,$(GRADE)),$(call run_step,$(CI_RECORD),line peak mutants,$(MAKE) --no-print-directory peak-mutants,))
 	$(call run_step,$(CI_RECORD),global placement,$(MAKE) --no-print-directory gplace,)
 	$(call run_step,$(CI_RECORD),layout checks,$(MAKE) --no-print-directory ci-layout-checks,global placement)
 	$(call run_step,$(CI_RECORD),floorplan check,$(MAKE) --no-print-directory ci-floorplan-check,global placement)
@@ -378,6 +379,16 @@ ci-eco-function: eco-source
 	@{ signoff run $(ECO_SIGNOFF_CONFIG) --only $(ECO_FUNCTION_CHECKS_$(GRADE)) --out $(ECO_FUNCTION_OUT) -j 4; echo $$? > $(ECO_FUNCTION_LOG).status; } 2>&1 | tee $(ECO_FUNCTION_LOG)
 	@grep -E "^OPEN " $(ECO_FUNCTION_LOG) || true
 	@if [ "$$(cat $(ECO_FUNCTION_LOG).status)" != 0 ] || grep -qE "^(FAIL|ERROR) " $(ECO_FUNCTION_LOG); then exit 1; fi
+
+# LINE PEAK MUTANTS
+# Every mutant of the line peak's own lines, each against every bench run of
+# the patched copy until one fails (scripts/peak_mutants.py): the sign-off
+# command's mutant check draws over the whole design and may miss them.
+PEAK_MUTANTS_DIR = build/checks_eco/peak_mutants
+
+peak-mutants: eco-source
+	rm -rf $(PEAK_MUTANTS_DIR)
+	PEAK_MUTANT_SIMULATOR="$(PEAK_MUTANT_SIMULATOR)" PEAK_MUTANT_JOBS=4 python3 scripts/peak_mutants.py eco/design.json $(PEAK_MUTANTS_DIR)
 
 # FOUR-STATE RESET CHECK
 # The RTL and the synthesized netlist, each from X with no control output
@@ -601,6 +612,7 @@ sram-timing: $(FLOW_DIR)/final/saguenay.gds
 # frozen final database, whose DEF is copied first as the sign-off start, and
 # the flow's own fill, finishing and GDS steps follow it in the ECO's folder.
 include eco/source.mk
+include tools/mutants.mk
 
 eco-synth: $(ECO_SYNTH_DIR)/saguenay.v
 

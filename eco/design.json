@@ -62,18 +62,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/eco/source/tests/cases",
-      "+test=training +cases=build/eco/source/tests/cases",
-      "+test=stalls +cases=build/eco/source/tests/cases",
-      "+test=resets +cases=build/eco/source/tests/cases",
-      "+test=bands124 +cases=build/eco/source/tests/cases",
-      "+test=bands_min +cases=build/eco/source/tests/cases",
-      "+test=flat_first +cases=build/eco/source/tests/cases",
-      "+test=pivot_zero +cases=build/eco/source/tests/cases",
-      "+test=k1 +cases=build/eco/source/tests/cases",
-      "+test=dark +cases=build/eco/source/tests/cases",
-      "+test=partial +cases=build/eco/source/tests/cases",
-      "+test=reconfig +cases=build/eco/source/tests/cases"
+      "+test=workload",
+      "+test=training",
+      "+test=stalls",
+      "+test=resets",
+      "+test=bands124",
+      "+test=bands_min",
+      "+test=flat_first",
+      "+test=pivot_zero",
+      "+test=k1",
+      "+test=dark",
+      "+test=partial",
+      "+test=reconfig"
     ]
   },
   "spec": "doc/specification.rst",

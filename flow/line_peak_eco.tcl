@@ -186,6 +186,18 @@ proc start_pin {port bit} {
   error "line peak ECO: the patch port $port has no place in the frozen packer"
 }
 
+# The port's own net meets only the input buffer that the flow put on it (a
+# delay gate where hold repair chose one), so the patch reads that buffer's
+# output.
+proc ready_net {} {
+  set port_net [[$::block findBTerm result_ready] getNet]
+  set port_loads [loads $port_net]
+  if {[llength $port_loads] != 1 || ![regexp {^sg13g2_(buf|dlygate)} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "line peak ECO: result_ready does not meet a single input buffer"
+  }
+  return [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+}
+
 # PATCH NETLIST
 # One module of library cells: port declarations and instances with named
 # pins, each statement ending in a semicolon.
@@ -327,7 +339,7 @@ foreach cell $patch_cells {
       continue
     }
     if {$port eq "result_ready"} {
-      set net [[$block findBTerm result_ready] getNet]
+      set net [ready_net]
       $iterm connect $net
       dict lappend patch_input_pins [$net getName] $iterm
       dict set changed_nets [$net getName] 1
@@ -495,7 +507,9 @@ foreach buffer $input_buffer_cells {
 # CLOCK
 # Each new flop hangs on the nearest leaf buffer of the clk tree that drives
 # fewer than eight pins, so that no clock tree cell is added, moved or
-# changed. A leaf counts only if buffers alone lie between it and the clk
+# changed. The leaf buffer must be of drive 4 or more: a buf_1 leaf, sized
+# for its two flops, gave eight pins a slew of 175 ps at the typical corner
+# (the limit is 150 ps). A leaf counts only if buffers alone lie between it and the clk
 # port, since a leaf behind a clock gate would gate the new flop.
 proc ungated_clk_leaf {net} {
   set inst [[driver $net] getInst]
@@ -539,7 +553,9 @@ foreach inst [$block getInsts] {
   if {[dict exists $leaf_room [$net getName]] || [driver $net] eq ""} {
     continue
   }
-  if {![string match clkbuf_leaf_* [[[driver $net] getInst] getName]] || ![ungated_clk_leaf $net]} {
+  set leaf_master [[[[driver $net] getInst] getMaster] getName]
+  if {![string match clkbuf_leaf_* [[[driver $net] getInst] getName]] || ![ungated_clk_leaf $net]
+      || ![regexp {_(\d+)$} $leaf_master -> leaf_strength] || $leaf_strength < 4} {
     dict set leaf_room [$net getName] {0 {0 0}}
     continue
   }
@@ -550,8 +566,12 @@ dict for {name -} $packer_leaves {
   incr packer_free [expr {max(0, [lindex [dict get $leaf_room $name] 0])}]
 }
 puts $report [format "clock leaves of the packer's registers: %d nets, %d free pins" [dict size $packer_leaves] $packer_free]
-# Pairs of new flop and leaf are taken nearest first, and each flop's place
-# is then drawn halfway to its leaf buffer.
+# Pairs of new flop and leaf are taken nearest first, and each flop then
+# stands within CLOCK_REACH of its leaf buffer, on the line to its place
+# from the logic, so that its clock wire stays short: at half the way, flops
+# up to 180 um from their leaf gave the leaf nets a slew of 234 ps at the
+# typical corner and the clk registers a skew of 262 ps.
+set clock_reach [expr {25 * $dbu}]
 set pairs {}
 foreach iterm $clock_pins {
   set place [dict get $targets [[$iterm getInst] getName]]
@@ -580,7 +600,9 @@ foreach pair [lsort -integer -index 0 $pairs] {
   set longest [expr {max($longest, $gap)}]
   set inst_name [[$iterm getInst] getName]
   lassign [dict get $targets $inst_name] x y
-  dict set targets $inst_name [list [expr {($x + [lindex $leaf_place 0]) / 2}] [expr {($y + [lindex $leaf_place 1]) / 2}]]
+  set pull [expr {$gap > $clock_reach ? double($clock_reach) / $gap : 1.0}]
+  dict set targets $inst_name [list [expr {round([lindex $leaf_place 0] + ($x - [lindex $leaf_place 0]) * $pull)}] \
+                                    [expr {round([lindex $leaf_place 1] + ($y - [lindex $leaf_place 1]) * $pull)}]]
   puts $report [format "clock: %-44s on %s, %.0f um from its leaf buffer" $inst_name $name [expr {$gap / double($dbu)}]]
 }
 if {[dict size $assigned] != [llength $clock_pins]} {
@@ -914,13 +936,25 @@ puts $report "routing: [llength $rerouted] nets routed again"
 # Hold and setup are repaired where the ECO leaves a miss, by new cells on the
 # new and changed nets, up to three rounds. The frozen cells and nets are held
 # as in the first repair.
-# Setup counts as missed below the grade's ECO margin, or below the start's
-# own slack where that is smaller, since the patch cannot mend frozen paths.
+# Setup counts as missed below the line peak's aim, or below the start's own
+# slack where that is smaller, since the patch cannot mend frozen paths. The
+# aim is the ECO's setup target at sign-off plus 0.05 ns: +0.30 ns at
+# 137.5 MHz (the grade's ECO margin) and +0.05 ns at 160 MHz, whose target is
+# 0 ns. At the 160 MHz grade's ECO margin of 0.15 ns, two buffering rounds
+# took the worst slack from +0.103 to +0.107 ns for about 150 cells and went
+# past the ECO's budget of 700.
+set line_peak_aims {7.27 0.30 6.25 0.05}
+set clk_period [format %.2f [get_property [get_clocks clk] period]]
+if {![dict exists $line_peak_aims $clk_period]} {
+  error "line peak ECO: no setup aim for a clk period of $clk_period ns"
+}
+set ::line_peak_aim [dict get $line_peak_aims $clk_period]
+puts $report "setup aim: $::line_peak_aim ns (clk period $clk_period ns)"
 proc misses {} {
   set setup 0
   set hold 0
   foreach corner [sta::scenes] {
-    set aim [expr {min($::env(ECO_SETUP_MARGIN), [dict get $::before "setup slack [$corner name]"])}]
+    set aim [expr {min($::line_peak_aim, [dict get $::before "setup slack [$corner name]"])}]
     if {[worst_slack $corner max] < $aim - 0.001} {
       set setup 1
     }
@@ -959,9 +993,9 @@ for {set round 1} {$round <= 3} {incr round} {
   # The first round only sizes the new cells, since buffers on the comparator's
   # paths had added a hundred cells for a few tens of picoseconds.
   if {$setup_left && $round == 1} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence {size swap} -verbose
+    repair_timing -setup -setup_margin $::line_peak_aim -sequence {size swap} -verbose
   } elseif {$setup_left} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -verbose
+    repair_timing -setup -setup_margin $::line_peak_aim -skip_cell_moves -verbose
   }
   repair_timing -hold -hold_margin 0.0 -skip_cell_moves -verbose
   foreach net $held_nets {

@@ -335,12 +335,14 @@ both-grades-ci:
 	$(call for_grades,grade-ci)
 
 # One grade's steps. Coverage and mutants run under the first grade only,
-# since both grades simulate the same RTL and bench.
+# since both grades simulate the same RTL and bench, and the line peak's own
+# mutants (which use the 137.5 MHz description) under the second, so that
+# the two grades' steps take about the same time side by side.
 grade-ci:
 	@mkdir -p $(CI_DIR) && : > $(CI_RECORD)
 	$(call run_step,$(CI_RECORD),function checks,$(MAKE) --no-print-directory ci-function,)
 	$(call run_step,$(CI_RECORD),line peak function checks,$(MAKE) --no-print-directory ci-eco-function,)
-	$(if $(filter 137,$(GRADE)),$(call run_step,$(CI_RECORD),line peak mutants,$(MAKE) --no-print-directory peak-mutants,))
+	$(if $(filter 160,$(GRADE)),$(call run_step,$(CI_RECORD),line peak mutants,$(MAKE) --no-print-directory peak-mutants,))
 	$(call run_step,$(CI_RECORD),global placement,$(MAKE) --no-print-directory gplace,)
 	$(call run_step,$(CI_RECORD),layout checks,$(MAKE) --no-print-directory ci-layout-checks,global placement)
 	$(call run_step,$(CI_RECORD),floorplan check,$(MAKE) --no-print-directory ci-floorplan-check,global placement)

@@ -35,3 +35,39 @@ saguenay_160,setup_slack_ns,0.163086
 saguenay_160,synth_cells,35593
 saguenay_160,timed_endpoints,24251
 saguenay_160,wire_length_um,3.10475e+06
+saguenay_160_eco,bench_cycles,161933
+saguenay_160_eco,bench_cycles_per_pixel,544
+saguenay_160_eco,bench_training_cycles,92687
+saguenay_160_eco,bench_workload_end_ns,993128
+saguenay_160_eco,bench_workload_start_ns,789128
+saguenay_160_eco,cell_area_um2,694630
+saguenay_160_eco,core_area_um2,2.47807e+06
+saguenay_160_eco,die_area_um2,2.56871e+06
+saguenay_160_eco,excepted_endpoints,216
+saguenay_160_eco,exceptions,16
+saguenay_160_eco,hold_slack_ns,0.06217
+saguenay_160_eco,max_delays_ns,6.25
+saguenay_160_eco,period_ns,6.25
+saguenay_160_eco,power_mw,109.773
+saguenay_160_eco,setup_slack_ns,0.142717
+saguenay_160_eco,synth_cells,35915
+saguenay_160_eco,timed_endpoints,24491
+saguenay_160_eco,wire_length_um,3.16922e+06
+saguenay_eco,bench_cycles,161597
+saguenay_eco,bench_cycles_per_pixel,544
+saguenay_eco,bench_training_cycles,92661
+saguenay_eco,bench_workload_end_ns,1.15276e+06
+saguenay_eco,bench_workload_start_ns,915471
+saguenay_eco,cell_area_um2,694053
+saguenay_eco,core_area_um2,2.47807e+06
+saguenay_eco,die_area_um2,2.56871e+06
+saguenay_eco,excepted_endpoints,216
+saguenay_eco,exceptions,16
+saguenay_eco,hold_slack_ns,0.062528
+saguenay_eco,max_delays_ns,7.27
+saguenay_eco,period_ns,7.27
+saguenay_eco,power_mw,94.1135
+saguenay_eco,setup_slack_ns,0.504632
+saguenay_eco,synth_cells,35893
+saguenay_eco,timed_endpoints,24495
+saguenay_eco,wire_length_um,3.25355e+06

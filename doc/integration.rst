@@ -91,6 +91,12 @@ read, and the 160 MHz grade's read the same::
    PASS supply pins on TopMetal1: VDD 36, VSS 32 straps
    PASS obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, none on TopMetal2, no pin covered
 
+Release 1.3's views of both grades, written by ``make views`` on the build
+of the whole sign-off run of release 1.3 (a clean checkout of 4450ae6, with
+the scripts of d8be772), passed the same checks with the same abstract
+figures, and the timing models matched the block within 2.6 ps at
+137.5 MHz and 1.1 ps at 160 MHz.
+
 The 36 ``VDD`` shapes are the 31 straps and five pieces of one short strap
 (*Floorplan*, section "Power grid"). The timing models matched the block
 within 2.6 ps on every arc at both corners at 137.5 MHz, and within 1.1 ps
@@ -146,7 +152,9 @@ thus uses 0.22% of the 3% limit per rail, and the chip's grid down to the
 feed points may use the other 2.78%. The 160 MHz grade's whole sign-off on
 399a50f read 109.4 mW at 160 MHz, the same energy a cycle, and a worst drop
 of 1.2 mV (0.10%), with an average drop of 0.37 mV against 0.32 mV at
-137.5 MHz. The feed points that this pitch gives are counted in the *Floorplan*
+137.5 MHz. Release 1.3's whole sign-off run (4450ae6) read 94.1 mW and a
+worst drop of 0.22% at 137.5 MHz, and 109.8 mW and 0.10% at 160 MHz: the
+line peak adds 0.3 and 0.4 mW. The feed points that this pitch gives are counted in the *Floorplan*
 note (section "Feed points"). A sparser feed raises the block's share.
 
 Clocks
@@ -178,6 +186,13 @@ Grade     Clock pins                       Sinks    Min      Mean     Max      S
 160 MHz   ``clk``, SRAMs                   8        1.543    1.577    1.602    0.059
 160 MHz   ``ring_clk``                     86       0.380    0.385    0.389    0.008
 ========= ================================ ======== ======== ======== ======== ========
+
+Release 1.3 adds 48 register clock pins on existing leaves, and its whole
+sign-off run (4450ae6) read at the slow corner 5,125 ``clk`` registers at
+2.487 / 2.564 / 2.619 ns (min / mean / max), skew 0.132 ns, at 137.5 MHz,
+and 2.769 / 2.840 / 2.898 ns, skew 0.129 ns, at 160 MHz; the SRAM and
+``ring_clk`` figures and every offset stayed within 3 ps of release 1.2's
+and within the windows.
 
 The SRAMs' offset from the register mean was 0.881 to 0.917 ns at the slow
 corner, 0.558 to 0.611 ns at the typical corner and 0.375 to 0.431 ns at the
@@ -251,6 +266,14 @@ Grade     Clock        Registers  Slow corner (ns)             Fast corner (ns)
 160 MHz   ``ring_clk`` 86         0.356 (0.338 early, 0.373    0.148 (0.140 early, 0.155
                                   late)                        late)
 ========= ============ ========== ============================ ============================
+
+On the build of release 1.3's whole sign-off run (4450ae6) the ``clk``
+means moved by at most 3 ps: 2.361 ns slow (2.243 early, 2.479 late) and
+0.963 ns fast (0.914 early, 1.011 late) at 137.5 MHz, and 2.683 ns slow
+(2.549 early, 2.817 late) and 1.094 ns fast (1.039 early, 1.148 late) at
+160 MHz. The ``ring_clk`` means are release 1.2's. Release 1.3's hand-off
+SDC therefore differs from the numbers below by the same few picoseconds;
+the tables give release 1.2's.
 
 Functional mode, with ``clk`` at 7.27 ns or 6.25 ns and ``ring_clk`` at
 20 ns. The budgets are the same in both grades; the hand-off numbers follow

@@ -40,6 +40,12 @@ whole sign-off, 1.1       d86358b sign-off  +0.553          0     +0.063    0   
                                                                   own
 whole sign-off, 137.5 MHz 399a50f sign-off  +0.553          0     +0.063    0        0   686,271
 whole sign-off, 160 MHz   399a50f sign-off  +0.163          0     +0.062    0        0   686,660
+1.3 ECO, first, 137.5 MHz 15f6836 sign-off  +0.497          0     +0.063    --       0   --
+1.3 ECO, first, 160 MHz   15f6836 sign-off  --              --    --        --       0   --
+1.3 ECO, trial 2, 160 MHz --      GDS       +0.110, own     0     +0.078,   --       --  --
+                                                                  own
+1.3 ECO, 137.5 MHz        4450ae6 sign-off  +0.505          0     +0.063    --       0   694,053
+1.3 ECO, 160 MHz          4450ae6 sign-off  +0.143          0     +0.062    --       0   694,630
 ========================= ======= ========= =============== ===== ========= ======== === =================
 
 Records:
@@ -70,6 +76,10 @@ Records:
 * ``release_1_2.rst``: the 160 MHz speed grade, the release 1.1 layout timed
   at 6.25 ns by class of endpoint, the grade's trials, the whole sign-off
   of both grades and their release bars, with a before-and-after table.
+* ``release_1_3.rst``: the line peak by ECO on both grades' frozen
+  databases: the patch and its own mutants, the ECO stage's figures, the
+  attempts, the whole sign-off of both ECO layouts and their release bars,
+  with a before-and-after table.
 
 Overflow is the global router's count of overflowing tracks; "free" marks
 edges over the adjusted capacity that still had free tracks. "own" marks

@@ -27,41 +27,14 @@ EQUIVALENCE_DIR = $(shell realpath -m $(FLOW_DIR))/equivalence
 SIGNOFF_CONFIG = $(GRADE_SIGNOFF_CONFIG)
 CHECKS_DIR = build/checks$(GRADE_SUFFIX)
 
-# FUNCTIONAL ECO
-# Release 1.3 adds the line peak by ECO on each grade's frozen release 1.2
-# layout. The patch in eco/ is applied to a copy of the sources under
-# build/eco/source, and each grade's ECO layout stands in its own folder.
-ECO_DIR = build/eco
-ECO_DESIGN = eco/design$(GRADE_SUFFIX).json
-ECO_SYNTH_DIR = $(ECO_DIR)/synth$(GRADE_SUFFIX)
-ECO_PATCH_DIR = $(ECO_DIR)/patch$(GRADE_SUFFIX)
-ECO_START_DIR = $(ECO_DIR)/start$(GRADE_SUFFIX)
-ECO_LAYOUT_DIR = $(ECO_DIR)/layout$(GRADE_SUFFIX)
-ECO_STAMP_DIR = $(ECO_DIR)/stamps$(GRADE_SUFFIX)
-ECO_WORK = $(ECO_LAYOUT_DIR)/orfs
-ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/saguenay/base
-ECO_SIGNOFF_CONFIG = signoff/saguenay$(GRADE_SUFFIX)_eco.toml
-ECO_EQUIVALENCE_DIR = $(shell realpath -m $(ECO_DIR))/equivalence$(GRADE_SUFFIX)
-ECO_RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
-
 # LAYOUT UNDER CHECK
 # The project's own checks, the views and the picture judge the grade's
-# release 1.2 layout, or its ECO layout with ECO=1.
-ECO =
-ifeq ($(ECO),1)
-FINAL_DIR = $(ECO_LAYOUT_DIR)
-SCAN_CHAINS = $(ECO_LAYOUT_DIR)/chains.txt
-CHECK_RTL_FILES = $(ECO_RTL_FILES)
-CHECK_NETLIST = $(ECO_SYNTH_DIR)/saguenay.v
-CHECKS_DIR = build/checks$(GRADE_SUFFIX)_eco
-PICTURE = doc/layout$(GRADE_SUFFIX)_eco.png
-else
+# final layout.
 FINAL_DIR = $(FLOW_DIR)/final
 SCAN_CHAINS = $(FLOW_DIR)/scan/chains.txt
 CHECK_RTL_FILES = $(RTL_FILES)
 CHECK_NETLIST = $(SYNTH_DIR)/saguenay.v
 PICTURE = doc/layout$(GRADE_SUFFIX).png
-endif
 
 # SOURCES
 # The file list comes from design.json. Until that names files, every RTL
@@ -87,13 +60,13 @@ MACRO_VIEWS = $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x
 FLOW_MACRO_LIBS = $(addprefix $(FLOW_LIB_DIR)/,$(MACRO_VIEWS))
 
 include tools/flow.mk
-include tools/eco.mk
+include tools/mutants.mk
 
 .PHONY: all synth synth-sizing floorplan gplace place cts route eco fill gds equivalence early versions FORCE
 .PHONY: ci-flow ci-layout-checks ci-floorplan-check ci-equivalence
 .PHONY: ci ci-function reset-x-check scan-shift loop-slack clock-report floorplan-check signoff views feed-points picture
 .PHONY: added-cells power-breakdown hold-gap sram-timing grade-paths grade-all grade-ci grade-signoff grade-views
-.PHONY: eco-synth eco-start eco-layout eco-gds eco-equivalence eco-source eco-picture ci-eco-function signoff-frozen grade-eco-signoff views-frozen grade-eco-views
+.PHONY: peak-mutants peak-mutants-long region-picture peak-path
 .DEFAULT_GOAL := all
 
 # BOTH GRADES
@@ -336,12 +309,11 @@ both-grades-ci:
 
 # One grade's steps. Coverage and mutants run under the first grade only,
 # since both grades simulate the same RTL and bench, and the line peak's own
-# mutants (which use the 137.5 MHz description) under the second, so that
-# the two grades' steps take about the same time side by side.
+# mutants under the second, so that the two grades' steps take about the same
+# time side by side.
 grade-ci:
 	@mkdir -p $(CI_DIR) && : > $(CI_RECORD)
 	$(call run_step,$(CI_RECORD),function checks,$(MAKE) --no-print-directory ci-function,)
-	$(call run_step,$(CI_RECORD),line peak function checks,$(MAKE) --no-print-directory ci-eco-function,)
 	$(if $(filter 160,$(GRADE)),$(call run_step,$(CI_RECORD),line peak mutants,$(MAKE) --no-print-directory peak-mutants,))
 	$(call run_step,$(CI_RECORD),global placement,$(MAKE) --no-print-directory gplace,)
 	$(call run_step,$(CI_RECORD),layout checks,$(MAKE) --no-print-directory ci-layout-checks,global placement)
@@ -369,28 +341,24 @@ ci-function:
 	@grep -E "^OPEN " $(FUNCTION_LOG) || true
 	@if $(FUNCTION_FAILED); then exit 1; fi
 
-# The line peak's patched copy under the grade's ECO configuration: the bench
-# under both grades, coverage and mutants under the 137.5 MHz grade.
-ECO_FUNCTION_CHECKS_137 = lock,design,bench,coverage,mutants
-ECO_FUNCTION_CHECKS_160 = lock,design,bench
-ECO_FUNCTION_OUT = build/signoff/ci-eco-function$(GRADE_SUFFIX)
-ECO_FUNCTION_LOG = $(CI_DIR)/eco_function.log
-
-ci-eco-function: eco-source
-	@mkdir -p $(CI_DIR)
-	@{ signoff run $(ECO_SIGNOFF_CONFIG) --only $(ECO_FUNCTION_CHECKS_$(GRADE)) --out $(ECO_FUNCTION_OUT) -j 4; echo $$? > $(ECO_FUNCTION_LOG).status; } 2>&1 | tee $(ECO_FUNCTION_LOG)
-	@grep -E "^OPEN " $(ECO_FUNCTION_LOG) || true
-	@if [ "$$(cat $(ECO_FUNCTION_LOG).status)" != 0 ] || grep -qE "^(FAIL|ERROR) " $(ECO_FUNCTION_LOG); then exit 1; fi
-
 # LINE PEAK MUTANTS
 # Every mutant of the line peak's own lines, each against every bench run of
-# the patched copy until one fails (scripts/peak_mutants.py): the sign-off
-# command's mutant check draws over the whole design and may miss them.
-PEAK_MUTANTS_DIR = build/checks_eco/peak_mutants
+# the design until one fails (scripts/peak_mutants.py): the sign-off
+# command's mutant check draws over the whole design and may miss them. The
+# mutants of peak_index bits 11 to 15 need the scene of a 63,489-pixel line
+# (tests/peak_cases/peak_high), about a million cycles a run: make
+# peak-mutants-long runs it, from make signoff, and make peak-mutants (CI)
+# leaves those five mutants out and says so.
+PEAK_MUTANTS_DIR = build/checks/peak_mutants
+PEAK_MUTANTS_LONG_DIR = build/checks/peak_mutants_long
 
-peak-mutants: eco-source
+peak-mutants:
 	rm -rf $(PEAK_MUTANTS_DIR)
-	PEAK_MUTANT_SIMULATOR="$(PEAK_MUTANT_SIMULATOR)" PEAK_MUTANT_JOBS=4 python3 scripts/peak_mutants.py eco/design.json $(PEAK_MUTANTS_DIR)
+	PEAK_MUTANT_SIMULATOR="$(PEAK_MUTANT_SIMULATOR)" PEAK_MUTANT_JOBS=4 python3 scripts/peak_mutants.py design.json $(PEAK_MUTANTS_DIR)
+
+peak-mutants-long:
+	rm -rf $(PEAK_MUTANTS_LONG_DIR)
+	PEAK_MUTANT_SIMULATOR="$(PEAK_MUTANT_SIMULATOR)" PEAK_MUTANT_JOBS=4 python3 scripts/peak_mutants.py --long design.json $(PEAK_MUTANTS_LONG_DIR)
 
 # FOUR-STATE RESET CHECK
 # The RTL and the synthesized netlist, each from X with no control output
@@ -465,7 +433,7 @@ floorplan-check: $(FINAL_DIR)/saguenay.gds
 # the functional ones. Every view but the GDS is checked before the target
 # ends: the LEF against the floorplan, each SDC on the netlist, and each
 # Liberty against the block's own timing at its corner.
-VIEWS_DIR = build/views$(GRADE_SUFFIX)$(if $(filter 1,$(ECO)),_eco)
+VIEWS_DIR = build/views$(GRADE_SUFFIX)
 VIEW_DATABASE = $(FINAL_DIR)/saguenay.odb
 SLOW_VIEW_LIBS = $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(FLOW_MACRO_LIBS))
 FAST_VIEW_LIBS = $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(FLOW_MACRO_LIBS))
@@ -513,17 +481,9 @@ define compare_liberty
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS" $(VIEWS_DIR)/logs/compare_$(1).log; then echo "FAIL views: $(1) Liberty"; exit 1; fi
 endef
 
-# Both grades side by side: make views writes release 1.3's, the ECO
-# layouts, and make views-frozen release 1.2's. make grade-views GRADE=160
-# writes one grade's (ECO=1 for its ECO layout).
+# Both grades side by side; make grade-views GRADE=160 writes one grade's.
 views:
-	$(call for_grades,grade-eco-views)
-
-views-frozen:
 	$(call for_grades,grade-views)
-
-grade-eco-views:
-	$(MAKE) --no-print-directory ECO=1 grade-views
 
 grade-views: $(FINAL_DIR)/saguenay.gds
 	rm -rf $(VIEWS_DIR)
@@ -552,14 +512,15 @@ feed-points: $(FLOW_DIR)/final/saguenay.gds
 picture: $(FINAL_DIR)/saguenay.gds
 	$(call draw_layout,$(FINAL_DIR)/saguenay.def,$(PICTURE))
 
-# The packer's region of the ECO layout, with the new cells marked, in um.
-ECO_REGION = 200 120 850 360
+# The result packer's region, with the packer's flops and the line peak's
+# marked, in um.
+PACKER_REGION = 200 120 850 360
 
-eco-picture: $(ECO_LAYOUT_DIR)/saguenay.gds
-	QT_QPA_PLATFORM=offscreen LAYOUT=$(ECO_LAYOUT_DIR)/saguenay.def IMAGE=doc/eco_region$(GRADE_SUFFIX).png REGION="$(ECO_REGION)" \
+region-picture: $(FINAL_DIR)/saguenay.gds
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(FINAL_DIR)/saguenay.def IMAGE=doc/packer_region$(GRADE_SUFFIX).png REGION="$(PACKER_REGION)" \
 	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  ADDITIONAL_LEFS="$(wildcard $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_*.lef)" \
-	  openroad -no_splash -gui -exit scripts/eco_picture.tcl
+	  openroad -no_splash -gui -exit scripts/region_picture.tcl
 
 # MEASUREMENTS
 # Figures for the run records: where the layout's cells and the workload's
@@ -599,6 +560,16 @@ grade-paths: $(FLOW_DIR)/final/saguenay.gds
 	  || { tail -5 $(MEASURE_DIR)/grade_paths/grade_paths.log; exit 1; }
 	grep -E "^(grade|class|worst)" $(MEASURE_DIR)/grade_paths/grade_paths.log
 
+# The line peak's flops against the rest of the packer, and its setup paths,
+# on the ECO stage's slow-corner extraction.
+peak-path: $(FLOW_DIR)/final/saguenay.gds
+	mkdir -p $(MEASURE_DIR)/peak_path
+	PEAK_DEF=$(FLOW_DIR)/final/saguenay.def PEAK_SPEF=$(FLOW_DIR)/eco/saguenay_slow.spef PEAK_LIB_DIR=$(FLOW_LIB_DIR) \
+	  PEAK_REPORT_DIR=$(MEASURE_DIR)/peak_path \
+	  $(LAYOUT_SCRIPT) scripts/peak_path.tcl > $(MEASURE_DIR)/peak_path/peak_path.log 2>&1 \
+	  || { tail -5 $(MEASURE_DIR)/peak_path/peak_path.log; exit 1; }
+	grep -E "^(placement|path|PASS|FAIL)" $(MEASURE_DIR)/peak_path/peak_path.log
+
 sram-timing: $(FLOW_DIR)/final/saguenay.gds
 	mkdir -p $(MEASURE_DIR)
 	for corner in slow typ fast; do \
@@ -607,87 +578,6 @@ sram-timing: $(FLOW_DIR)/final/saguenay.gds
 	    || { tail -5 $(MEASURE_DIR)/sram_timing_$$corner.log; exit 1; }; \
 	  grep -E "^(corner|sram)" $(MEASURE_DIR)/sram_timing_$$corner.log; \
 	done
-
-# LINE PEAK ECO
-# The patched sources are synthesized whole for the equivalence checks, and
-# the changed logic alone for the layout. The ECO stage edits the grade's
-# frozen final database, whose DEF is copied first as the sign-off start, and
-# the flow's own fill, finishing and GDS steps follow it in the ECO's folder.
-include eco/source.mk
-include tools/mutants.mk
-
-eco-synth: $(ECO_SYNTH_DIR)/saguenay.v
-
-$(ECO_STAMP_DIR)/synth.hash: $(ECO_SOURCE_STAMP) FORCE
-	$(call update_stamp,$(ECO_RTL_FILES) $(ECO_DESIGN) constraints/func.sdc tools/synth.tcl tools/flow.mk)
-
-$(ECO_SYNTH_DIR)/saguenay.v: $(ECO_STAMP_DIR)/synth.hash
-	$(call run_synthesis,$(ECO_SYNTH_DIR),constraints/func.sdc,$(ECO_RTL_FILES))
-
-$(ECO_STAMP_DIR)/patch.hash: FORCE
-	$(call update_stamp,eco/line_peak_logic.sv eco/line_peak_logic.sdc $(GRADE_DESIGN) tools/synth_patch.tcl tools/eco.mk)
-
-$(ECO_PATCH_DIR)/line_peak_logic.v: $(ECO_STAMP_DIR)/patch.hash
-	$(call run_patch_synthesis,$(ECO_PATCH_DIR),line_peak_logic,eco/line_peak_logic.sdc,eco/line_peak_logic.sv)
-
-# The start is copied only when its content changed, and its checksum is
-# held to release 1.2's.
-eco-start: $(ECO_START_DIR)/saguenay.def
-
-$(ECO_START_DIR)/saguenay.def: $(FLOW_DIR)/final/saguenay.gds
-	mkdir -p $(dir $@)
-	cmp -s $(FLOW_DIR)/final/saguenay.def $@ || cp $(FLOW_DIR)/final/saguenay.def $@
-	cd $(dir $@) && sha256sum saguenay.def > saguenay.def.sha256
-	@if grep -q "^$$(cut -d' ' -f1 $(ECO_START_DIR)/saguenay.def.sha256) .*grade $(GRADE)$$" eco/release_1_2.sha256; then \
-	  echo "PASS frozen layout: the grade's final DEF is release 1.2's"; \
-	else echo "FAIL frozen layout: the grade's final DEF differs from release 1.2's (eco/release_1_2.sha256)"; exit 1; fi
-
-$(ECO_STAMP_DIR)/layout.hash: $(ECO_START_DIR)/saguenay.def $(ECO_PATCH_DIR)/line_peak_logic.v $(ECO_SYNTH_DIR)/saguenay.v FORCE
-	$(call update_stamp,$(FLOW_DIR)/final/saguenay.odb $(ECO_START_DIR)/saguenay.def $(ECO_PATCH_DIR)/line_peak_logic.v \
-	  $(ECO_SYNTH_DIR)/saguenay.v $(FLOW_DIR)/scan/chains.txt flow/line_peak_eco.tcl flow/extract_def.tcl \
-	  constraints/func.sdc constraints/shift.sdc flow/config.mk flow/grade_$(GRADE).mk $(FLOW_MACRO_LIBS))
-
-eco-layout: $(ECO_LAYOUT_DIR)/route/saguenay.odb
-
-$(ECO_LAYOUT_DIR)/route/saguenay.odb: $(ECO_STAMP_DIR)/layout.hash
-	rm -rf $(ECO_WORK) $(dir $@)
-	mkdir -p $(ECO_RESULTS) $(dir $@)
-	LINE_PEAK_INPUT=$(abspath $(FLOW_DIR)/final/saguenay.odb) LINE_PEAK_PATCH=$(abspath $(ECO_PATCH_DIR)/line_peak_logic.v) \
-	  LINE_PEAK_SYNTH=$(abspath $(ECO_SYNTH_DIR)/saguenay.v) LINE_PEAK_CHAINS_INPUT=$(abspath $(FLOW_DIR)/scan/chains.txt) \
-	  LINE_PEAK_CHAINS_OUTPUT=$(abspath $(dir $@)chains.txt) LINE_PEAK_OUTPUT=$(abspath $@) \
-	  LINE_PEAK_REPORT=$(abspath $(dir $@)line_peak.rpt) LINE_PEAK_DRC_REPORT=$(abspath $(dir $@)route_drc.rpt) \
-	  $(call run_eco_layout,run RUN_SCRIPT=$(CURDIR)/flow/line_peak_eco.tcl RUN_LOG_NAME_STEM=5_4_line_peak)
-	test -s $@ || { echo "FAIL line peak ECO: no database written"; exit 1; }
-	SHIFT_INPUT=$(abspath $@) $(call run_eco_layout,run RUN_SCRIPT=$(CURDIR)/flow/shift_check.tcl RUN_LOG_NAME_STEM=5_5_shift_check) \
-	  > $(dir $@)shift_check.log 2>&1; status=$$?; grep -E "^(scan_en|shift|PASS|FAIL)" $(dir $@)shift_check.log; \
-	  if [ $$status -ne 0 ] || ! grep -q "^PASS shift check" $(dir $@)shift_check.log; then rm -f $@; echo "FAIL line peak ECO: shift check"; exit 1; fi
-	touch $@
-	sed -n '1,/^$$/p' $(dir $@)line_peak.rpt
-
-$(ECO_STAMP_DIR)/finish.hash: $(ECO_LAYOUT_DIR)/route/saguenay.odb FORCE
-	$(call update_stamp,$(ECO_LAYOUT_DIR)/route/saguenay.odb)
-
-eco-gds: $(ECO_LAYOUT_DIR)/saguenay.gds
-
-$(ECO_LAYOUT_DIR)/saguenay.gds: $(ECO_STAMP_DIR)/finish.hash
-	cp $(ECO_LAYOUT_DIR)/route/saguenay.odb $(ECO_RESULTS)/5_2_route.odb
-	cp $(LAYOUT_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	$(call run_eco_layout,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
-	cp $(ECO_LAYOUT_DIR)/route/chains.txt $(ECO_LAYOUT_DIR)/chains.txt
-	cp $(ECO_RESULTS)/6_final.odb $(basename $@).odb
-	cp $(ECO_RESULTS)/6_final.def $(basename $@).def
-	cp $(ECO_RESULTS)/6_final.v $(basename $@).v
-	cp $(ECO_RESULTS)/6_final.sdc $(basename $@).sdc
-	cp $(ECO_RESULTS)/6_final.gds $@
-
-eco-equivalence: $(ECO_EQUIVALENCE_DIR)/synth/passed
-
-$(ECO_STAMP_DIR)/equivalence.hash: $(ECO_SYNTH_DIR)/saguenay.v FORCE
-	$(call update_stamp,$(ECO_SYNTH_DIR)/saguenay.v $(ECO_RTL_FILES))
-
-$(ECO_EQUIVALENCE_DIR)/synth/passed: $(ECO_STAMP_DIR)/equivalence.hash
-	$(call run_equivalence,$(ECO_EQUIVALENCE_DIR)/synth,$(ECO_SYNTH_DIR)/saguenay.v,$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES))
-	touch $@
 
 # FULL SIGN-OFF
 # Every level from an empty build folder to GDS, then the sign-off command
@@ -703,14 +593,10 @@ SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_TYP_SPEF = $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 SIGNOFF_FAST_SPEF = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
-# make signoff signs off release 1.3, the ECO layouts of both grades side by
-# side, and make signoff-frozen release 1.2's layouts under their own
-# configurations. make grade-eco-signoff GRADE=160 or grade-signoff GRADE=160
-# signs off one grade.
+# make signoff signs off both grades side by side; make grade-signoff
+# GRADE=160 signs off one grade. The line peak's own mutants, with the long
+# scene, run beside the 137.5 MHz grade's steps: both grades share the RTL.
 signoff:
-	$(call for_grades,grade-eco-signoff)
-
-signoff-frozen:
 	$(call for_grades,grade-signoff)
 
 grade-signoff:
@@ -724,36 +610,9 @@ grade-signoff:
 	$(call run_step,$(SIGNOFF_RECORD),floorplan check,$(MAKE) --no-print-directory floorplan-check,)
 	$(call run_step,$(SIGNOFF_RECORD),accumulator loop slack,$(MAKE) --no-print-directory loop-slack LOOP_SPEF=$(SIGNOFF_SPEF),)
 	$(call run_step,$(SIGNOFF_RECORD),clock report,$(MAKE) --no-print-directory clock-report CLOCK_SPEF_slow=$(SIGNOFF_SPEF) CLOCK_SPEF_typ=$(SIGNOFF_TYP_SPEF) CLOCK_SPEF_fast=$(SIGNOFF_FAST_SPEF),)
+	$(if $(filter 137,$(GRADE)),$(call run_step,$(SIGNOFF_RECORD),line peak mutants with the long scene,$(MAKE) --no-print-directory peak-mutants-long,))
 	@grep -h "^SIGNOFF " $(SIGNOFF_LOG) 2>/dev/null || true
 	@grep -h "^loop setup slack" $(LOOP_DIR)/loop_slack.log 2>/dev/null || true
 	@grep -h "^clock clk\|^sram offset window" $(CLOCK_DIR)/*/clock_report.log 2>/dev/null || true
+	@grep -h "^PASS peak mutants\|^FAIL peak mutants" $(PEAK_MUTANTS_LONG_DIR)/summary.txt 2>/dev/null || true
 	$(call report_steps,$(SIGNOFF_RECORD))
-
-# The frozen layout is built from scratch and held to release 1.2's checksum,
-# the ECO runs on it, and its layout is signed off under the ECO's
-# configuration and judged by every own check.
-ECO_SIGNOFF_OUT = build/signoff/saguenay$(GRADE_SUFFIX)_eco
-ECO_CHECKS_DIR = build/checks$(GRADE_SUFFIX)_eco
-ECO_SIGNOFF_LOG = $(ECO_CHECKS_DIR)/signoff.log
-ECO_SIGNOFF_RECORD = $(ECO_CHECKS_DIR)/signoff_steps.txt
-ECO_SIGNOFF_SPEF = $(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-ECO_SIGNOFF_TYP_SPEF = $(ECO_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
-ECO_SIGNOFF_FAST_SPEF = $(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
-
-grade-eco-signoff:
-	rm -rf $(FLOW_DIR) $(ECO_SYNTH_DIR) $(ECO_PATCH_DIR) $(ECO_START_DIR) $(ECO_LAYOUT_DIR) $(ECO_STAMP_DIR) $(ECO_EQUIVALENCE_DIR) \
-	  $(ECO_SIGNOFF_OUT) $(ECO_CHECKS_DIR)
-	@mkdir -p $(ECO_CHECKS_DIR) && : > $(ECO_SIGNOFF_RECORD)
-	$(call run_step,$(ECO_SIGNOFF_RECORD),release 1.2 layout,$(MAKE) --no-print-directory eco-start,)
-	$(call run_step,$(ECO_SIGNOFF_RECORD),line peak ECO,$(MAKE) --no-print-directory eco-gds,release 1.2 layout)
-	$(call run_step,$(ECO_SIGNOFF_RECORD),synthesized netlist equivalence,$(MAKE) --no-print-directory eco-equivalence,)
-	$(call run_step,$(ECO_SIGNOFF_RECORD),sign-off,signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j 4 $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_SIGNOFF_LOG) && grep -q "^SIGNOFF PASS" $(ECO_SIGNOFF_LOG),line peak ECO)
-	$(call run_step,$(ECO_SIGNOFF_RECORD),scan shift,$(MAKE) --no-print-directory ECO=1 scan-shift,line peak ECO)
-	$(call run_step,$(ECO_SIGNOFF_RECORD),four-state reset check,$(MAKE) --no-print-directory ECO=1 reset-x-check,)
-	$(call run_step,$(ECO_SIGNOFF_RECORD),floorplan check,$(MAKE) --no-print-directory ECO=1 floorplan-check,line peak ECO)
-	$(call run_step,$(ECO_SIGNOFF_RECORD),accumulator loop slack,$(MAKE) --no-print-directory ECO=1 loop-slack LOOP_SPEF=$(ECO_SIGNOFF_SPEF),line peak ECO)
-	$(call run_step,$(ECO_SIGNOFF_RECORD),clock report,$(MAKE) --no-print-directory ECO=1 clock-report CLOCK_SPEF_slow=$(ECO_SIGNOFF_SPEF) CLOCK_SPEF_typ=$(ECO_SIGNOFF_TYP_SPEF) CLOCK_SPEF_fast=$(ECO_SIGNOFF_FAST_SPEF),line peak ECO)
-	@grep -h "^SIGNOFF " $(ECO_SIGNOFF_LOG) 2>/dev/null || true
-	@grep -h "^loop setup slack" $(ECO_CHECKS_DIR)/loop_slack/loop_slack.log 2>/dev/null || true
-	@grep -h "^clock clk\|^sram offset window" $(ECO_CHECKS_DIR)/clock_report/*/clock_report.log 2>/dev/null || true
-	$(call report_steps,$(ECO_SIGNOFF_RECORD))

@@ -26,7 +26,11 @@ tables, without running a layout. The first trial layout of the grade was
 running when that review was given; the plan was then changed as the table
 says. E1 to E4 come from the review of the line peak ECO's plan, which a
 reviewer with no part in it read against the requirements and release 1.2
-as built, working cases through the packer and the frozen layout. Test names are the testbench's run names
+as built, working cases through the packer and the frozen layout. L1 and L2
+come from the review of the line peak's fold into the RTL (release 1.4) and
+of the two-lane derivative's plan, which a reviewer with no part in them
+read against the requirements and release 1.3 as released, by reading only;
+the derivative's findings join the table with its work. Test names are the testbench's run names
 (``+test=NAME``). Layout findings are covered by the first placement or the
 floorplan check.
 
@@ -545,3 +549,24 @@ floorplan check.
        starts at a first stage is cut. The ECO writes the new chain list.
      - floorplan check, scan shift simulation and ``crossings`` on each ECO
        layout
+   * - L1
+     - The folded bench reads its cases from the ECO's copy: the patch set
+       the bench's default case folder to the copy under ``build/``, which
+       leaves with the ECO, so on a clean checkout every run stops on a
+       missing scene file, and on a stale tree the runs pass on release
+       1.3's cases.
+     - high
+     - The bench's default case folder is ``tests/cases`` again; the line
+       peak's own mutant check reads the main design description.
+     - CI's bench on a clean checkout after the fold
+   * - L2
+     - A peak at pixel 63,488 (0xF800), which the mutants of ``peak_index``
+       bits 11 to 15 need, does not fit the bench: the line needs at least
+       63,489 pixels, the frame-buffer model holds 65,536 beats, so only a
+       4-band scene fits, and at K = 1 it takes about a million cycles.
+     - medium
+     - A scene of its own (``tests/peak_cases/peak_high``, about a million
+       cycles), outside the bench's twelve runs and outside CI, run by the
+       line peak's own mutant check from ``make signoff``
+       (``make peak-mutants-long``).
+     - ``make peak-mutants-long``, every line peak mutant caught

@@ -109,7 +109,8 @@ line        58     partial pixel dropped
 line        47:32  complete pixels in the line
 line        31:16  peak: pixel index of the line's highest score, the
                    earliest of equal ones; 0 for a line without score
-                   words. Added in release 1.3; release 1.2 and earlier
+                   words. Added by ECO in release 1.3 and part of
+                   the RTL from release 1.4; release 1.2 and earlier
                    send 0
 line        15:0   flagged pixels in the line
 endmember   63:60  type, ``4'h3``

@@ -291,13 +291,15 @@ Each complete pixel gives one score word, in pixel order, and the line ends
 with a line word that counts the complete pixels and the flagged ones. A
 pixel is flagged when its score is greater than ``THRESHOLD``, both signed.
 
-From release 1.3 the line word also gives the line's peak: the pixel index
-of its highest score. The line's first score word always loads the peak, and
+The line word also gives the line's peak: the pixel index of its highest
+score. Release 1.3 added it by an ECO on release 1.2's layouts, and from
+release 1.4 on it is part of the RTL (the result packer), laid out with the
+rest of the block. The line's first score word always loads the peak, and
 a later score replaces it only when it is strictly greater (signed), so of
 equal scores the earlier pixel stands. A line without score words (not
 scored, or without a complete pixel) gives 0. The peak is cleared when the
 line word is sent and by the core reset. Release 1.2 and earlier send 0 in
-this field. The compressor uses it to centre a region of interest on each
+bits 31:16 of every line word. The compressor uses it to centre a region of interest on each
 line's strongest detection.
 
 * Whether a line is scored is decided at its first beat, from

@@ -310,6 +310,19 @@ def scene_bands_min():
     assert scene.model.found == 3
     scene.send([line_of(pixels) for pixels in lines])
     scene.drain()
+
+    # LONG LINE
+    # A line of 2033 pixels whose highest score is its last, at index 2032
+    # (0x7F0), sets bits 4 to 10 of the line word's peak index.
+    long_line = [pack([rng.randrange(4096) for _ in range(bands)]) for _ in range(2032)]
+    best = max(scene.model.score(unpack(pixel)) for pixel in long_line)
+    while True:
+        last = pack([rng.randrange(4096) for _ in range(bands)])
+        if scene.model.score(unpack(last)) > best:
+            break
+    long_line.append(last)
+    scene.send([line_of(long_line)])
+    scene.drain()
     scene.finish(REFLECTORS_VALID)
     return scene
 
@@ -456,6 +469,23 @@ def scene_partial():
     scene.read(FOUND)
     scene.send(lines)
     scene.drain()
+
+    # LINE PEAKS
+    # Scores of exactly -1, 0 and 1 next to equal or greater ones also reach the
+    # low bits of the peak comparison.
+    model = scene.model
+    darker = [pack(shaded(rng, library, target, share)) for share in (300, 200, 250, 150)]
+    minus_one = pack(dim_pixel(model, -1))
+    plus_one = pack(dim_pixel(model, 1))
+    falling = [darker[0], minus_one, darker[1], minus_one, darker[2]]
+    rising = [darker[3], pack([0] * bands), plus_one, darker[0]]
+    single = [pack(blend(unpack(pixel()), target, 400))]
+    scores = [model.score(unpack(beats)) for beats in falling]
+    assert max(scores) == -1 and scores.index(-1) == 1 and scores.count(-1) == 2, scores
+    scores = [model.score(unpack(beats)) for beats in rising]
+    assert scores[0] < 0 and scores[1:3] == [0, 1] and scores[3] < 0, scores
+    scene.send([line_of(falling), line_of(rising), line_of(single)])
+    scene.drain()
     scene.finish(REFLECTORS_VALID)
     return scene
 
@@ -463,6 +493,34 @@ def scene_partial():
 def split_pixels(line, width):
     data = [beat for beat, _ in line]
     return [data[start:start + width] for start in range(0, len(data) - width + 1, width)]
+
+
+def shaded(rng, library, target, share):
+    """A background pixel less a share (per mille) of the target, which scores below zero."""
+    background = mixture(rng, library, rng.randrange(850, 1000), 20)
+    return [max(0, value - sample * share // 1000) for value, sample in zip(background, target)]
+
+
+def dim_pixel(model, wanted):
+    """A pixel of two faint bands whose score is exactly the wanted value."""
+    bands = model.bands
+    slopes = []
+    for band in range(bands):
+        unit = [0] * bands
+        unit[band] = 64
+        slopes.append(model.score(unit) / 64)
+    for first in range(bands):
+        for second in range(first + 1, bands):
+            for a in range(1, 32):
+                for b in range(1, 32):
+                    if abs(slopes[first] * a + slopes[second] * b - wanted) > 4:
+                        continue
+                    samples = [0] * bands
+                    samples[first] = a
+                    samples[second] = b
+                    if model.score(samples) == wanted:
+                        return samples
+    raise AssertionError("no faint pixel scores %d" % wanted)
 
 
 def scene_reconfig():
@@ -530,6 +588,42 @@ def scene_reconfig():
     return scene
 
 
+# SCENES OUTSIDE THE BENCH'S RUNS
+# These scenes are run by the project's own checks, not by the bench's twelve
+# runs, and are written to a folder of their own (--out).
+
+def scene_peak_high():
+    """A 4-band line of 63,489 pixels whose highest score is its last.
+
+    The peak index is 63,488 (0xF800), so bits 11 to 15 of the line word's
+    peak index are all set. Only a 4-band pixel (one beat) lets the line fit
+    the frame-buffer model's 65,536 beats with the opening line, and K = 1
+    keeps the run near a million cycles.
+    """
+    rng = random.Random(1011)
+    bands = 4
+    target = [rng.randrange(4096) for _ in range(bands)]
+    segment = [pack([rng.randrange(4096) for _ in range(bands)]) for _ in range(6)]
+    line = [pack([rng.randrange(4096) for _ in range(bands)]) for _ in range(0xF800)]
+    scene = Scene("peak_high", segment)
+    standard_setup(scene, rng, target, bands, 1, line[:64])
+    best = max(scene.model.score(unpack(pixel)) for pixel in line)
+    while True:
+        last = pack([rng.randrange(4096) for _ in range(bands)])
+        if scene.model.score(unpack(last)) > best:
+            break
+    line.append(last)
+    scene.send([line_of(line)])
+    scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+EXTRA_SCENES = {
+    "peak_high": scene_peak_high,
+}
+
+
 SCENES = {
     "workload": scene_workload,
     "training": scene_training,
@@ -547,12 +641,14 @@ SCENES = {
 def main():
     parser = argparse.ArgumentParser(description="Write the test scenes from the reference model.")
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
-    parser.add_argument("scenes", nargs="*", default=list(SCENES))
+    parser.add_argument("scenes", nargs="*", default=list(SCENES),
+                        help="scenes to write; by default the bench's (%s); also %s" % (
+                            ", ".join(SCENES), ", ".join(EXTRA_SCENES)))
     arguments = parser.parse_args()
     print("%-11s %5s %3s %4s %5s %6s %7s %7s %5s %4s %9s" % (
         "scene", "bands", "K", "seg", "live", "found", "words", "beats", "ops", "rep", "cycles"))
     for name in arguments.scenes:
-        scene = SCENES[name]()
+        scene = {**SCENES, **EXTRA_SCENES}[name]()
         words, segment_beats, line_beats, ops = scene.save(os.path.join(arguments.out, name))
         print("%-11s %5d %3d %4d %5d %6d %7d %7d %5d %4d %9d" % (
             name, scene.model.bands, scene.model.endmembers, scene.segment_pixels, scene.live_pixels,

@@ -151,8 +151,9 @@ def score_word(index, score, flagged):
     return (SCORE_WORD << 60) | (int(flagged) << 56) | (index << 32) | (score & 0xFFFFFFFF)
 
 
-def line_word(pixels, flagged, scored, partial):
-    return (LINE_WORD << 60) | (int(not scored) << 59) | (int(partial) << 58) | (pixels << 32) | flagged
+def line_word(pixels, flagged, scored, partial, peak=0):
+    return ((LINE_WORD << 60) | (int(not scored) << 59) | (int(partial) << 58) | (pixels << 32) | (peak << 16)
+            | flagged)
 
 
 def member_word(number, energy):
@@ -367,6 +368,7 @@ class Saguenay:
             self.line_scored = self.reflectors_valid
             self.line_pixels = 0
             self.line_flagged = 0
+            self.line_peak = None
             self.pixel_beats = []
         self.pixel_beats.append(data)
         if len(self.pixel_beats) == self.beats_per_pixel:
@@ -374,12 +376,15 @@ class Saguenay:
                 value = self.score(unpack(self.pixel_beats))
                 flagged = value > self.threshold
                 self.line_flagged += int(flagged)
+                if self.line_peak is None or value > self.line_peak[0]:
+                    self.line_peak = (value, self.line_pixels)
                 self.results.append((0, score_word(self.line_pixels, value, flagged)))
             self.line_pixels += 1
             self.pixel_beats = []
         if last:
             partial = len(self.pixel_beats) > 0
-            self.results.append((1, line_word(self.line_pixels, self.line_flagged, self.line_scored, partial)))
+            peak = 0 if self.line_peak is None else self.line_peak[1]
+            self.results.append((1, line_word(self.line_pixels, self.line_flagged, self.line_scored, partial, peak)))
             self.line_open = False
             self.pixel_beats = []
             if self.apply_pending:

@@ -209,6 +209,25 @@ def test_line_words():
     assert [last for last, _ in block.results] == [0, 0, 1]
 
 
+def test_line_peak():
+    """The line word carries the pixel index of the line's highest score,
+    the earlier pixel on equal scores, and 0 for a line without scores."""
+    bands = 8
+    block = trained_block([[0] * bands], 1, [2] * bands, bands)
+    block.resync = False
+    block.ring_write(0x06, 1)
+    block.ring_write(0x07, 0)
+    assert block.control(1) == DONE
+    lines = [([[0] * bands, [1] * bands, [1] * bands, [0] * bands], 1),
+             ([[1] * bands, [0] * bands, [2] * bands], 2),
+             ([[3] * bands], 0),
+             ([], 0)]
+    for pixels, _ in lines:
+        live_line(block, pixels, tail=[] if pixels else [5])
+    peaks = [(word >> 16) & 0xFFFF for last, word in block.results if last]
+    assert peaks == [peak for _, peak in lines], peaks
+
+
 def test_first_line_after_reset_and_unscored_line():
     block = Saguenay()
     live_line(block, [[1] * 128])

@@ -124,6 +124,9 @@ module result_packer (
   logic        in_member;        // between an endmember header and its last spectrum word
   logic [15:0] score_index;      // scores sent for the current line
   logic [15:0] flagged_count;
+  logic [31:0] peak_score;       // highest score sent for the current line
+  logic [15:0] peak_index;       // its score_index, earliest on equal scores
+  logic        peak_load;
   logic        stage_room;
   logic        record_present;
   logic        line_complete;
@@ -144,6 +147,7 @@ module result_packer (
   assign score_present = (score_count != 3'd0);
   assign line_complete = record_present & (!record_scored[record_head] | (score_index == record_pixels[record_head]));
   assign score_flag = $signed(score_entry[score_head]) > $signed(threshold);
+  assign peak_load = (score_index == 16'd0) | ($signed(score_entry[score_head]) > $signed(peak_score));
 
   assign send_spectrum = spectrum_ready & spectrum_valid;
   assign send_line = !in_member & stage_room & line_complete;
@@ -155,7 +159,7 @@ module result_packer (
   assign score_pop = send_score;
   assign record_pop = send_line;
 
-  assign line_word = {4'h2, !record_scored[record_head], record_partial[record_head], 10'd0, record_pixels[record_head], 16'd0, flagged_count};
+  assign line_word = {4'h2, !record_scored[record_head], record_partial[record_head], 10'd0, record_pixels[record_head], peak_index, flagged_count};
   assign score_word = {4'h1, 3'd0, score_flag, 8'd0, score_index, score_entry[score_head]};
   assign member_word = {4'h3, 4'd0, 3'd0, member_number, 4'd0, member_energy};
 
@@ -183,6 +187,8 @@ module result_packer (
       in_member <= 1'b0;
       score_index <= '0;
       flagged_count <= '0;
+      peak_score <= '0;
+      peak_index <= '0;
     end else begin
       running <= 1'b1;
       if (send_member) begin
@@ -194,10 +200,16 @@ module result_packer (
       if (send_line) begin
         score_index <= '0;
         flagged_count <= '0;
+        peak_score <= '0;
+        peak_index <= '0;
       end
       if (send_score) begin
         score_index <= score_index + 16'd1;
         flagged_count <= flagged_count + {15'd0, score_flag};
+      end
+      if (send_score & peak_load) begin
+        peak_score <= score_entry[score_head];
+        peak_index <= score_index;
       end
     end
   end

@@ -1,35 +1,37 @@
 #!/usr/bin/env python3
-"""Mutants of the line peak logic, run against the patched bench.
+"""Mutants of the line peak logic, run against the bench.
 
-Usage: peak_mutants.py DESIGN_JSON OUT_DIR
+Usage: peak_mutants.py [--long] DESIGN_JSON OUT_DIR
 
 The sign-off command's mutant check draws its mutants over the whole design,
-so a draw may hold none of the few lines that the line peak adds. This
-script mutates only those lines of the patched result_packer, in the
-sign-off command's terms (one bit of an operator, condition or register,
-inverted or stuck, or a lost reset or clear), and runs every bench run of
-the design description on each mutant until one fails.
+so a draw may hold none of the few lines of the line peak. This script
+mutates only those lines of result_packer, in the sign-off command's terms
+(one bit of an operator, condition or register, inverted or stuck, or a lost
+reset or clear), and runs the bench runs of the design description on each
+mutant, one after another, until one fails.
 
 The mutants are selected in one build: the mutated result_packer reads
-+peak_mutant=N, and N = 0 is the design as patched, which must pass every
++peak_mutant=N, and N = 0 is the design as it stands, which must pass every
 run. A mutant is caught when a run ends without BENCH PASS as its last line
-(the simulator's own report lines after it aside),
-exits non-zero or runs out of time. The check fails on any survivor, on a
-run of N = 0 that fails, and on a file, tool or pattern that is missing.
+(the simulator's own report lines after it aside), exits non-zero or runs
+out of time. The check fails on any survivor, on a run of N = 0 that fails,
+and on a file, tool or pattern that is missing.
 
 Two changes are left out, by reading and not by proof: the reset and the
 clear of peak_score. The line's first score word always loads peak_score
 (score_index is 0 there), so its value before that word reaches no output.
 
-Five mutants are listed as out of the runs' reach, each with its reason:
 peak_index bits 11 to 15 stuck at 0 show only on a line whose peak lies at
-pixel 2048 or later, and the longest line of the cases has 2033 pixels (a
-line of 32769 pixels would be needed for bit 15). Each listed mutant must
-survive, so that the list cannot outlive its cause; any other survivor
-fails the check.
+pixel 2048 or later; the longest line of the bench's cases has 2033 pixels.
+With --long, every mutant also runs the scene peak_high
+(tests/peak_cases, written by model/gen_cases.py), a line of 63,489 pixels
+whose peak is at pixel 63,488 (0xF800), after the bench's runs; every
+mutant must then be caught. Without --long those five mutants are not run,
+and the summary names them and the reason.
 
 The simulator's command comes from PEAK_MUTANT_SIMULATOR (a Verilator-style
-compiler that takes --binary). Runs go PEAK_MUTANT_JOBS at a time.
+compiler that takes --binary). Runs go PEAK_MUTANT_JOBS at a time. The
+summary line is also written to OUT_DIR/summary.txt.
 """
 
 import csv
@@ -42,10 +44,23 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 RUN_TIMEOUT_S = 180
+# The long scene's run takes about a million cycles, under a minute here.
+LONG_RUN_TIMEOUT_S = 1800
+LONG_RUN = "+test=bands_min +scene=peak_high +cases=tests/peak_cases"
+
+
+SUMMARY_PATH = None
+
+
+def summary(line):
+    print(line)
+    if SUMMARY_PATH:
+        with open(SUMMARY_PATH, "a") as handle:
+            handle.write(line + "\n")
 
 
 def fail(message):
-    print(f"FAIL peak mutants: {message}")
+    summary(f"FAIL peak mutants: {message}")
     sys.exit(1)
 
 
@@ -77,8 +92,9 @@ def mutants():
     return table
 
 
-# Mutants that no run of the cases can reach, with the reason.
-UNREACHED = {300 + bit: f"needs a peak at pixel {2 ** bit} or later; the longest line of the cases has 2033 pixels"
+# Mutants that only the long scene reaches, with the reason.
+LONG_ONLY = {300 + bit: f"needs a peak at pixel {2 ** bit} or later; the longest line of the bench's cases has "
+             f"2033 pixels, and the long scene (--long, from make signoff) runs it"
              for bit in range(11, 16)}
 
 # Each pattern must match the patched source exactly once.
@@ -135,9 +151,17 @@ endmodule
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: peak_mutants.py DESIGN_JSON OUT_DIR")
-    design_path, out_dir = sys.argv[1], os.path.abspath(sys.argv[2])
+    global SUMMARY_PATH
+    arguments = sys.argv[1:]
+    long_mode = bool(arguments) and arguments[0] == "--long"
+    if long_mode:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
+        fail("usage: peak_mutants.py [--long] DESIGN_JSON OUT_DIR")
+    design_path, out_dir = arguments[0], os.path.abspath(arguments[1])
+    os.makedirs(out_dir, exist_ok=True)
+    SUMMARY_PATH = os.path.join(out_dir, "summary.txt")
+    open(SUMMARY_PATH, "w").close()
     simulator = os.environ.get("PEAK_MUTANT_SIMULATOR", "")
     if not simulator:
         fail("PEAK_MUTANT_SIMULATOR is not set")
@@ -191,9 +215,14 @@ def main():
         fail(f"bench build failed (see {out_dir}/build.log)")
 
     period = design["clocks"][0]["period_ns"]
-    runs = design["bench"]["plusargs"]
+    runs = list(design["bench"]["plusargs"])
     if not runs:
         fail("the design description names no bench runs")
+    if long_mode:
+        for name in ("expected.hex", "lines.hex", "script.hex", "segment.hex", "sizes.hex"):
+            if not os.path.exists(os.path.join("tests/peak_cases/peak_high", name)):
+                fail(f"missing tests/peak_cases/peak_high/{name}")
+        runs.append(LONG_RUN)
     run_dir = os.path.join(out_dir, "runs")
     os.makedirs(run_dir, exist_ok=True)
 
@@ -203,7 +232,8 @@ def main():
         args = [binary, "+verilator+seed+1"] + shlex.split(plusargs) + \
             [f"+period_ns={period}", f"+peak_mutant={number}"]
         try:
-            result = subprocess.run(args, capture_output=True, text=True, timeout=RUN_TIMEOUT_S)
+            timeout = LONG_RUN_TIMEOUT_S if plusargs == LONG_RUN else RUN_TIMEOUT_S
+            result = subprocess.run(args, capture_output=True, text=True, timeout=timeout)
             output, code = result.stdout + result.stderr, result.returncode
         except subprocess.TimeoutExpired as expired:
             output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) else (expired.stdout or "")
@@ -228,6 +258,8 @@ def main():
         return number, description, "survived", "all runs pass"
 
     table = mutants()
+    not_run = [] if long_mode else [(n, d) for n, d in table if n in LONG_ONLY]
+    table = [(n, d) for n, d in table if (n, d) not in not_run]
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         results = sorted(pool.map(judge, table))
 
@@ -236,25 +268,23 @@ def main():
         writer.writerow(["number", "change", "verdict", "run"])
         for number, description, verdict, where in results:
             writer.writerow([number, description, verdict, os.path.relpath(where, out_dir) if os.path.isabs(where) else where])
+        for number, description in not_run:
+            writer.writerow([number, description, "not run", LONG_ONLY[number]])
 
     baseline = results[0]
     if baseline[2] != "pass":
-        fail(f"the design as patched fails a run ({baseline[3]})")
+        fail(f"the design fails a run ({baseline[3]})")
     survivors = [r for r in results[1:] if r[2] != "caught"]
     caught = len(results) - 1 - len(survivors)
-    unexpected = [r for r in survivors if r[0] not in UNREACHED]
-    listed_caught = [r for r in results[1:] if r[0] in UNREACHED and r[2] == "caught"]
     for number, description, verdict, _ in survivors:
-        reason = f" (listed: {UNREACHED[number]})" if number in UNREACHED else ""
-        print(f"survivor {number}: {description}{reason}")
-    for number, description, verdict, _ in listed_caught:
-        print(f"listed as out of reach but caught {number}: {description}")
-    if unexpected or listed_caught:
-        fail(f"{caught} of {len(results) - 1} mutants caught, {len(unexpected)} survivors not listed, "
-             f"{len(listed_caught)} listed ones caught (mutants.csv)")
-    print(f"PASS peak mutants: {caught} of {len(results) - 1} mutants of the line peak logic caught, "
-          f"{len(survivors)} listed as out of the runs' reach survived")
-
+        print(f"survivor {number}: {description}")
+    for number, description in not_run:
+        print(f"not run {number}: {description} ({LONG_ONLY[number]})")
+    total = len(results) - 1 + len(not_run)
+    if survivors:
+        fail(f"{caught} of {total} mutants caught, {len(survivors)} survived, {len(not_run)} not run (mutants.csv)")
+    note = f", {len(not_run)} not run here since only the long scene reaches them" if not_run else ""
+    summary(f"PASS peak mutants: {caught} of {total} mutants of the line peak logic caught{note}")
 
 if __name__ == "__main__":
     main()

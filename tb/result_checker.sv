@@ -42,6 +42,38 @@ module result_checker #(
   int          free_member_words = 0;
   logic        free_scored [$];                  // line words in order: 1 if scored
 
+  // LINE PEAK
+  // Score words carry their index and score, so the checker follows the peak
+  // of each line on the stream and judges the peak field of every line word,
+  // free-running traffic included.
+  logic        block_open = 1'b0;                // a block has begun and its last word not moved
+  logic        member_block = 1'b0;
+  int          line_scores = 0;                  // score words of the open line
+  logic [31:0] stream_peak_score = '0;
+  logic [15:0] stream_peak_index = '0;
+  logic        peak_tied = 1'b0;                 // a later score equalled the peak
+  logic        all_negative = 1'b1;
+  logic        word_held = 1'b0;                 // the offered word has waited for result_ready
+  logic        line_seen = 1'b0;                 // a line word has moved since the last core reset
+  logic        member_after_line = 1'b0;
+  logic        previous_peaked = 1'b0;           // the last line word had a peak past pixel 0
+  logic        reset_in_peak = 1'b0;
+  logic [15:0] expected_peak;
+
+  // cases met, for the bench to require
+  int          peak_checks = 0;
+  int          negative_peak_lines = 0;
+  int          tied_peak_lines = 0;
+  int          single_pixel_lines = 0;
+  int          partial_peak_lines = 0;
+  int          unscored_lines = 0;
+  int          empty_lines = 0;                  // scored lines without a complete pixel
+  int          cleared_lines = 0;                // no score words, after a line with a peak
+  int          held_peak_lines = 0;
+  int          lines_after_member = 0;
+  int          resets_in_peak = 0;
+  int          lines_after_reset_in_peak = 0;
+
   initial begin
     result_ready = 1'b0;
   end
@@ -87,12 +119,88 @@ module result_checker #(
     end
   endtask
 
-  // A core reset loses every word that has not moved yet.
+  // A core reset loses every word that has not moved yet, and the line that
+  // was open with them.
   task automatic drop_pending();
     if (expected_count > received) begin
       $display("note: core reset drops %0d expected result words", expected_count - received);
     end
     expected_count = received;
+
+    reset_in_peak = line_scores > 0 && stream_peak_index != 16'd0;
+    if (reset_in_peak) begin
+      resets_in_peak++;
+    end
+    restart_line();
+    block_open = 1'b0;
+    member_block = 1'b0;
+    word_held = 1'b0;
+    line_seen = 1'b0;
+    member_after_line = 1'b0;
+    previous_peaked = 1'b0;
+  endtask
+
+  task automatic restart_line();
+    line_scores = 0;
+    stream_peak_score = '0;
+    stream_peak_index = '0;
+    peak_tied = 1'b0;
+    all_negative = 1'b1;
+  endtask
+
+  // The first score word of a line loads the peak and only a greater score
+  // replaces it. A line without score words gives 0.
+  task automatic follow_peak(input logic [63:0] data, input logic last);
+    if (!block_open) begin
+      member_block = (data[63:60] == 4'h3);
+      if (member_block) begin
+        member_after_line = line_seen;
+      end
+    end
+    block_open = !last;
+    if (member_block) begin
+      return;
+    end
+
+    if (data[63:60] == 4'h1) begin
+      if (line_scores == 0 || $signed(data[31:0]) > $signed(stream_peak_score)) begin
+        stream_peak_score = data[31:0];
+        stream_peak_index = data[47:32];
+        peak_tied = 1'b0;
+      end else if (data[31:0] == stream_peak_score) begin
+        peak_tied = 1'b1;
+      end
+      all_negative &= data[31];
+      line_scores++;
+    end
+
+    if (data[63:60] == 4'h2) begin
+      expected_peak = (line_scores > 0) ? stream_peak_index : 16'd0;
+      peak_checks++;
+      if (data[31:16] !== expected_peak) begin
+        fail($sformatf("line word %h has peak %0d, its %0d score words give %0d", data, data[31:16], line_scores,
+                       expected_peak));
+      end
+
+      if (line_scores > 0 && expected_peak != 16'd0) begin
+        negative_peak_lines += int'(all_negative);
+        partial_peak_lines += int'(data[58]);
+        held_peak_lines += int'(word_held);
+      end
+      tied_peak_lines += int'(line_scores > 0 && peak_tied);
+      single_pixel_lines += int'(!data[59] && data[47:32] == 16'd1);
+      unscored_lines += int'(data[59]);
+      empty_lines += int'(!data[59] && data[47:32] == 16'd0);
+      cleared_lines += int'(line_scores == 0 && previous_peaked);
+      lines_after_member += int'(line_scores > 0 && member_after_line);
+      lines_after_reset_in_peak += int'(reset_in_peak);
+
+      previous_peaked = (expected_peak != 16'd0);
+      reset_in_peak = 1'b0;
+      member_after_line = 1'b0;
+      line_seen = 1'b1;
+      restart_line();
+    end
   endtask
 
   // STREAM
@@ -102,6 +210,8 @@ module result_checker #(
     if (result_valid === 1'b1 && result_ready) begin
       got = {result_last, result_data};
       last_move_cycle = cycle;
+      follow_peak(result_data, result_last);
+      word_held = 1'b0;
       if (free_running) begin
         if (result_data[63:60] == 4'h2) begin
           free_line_words++;
@@ -122,6 +232,8 @@ module result_checker #(
         moved_time[received] = $realtime;
       end
       received++;
+    end else if (result_valid === 1'b1) begin
+      word_held = 1'b1;
     end
 
     if (hold) begin

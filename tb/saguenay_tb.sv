@@ -565,6 +565,7 @@ module saguenay_tb;
     word[59] = 1'b1;
     word[58] = (beats % 32) != 0;
     word[47:32] = 16'(beats / 32);
+    word[31:16] = 16'h0000;
     word[15:0] = 16'h0000;
     mask = {65{1'b1}};
     u_checker.expect_word(word, mask);
@@ -1206,6 +1207,51 @@ module saguenay_tb;
              pixels, active_endmembers, training_cycles, estimate);
   endtask
 
+  // LINE PEAK CASES
+  // The checker judges the peak of every line word. Each run must also have
+  // met the cases that its scene or traffic was written for.
+  task automatic require_case(input string name, input int count);
+    if (count == 0) begin
+      fail($sformatf("no %s, so the line peak case was not exercised", name));
+    end
+  endtask
+
+  task automatic check_peak_cases();
+    $display("note: line peaks judged in %0d line words", u_checker.peak_checks);
+    $display("note: line peaks: all-negative %0d, tied %0d, one pixel %0d, partial %0d, unscored %0d, no complete pixel %0d, cleared %0d",
+             u_checker.negative_peak_lines, u_checker.tied_peak_lines, u_checker.single_pixel_lines,
+             u_checker.partial_peak_lines, u_checker.unscored_lines, u_checker.empty_lines,
+             u_checker.cleared_lines);
+    $display("note: line peaks: held %0d, after an endmember %0d, core reset in a peaked line %0d, after it %0d",
+             u_checker.held_peak_lines, u_checker.lines_after_member, u_checker.resets_in_peak,
+             u_checker.lines_after_reset_in_peak);
+    require_case("line word", u_checker.peak_checks);
+    case (test_name)
+      "partial": begin
+        require_case("all-negative line peaking past pixel 0", u_checker.negative_peak_lines);
+        require_case("line with two equal highest scores", u_checker.tied_peak_lines);
+        require_case("one-pixel line", u_checker.single_pixel_lines);
+        require_case("partial line peaking past pixel 0", u_checker.partial_peak_lines);
+        require_case("unscored line", u_checker.unscored_lines);
+        require_case("scored line without a complete pixel", u_checker.empty_lines);
+        require_case("line without score words after a peak past pixel 0", u_checker.cleared_lines);
+        require_case("scored line after an endmember block that followed a line", u_checker.lines_after_member);
+      end
+      "resets": begin
+        require_case("core reset in a line peaking past pixel 0", u_checker.resets_in_peak);
+        require_case("line after a core reset in a peaked line", u_checker.lines_after_reset_in_peak);
+      end
+      "stalls": begin
+        require_case("line word with a peak held back by result_ready", u_checker.held_peak_lines);
+      end
+      "k1", "reconfig": begin
+        require_case("scored line after an endmember block that followed a line", u_checker.lines_after_member);
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     if (total_errors() == 0 && errors == 0) begin
@@ -1214,6 +1260,9 @@ module saguenay_tb;
     end
     if (u_checker.received != u_checker.expected_count && total_errors() == 0) begin
       fail($sformatf("%0d result words received, %0d expected", u_checker.received, u_checker.expected_count));
+    end
+    if (total_errors() == 0) begin
+      check_peak_cases();
     end
     if (total_errors() == 0) begin
       if (test_name == "workload") begin

@@ -1,7 +1,7 @@
 # INPUTS
 foreach name {LAYOUT IMAGE REGION TECH_LEF SC_LEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "ECO picture: $name is not set"
+    puts "region picture: $name is not set"
     exit 1
   }
 }
@@ -12,13 +12,15 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(LAYOUT)
 
-# NEW CELLS
-# The line peak's logic and buffers in one colour, its flops in another.
-set logic [select -type Inst -name line_peak_* -highlight 0]
-set flops [select -type Inst -name u_result_packer.peak_* -highlight 2]
-puts "ECO picture: $logic logic cells and buffers, $flops flops marked"
-if {$logic == 0 || $flops == 0} {
-  puts "ECO picture: no new cells found"
+# MARKED CELLS
+# The result packer's flops in one colour, the line peak's flops (peak_score
+# and peak_index) in another. The packer's logic keeps no module name after
+# flat synthesis, so only its flops are marked.
+set packer [select -type Inst -name u_result_packer.* -highlight 0]
+set peak [select -type Inst -name u_result_packer.peak_* -highlight 2]
+puts "region picture: $packer result packer cells and $peak line peak flops marked"
+if {$packer == 0 || $peak == 0} {
+  puts "region picture: no result packer or line peak flops found"
   exit 1
 }
 

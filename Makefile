@@ -560,15 +560,22 @@ grade-paths: $(FLOW_DIR)/final/saguenay.gds
 	  || { tail -5 $(MEASURE_DIR)/grade_paths/grade_paths.log; exit 1; }
 	grep -E "^(grade|class|worst)" $(MEASURE_DIR)/grade_paths/grade_paths.log
 
-# The line peak's flops against the rest of the packer, and its setup paths,
-# on the ECO stage's slow-corner extraction.
+# The line peak's flops against the rest of the packer, and its setup paths:
+# on the placed layout's estimate, and on the ECO stage's slow-corner
+# extraction of the routed layout.
+# $(1) stage, $(2) DEF, $(3) SPEF or placement
+define peak_path
+	mkdir -p $(MEASURE_DIR)/peak_path_$(1)
+	PEAK_DEF=$(2) PEAK_SPEF=$(3) PEAK_LIB_DIR=$(FLOW_LIB_DIR) PEAK_REPORT_DIR=$(MEASURE_DIR)/peak_path_$(1) \
+	  $(LAYOUT_SCRIPT) scripts/peak_path.tcl > $(MEASURE_DIR)/peak_path_$(1)/peak_path.log 2>&1 \
+	  || { tail -5 $(MEASURE_DIR)/peak_path_$(1)/peak_path.log; exit 1; }
+	@echo "== $(1)"
+	@grep -E "^(placement|path|PASS|FAIL)" $(MEASURE_DIR)/peak_path_$(1)/peak_path.log
+endef
+
 peak-path: $(FLOW_DIR)/final/saguenay.gds
-	mkdir -p $(MEASURE_DIR)/peak_path
-	PEAK_DEF=$(FLOW_DIR)/final/saguenay.def PEAK_SPEF=$(FLOW_DIR)/eco/saguenay_slow.spef PEAK_LIB_DIR=$(FLOW_LIB_DIR) \
-	  PEAK_REPORT_DIR=$(MEASURE_DIR)/peak_path \
-	  $(LAYOUT_SCRIPT) scripts/peak_path.tcl > $(MEASURE_DIR)/peak_path/peak_path.log 2>&1 \
-	  || { tail -5 $(MEASURE_DIR)/peak_path/peak_path.log; exit 1; }
-	grep -E "^(placement|path|PASS|FAIL)" $(MEASURE_DIR)/peak_path/peak_path.log
+	$(call peak_path,place,$(FLOW_DIR)/place/saguenay.def,placement)
+	$(call peak_path,route,$(FLOW_DIR)/final/saguenay.def,$(FLOW_DIR)/eco/saguenay_slow.spef)
 
 sram-timing: $(FLOW_DIR)/final/saguenay.gds
 	mkdir -p $(MEASURE_DIR)

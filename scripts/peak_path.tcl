@@ -1,7 +1,8 @@
 # The line peak in a routed layout: where its flops stand against the rest
 # of the result packer, and its setup paths at the slow corner on given
 # parasitics (the queue head's compare into peak_score and peak_index, and
-# peak_index into the result word).
+# peak_index into the result word). PEAK_SPEF = placement times a placed
+# layout on the placement estimate.
 #
 # Settings: PEAK_DEF, PEAK_SPEF, PEAK_LIB_DIR (the flow's SRAM views),
 # PEAK_REPORT_DIR, FLOW_HOME, CORE_PERIOD.
@@ -16,7 +17,7 @@ foreach name {PEAK_DEF PEAK_SPEF PEAK_LIB_DIR PEAK_REPORT_DIR FLOW_HOME CORE_PER
   }
 }
 foreach name {PEAK_DEF PEAK_SPEF} {
-  if {![file exists $::env($name)]} {
+  if {$::env($name) ne "placement" && ![file exists $::env($name)]} {
     fail "no file at $::env($name)"
   }
 }
@@ -40,10 +41,16 @@ foreach macro $macros {
   read_liberty $view
 }
 read_def $::env(PEAK_DEF)
-set ::clock_tree_built 1
+set placed [expr {$::env(PEAK_SPEF) eq "placement"}]
+set ::clock_tree_built [expr {!$placed}]
 read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
-set_propagated_clock [all_clocks]
-read_spef $::env(PEAK_SPEF)
+if {$placed} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(PEAK_SPEF)
+}
 
 # PLACEMENT
 # Bounding box of each group's flops, in um.
@@ -84,7 +91,8 @@ foreach {label pattern} {
   if {$count == 0} {
     fail "no flops match $pattern"
   }
-  puts [format "placement %-20s %4d flops in x %7.1f to %7.1f, y %6.1f to %6.1f um" $label $count {*}$box]
+  lassign $box x0 y0 x1 y1
+  puts [format "placement %-20s %4d flops in x %7.1f to %7.1f, y %6.1f to %6.1f um" $label $count $x0 $x1 $y0 $y1]
 }
 
 # PATHS
@@ -96,8 +104,8 @@ proc worst {label args} {
     fail "no path for $label"
   }
   set path [lindex $paths 0]
-  puts [format "path %-26s slack %7.3f ns from %s to %s" $label [$path slack] \
-          [get_full_name [$path start_pin]] [get_full_name [$path pin]]]
+  puts [format "path %-26s slack %7.3f ns from %s to %s" $label [expr {[$path slack] * 1e9}] \
+          [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
   set file $report_dir/[string map {" " _} $label].rpt
   report_checks {*}$args -path_delay max -format full_clock_expanded -fields {cap slew fanout} -digits 3 > $file
 }

@@ -112,10 +112,118 @@ set electrical_left [electrical_short $electrical_margin]
 # arrivals, SRAM taps counted with their offset, may spread wider, and more than 50 ps is
 # trimmed here.
 source $::env(DESIGN_DIR)/clock_balance.tcl
+
+# LEAVES
+# The register skew is set by its extremes, which sit on single leaves. Once the taps are
+# trimmed, the leaf buffer of the latest register is sized up or that of the earliest
+# down, one leaf a step, while the spread over every clk register narrows and is still
+# over the aim. A size that slows any of the leaf's sinks past 0.12 ns of slew is not
+# taken.
+set ::clock_leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc register_extremes {} {
+  set early_pin ""
+  set late_pin ""
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    if {[tap_of [sta::sta_to_db_pin $pin]] eq ""} {
+      continue
+    }
+    if {$early_pin eq "" || $arrival < $early} {
+      set early_pin $pin
+      set early $arrival
+    }
+    if {$late_pin eq "" || $arrival > $late} {
+      set late_pin $pin
+      set late $arrival
+    }
+  }
+  return [list $early_pin $early $late_pin $late]
+}
+
+proc register_skew {} {
+  lassign [register_extremes] early_pin early late_pin late
+  return [expr {$late - $early}]
+}
+
+proc leaf_buffer {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[lsearch $::clock_leaf_sizes [[$inst getMaster] getName]] >= 0} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+proc leaf_slew {leaf} {
+  set worst 0.0
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max_rise])}]
+    }
+  }
+  return $worst
+}
+
+proc trim_leaves {aim {most 8}} {
+  set steps 0
+  lassign [register_extremes] early_pin early late_pin late
+  while {$late - $early > $aim && $steps < $most} {
+    set best [expr {$late - $early - 0.001}]
+    set choice {}
+    foreach pin [list $late_pin $early_pin] direction {up down} {
+      set leaf [leaf_buffer $pin]
+      if {$leaf eq ""} {
+        continue
+      }
+      set current [[$leaf getMaster] getName]
+      set at [lsearch $::clock_leaf_sizes $current]
+      if {$direction eq "up"} {
+        set candidates [lrange $::clock_leaf_sizes [expr {$at + 1}] end]
+      } else {
+        set candidates [lreverse [lrange $::clock_leaf_sizes 0 [expr {$at - 1}]]]
+      }
+      foreach master $candidates {
+        $leaf swapMaster [[ord::get_db] findMaster $master]
+        set skew [register_skew]
+        if {$skew < $best && [leaf_slew $leaf] <= 0.12} {
+          set best $skew
+          set choice [list $leaf $master]
+        }
+      }
+      $leaf swapMaster [[ord::get_db] findMaster $current]
+    }
+    if {![llength $choice]} {
+      break
+    }
+    lassign $choice leaf master
+    $leaf swapMaster [[ord::get_db] findMaster $master]
+    incr steps
+    lassign [register_extremes] early_pin early late_pin late
+  }
+  return [list [expr {$late - $early}] $steps]
+}
+
 set block [ord::get_db_block]
 set tap_means [dict values [tap_errors 0.0]]
 set tap_spread [expr {[tcl::mathfunc::max {*}$tap_means] - [tcl::mathfunc::min {*}$tap_means]}]
-set clock_left [expr {$tap_spread > 0.05}]
+
+# The register skew target is 150 ps on sign-off's parasitics, which read 8 to 11 ps more
+# skew than this extraction on release 1.4's layouts, so the leaves are trimmed to 130 ps.
+set register_skew_aim 0.13
+set skew_start [register_skew]
+set clock_left [expr {$tap_spread > 0.05 || $skew_start > $register_skew_aim}]
 
 set report [open $::env(ECO_REPORT) w]
 puts $report "ECO on [file normalize $::env(ECO_INPUT)]"
@@ -124,6 +232,7 @@ puts $report "margins: setup $setup_margin ns, hold $hold_margin ns, SRAM inputs
 puts $report ""
 
 puts $report [format "clock tap means spread over %.3f ns" $tap_spread]
+puts $report [format "register skew on clk %.3f ns, aim %.3f ns" $skew_start $register_skew_aim]
 if {!$setup_left && !$hold_left && !$electrical_left && !$clock_left} {
   puts $report "nothing left: no setup, hold, slew or capacitance miss, so the database is passed on unchanged"
   puts $report ""
@@ -162,8 +271,8 @@ proc snapshot {} {
   return [list $cells $nets]
 }
 # Up to six rounds, each on newly extracted wires, while the clock taps' arrivals spread
-# over 50 ps or a setup, hold, slew or capacitance miss is left. The clock taps get cell
-# sizes in the odd rounds. In the second and fourth, every tap still more than 40 ps from
+# over 50 ps, the register skew is over its aim or a setup, hold, slew or capacitance miss
+# is left. The clock taps, and then the leaves, get cell sizes in the odd rounds. In the second and fourth, every tap still more than 40 ps from
 # its aim has its delay cells built again. A size change keeps every net and its extracted wiring, so it is timed
 # exactly. A full balance here, which adds and removes delay cells on wires not yet
 # extracted, left the taps spread wider than it found them.
@@ -185,6 +294,8 @@ for {set round 1} {$round <= 6} {incr round} {
       set clock_aim [extracted_aim $block]
       lassign [trim_taps $block $clock_aim 0.015] clock_aim steps
       puts $report [format "round %d clock taps: aim %.3f ns, %d taps resized" $round $clock_aim $steps]
+      lassign [trim_leaves $register_skew_aim] skew steps
+      puts $report [format "round %d clock leaves: register skew %.3f ns, %d leaves resized" $round $skew $steps]
     } elseif {$round == 2 || $round == 4} {
       set far_taps {}
       dict for {name error} [tap_errors $clock_aim] {
@@ -198,6 +309,8 @@ for {set round 1} {$round <= 6} {incr round} {
     } else {
       lassign [trim_taps $block $clock_aim 0.015] clock_aim steps
       puts $report [format "round %d clock taps: aim %.3f ns, %d taps resized" $round $clock_aim $steps]
+      lassign [trim_leaves $register_skew_aim] skew steps
+      puts $report [format "round %d clock leaves: register skew %.3f ns, %d leaves resized" $round $skew $steps]
     }
   }
   if {$setup_left} {
@@ -285,8 +398,10 @@ for {set round 1} {$round <= 6} {incr round} {
   lappend rerouted {*}$round_rerouted
   set tap_means [dict values [tap_errors 0.0]]
   set tap_spread [expr {[tcl::mathfunc::max {*}$tap_means] - [tcl::mathfunc::min {*}$tap_means]}]
-  puts $report [format "round %d: %d nets rerouted, clock tap means spread over %.3f ns" $round [llength $round_rerouted] $tap_spread]
-  set clock_left [expr {$tap_spread > 0.05}]
+  set skew [register_skew]
+  puts $report [format "round %d: %d nets rerouted, clock tap means spread over %.3f ns, register skew %.3f ns" \
+                  $round [llength $round_rerouted] $tap_spread $skew]
+  set clock_left [expr {$tap_spread > 0.05 || $skew > $register_skew_aim}]
   set setup_left 0
   set hold_left 0
   foreach corner [sta::scenes] {

@@ -4,37 +4,37 @@ saguenay,bench_cycles_per_pixel,544
 saguenay,bench_training_cycles,92661
 saguenay,bench_workload_end_ns,1.15276e+06
 saguenay,bench_workload_start_ns,915471
-saguenay,cell_area_um2,686271
+saguenay,cell_area_um2,690731
 saguenay,core_area_um2,2.47807e+06
 saguenay,die_area_um2,2.56871e+06
 saguenay,excepted_endpoints,216
 saguenay,exceptions,16
-saguenay,hold_slack_ns,0.062528
+saguenay,hold_slack_ns,0.070298
 saguenay,max_delays_ns,7.27
 saguenay,period_ns,7.27
-saguenay,power_mw,93.7955
-saguenay,setup_slack_ns,0.552748
-saguenay,synth_cells,35592
-saguenay,timed_endpoints,24255
-saguenay,wire_length_um,3.18908e+06
+saguenay,power_mw,94.0628
+saguenay,setup_slack_ns,0.35892
+saguenay,synth_cells,35893
+saguenay,timed_endpoints,24493
+saguenay,wire_length_um,3.18412e+06
 saguenay_160,bench_cycles,161933
 saguenay_160,bench_cycles_per_pixel,544
 saguenay_160,bench_training_cycles,92687
 saguenay_160,bench_workload_end_ns,993128
 saguenay_160,bench_workload_start_ns,789128
-saguenay_160,cell_area_um2,686660
+saguenay_160,cell_area_um2,693591
 saguenay_160,core_area_um2,2.47807e+06
 saguenay_160,die_area_um2,2.56871e+06
 saguenay_160,excepted_endpoints,216
 saguenay_160,exceptions,16
-saguenay_160,hold_slack_ns,0.062071
+saguenay_160,hold_slack_ns,0.088328
 saguenay_160,max_delays_ns,6.25
 saguenay_160,period_ns,6.25
-saguenay_160,power_mw,109.399
-saguenay_160,setup_slack_ns,0.163086
-saguenay_160,synth_cells,35593
-saguenay_160,timed_endpoints,24251
-saguenay_160,wire_length_um,3.10475e+06
+saguenay_160,power_mw,109.631
+saguenay_160,setup_slack_ns,0.208709
+saguenay_160,synth_cells,35915
+saguenay_160,timed_endpoints,24489
+saguenay_160,wire_length_um,3.12833e+06
 saguenay_160_eco,bench_cycles,161933
 saguenay_160_eco,bench_cycles_per_pixel,544
 saguenay_160_eco,bench_training_cycles,92687

@@ -13,26 +13,22 @@ note, and positions inside the block in the *Floorplan* note.
 Releases
 --------
 
-A chip gets release 1.3 of its grade. Release 1.3 is release 1.2's routed
-layout with one functional ECO, the line peak: the line word's bits 31:16
-give the pixel index of the line's highest score, where release 1.2 and
-earlier send 0 (*Saguenay-OSP interface*, section "Result stream"). Its
-ports, pins, outline, placement of every release 1.2 cell and clock tree are
-release 1.2's, and it adds cells only in the result packer's region. A chip
-that already holds release 1.2 can keep it only if its compressor ignores
-bits 31:16 of the line word.
-
-Release 1.2's layouts still rebuild from the same commit's RTL and scripts,
-byte for byte (``make signoff-frozen`` and ``make views-frozen``); release
-1.0 and 1.1 rebuild from their release commits, named in the README.
+A chip gets release 1.4 of its grade. Its function at the ports is release
+1.3's: the line word's bits 31:16 give the pixel index of the line's highest
+score, where release 1.2 and earlier send 0 (*Saguenay-OSP interface*,
+section "Result stream"). Release 1.3 added that field by an ECO on release
+1.2's routed layout; release 1.4 holds it in the RTL, and each grade is laid
+out again by the normal flow. Ports, pins and outline are unchanged, but
+placement, clock tree and timing are new, so a chip that holds release 1.3
+takes release 1.4's views whole. Release 1.3 and earlier rebuild from their
+release commits, named in the README.
 
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.3 of each grade, into
-``build/views_eco/`` (137.5 MHz) and ``build/views_160_eco/`` (160 MHz), from
-the final database of the grade's ECO layout; ``make views-frozen`` writes
-release 1.2's into ``build/views/`` and ``build/views_160/``. The views
+``make views`` writes the hand-off views of each grade, into
+``build/views/`` (137.5 MHz) and ``build/views_160/`` (160 MHz), from the
+final database of the grade's layout. The views
 handed to the chip are those of the release run, and the figures of the
 views in these notes come from it. Each paragraph with figures names the run
 that they come from.
@@ -91,16 +87,14 @@ read, and the 160 MHz grade's read the same::
    PASS supply pins on TopMetal1: VDD 36, VSS 32 straps
    PASS obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, none on TopMetal2, no pin covered
 
-Release 1.3's views of both grades, written by ``make views`` on the build
-of the whole sign-off run of release 1.3 (a clean checkout of 4450ae6, with
-the scripts of d8be772), passed the same checks with the same abstract
-figures, and the timing models matched the block within 2.6 ps at
-137.5 MHz and 1.1 ps at 160 MHz.
+Release 1.4's views of both grades, written by ``make views`` on the build
+of the whole sign-off run of release 1.4 (a clean checkout of b5080cd, with
+the scripts of 1c0a295), passed the same checks with the same abstract
+figures, and the timing models matched the block within 3.0 ps at
+137.5 MHz and 3.2 ps at 160 MHz.
 
 The 36 ``VDD`` shapes are the 31 straps and five pieces of one short strap
-(*Floorplan*, section "Power grid"). The timing models matched the block
-within 2.6 ps on every arc at both corners at 137.5 MHz, and within 1.1 ps
-at 160 MHz.
+(*Floorplan*, section "Power grid").
 
 Placement and pins
 ------------------
@@ -152,9 +146,11 @@ thus uses 0.22% of the 3% limit per rail, and the chip's grid down to the
 feed points may use the other 2.78%. The 160 MHz grade's whole sign-off on
 399a50f read 109.4 mW at 160 MHz, the same energy a cycle, and a worst drop
 of 1.2 mV (0.10%), with an average drop of 0.37 mV against 0.32 mV at
-137.5 MHz. Release 1.3's whole sign-off run (4450ae6) read 94.1 mW and a
-worst drop of 0.22% at 137.5 MHz, and 109.8 mW and 0.10% at 160 MHz: the
-line peak adds 0.3 and 0.4 mW. The feed points that this pitch gives are counted in the *Floorplan*
+137.5 MHz. Release 1.4's whole sign-off run (b5080cd) read 94.1 mW and a
+worst drop of 0.26% at 137.5 MHz, and 109.6 mW and 0.10% at 160 MHz. The
+137.5 MHz worst point lies in a 40 um gap between two placement blockages
+west of the even reflector macro, whose VDD rails reach the grid through a
+short TopMetal1 piece, and only where placement puts logic there. The feed points that this pitch gives are counted in the *Floorplan*
 note (section "Feed points"). A sparser feed raises the block's share.
 
 Clocks
@@ -172,33 +168,26 @@ that their inputs meet the macros' hold time without delay cells. The clock
 report measures every register and SRAM clock pin with the late derate, at
 each corner. The 160 MHz grade clocks the SRAMs further ahead, through a
 stage of four buffers on the registers' side of the trunk, so its registers
-see about 0.28 ns more insertion delay. In the whole sign-off runs on
-d86358b (137.5 MHz) and on 399a50f (160 MHz), on sign-off's parasitics, the
-report read at the slow corner (times in ns):
+see about 0.4 ns more insertion delay. In the whole sign-off run of
+release 1.4 (b5080cd), on sign-off's parasitics, the report read at the
+slow corner (times in ns):
 
 ========= ================================ ======== ======== ======== ======== ========
 Grade     Clock pins                       Sinks    Min      Mean     Max      Skew
 ========= ================================ ======== ======== ======== ======== ========
-137.5 MHz ``clk``, registers               5,077    2.487    2.561    2.617    0.130
-137.5 MHz ``clk``, SRAMs                   8        1.645    1.667    1.681    0.036
-137.5 MHz ``ring_clk``                     86       0.378    0.381    0.385    0.007
-160 MHz   ``clk``, registers               5,077    2.769    2.838    2.898    0.129
-160 MHz   ``clk``, SRAMs                   8        1.543    1.577    1.602    0.059
-160 MHz   ``ring_clk``                     86       0.380    0.385    0.389    0.008
+137.5 MHz ``clk``, registers               5,125    2.427    2.482    2.553    0.126
+137.5 MHz ``clk``, SRAMs                   8        1.570    1.591    1.624    0.053
+137.5 MHz ``ring_clk``                     86       0.368    0.370    0.373    0.005
+160 MHz   ``clk``, registers               5,125    2.831    2.896    2.954    0.122
+160 MHz   ``clk``, SRAMs                   8        1.598    1.619    1.633    0.035
+160 MHz   ``ring_clk``                     86       0.374    0.377    0.382    0.009
 ========= ================================ ======== ======== ======== ======== ========
 
-Release 1.3 adds 48 register clock pins on existing leaves, and its whole
-sign-off run (4450ae6) read at the slow corner 5,125 ``clk`` registers at
-2.487 / 2.564 / 2.619 ns (min / mean / max), skew 0.132 ns, at 137.5 MHz,
-and 2.769 / 2.840 / 2.898 ns, skew 0.129 ns, at 160 MHz; the SRAM and
-``ring_clk`` figures and every offset stayed within 3 ps of release 1.2's
-and within the windows.
-
-The SRAMs' offset from the register mean was 0.881 to 0.917 ns at the slow
-corner, 0.558 to 0.611 ns at the typical corner and 0.375 to 0.431 ns at the
-fast corner at 137.5 MHz, and 1.236 to 1.295, 0.752 to 0.815 and 0.501 to
-0.555 ns at 160 MHz, each within its grade's window. The worst slew at a
-sink was 118 ps and 114 ps. Every figure is within the grade's clock tree
+The SRAMs' offset from the register mean was 0.859 to 0.912 ns at the slow
+corner, 0.531 to 0.593 ns at the typical corner and 0.356 to 0.421 ns at the
+fast corner at 137.5 MHz, and 1.263 to 1.298, 0.762 to 0.821 and 0.501 to
+0.559 ns at 160 MHz, each within its grade's window. The worst slew at a
+sink was 112 ps and 109 ps. Every figure is within the grade's clock tree
 targets (specification, sections "Floorplan and clocking" and "Speed
 grades").
 
@@ -250,30 +239,21 @@ one. Every input is driven by an ``sg13g2_buf_4`` and every
 output loaded with 20 fF, and every output comes from a register.
 
 The SRAM clock pins and the clock gates take no part in the mean. On the
-builds of the whole sign-off runs on d86358b (137.5 MHz, whose layout the
-137.5 MHz grade of release 1.2 keeps) and on 399a50f (160 MHz) the mean
-arrivals on the views' own SPEF were:
+build of release 1.4's whole sign-off run (b5080cd) the mean arrivals on
+the views' own SPEF were:
 
 ========= ============ ========== ============================ ============================
 Grade     Clock        Registers  Slow corner (ns)             Fast corner (ns)
 ========= ============ ========== ============================ ============================
-137.5 MHz ``clk``      5,077      2.358 (2.240 early, 2.476    0.962 (0.914 early, 1.010
+137.5 MHz ``clk``      5,125      2.299 (2.184 early, 2.414    0.938 (0.891 early, 0.984
                                   late)                        late)
-137.5 MHz ``ring_clk`` 86         0.354 (0.337 early, 0.372    0.148 (0.141 early, 0.156
+137.5 MHz ``ring_clk`` 86         0.343 (0.326 early, 0.360    0.143 (0.136 early, 0.151
                                   late)                        late)
-160 MHz   ``clk``      5,077      2.681 (2.547 early, 2.815    1.093 (1.038 early, 1.148
+160 MHz   ``clk``      5,125      2.730 (2.593 early, 2.866    1.114 (1.058 early, 1.169
                                   late)                        late)
-160 MHz   ``ring_clk`` 86         0.356 (0.338 early, 0.373    0.148 (0.140 early, 0.155
+160 MHz   ``ring_clk`` 86         0.349 (0.332 early, 0.366    0.146 (0.138 early, 0.153
                                   late)                        late)
 ========= ============ ========== ============================ ============================
-
-On the build of release 1.3's whole sign-off run (4450ae6) the ``clk``
-means moved by at most 3 ps: 2.361 ns slow (2.243 early, 2.479 late) and
-0.963 ns fast (0.914 early, 1.011 late) at 137.5 MHz, and 2.683 ns slow
-(2.549 early, 2.817 late) and 1.094 ns fast (1.039 early, 1.148 late) at
-160 MHz. The ``ring_clk`` means are release 1.2's. Release 1.3's hand-off
-SDC therefore differs from the numbers below by the same few picoseconds;
-the tables give release 1.2's.
 
 Functional mode, with ``clk`` at 7.27 ns or 6.25 ns and ``ring_clk`` at
 20 ns. The budgets are the same in both grades; the hand-off numbers follow
@@ -284,18 +264,18 @@ Ports                                            Clock        Dir   Budget Budge
                                                                     max    min    137.5 MHz         160 MHz
                                                                                   max / min         max / min
 ================================================ ============ ===== ====== ====== ================= =================
-``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    2.9    0.0    5.376 / 0.914     5.715 / 1.038
+``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    2.9    0.0    5.314 / 0.891     5.766 / 1.058
 ``replay_ack``
-``pixel_ready``, ``replay_req``                  ``clk``      out   3.3    0.0    1.060 / -1.010    0.753 / -1.148
-``result_ready``                                 ``clk``      in    3.3    0.0    5.776 / 0.914     6.115 / 1.038
-``result_data``, ``result_valid``,               ``clk``      out   3.3    0.0    1.060 / -1.010    0.753 / -1.148
+``pixel_ready``, ``replay_req``                  ``clk``      out   3.3    0.0    1.116 / -0.984    0.707 / -1.169
+``result_ready``                                 ``clk``      in    3.3    0.0    5.714 / 0.891     6.166 / 1.058
+``result_data``, ``result_valid``,               ``clk``      out   3.3    0.0    1.116 / -0.984    0.707 / -1.169
 ``result_last``
-``scan_en``, ``test_mode``, ``scan_in[7:0]``     ``clk``      in    3.3    0.0    5.776 / 0.914     6.115 / 1.038
-``scan_out[7:0]``                                ``clk``      out   3.3    0.0    1.060 / -1.010    0.753 / -1.148
-``ring_in_data``, ``ring_in_valid``              ``ring_clk`` in    9.0    0.0    9.372 / 0.141     9.373 / 0.140
-``ring_out_data``, ``ring_out_valid``            ``ring_clk`` out   9.0    0.0    8.663 / -0.156    8.662 / -0.155
-``scan_in[8]``                                   ``ring_clk`` in    3.3    0.0    3.672 / 0.141     3.673 / 0.140
-``scan_out[8]``                                  ``ring_clk`` out   3.3    0.0    2.963 / -0.156    2.962 / -0.155
+``scan_en``, ``test_mode``, ``scan_in[7:0]``     ``clk``      in    3.3    0.0    5.714 / 0.891     6.166 / 1.058
+``scan_out[7:0]``                                ``clk``      out   3.3    0.0    1.116 / -0.984    0.707 / -1.169
+``ring_in_data``, ``ring_in_valid``              ``ring_clk`` in    9.0    0.0    9.360 / 0.136     9.366 / 0.138
+``ring_out_data``, ``ring_out_valid``            ``ring_clk`` out   9.0    0.0    8.674 / -0.151    8.668 / -0.153
+``scan_in[8]``                                   ``ring_clk`` in    3.3    0.0    3.660 / 0.136     3.666 / 0.138
+``scan_out[8]``                                  ``ring_clk`` out   3.3    0.0    2.974 / -0.151    2.968 / -0.153
 ================================================ ============ ===== ====== ====== ================= =================
 
 In functional mode ``scan_en`` and ``test_mode`` are held low, so their
@@ -314,15 +294,15 @@ Ports                                            Clock        Dir   Budget Budge
                                                                     max    min    137.5 MHz         160 MHz
                                                                                   max / min         max / min
 ================================================ ============ ===== ====== ====== ================= =================
-``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    10.0   0.0    12.476 / 0.914    12.815 / 1.038
+``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    10.0   0.0    12.414 / 0.891    12.866 / 1.058
 ``replay_ack``, ``result_ready``, ``scan_en``,
 ``test_mode``, ``scan_in[7:0]``
-``pixel_ready``, ``replay_req``,                 ``clk``      out   10.0   0.0    7.760 / -1.010    7.453 / -1.148
+``pixel_ready``, ``replay_req``,                 ``clk``      out   10.0   0.0    7.816 / -0.984    7.407 / -1.169
 ``result_data``, ``result_valid``,
 ``result_last``, ``scan_out[7:0]``
-``ring_in_data``, ``ring_in_valid``,             ``ring_clk`` in    10.0   0.0    10.372 / 0.141    10.373 / 0.140
+``ring_in_data``, ``ring_in_valid``,             ``ring_clk`` in    10.0   0.0    10.360 / 0.136    10.366 / 0.138
 ``scan_in[8]``
-``ring_out_data``, ``ring_out_valid``,           ``ring_clk`` out   10.0   0.0    9.663 / -0.156    9.662 / -0.155
+``ring_out_data``, ``ring_out_valid``,           ``ring_clk`` out   10.0   0.0    9.674 / -0.151    9.668 / -0.153
 ``scan_out[8]``
 ================================================ ============ ===== ====== ====== ================= =================
 
@@ -334,29 +314,31 @@ placement, so their order and lengths change with each layout. The
 hand-off netlist holds the chains as built, and the build also lists
 every flop of each chain in order (``scan/chains.txt`` in the flow's
 folder). Each chain shifts on its own clock at 25 MHz, and no chain crosses
-between the clocks. On the layout run on e8989d6:
+between the clocks. On the layouts of release 1.4 (b5080cd), the same in
+both grades:
 
 ===== ============ ================ ================= ======
 Chain Clock        Input            Output            Flops
 ===== ============ ================ ================= ======
-0     ``clk``      ``scan_in[0]``   ``scan_out[0]``   635
-1     ``clk``      ``scan_in[1]``   ``scan_out[1]``   635
-2     ``clk``      ``scan_in[2]``   ``scan_out[2]``   634
-3     ``clk``      ``scan_in[3]``   ``scan_out[3]``   635
-4     ``clk``      ``scan_in[4]``   ``scan_out[4]``   635
-5     ``clk``      ``scan_in[5]``   ``scan_out[5]``   634
-6     ``clk``      ``scan_in[6]``   ``scan_out[6]``   635
-7     ``clk``      ``scan_in[7]``   ``scan_out[7]``   634
+0     ``clk``      ``scan_in[0]``   ``scan_out[0]``   641
+1     ``clk``      ``scan_in[1]``   ``scan_out[1]``   641
+2     ``clk``      ``scan_in[2]``   ``scan_out[2]``   640
+3     ``clk``      ``scan_in[3]``   ``scan_out[3]``   641
+4     ``clk``      ``scan_in[4]``   ``scan_out[4]``   641
+5     ``clk``      ``scan_in[5]``   ``scan_out[5]``   640
+6     ``clk``      ``scan_in[6]``   ``scan_out[6]``   641
+7     ``clk``      ``scan_in[7]``   ``scan_out[7]``   640
 8     ``ring_clk`` ``scan_in[8]``   ``scan_out[8]``   86
 ===== ============ ================ ================= ======
 
-The 5,163 flops need 635 shift cycles to load, 25.4 us at 25 MHz.
+The 5,211 flops need 641 shift cycles to load, 25.6 us at 25 MHz.
 
 ``scan_en`` enters the root of its own buffer tree, which reaches every scan
-flop and clock gate (5,194 pins), and loads its pin with 71 fF in the
-137.5 MHz grade's slow timing model and 13 fF in the 160 MHz grade's. Both
-trees start at an ``sg13g2_inv_4``; we did not look into where the
-difference lies. The block times it in shift mode's terms, against each shift
+flop and clock gate, and loads its pin with 12.6 fF in the 137.5 MHz
+grade's slow timing model and 12.3 fF in the 160 MHz grade's. The root is
+an ``sg13g2_inv_4`` beside the pin in both layouts of release 1.4. In
+release 1.2 and 1.3 the 137.5 MHz grade's root stood 529 um into the die,
+and its pin saw 71 fF. The block times it in shift mode's terms, against each shift
 clock whose scan flops it reaches (``clk`` for chains 0 to 7, ``ring_clk``
 for chain 8): it may change up to 10 ns after an edge of either 40 ns shift
 clock, and it reaches every pin before the next edge. It is not timed

@@ -1031,3 +1031,10 @@ dropped.
      - 24
      - two trainings with different K, refused applies, a segment error, a
        new target with a negative threshold, a threshold alone
+
+One scene stands outside the testbench's runs, in ``tests/peak_cases/``,
+because it is far longer than they may be. ``peak_high`` (4 bands, K = 1)
+sends one line of 63,489 pixels whose highest score is its last, so the
+line word's peak index is 63,488 (0xF800) with bits 11 to 15 set. It fills
+63,492 of the bench's 65,536 beats and runs about a million cycles. The line
+peak's own mutant check runs it from ``make signoff``.

@@ -46,6 +46,10 @@ whole sign-off, 160 MHz   399a50f sign-off  +0.163          0     +0.062    0   
                                                                   own
 1.3 ECO, 137.5 MHz        4450ae6 sign-off  +0.505          0     +0.063    --       0   694,053
 1.3 ECO, 160 MHz          4450ae6 sign-off  +0.143          0     +0.062    --       0   694,630
+1.4, first, 137.5 MHz     5c16e93 sign-off  +0.359          0     +0.070    0        0   690,713
+1.4, first, 160 MHz       5c16e93 sign-off  +0.208          0     +0.088    1, free  0   693,678
+1.4, 137.5 MHz            b5080cd sign-off  +0.359          0     +0.070    0        0   690,731
+1.4, 160 MHz              b5080cd sign-off  +0.209          0     +0.088    1, free  0   693,591
 ========================= ======= ========= =============== ===== ========= ======== === =================
 
 Records:
@@ -80,6 +84,12 @@ Records:
   databases: the patch and its own mutants, the ECO stage's figures, the
   attempts, the whole sign-off of both ECO layouts and their release bars,
   with a before-and-after table.
+* ``release_1_4.rst``: the line peak folded into the RTL: the fold's
+  comparison, the long peak scene and the line peak's mutants, both grades
+  laid out from the RTL, the packer's region and compare path, the causes
+  of release 1.3's open items, the leaf trim that the first sign-off's
+  clock report called for, the whole sign-off and release bars of both
+  grades, with a before-and-after table.
 
 Overflow is the global router's count of overflowing tracks; "free" marks
 edges over the adjusted capacity that still had free tracks. "own" marks

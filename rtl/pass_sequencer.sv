@@ -94,6 +94,7 @@ module pass_sequencer
   output logic                 target_enable,
   output logic                 target_write,
   output logic [5:0]           target_address,
+  output logic                 target_write_upper,    // upper pair of bands, at two lanes
 
   // LANE CONTROL, READ-DATA STAGE
   output logic                 lane_clock_enable,
@@ -108,6 +109,7 @@ module pass_sequencer
   output logic [1:0]           lane_dot_kind,
   output logic [LANES-1:0]     lane_dot_keep,
   output logic                 lane_s_context,
+  output logic                 lane_held_pair,        // upper pair from the hold registers, at two lanes
 
   // ACCUMULATOR CONTROL, LANE-ROWS STAGE
   output logic                 word_first,
@@ -119,6 +121,7 @@ module pass_sequencer
 
   localparam int LANE_SHIFT   = $clog2(LANES);
   localparam int WORD_BITS    = $clog2(MAX_WORDS * WORD_BANDS / LANES);
+  localparam int PAIR_SHIFT   = $clog2(WORD_BANDS / LANES);   // pass words in a memory word, as a shift
   localparam int COUNT_BITS   = WORD_BITS + 1;
   localparam int DRAIN_CYCLES = RESULT_STAGE + 1;
   localparam int SETTLE_CYCLES = 4;
@@ -341,6 +344,14 @@ module pass_sequencer
   assign word_is_last = present && (COUNT_BITS'(word) == vector_words - 1'b1);
   assign raw_slot = pass_phase ? job_slot_b : job_slot_a;
 
+  // At two lanes a pass word is a pair of bands. The reflector, raw and
+  // target macros keep four bands a word, and are read on even words alone.
+  logic [4:0] memory_word;
+  logic       memory_read;
+
+  assign memory_word = 5'(word >> PAIR_SHIFT);
+  assign memory_read = PAIR_SHIFT == 0 || !word[0];
+
   always_comb begin
     residual_slot = {3'd0, pass_phase};
     source = SOURCE_RESIDUAL;
@@ -415,12 +426,13 @@ module pass_sequencer
   logic [7:0] dot_address;
 
   assign residual_read = word_valid && source == SOURCE_RESIDUAL;
-  assign residual_read_address = {residual_slot, word[4:1]};
-  assign pass_raw_read = word_valid && source == SOURCE_SAMPLE && !sample_from_target;
-  assign pass_target_read = word_valid && (source == SOURCE_TARGET || (source == SOURCE_SAMPLE && sample_from_target) || dot_kind == KIND_SCORE);
-  assign pass_target_address = {source != SOURCE_SAMPLE, word[4:0]};
-  assign update_read = word_valid && update_enable;
-  assign dot_read = word_valid && dot_kind == KIND_REFLECT;
+  // A vector slot takes 16 addresses of each bank at four lanes and 32 at two.
+  assign residual_read_address = 8'({residual_slot, word[WORD_BITS-1:1]});
+  assign pass_raw_read = word_valid && memory_read && source == SOURCE_SAMPLE && !sample_from_target;
+  assign pass_target_read = word_valid && memory_read && (source == SOURCE_TARGET || (source == SOURCE_SAMPLE && sample_from_target) || dot_kind == KIND_SCORE);
+  assign pass_target_address = {source != SOURCE_SAMPLE, memory_word};
+  assign update_read = word_valid && memory_read && update_enable;
+  assign dot_read = word_valid && memory_read && dot_kind == KIND_REFLECT;
 
   // Reflector r lives in the macro of its parity, in slot (r - 1) / 2.
   logic [2:0] update_slot;
@@ -428,8 +440,8 @@ module pass_sequencer
 
   assign update_slot = 3'((update_reflector - 5'd1) >> 1);
   assign dot_slot = 3'((dot_reflector - 5'd1) >> 1);
-  assign update_address = {update_slot, word[4:0]};
-  assign dot_address = {dot_slot, word[4:0]};
+  assign update_address = {update_slot, memory_word};
+  assign dot_address = {dot_slot, memory_word};
 
   // CONTROL PIPELINE
   typedef struct packed {
@@ -520,6 +532,7 @@ module pass_sequencer
   assign lane_dot_kind = stages[READ_DATA_STAGE].dot_kind;
   assign lane_dot_keep = stages[READ_DATA_STAGE].keep;
   assign lane_s_context = stages[READ_DATA_STAGE].phase;
+  assign lane_held_pair = PAIR_SHIFT != 0 && stages[READ_DATA_STAGE].word[0];
 
   assign word_first = stages[LANE_ROWS_STAGE].first;
   assign word_last = stages[LANE_ROWS_STAGE].last;
@@ -536,9 +549,10 @@ module pass_sequencer
 
   assign residual_store = stages[WRITE_ISSUE_STAGE].valid && stages[WRITE_ISSUE_STAGE].write_residual;
   assign store_bank = stages[WRITE_ISSUE_STAGE].word[0];
-  assign residual_store_address = {stages[WRITE_ISSUE_STAGE].residual_slot, stages[WRITE_ISSUE_STAGE].word[4:1]};
+  assign residual_store_address = 8'({stages[WRITE_ISSUE_STAGE].residual_slot, stages[WRITE_ISSUE_STAGE].word[WORD_BITS-1:1]});
   assign target_store = stages[WRITE_ISSUE_STAGE].valid && stages[WRITE_ISSUE_STAGE].write_target;
-  assign target_store_address = {1'b1, stages[WRITE_ISSUE_STAGE].word[4:0]};
+  assign target_store_address = {1'b1, 5'(stages[WRITE_ISSUE_STAGE].word >> PAIR_SHIFT)};
+  assign target_write_upper = PAIR_SHIFT != 0 && stages[WRITE_ISSUE_STAGE].word[0];
 
   // GENERATOR VECTOR READS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -554,6 +568,8 @@ module pass_sequencer
   assign vec_valid = vector_pipe[2];
 
   // RESIDUAL MACROS
+  // The generator reads four bands a word: one bank at four lanes, and both
+  // banks at one address at two.
   for (genvar bank = 0; bank < 2; bank++) begin : g_residual
     logic reads;
     logic writes;
@@ -561,7 +577,7 @@ module pass_sequencer
 
     assign reads = residual_read && word[0] == bank[0];
     assign writes = residual_store && store_bank == bank[0];
-    assign vector_reads = vec_read && vec_addr[0] == bank[0];
+    assign vector_reads = vec_read && (PAIR_SHIFT != 0 || vec_addr[0] == bank[0]);
     assign residual_enable[bank] = reads || writes || vector_reads;
     assign residual_write[bank] = writes;
 
@@ -571,7 +587,7 @@ module pass_sequencer
       end else if (reads) begin
         residual_address[bank] = residual_read_address;
       end else begin
-        residual_address[bank] = {4'd0, vec_addr[4:1]};
+        residual_address[bank] = 8'(vec_addr >> (1 - PAIR_SHIFT));
       end
     end
 
@@ -653,7 +669,7 @@ module pass_sequencer
 
   assign export_read = state == STATE_EXPORT && export_state == EXPORT_READ;
   assign raw_read = pass_raw_read || export_read;
-  assign raw_read_addr = export_read ? {best_slot, export_word} : {raw_slot, word[4:0]};
+  assign raw_read_addr = export_read ? {best_slot, export_word} : {raw_slot, memory_word};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -695,7 +711,7 @@ module pass_sequencer
           if (export_pipe[2]) begin
             spectrum_valid <= 1'b1;
             spectrum_data <= raw_read_data;
-            spectrum_last <= COUNT_BITS'(export_word) == vector_words - 1'b1;
+            spectrum_last <= COUNT_BITS'(export_word) == (vector_words >> PAIR_SHIFT) - 1'b1;
             export_state <= EXPORT_SEND;
           end
         end

@@ -2,7 +2,11 @@
 module saguenay
   import saguenay_pkg::*;
 #(
+`ifdef SAGUENAY_LANES
+  parameter int LANES = `SAGUENAY_LANES
+`else
   parameter int LANES = 4
+`endif
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,
@@ -330,6 +334,9 @@ module saguenay
   logic                       target_enable;
   logic                       target_write;
   logic [5:0]                 target_address;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                       target_write_upper;   // two lanes alone
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                       lane_clock_enable;
   logic [1:0]                 lane_source;
   logic                       lane_sample_from_target;
@@ -342,6 +349,9 @@ module saguenay
   logic [1:0]                 lane_dot_kind;
   logic [LANES-1:0]           lane_dot_keep;
   logic                       lane_s_context;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                       lane_held_pair;       // two lanes alone
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                       word_first;
   logic                       word_last;
   logic [1:0]                 word_kind;
@@ -425,6 +435,7 @@ module saguenay
     .target_enable           (target_enable),
     .target_write            (target_write),
     .target_address          (target_address),
+    .target_write_upper      (target_write_upper),
     .lane_clock_enable       (lane_clock_enable),
     .lane_source             (lane_source),
     .lane_sample_from_target (lane_sample_from_target),
@@ -437,6 +448,7 @@ module saguenay
     .lane_dot_kind           (lane_dot_kind),
     .lane_dot_keep           (lane_dot_keep),
     .lane_s_context          (lane_s_context),
+    .lane_held_pair          (lane_held_pair),
     .word_first              (word_first),
     .word_last               (word_last),
     .word_kind               (word_kind),
@@ -489,15 +501,18 @@ module saguenay
   );
 
   // RESIDUAL MEMORIES
-  // Each bank is split over two macros, lanes 0-1 and lanes 2-3, with pin
-  // registers of their own so that each set is placed at its macro.
-  logic [1:0][1:0]       residual_pin_enable;
-  logic [1:0][1:0]       residual_pin_write;
-  logic [1:0][1:0][7:0]  residual_pin_address;
-  logic [1:0][47:0]      residual_pin_data;
-  logic [1:0][1:0][47:0] residual_read_data;
-  logic [1:0][1:0][47:0] residual_data_reg;
-  logic [3:0][23:0]      lane_y;
+  // At four lanes each bank is split over two macros, lanes 0-1 and lanes
+  // 2-3, with pin registers of their own so that each set is placed at its
+  // macro. At two lanes one macro holds both lanes of a bank.
+  localparam int BANK_MACROS = LANES / 2;
+
+  logic [1:0][BANK_MACROS-1:0]       residual_pin_enable;
+  logic [1:0][BANK_MACROS-1:0]       residual_pin_write;
+  logic [1:0][BANK_MACROS-1:0][7:0]  residual_pin_address;
+  logic [BANK_MACROS-1:0][47:0]      residual_pin_data;
+  logic [1:0][BANK_MACROS-1:0][47:0] residual_read_data;
+  logic [1:0][BANK_MACROS-1:0][47:0] residual_data_reg;
+  logic [3:0][23:0]                  lane_y;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -505,18 +520,19 @@ module saguenay
       residual_pin_write <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        residual_pin_enable[bank] <= {2{residual_enable[bank]}};
-        residual_pin_write[bank] <= {2{residual_write[bank]}};
+        residual_pin_enable[bank] <= {BANK_MACROS{residual_enable[bank]}};
+        residual_pin_write[bank] <= {BANK_MACROS{residual_write[bank]}};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      residual_pin_address[bank] <= {2{residual_address[bank]}};
+      residual_pin_address[bank] <= {BANK_MACROS{residual_address[bank]}};
     end
-    residual_pin_data[0] <= {lane_y[1], lane_y[0]};
-    residual_pin_data[1] <= {lane_y[3], lane_y[2]};
+    for (int half = 0; half < BANK_MACROS; half++) begin
+      residual_pin_data[half] <= {lane_y[2*half+1], lane_y[2*half]};
+    end
     residual_data_reg <= residual_read_data;
   end
 
@@ -540,31 +556,73 @@ module saguenay
     .read_data  (residual_read_data[1][0])
   );
 
-  sram_256x48 u_residual_bank0_lanes23 (
-    .clk        (clk),
-    .enable     (residual_pin_enable[0][1]),
-    .write      (residual_pin_write[0][1]),
-    .address    (residual_pin_address[0][1]),
-    .write_data (residual_pin_data[1]),
-    .write_mask ({48{1'b1}}),
-    .read_data  (residual_read_data[0][1])
-  );
+  // The lanes 2-3 macros exist at four lanes alone. Each generate block
+  // stands in for the wrapper under the wrapper's instance name, because a
+  // wrapper inside the block would rename these macros, and the floorplan
+  // and the released four-lane layouts find them by name.
+  if (LANES == 4) begin : u_residual_bank0_lanes23
+    logic read;
 
-  sram_256x48 u_residual_bank1_lanes23 (
-    .clk        (clk),
-    .enable     (residual_pin_enable[1][1]),
-    .write      (residual_pin_write[1][1]),
-    .address    (residual_pin_address[1][1]),
-    .write_data (residual_pin_data[1]),
-    .write_mask ({48{1'b1}}),
-    .read_data  (residual_read_data[1][1])
-  );
+    assign read = residual_pin_enable[0][1] & ~residual_pin_write[0][1];
 
-  // Bank choice for the lanes and for the generator's vector reads
-  logic [1:0][47:0] residual_word;
+    RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (residual_pin_enable[0][1]),
+      .A_WEN       (residual_pin_write[0][1]),
+      .A_REN       (read),
+      .A_ADDR      (residual_pin_address[0][1]),
+      .A_DIN       (residual_pin_data[1]),
+      .A_DLY       (1'b1),
+      .A_DOUT      (residual_read_data[0][1]),
+      .A_BM        ({48{1'b1}}),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR ('0),
+      .A_BIST_DIN  ('0),
+      .A_BIST_BM   ('0)
+    );
+  end
+
+  if (LANES == 4) begin : u_residual_bank1_lanes23
+    logic read;
+
+    assign read = residual_pin_enable[1][1] & ~residual_pin_write[1][1];
+
+    RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (residual_pin_enable[1][1]),
+      .A_WEN       (residual_pin_write[1][1]),
+      .A_REN       (read),
+      .A_ADDR      (residual_pin_address[1][1]),
+      .A_DIN       (residual_pin_data[1]),
+      .A_DLY       (1'b1),
+      .A_DOUT      (residual_read_data[1][1]),
+      .A_BM        ({48{1'b1}}),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR ('0),
+      .A_BIST_DIN  ('0),
+      .A_BIST_BM   ('0)
+    );
+  end
+
+  // Bank choice for the lanes. The generator reads four bands a word, which
+  // at two lanes are the words of both banks at one address.
+  logic [BANK_MACROS-1:0][47:0] residual_word;
 
   assign residual_word = residual_data_reg[lane_residual_bank];
-  assign vec_data = {residual_word[1], residual_word[0]};
+
+  if (LANES == 4) begin : g_vector_one_bank
+    assign vec_data = {residual_word[1], residual_word[0]};
+  end else begin : g_vector_both_banks
+    assign vec_data = {residual_data_reg[1][0], residual_data_reg[0][0]};
+  end
 
   // RAW PIXEL MEMORY
   logic        raw_pin_enable;
@@ -613,6 +671,7 @@ module saguenay
   logic [63:0] target_data_reg;
   logic        ring_capture;
   logic [63:0] target_engine_data;
+  logic [63:0] target_engine_mask;
 
   assign ring_capture = ring_target_req && !target_enable && !target_pin_ring;
   assign ring_target_gnt = target_pin_ring;
@@ -629,13 +688,24 @@ module saguenay
   end
 
   // The reflected target is rounded back to s16 on its way into the macro.
-  for (genvar lane = 0; lane < 4; lane++) begin : g_target_round
+  logic [LANES-1:0][15:0] target_rounded;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_target_round
     logic [24:0] biased;
     logic [16:0] rounded;
 
     assign biased = {lane_y[lane][23], lane_y[lane]} + {17'd0, 8'h80} - {24'd0, lane_y[lane][23]};
     assign rounded = 17'(biased >> 8);
-    assign target_engine_data[16*lane +: 16] = (rounded[16] == rounded[15]) ? rounded[15:0] : {rounded[16], {15{!rounded[16]}}};
+    assign target_rounded[lane] = (rounded[16] == rounded[15]) ? rounded[15:0] : {rounded[16], {15{!rounded[16]}}};
+  end
+
+  // At two lanes every cycle writes one pair of bands, under its half of the bit mask.
+  if (LANES == 4) begin : g_target_words
+    assign target_engine_data = target_rounded;
+    assign target_engine_mask = {64{1'b1}};
+  end else begin : g_target_pairs
+    assign target_engine_data = {2{target_rounded}};
+    assign target_engine_mask = target_write_upper ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -654,7 +724,7 @@ module saguenay
     if (target_enable) begin
       target_pin_address <= target_address;
       target_pin_data <= target_engine_data;
-      target_pin_mask <= {64{1'b1}};
+      target_pin_mask <= target_engine_mask;
     end else begin
       target_pin_address <= {1'b0, ring_target_word};
       target_pin_data <= {4{ring_target_wdata}};
@@ -674,6 +744,40 @@ module saguenay
     .read_data  (target_read_data)
   );
 
+  // LANE OPERANDS
+  // At four lanes a read word serves one cycle. At two lanes it serves two:
+  // the even word takes the lower pair of bands from the read-stage register,
+  // and the odd word the upper pair, which a hold register took from the
+  // read-stage register a cycle earlier. A ring read of the target in between
+  // therefore cannot disturb it.
+  logic [1:0][16*LANES-1:0] reflector_bands;
+  logic [16*LANES-1:0]      raw_bands;
+  logic [16*LANES-1:0]      target_bands;
+
+  if (LANES == 4) begin : g_whole_words
+    assign reflector_bands = reflector_data_reg;
+    assign raw_bands = raw_data_reg;
+    assign target_bands = target_data_reg;
+  end else begin : g_held_pairs
+    logic [1:0][31:0] reflector_hold;
+    logic [31:0]      raw_hold;
+    logic [31:0]      target_hold;
+
+    always_ff @(posedge clk) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        reflector_hold[macro] <= reflector_data_reg[macro][63:32];
+      end
+      raw_hold <= raw_data_reg[63:32];
+      target_hold <= target_data_reg[63:32];
+    end
+
+    for (genvar macro = 0; macro < 2; macro++) begin : g_reflector
+      assign reflector_bands[macro] = lane_held_pair ? reflector_hold[macro] : reflector_data_reg[macro][31:0];
+    end
+    assign raw_bands = lane_held_pair ? raw_hold : raw_data_reg[31:0];
+    assign target_bands = lane_held_pair ? target_hold : target_data_reg[31:0];
+  end
+
   // REFLECTION LANES
   logic [24:0]                        s_value;
   logic [2*LANES-1:0][ROW_WIDTH-1:0]  lane_rows;
@@ -686,14 +790,14 @@ module saguenay
     logic [15:0] even_u;
     logic [15:0] odd_u;
 
-    assign sample = lane_sample_from_target ? target_data_reg[16*lane +: 16] : raw_data_reg[16*lane +: 16];
-    assign even_u = reflector_data_reg[0][16*lane +: 16];
-    assign odd_u = reflector_data_reg[1][16*lane +: 16];
+    assign sample = lane_sample_from_target ? target_bands[16*lane +: 16] : raw_bands[16*lane +: 16];
+    assign even_u = reflector_bands[0][16*lane +: 16];
+    assign odd_u = reflector_bands[1][16*lane +: 16];
     assign update_u = lane_update_odd ? odd_u : even_u;
 
     always_comb begin
       if (lane_dot_from_target) begin
-        dot_operand = target_data_reg[16*lane +: 16];
+        dot_operand = target_bands[16*lane +: 16];
       end else if (lane_dot_odd) begin
         dot_operand = odd_u;
       end else begin

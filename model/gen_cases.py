@@ -2,6 +2,7 @@ import argparse
 import copy
 import os
 import random
+import shutil
 import sys
 
 from saguenay_model import (BANDS, CONFIG_ERROR, CONTROL, DONE, ENDMEMBERS, FOUND, HEADER, IDENT,
@@ -19,8 +20,8 @@ RING_ACCESS_CYCLES = 35
 GENERATOR_CYCLES = 120
 
 
-def pass_length(bands):
-    words = bands // 4
+def pass_length(bands, lanes):
+    words = bands // lanes
     return max(ASSUMED_P_MIN, words + words % 2)
 
 
@@ -70,11 +71,12 @@ def random_nibbles(rng, bands):
 # SCENE BUILDER
 
 class Scene:
-    def __init__(self, name, segment_pixels):
+    def __init__(self, name, segment_pixels, lanes=4):
         self.name = name
+        self.lanes = lanes
         self.segment = [beat for pixel in segment_pixels for beat in pixel]
         self.segment_pixels = len(segment_pixels)
-        self.model = Saguenay(self.segment)
+        self.model = Saguenay(self.segment, lanes)
         self.script = []
         self.lines = []
         self.cycles = 0
@@ -141,7 +143,7 @@ class Scene:
         self.write(CONTROL, 3 if retrain else 1)
         self.op(OP_WAIT_TRAINING)
         model = self.model
-        period = pass_length(model.bands)
+        period = pass_length(model.bands, self.lanes)
         words = model.bands // 4
         if model.replays != replays or model.rounds is not trained_before:
             for entry in model.rounds:
@@ -156,7 +158,7 @@ class Scene:
         """Send lines of (data, last) beats back to back as one script op."""
         beats = [beat for line in lines for beat in line]
         model = self.model
-        period = pass_length(model.bands)
+        period = pass_length(model.bands, self.lanes)
         for line in lines:
             scored = model.reflectors_valid and not model.resync
             pixels = len(line) // model.beats_per_pixel
@@ -177,24 +179,29 @@ class Scene:
         self.check_status(bits)
         self.op(0)
 
-    def save(self, folder):
-        os.makedirs(folder, exist_ok=True)
+    def files(self):
         expected = [(last << 64) | word for last, word in self.model.results]
         lines = [(last << 64) | data for data, last in self.lines]
         sizes = [len(expected), len(self.segment), len(lines), len(self.script)]
-        write_hex(os.path.join(folder, "script.hex"), self.script, 8)
-        write_hex(os.path.join(folder, "segment.hex"), self.segment, 16)
-        write_hex(os.path.join(folder, "lines.hex"), lines, 17)
-        write_hex(os.path.join(folder, "expected.hex"), expected, 17)
-        write_hex(os.path.join(folder, "sizes.hex"), sizes, 8)
+        return {
+            "script.hex": hex_text(self.script, 8),
+            "segment.hex": hex_text(self.segment, 16),
+            "lines.hex": hex_text(lines, 17),
+            "expected.hex": hex_text(expected, 17),
+            "sizes.hex": hex_text(sizes, 8),
+        }, sizes
+
+    def save(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        files, sizes = self.files()
+        for name, text in files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(text)
         return sizes
 
 
-def write_hex(path, values, digits):
-    with open(path, "w") as handle:
-        handle.write(HEADER + "\n")
-        for value in values:
-            handle.write("%0*x\n" % (digits, value))
+def hex_text(values, digits):
+    return HEADER + "\n" + "".join("%0*x\n" % (digits, value) for value in values)
 
 
 def line_of(pixels, partial_beats=()):
@@ -222,7 +229,7 @@ def standard_setup(scene, rng, target, bands, endmembers, line_pixels):
 
 # SCENES
 
-def scene_workload():
+def scene_workload(lanes=4):
     rng = random.Random(1001)
     bands = 128
     library = [library_spectrum(rng, bands, 300, 3600) for _ in range(4)]
@@ -237,7 +244,7 @@ def scene_workload():
                 pixel = blend(pixel, target, rng.randrange(200, 600))
             pixels.append(pack(pixel))
         lines.append(pixels)
-    scene = Scene("workload", segment)
+    scene = Scene("workload", segment, lanes)
     standard_setup(scene, rng, target, bands, 16, [pixel for line in lines for pixel in line])
     scene.check_status(REFLECTORS_VALID)
     scene.send([line_of(pixels) for pixels in lines])
@@ -246,7 +253,7 @@ def scene_workload():
     return scene
 
 
-def scene_training():
+def scene_training(lanes=4):
     rng = random.Random(1002)
     bands = 128
     library = [library_spectrum(rng, bands, 300, 3000) for _ in range(5)]
@@ -267,7 +274,7 @@ def scene_training():
 
     line = [pack(samples[2]), pack(blend(samples[0], target, 400), random_nibbles(rng, bands)),
             pack(samples[5]), pack(mixture(rng, library, 700, 30)), pack(target), pack(samples[13])]
-    scene = Scene("training", segment)
+    scene = Scene("training", segment, lanes)
     standard_setup(scene, rng, target, bands, 16, line)
     scene.check_status(REFLECTORS_VALID)
     rounds = scene.model.rounds
@@ -275,15 +282,15 @@ def scene_training():
     tie_round = next(entry for entry in rounds if entry["winner"] in (5, 9))
     assert tie_round["winner"] == 5
     pivot = tie_round["pivot"]
-    twin = reflect(unpack(segment[9]), scene.model.reflectors[:pivot])
-    assert energy_sum(twin, pivot) == tie_round["energy"]
+    twin = reflect(unpack(segment[9]), scene.model.reflectors[:pivot], lanes)
+    assert energy_sum(twin, pivot, lanes) == tie_round["energy"]
     scene.send([line_of(line)])
     scene.drain()
     scene.finish(REFLECTORS_VALID)
     return scene
 
 
-def scene_bands124():
+def scene_bands124(lanes=4):
     rng = random.Random(1003)
     bands = 124
     library = [library_spectrum(rng, bands, 300, 3600) for _ in range(4)]
@@ -291,7 +298,7 @@ def scene_bands124():
     segment = [pack(mixture(rng, library, rng.randrange(500, 1000), 20)) for _ in range(12)]
     lines = [[pack(mixture(rng, library, 800, 20)) for _ in range(count)] for count in (5, 6)]
     lines[0][3] = pack(blend(unpack(lines[0][3]), target, 500))
-    scene = Scene("bands124", segment)
+    scene = Scene("bands124", segment, lanes)
     standard_setup(scene, rng, target, bands, 16, lines[0] + lines[1])
     scene.send([line_of(pixels) for pixels in lines])
     scene.drain()
@@ -299,13 +306,13 @@ def scene_bands124():
     return scene
 
 
-def scene_bands_min():
+def scene_bands_min(lanes=4):
     rng = random.Random(1004)
     bands = 4
     target = [rng.randrange(4096) for _ in range(bands)]
     segment = [pack([rng.randrange(4096) for _ in range(bands)]) for _ in range(10)]
     lines = [[pack([rng.randrange(4096) for _ in range(bands)]) for _ in range(count)] for count in (7, 4)]
-    scene = Scene("bands_min", segment)
+    scene = Scene("bands_min", segment, lanes)
     standard_setup(scene, rng, target, bands, 3, lines[0] + lines[1])
     assert scene.model.found == 3
     scene.send([line_of(pixels) for pixels in lines])
@@ -327,7 +334,7 @@ def scene_bands_min():
     return scene
 
 
-def scene_flat_first():
+def scene_flat_first(lanes=4):
     rng = random.Random(1005)
     bands = 128
     library = [library_spectrum(rng, bands, 300, 2500) for _ in range(3)]
@@ -340,11 +347,11 @@ def scene_flat_first():
               pack(mixture(rng, library, 800, 20)), pack([1000] * bands)],
              [pack(blend(samples[5], target, 500)), pack(flat), pack(samples[1]), pack(target),
               pack(mixture(rng, library, 600, 20)), pack(samples[7])]]
-    scene = Scene("flat_first", segment)
+    scene = Scene("flat_first", segment, lanes)
     standard_setup(scene, rng, target, bands, 4, lines[0] + lines[1])
     model = scene.model
     assert model.rounds[0]["winner"] == 3
-    s = reflection_sum([sample << 7 for sample in flat], model.reflectors[0])
+    s = reflection_sum([sample << 7 for sample in flat], model.reflectors[0], lanes)
     assert s >= 1 << 23, "s of the flat pixel must pass the residual range"
     scene.send([line_of(pixels) for pixels in lines])
     scene.drain()
@@ -352,7 +359,7 @@ def scene_flat_first():
     return scene
 
 
-def scene_pivot_zero():
+def scene_pivot_zero(lanes=4):
     rng = random.Random(1006)
     bands = 32
 
@@ -388,7 +395,7 @@ def scene_pivot_zero():
     segment = [pack(pixel) for pixel in samples]
     line = [pack(first), pack(second), pack(samples[0])] + [pack([rng.randrange(4096) for _ in range(bands)])
                                                            for _ in range(5)]
-    scene = Scene("pivot_zero", segment)
+    scene = Scene("pivot_zero", segment, lanes)
     standard_setup(scene, rng, target, bands, 3, line)
     rounds = scene.model.rounds
     assert rounds[0]["winner"] == 1 and rounds[0]["y"][0] == 0
@@ -399,7 +406,7 @@ def scene_pivot_zero():
     return scene
 
 
-def scene_k1():
+def scene_k1(lanes=4):
     rng = random.Random(1007)
     bands = 64
     library = [library_spectrum(rng, bands, 300, 3600) for _ in range(3)]
@@ -407,7 +414,7 @@ def scene_k1():
     segment = [pack(mixture(rng, library, rng.randrange(500, 1000), 20)) for _ in range(8)]
     line = [pack(mixture(rng, library, rng.randrange(500, 1000), 20)) for _ in range(6)]
     line[2] = pack(blend(unpack(line[2]), target, 500))
-    scene = Scene("k1", segment)
+    scene = Scene("k1", segment, lanes)
     standard_setup(scene, rng, target, bands, 1, line)
     scene.send([line_of(line)])
     scene.drain()
@@ -421,13 +428,13 @@ def scene_k1():
     return scene
 
 
-def scene_dark():
+def scene_dark(lanes=4):
     rng = random.Random(1008)
     bands = 32
     segment = [pack([0] * bands) for _ in range(6)]
     target = [rng.randrange(4096) for _ in range(bands)]
     lines = [[pack([rng.randrange(4096) for _ in range(bands)]) for _ in range(5)] for _ in range(2)]
-    scene = Scene("dark", segment)
+    scene = Scene("dark", segment, lanes)
     standard_setup(scene, rng, target, bands, 4, lines[0] + lines[1])
     assert scene.model.found == 0 and scene.model.replays == 1
     scene.check_status(REFLECTORS_VALID)
@@ -437,7 +444,7 @@ def scene_dark():
     return scene
 
 
-def scene_partial():
+def scene_partial(lanes=4):
     rng = random.Random(1009)
     bands = 32
     library = [library_spectrum(rng, bands, 300, 3600) for _ in range(3)]
@@ -447,7 +454,7 @@ def scene_partial():
     def pixel():
         return pack(mixture(rng, library, rng.randrange(500, 1000), 20))
 
-    scene = Scene("partial", segment)
+    scene = Scene("partial", segment, lanes)
     scene.begin(rng)
 
     # Before any apply no reflector set is valid, and the default 128 bands count the pixels.
@@ -523,7 +530,7 @@ def dim_pixel(model, wanted):
     raise AssertionError("no faint pixel scores %d" % wanted)
 
 
-def scene_reconfig():
+def scene_reconfig(lanes=4):
     rng = random.Random(1010)
     bands = 64
     library = [library_spectrum(rng, bands, 300, 3600) for _ in range(4)]
@@ -534,7 +541,7 @@ def scene_reconfig():
     line[1] = pack(blend(unpack(line[1]), first_target, 500))
     line[4] = pack(blend(unpack(line[4]), second_target, 500))
     samples = [unpack(pixel) for pixel in line]
-    scene = Scene("reconfig", segment)
+    scene = Scene("reconfig", segment, lanes)
     scene.begin(rng)
     for address in (BANDS, ENDMEMBERS, SEGMENT, THRESHOLD_LO, THRESHOLD_HI):
         scene.read(address)
@@ -592,7 +599,7 @@ def scene_reconfig():
 # These scenes are run by the project's own checks, not by the bench's twelve
 # runs, and are written to a folder of their own (--out).
 
-def scene_peak_high():
+def scene_peak_high(lanes=4):
     """A 4-band line of 63,489 pixels whose highest score is its last.
 
     The peak index is 63,488 (0xF800), so bits 11 to 15 of the line word's
@@ -605,7 +612,7 @@ def scene_peak_high():
     target = [rng.randrange(4096) for _ in range(bands)]
     segment = [pack([rng.randrange(4096) for _ in range(bands)]) for _ in range(6)]
     line = [pack([rng.randrange(4096) for _ in range(bands)]) for _ in range(0xF800)]
-    scene = Scene("peak_high", segment)
+    scene = Scene("peak_high", segment, lanes)
     standard_setup(scene, rng, target, bands, 1, line[:64])
     best = max(scene.model.score(unpack(pixel)) for pixel in line)
     while True:
@@ -638,18 +645,70 @@ SCENES = {
 }
 
 
+# TWO-LANE SCENES
+# At two lanes a sum saturates after every two bands, so a scene can end
+# differently. Only the scenes whose files differ from the four-lane ones are
+# written, each as a whole folder, and the two-lane design description points
+# their runs at them.
+TWO_LANE_NOTE = """Generated by model/gen_cases.py --lanes 2; do not edit.
+
+Each folder here is a bench scene whose files at two lanes differ from its
+folder in tests/cases, and the two-lane design description gives that
+scene's runs +cases= for this folder. The other scenes end the same at both
+lane counts and are run from tests/cases.
+
+Scenes that differ at two lanes: %s
+"""
+
+
+def differing_scenes(names):
+    """Names of the scenes whose files at two lanes differ from four lanes, with the two-lane scenes."""
+    differing = {}
+    for name in names:
+        four, _ = SCENES[name](4).files()
+        two = SCENES[name](2)
+        if two.files()[0] != four:
+            differing[name] = two
+    return differing
+
+
+def write_two_lane(folder, names):
+    differing = differing_scenes(names)
+    os.makedirs(folder, exist_ok=True)
+    for name in names:
+        if name not in differing and os.path.isdir(os.path.join(folder, name)):
+            shutil.rmtree(os.path.join(folder, name))
+    for name, scene in differing.items():
+        scene.save(os.path.join(folder, name))
+    with open(os.path.join(folder, "README"), "w") as handle:
+        handle.write(TWO_LANE_NOTE % (", ".join(sorted(differing)) or "none"))
+    for name in names:
+        print("%-11s %s" % (name, "differs at two lanes, written" if name in differing else "same at two lanes"))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test scenes from the reference model.")
-    parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
+    parser.add_argument("--out", default=None,
+                        help="folder of the scenes; tests/cases, or tests/cases_two_lane with --lanes 2")
+    parser.add_argument("--lanes", type=int, choices=(4, 2), default=4,
+                        help="with 2, write only the bench scenes whose two-lane files differ")
     parser.add_argument("scenes", nargs="*", default=list(SCENES),
                         help="scenes to write; by default the bench's (%s); also %s" % (
                             ", ".join(SCENES), ", ".join(EXTRA_SCENES)))
     arguments = parser.parse_args()
+    if arguments.lanes == 2:
+        unknown = [name for name in arguments.scenes if name not in SCENES]
+        if unknown:
+            parser.error("at two lanes only the bench's scenes are compared, not %s" % ", ".join(unknown))
+        return write_two_lane(arguments.out or os.path.join(REPOSITORY, "tests", "cases_two_lane"),
+                              arguments.scenes)
+    out = arguments.out or os.path.join(REPOSITORY, "tests", "cases")
     print("%-11s %5s %3s %4s %5s %6s %7s %7s %5s %4s %9s" % (
         "scene", "bands", "K", "seg", "live", "found", "words", "beats", "ops", "rep", "cycles"))
     for name in arguments.scenes:
         scene = {**SCENES, **EXTRA_SCENES}[name]()
-        words, segment_beats, line_beats, ops = scene.save(os.path.join(arguments.out, name))
+        words, segment_beats, line_beats, ops = scene.save(os.path.join(out, name))
         print("%-11s %5d %3d %4d %5d %6d %7d %7d %5d %4d %9d" % (
             name, scene.model.bands, scene.model.endmembers, scene.segment_pixels, scene.live_pixels,
             scene.model.found, words, segment_beats + line_beats, ops, scene.model.replays, scene.cycles))

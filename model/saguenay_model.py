@@ -65,16 +65,16 @@ def reciprocal(value):
 
 # SWEEPS
 
-def word_sum(terms):
-    """Sum of the terms, saturated to s44 after each word of four bands."""
+def word_sum(terms, lanes=4):
+    """Sum of the terms in band order, saturated to s44 after each cycle's bands (one per lane)."""
     acc = 0
-    for first in range(0, len(terms), 4):
-        acc = sat(acc + sum(terms[first:first + 4]), 44)
+    for first in range(0, len(terms), lanes):
+        acc = sat(acc + sum(terms[first:first + lanes]), 44)
     return acc
 
 
-def reflection_sum(y, u):
-    acc = word_sum([y[band] * u[band] for band in range(len(y))])
+def reflection_sum(y, u, lanes=4):
+    acc = word_sum([y[band] * u[band] for band in range(len(y))], lanes)
     return sat(rnd(acc, 14), 25)
 
 
@@ -82,30 +82,30 @@ def update(y, s, u):
     return [sat(rnd(y[band] * (1 << 15) - s * u[band], 15), 24) for band in range(len(y))]
 
 
-def energy_sum(y, mask_start):
+def energy_sum(y, mask_start, lanes=4):
     terms = []
     for band in range(len(y)):
         operand = sat(rnd(y[band], 1), 23)
         terms.append(operand * operand if band >= mask_start else 0)
-    return word_sum(terms)
+    return word_sum(terms, lanes)
 
 
-def score_sum(y, target, mask_start):
+def score_sum(y, target, mask_start, lanes=4):
     terms = [y[band] * target[band] if band >= mask_start else 0 for band in range(len(y))]
-    acc = word_sum(terms)
+    acc = word_sum(terms, lanes)
     return sat(rnd(acc, 6), 32)
 
 
-def reflect(samples, reflectors):
+def reflect(samples, reflectors, lanes=4):
     """Residual on Q7 after passes 0 to len(reflectors), before the last sum."""
     y = [sample << 7 for sample in samples]
     if not reflectors:
         return y
-    s = reflection_sum(y, reflectors[0])
+    s = reflection_sum(y, reflectors[0], lanes)
     for index, u in enumerate(reflectors):
         y = update(y, s, u)
         if index + 1 < len(reflectors):
-            s = reflection_sum(y, reflectors[index + 1])
+            s = reflection_sum(y, reflectors[index + 1], lanes)
     return y
 
 
@@ -130,9 +130,9 @@ def initial_target(raw_target):
     return [rnd(sample, 1) for sample in raw_target]
 
 
-def reflect_target(target, u):
+def reflect_target(target, u, lanes=4):
     y = [value << 8 for value in target]
-    s = reflection_sum(y, u)
+    s = reflection_sum(y, u, lanes)
     y = update(y, s, u)
     return [sat(rnd(value, 8), 16) for value in y]
 
@@ -166,9 +166,16 @@ def signed32(value):
 
 
 class Saguenay:
-    """Port-level model of the block, with training carried out at the copy."""
+    """Port-level model of the block, with training carried out at the copy.
 
-    def __init__(self, segment_beats=()):
+    lanes is the datapath's lane count (LANES of the RTL, 4 or 2), which sets
+    how many products each saturating step of a sum adds.
+    """
+
+    def __init__(self, segment_beats=(), lanes=4):
+        if lanes not in (2, 4):
+            raise ValueError("lanes must be 2 or 4, not %r" % lanes)
+        self.lanes = lanes
         self.segment_beats = list(segment_beats)
         self.raw_target = [None] * 128
         self.results = []
@@ -322,8 +329,8 @@ class Saguenay:
             best_index = None
             best_y = None
             for index, beats in enumerate(pixels):
-                y = reflect(unpack(beats), self.reflectors)
-                energy = energy_sum(y, pivot)
+                y = reflect(unpack(beats), self.reflectors, self.lanes)
+                energy = energy_sum(y, pivot, self.lanes)
                 if best_index is None or energy > best_energy:
                     best_energy = energy
                     best_index = index
@@ -333,7 +340,7 @@ class Saguenay:
                 break
             u = make_reflector(best_y, best_energy, pivot)
             self.reflectors.append(u)
-            target = reflect_target(target, u)
+            target = reflect_target(target, u, self.lanes)
             self.emit_member(pivot + 1, best_energy, pixels[best_index])
         self.found = len(self.reflectors)
         while len(self.reflectors) < self.endmembers:
@@ -344,7 +351,7 @@ class Saguenay:
     def reflect_target_alone(self):
         target = initial_target(self.raw_target_samples())
         for u in self.reflectors:
-            target = reflect_target(target, u)
+            target = reflect_target(target, u, self.lanes)
         self.reflected_target = target
 
     def emit_member(self, number, energy, beats):
@@ -355,8 +362,8 @@ class Saguenay:
     # DETECTION
 
     def score(self, samples):
-        y = reflect(samples, self.reflectors)
-        return score_sum(y, self.reflected_target, self.found)
+        y = reflect(samples, self.reflectors, self.lanes)
+        return score_sum(y, self.reflected_target, self.found, self.lanes)
 
     def live_beat(self, data, last):
         if self.resync:
@@ -416,7 +423,7 @@ def read_hex(path):
     return values
 
 
-def run_script(folder):
+def run_script(folder, lanes=4):
     """Replay a scene folder through the model and list every disagreement."""
     script = read_hex(os.path.join(folder, "script.hex"))
     segment = read_hex(os.path.join(folder, "segment.hex"))
@@ -424,7 +431,7 @@ def run_script(folder):
     expected = read_hex(os.path.join(folder, "expected.hex"))
     sizes = read_hex(os.path.join(folder, "sizes.hex"))
     errors = []
-    block = Saguenay(segment)
+    block = Saguenay(segment, lanes)
     next_line = 0
     last_status = None
     ended = False
@@ -478,12 +485,16 @@ def run_script(folder):
 
 
 def main(arguments):
-    if not arguments:
-        print("usage: saguenay_model.py SCENE_FOLDER...")
+    lanes = 4
+    if arguments[:1] == ["--lanes"] and len(arguments) > 1:
+        lanes = int(arguments[1])
+        arguments = arguments[2:]
+    if not arguments or lanes not in (2, 4):
+        print("usage: saguenay_model.py [--lanes 4|2] SCENE_FOLDER...")
         return 2
     failed = 0
     for folder in arguments:
-        errors = run_script(folder)
+        errors = run_script(folder, lanes)
         for error in errors:
             print("%s: %s" % (folder, error))
         print("%s %s" % ("FAIL" if errors else "PASS", folder))

@@ -11,10 +11,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from saguenay_model import (CONTROL, DONE, ENDMEMBERS, REFUSED, SEGMENT, STATUS, TARGET_BASE, BANDS,
                             CONFIG_ERROR, Saguenay, energy_sum, isqrt, make_reflector, reciprocal, reflect,
-                            rnd, run_script, sat, signed32)
+                            rnd, run_script, sat, signed32, word_sum)
 
 MODEL_FOLDER = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(os.path.dirname(MODEL_FOLDER), "tests", "cases")
+TWO_LANE_CASES = os.path.join(os.path.dirname(MODEL_FOLDER), "tests", "cases_two_lane")
 
 # (value, shift, result) pairs that only ties away from zero gets right
 ROUNDING_CASES = [
@@ -271,6 +272,40 @@ def test_scene_files_replay_cleanly():
     assert scenes, "no scenes in tests/cases"
     for scene in scenes:
         assert run_script(os.path.join(CASES, scene)) == [], scene
+
+
+def test_sum_saturates_after_each_cycle_of_lanes():
+    # The sum passes the s44 limit and comes back: four lanes clamp once after
+    # the first word, two lanes clamp after both of its pairs.
+    limit = (1 << 43) - 1
+    terms = [limit, 5, -5, 0, -10, 0, 0, 0]
+    assert word_sum(terms, 4) == limit - 10
+    assert word_sum(terms, 2) == limit - 15
+    assert word_sum([limit, 1, 2, 3], 2) == word_sum([limit, 1, 2, 3], 4) == limit
+
+
+def test_two_lane_scenes_match_generator():
+    assert os.path.isdir(TWO_LANE_CASES), "tests/cases_two_lane is missing"
+    with tempfile.TemporaryDirectory() as folder:
+        subprocess.run([sys.executable, os.path.join(MODEL_FOLDER, "gen_cases.py"), "--lanes", "2", "--out", folder],
+                       check=True, stdout=subprocess.DEVNULL)
+        comparison = filecmp.dircmp(folder, TWO_LANE_CASES)
+        assert not comparison.left_only and not comparison.right_only, (comparison.left_only, comparison.right_only)
+        for entry in sorted(os.listdir(folder)):
+            if os.path.isdir(os.path.join(folder, entry)):
+                names = sorted(os.listdir(os.path.join(folder, entry)))
+                assert names == sorted(os.listdir(os.path.join(TWO_LANE_CASES, entry))), entry
+                _, mismatch, errors = filecmp.cmpfiles(os.path.join(folder, entry), os.path.join(TWO_LANE_CASES, entry),
+                                                       names, shallow=False)
+            else:
+                _, mismatch, errors = filecmp.cmpfiles(folder, TWO_LANE_CASES, [entry], shallow=False)
+            assert mismatch == [] and errors == [], (entry, mismatch, errors)
+
+
+def test_two_lane_scene_files_replay_cleanly():
+    for scene in sorted(os.listdir(TWO_LANE_CASES)):
+        if os.path.isdir(os.path.join(TWO_LANE_CASES, scene)):
+            assert run_script(os.path.join(TWO_LANE_CASES, scene), lanes=2) == [], scene
 
 
 def test_scene_check_catches_a_changed_word():

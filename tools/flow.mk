@@ -11,12 +11,16 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               OPENROAD_EXE=$(LAYOUT_TOOL)
 LAYOUT_SCRIPT = $(LAYOUT_TOOL) -exit -no_init -threads 4
 
+# Threads of synthesis and of the equivalence check; lower it on a shared machine.
+TOOL_THREADS ?= 4
+
 # SYNTHESIS
-# $(1) output folder, $(2) constraints, $(3) sources, $(4) parameter overrides or empty
+# $(1) output folder, $(2) constraints, $(3) sources, $(4) parameter overrides
+# or empty, $(5) macro definitions (NAME=VALUE) or empty
 define run_synthesis
 	rm -rf $(1)/stages
 	mkdir -p $(1)
-	SYNTH_PARAMETERS="$(4)" gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_PARAMETERS="$(4)" SYNTH_DEFINES="$(5)" gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-04[0-6]\|PROOF-001" $(1)/synth.log > $(1)/notes.txt || true
 	sed -n 's/^Note: \[FLOW-040\] /estimate /p' $(1)/synth.log >> $(1)/summary.txt
 	cat $(1)/summary.txt
@@ -63,11 +67,12 @@ endef
 # EQUIVALENCE
 # The check refuses links and inputs in its own folder, so it runs in the
 # real path of the build folder with its inputs one folder below.
-# $(1) check folder, $(2) netlist, $(3) stages of synthesis, $(4) sources
+# $(1) check folder, $(2) netlist, $(3) stages of synthesis, $(4) sources,
+# $(5) macro definitions of the sources (NAME=VALUE) or empty
 define run_equivalence
 	rm -rf $(1)
 	mkdir -p $(1)/inputs
-	gatesyn ref --top saguenay --lib $(STDCELL_SLOW_LIB) $(addprefix --lib ,$(MACRO_SLOW_LIBS)) \
+	gatesyn ref --top saguenay --lib $(STDCELL_SLOW_LIB) $(addprefix --lib ,$(MACRO_SLOW_LIBS)) $(addprefix -D ,$(5)) \
 	  --remove-port scan_out --findings $(1)/inputs/reference.found \
 	  -o $(1)/inputs/reference.v $(4) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 	tclsh tools/drop_output_port.tcl $(2) $(1)/inputs/netlist.v scan_out
@@ -88,7 +93,7 @@ define run_equivalence
 	  "hints: ['inputs/stages']" \
 	  "report_json: 'report.json'" \
 	  "log_file: 'eqcheck.log'" \
-	  "threads: 4" \
+	  "threads: $(TOOL_THREADS)" \
 	  "budget_wall_s: 1800" > $(1)/job.yaml
 	cd $(1) && eqcheck --config job.yaml > verdict.txt 2>&1; status=$$?; \
 	  grep "Verdict" verdict.txt; \

@@ -15,7 +15,11 @@ if {![llength $sources]} {
 }
 file mkdir $out_dir
 
-set_thread_count 4
+set threads 4
+if {[info exists ::env(SYNTH_THREADS)] && $::env(SYNTH_THREADS) ne ""} {
+  set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # LIBRARIES
 # The standard cells come first, since the first library sets the units.
@@ -53,10 +57,17 @@ set_keep_registers
 
 # DESIGN
 # SYNTH_PARAMETERS overrides top parameters (LANES=2) for sizing runs only.
+# SYNTH_DEFINES sets macros of the sources (SAGUENAY_LANES=2 for the two-lane
+# derivative).
 set overrides {}
 if {[info exists ::env(SYNTH_PARAMETERS)]} {
   foreach parameter $::env(SYNTH_PARAMETERS) {
     lappend overrides -parameter $parameter
+  }
+}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach definition $::env(SYNTH_DEFINES) {
+    lappend overrides -define $definition
   }
 }
 read_rtl -top saguenay {*}$overrides {*}$sources

@@ -241,6 +241,40 @@ $(EQUIVALENCE_DIR)/synth/passed: $(STAMP_DIR)/equivalence.hash
 	$(call run_equivalence,$(EQUIVALENCE_DIR)/synth,$(SYNTH_DIR)/saguenay.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
 	touch $@
 
+# A released netlist against the RTL of this checkout, by the same recipe,
+# which shows that a change left the four-lane design as released
+# (make equivalence-release RELEASE_SYNTH=folder of the release's synthesis,
+# holding saguenay.v and stages/).
+RELEASE_SYNTH =
+RELEASE_EQUIVALENCE_DIR = $(EQUIVALENCE_DIR)/release
+
+.PHONY: equivalence-release
+equivalence-release:
+	@if [ -z "$(RELEASE_SYNTH)" ] || [ ! -f "$(RELEASE_SYNTH)/saguenay.v" ] || [ ! -d "$(RELEASE_SYNTH)/stages" ]; then \
+	  echo "FAIL: set RELEASE_SYNTH to a release's synthesis folder, with saguenay.v and stages/"; exit 1; fi
+	$(call run_equivalence,$(RELEASE_EQUIVALENCE_DIR),$(RELEASE_SYNTH)/saguenay.v,$(RELEASE_SYNTH)/stages,$(RTL_FILES))
+
+# TWO-LANE DERIVATIVE
+# The same RTL with the lane macro of the derivative's design description,
+# which sign-off also passes to its simulations. Its layout is not built yet.
+TWO_LANE_DESIGN = design_two_lane.json
+TWO_LANE_DIR = build/flow_two_lane
+TWO_LANE_DEFINES := $(shell python3 -c 'import json,sys; print(" ".join(f"{name}={value}" for name, value in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(TWO_LANE_DESIGN))
+TWO_LANE_EQUIVALENCE_DIR = $(shell realpath -m $(TWO_LANE_DIR))/equivalence
+
+.PHONY: synth-two-lane equivalence-two-lane
+synth-two-lane: $(TWO_LANE_DIR)/synth/saguenay.v
+
+$(TWO_LANE_DIR)/stamps/synth.hash: FORCE
+	$(call update_stamp,$(RTL_FILES) $(TWO_LANE_DESIGN) constraints/func.sdc tools/synth.tcl tools/flow.mk)
+
+$(TWO_LANE_DIR)/synth/saguenay.v: $(TWO_LANE_DIR)/stamps/synth.hash
+	@if [ -z "$(TWO_LANE_DEFINES)" ]; then echo "FAIL: $(TWO_LANE_DESIGN) defines no lane macro"; exit 1; fi
+	$(call run_synthesis,$(TWO_LANE_DIR)/synth,constraints/func.sdc,$(RTL_FILES),,$(TWO_LANE_DEFINES))
+
+equivalence-two-lane: $(TWO_LANE_DIR)/synth/saguenay.v
+	$(call run_equivalence,$(TWO_LANE_EQUIVALENCE_DIR)/synth,$(TWO_LANE_DIR)/synth/saguenay.v,$(TWO_LANE_DIR)/synth/stages,$(RTL_FILES),$(TWO_LANE_DEFINES))
+
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement. The run fails on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an open
@@ -297,7 +331,8 @@ ci:
 	@mkdir -p $(dir $(CI_BOTH_RECORD)) && : > $(CI_BOTH_RECORD)
 	$(call run_step,$(CI_BOTH_RECORD),model self-test,python3 model/test_model.py,)
 	$(call run_step,$(CI_BOTH_RECORD),grade design descriptions,python3 scripts/grade_design.py signoff/saguenay.limits.toml design.json --check signoff/saguenay.toml \
-	  && python3 scripts/grade_design.py signoff/saguenay_160.limits.toml design_160.json --check signoff/saguenay_160.toml,)
+	  && python3 scripts/grade_design.py signoff/saguenay_160.limits.toml design_160.json --check signoff/saguenay_160.toml \
+	  && python3 scripts/grade_design.py signoff/saguenay_two_lane.limits.toml design_two_lane.json --lanes 2 --check signoff/saguenay_two_lane.toml,)
 	$(call run_step,$(CI_BOTH_RECORD),speed grades,$(MAKE) --no-print-directory both-grades-ci,)
 	@for grade in $(GRADES); do sed "s/^\(PASS\|FAIL\) /&grade $$grade: /" build/ci_$$grade/steps.txt >> $(CI_BOTH_RECORD) 2>/dev/null \
 	  || echo "FAIL grade $$grade: no record of its steps" >> $(CI_BOTH_RECORD); done

@@ -29,8 +29,8 @@ reviewer with no part in it read against the requirements and release 1.2
 as built, working cases through the packer and the frozen layout. L1 and L2
 come from the review of the line peak's fold into the RTL (release 1.4) and
 of the two-lane derivative's plan, which a reviewer with no part in them
-read against the requirements and release 1.3 as released, by reading only;
-the derivative's findings join the table with its work. Test names are the testbench's run names
+read against the requirements and release 1.3 as released, by reading only,
+and L3 and L4 from the same review of the derivative. Test names are the testbench's run names
 (``+test=NAME``). Layout findings are covered by the first placement or the
 floorplan check.
 
@@ -570,3 +570,23 @@ floorplan check.
        line peak's own mutant check from ``make signoff``
        (``make peak-mutants-long``).
      - ``make peak-mutants-long``, every line peak mutant caught
+   * - L3
+     - ``LANES`` never reaches sign-off: the bench cannot override
+       parameters, and a description generated like the 160 MHz grade's
+       changes only the period, so sign-off would simulate four lanes (544
+       cycles against the derivative's 1,088) and compare a two-lane
+       netlist with four-lane RTL.
+     - medium
+     - The default of ``LANES`` comes from the design macro
+       ``SAGUENAY_LANES``, which the derivative's description sets in the
+       defines of the design and of the bench and its synthesis sets too.
+       The four-lane descriptions leave it unset.
+     - the derivative's bench under its configuration (1,088 cycles a
+       pixel); its ``equiv`` with the first layout
+   * - L4
+     - The memory count of the derivative said seven; its table and its
+       macro area (471,730 um2) are six macros.
+     - low
+     - Six: two reflector macros, two residual macros, the raw macro and the
+       target macro.
+     - the derivative's floorplan check, with its first layout

@@ -23,6 +23,12 @@ placement, clock tree and timing are new, so a chip that holds release 1.3
 takes release 1.4's views whole. Release 1.3 and earlier rebuild from their
 release commits, named in the README.
 
+A second product, the two-lane derivative, is in development and has no
+layout or views yet. It keeps the ports, pin edges, pin order, clocks and
+scan ports of the four-lane block on a shorter 4:1 strip, so that a chip
+can take either product in its strip, and differs at the ports only in its
+rate (*Saguenay-OSP interface*).
+
 Views
 -----
 

@@ -4,7 +4,11 @@ Saguenay-OSP interface
 This note gives what is seen at the ports and in the registers of the
 ``saguenay`` block, enough to write a testbench from. The arithmetic behind
 the scores is in the specification (sections "Number formats" and
-"Arithmetic"). Every figure here is at the planned size of four lanes.
+"Arithmetic"). Every figure here is at the planned size of four lanes. The
+two-lane derivative has exactly these ports, registers, streams and word
+formats; a chip sees only its rate, 1,088 cycles a pixel in place of 544
+and a training twice as long (specification, section "Two-lane
+derivative").
 
 Ports
 -----

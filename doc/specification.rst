@@ -944,6 +944,114 @@ bound between the clocks stays for functional data. Sign-off holds
 branch where it is free, and the shift check on the extracted layout judges
 both clocks' paths for each grade.
 
+Two-lane derivative
+-------------------
+
+The derivative is the same block with two reflection lanes, for a payload
+that needs only 100 lines/s, on a shorter 4:1 strip. It is built from the
+same RTL with ``LANES`` = 2 and keeps the top module ``saguenay``, its
+ports, pin edges and pin order, both clocks (``clk`` at 137.5 MHz,
+``ring_clk`` at 50 MHz), both modes and the nine scan chains, so that a chip
+can take either product in its strip. Its level and configuration are
+``saguenay_two_lane``.
+
+Rate
+~~~~
+
+Two bands go through a cycle. A pass reads W = bands/2 words of two bands,
+and its length is P = max(P_MIN, W rounded up to even), so P = 64 at 128
+bands. ``P_MIN`` is the four-lane value, since the pipeline depth that sets
+it is counted in cycles. With K = 16 a pixel takes 17 x 64 = 1,088 cycles:
+126,379 pixels/s at 137.5 MHz against 1,024 pixels x 100 lines/s =
+102,400 pixels/s, the same 19% of headroom as four lanes.
+
+Training takes twice as long. Every pass is twice as long, and the raw
+macro's 2 x bands/4 accesses a pixel never bind, so at 128 bands and K = 16
+
+    T = N x 64 x 136 + 128 x 136 = 8,704 N + 17,408
+
+cycles of passes, plus one generator run and one target pass per round: about
+65 ms for N = 1,024 at 137.5 MHz. The testbench's training run (14 pixels,
+K = 16) measured 164,210 cycles from the first replay request, against
+92,661 at four lanes.
+
+Memories
+~~~~~~~~
+
+The derivative has six macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 8 46
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation at two lanes
+   * - Reflectors
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - as four lanes; a word is read once for two cycles, its upper pair
+       held
+   * - Working residual
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 2
+     - one macro a bank, both lanes a word, 32 addresses a vector, three
+       slots
+   * - Raw pixels and candidate
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - as four lanes, beats as received; a word serves two cycles
+   * - Raw and reflected target
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - as four lanes; a word serves two cycles
+
+The reflector, raw and target macros keep four bands a word. Word w of a
+pass (two bands) lies in macro word w/2, read only for even w. The read-stage
+register takes the whole word, bits 63:32 of it load a 32-bit hold register
+in every cycle, and odd words take their pair from the hold register in the
+next stage. Reflector reads halve. Since the hold register loads from the
+read-stage register and not from the macro, a ring read of the target
+between the two cycles cannot disturb it. The target update writes one pair
+of bands a cycle, under the lower or upper half of the bit mask.
+
+The residual word w holds bands 2w (bits 23:0) and 2w+1 (bits 47:24). It
+lives in bank w mod 2, at address slot x 32 + floor(w/2), so pixel A takes
+addresses 0 to 31, pixel B 32 to 63 and the target 64 to 95 of each bank.
+The bank rule of section "Memories" holds unchanged, with L = 7: every
+write lands L cycles after its read, on the bank not being read. The
+generator reads four-band word v from both banks at address v in one
+cycle.
+
+Sums
+~~~~
+
+The accumulator adds the two products of a cycle exactly, in band order,
+and saturates to s44 after every cycle, that is after every two bands. A
+sum that saturates part-way can therefore differ from the four-lane result,
+whose grouping is four bands. The model takes the lane count and follows
+the grouping. At the specified input ranges no sum reaches the limit, and
+none of the ten scenes ends differently at two lanes; a scene that did would
+carry its own expected file in ``tests/cases_two_lane/``, written by the
+scene generator.
+
+At the ports
+~~~~~~~~~~~~
+
+Every port behaves as in the four-lane block. Only the rate differs: a pixel takes
+1,088 cycles in place of 544, and a training twice as long.
+
+Build
+~~~~~
+
+The default of ``LANES`` comes from the design macro ``SAGUENAY_LANES``.
+The derivative's design description (``design_two_lane.json``, generated
+from ``design.json`` by ``scripts/grade_design.py``) sets it to 2 in the
+defines of the design and of the testbench, and its synthesis sets it too.
+The four-lane descriptions leave it unset, and the four-lane netlist of each
+grade stays equal to release 1.4's.
+
 Reference model and test scenes
 -------------------------------
 

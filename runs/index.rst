@@ -90,6 +90,9 @@ Records:
   of release 1.3's open items, the leaf trim that the first sign-off's
   clock report called for, the whole sign-off and release bars of both
   grades, with a before-and-after table.
+* ``two_lane_rtl.rst``: the two-lane derivative's RTL, model, design
+  description and function runs, and the proof that the four-lane design
+  is unchanged.
 
 Overflow is the global router's count of overflowing tracks; "free" marks
 edges over the adjusted capacity that still had free tracks. "own" marks

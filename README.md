@@ -133,9 +133,15 @@ Open:
 - No further clock gating was tried in the RTL; the registers' clock pins
   take 22.1 mW of the 93.8 mW at 137.5 MHz.
 - The reset handshake of the ring crossing assumes `clk` faster than
-  `ring_clk` and is covered by the testbench only; two lanes elaborate but
-  were not simulated on this commit.
-- The two-lane derivative (`LANES` = 2) is not yet built on this commit.
+  `ring_clk` and is covered by the testbench only.
+- The two-lane derivative (`LANES` = 2, `design_two_lane.json`,
+  `signoff/saguenay_two_lane.toml`): RTL, model and description are in,
+  and the four-lane netlists are byte for byte release 1.4's
+  (`runs/two_lane_rtl.rst`, on 36c06ea). Its bench measures 1,088 cycles a
+  pixel, but the locked bench's `resets` run misses its own case at two
+  lanes (listed in `signoff/pending`), its coverage and mutants are not yet
+  passed, and it has no floorplan, layout or sign-off yet. Synthesis gave
+  24,411 cells, 396,514 um2, with six macros.
 
 ## Using it
 

@@ -165,6 +165,11 @@ in `flow/grade_137.mk` and `flow/grade_160.mk`, with their layouts in
 | `make views` | each grade's hand-off views and their checks: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF per corner and one SDC per mode, in `build/views/` and `build/views_160/` |
 | `make added-cells`, `make power-breakdown`, `make hold-gap`, `make sram-timing`, `make grade-paths`, `make peak-path`, `make region-picture` | the measurements of the run records: added cells by class, the workload power split, the hold gap between estimate and extraction, the SRAM paths at each corner, setup endpoints by class, the line peak's placement and paths, and the picture of the packer's region (`make grade-paths GRADE=137 CORE_PERIOD=6.25` times the 137.5 MHz layout at 160 MHz) |
 
+`make synth-two-lane` synthesizes the two-lane derivative, `make
+equivalence-two-lane` proves it against its RTL, and `make
+equivalence-release RELEASE_SYNTH=...` proves a released four-lane netlist
+equal to the current RTL.
+
 `build/` is where every result goes. It can be a link to a cache folder.
 
 ## Where things are
@@ -173,8 +178,10 @@ in `flow/grade_137.mk` and `flow/grade_160.mk`, with their layouts in
   `tests/cases/`: the bench's scenes; `tests/peak_cases/`: the long line
   peak scene, outside the bench's runs.
 - `model/`: the bit-exact reference model and the scene generator.
-- `design.json` and `design_160.json`: the design description of each grade
-  (the second generated from the first by `scripts/grade_design.py`).
+- `design.json` and `design_160.json`: the design description of each grade,
+  and `design_two_lane.json` the two-lane derivative's (both generated from
+  `design.json` by `scripts/grade_design.py`); `tests/cases_two_lane/`: the
+  derivative's own scenes, where they differ (none today).
 - `constraints/`: one SDC per mode for both grades; `flow/`: the layout
   settings, the grades' settings and the scripts, clock tree and ECO
   stage included; `scripts/`: the project's own checks, the

@@ -1,14 +1,16 @@
-# SPEED GRADES
-# One RTL serves two speed grades, 137.5 MHz (GRADE=137, the default) and
-# 160 MHz (GRADE=160). Each builds its own layout in its own folder from its
+# BUILDS
+# One RTL serves two four-lane speed grades, 137.5 MHz (GRADE=137, the
+# default) and 160 MHz (GRADE=160), and the two-lane derivative at 137.5 MHz
+# (GRADE=two_lane). Each builds its own layout in its own folder from its
 # settings in flow/grade_$(GRADE).mk, and is signed off under its own
-# configuration. The core clock's period is the grade's design description's,
-# and the constraints read it from CORE_PERIOD. all, signoff, views and ci
-# serve both grades; the other targets serve GRADE.
-GRADES = 137 160
+# configuration. The core clock's period and the design macros are the
+# build's design description's; the constraints read the period from
+# CORE_PERIOD. all, signoff, views and ci serve every build; the other
+# targets serve GRADE.
+GRADES = 137 160 two_lane
 GRADE = 137
 ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE names no speed grade: set GRADE to one of $(GRADES))
+$(error GRADE names no build: set GRADE to one of $(GRADES))
 endif
 include flow/grade_$(GRADE).mk
 CORE_PERIOD := $(shell python3 -c 'import json,sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0])' $(GRADE_DESIGN))
@@ -16,6 +18,10 @@ ifeq ($(strip $(CORE_PERIOD)),)
 $(error no period of clk in $(GRADE_DESIGN))
 endif
 export GRADE CORE_PERIOD
+
+# Design macros (NAME=VALUE) from the design description's defines, which the
+# two-lane derivative sets and the four-lane grades leave out.
+GRADE_DEFINES := $(shell python3 -c 'import json,sys; print(" ".join(f"{name}={value}" for name, value in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(GRADE_DESIGN))
 
 FLOW_DIR = build/flow$(GRADE_SUFFIX)
 export FLOW_BUILD_DIR = $(abspath $(FLOW_DIR))
@@ -134,7 +140,7 @@ $(STAMP_DIR)/equivalence.hash: $(SYNTH_DIR)/saguenay.v FORCE
 synth: $(SYNTH_DIR)/saguenay.v
 
 $(SYNTH_DIR)/saguenay.v: $(STAMP_DIR)/synth.hash
-	$(call run_synthesis,$(SYNTH_DIR),constraints/func.sdc,$(RTL_FILES))
+	$(call run_synthesis,$(SYNTH_DIR),constraints/func.sdc,$(RTL_FILES),,$(GRADE_DEFINES))
 
 # SIZING
 # Top parameters overridden at synthesis alone, for cell counts
@@ -238,7 +244,7 @@ $(FLOW_DIR)/final/saguenay.gds: $(STAMP_DIR)/final.hash
 equivalence: $(EQUIVALENCE_DIR)/synth/passed
 
 $(EQUIVALENCE_DIR)/synth/passed: $(STAMP_DIR)/equivalence.hash
-	$(call run_equivalence,$(EQUIVALENCE_DIR)/synth,$(SYNTH_DIR)/saguenay.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
+	$(call run_equivalence,$(EQUIVALENCE_DIR)/synth,$(SYNTH_DIR)/saguenay.v,$(SYNTH_DIR)/stages,$(RTL_FILES),$(GRADE_DEFINES))
 	touch $@
 
 # A released netlist against the RTL of this checkout, by the same recipe,
@@ -253,27 +259,6 @@ equivalence-release:
 	@if [ -z "$(RELEASE_SYNTH)" ] || [ ! -f "$(RELEASE_SYNTH)/saguenay.v" ] || [ ! -d "$(RELEASE_SYNTH)/stages" ]; then \
 	  echo "FAIL: set RELEASE_SYNTH to a release's synthesis folder, with saguenay.v and stages/"; exit 1; fi
 	$(call run_equivalence,$(RELEASE_EQUIVALENCE_DIR),$(RELEASE_SYNTH)/saguenay.v,$(RELEASE_SYNTH)/stages,$(RTL_FILES))
-
-# TWO-LANE DERIVATIVE
-# The same RTL with the lane macro of the derivative's design description,
-# which sign-off also passes to its simulations. Its layout is not built yet.
-TWO_LANE_DESIGN = design_two_lane.json
-TWO_LANE_DIR = build/flow_two_lane
-TWO_LANE_DEFINES := $(shell python3 -c 'import json,sys; print(" ".join(f"{name}={value}" for name, value in json.load(open(sys.argv[1])).get("defines", {}).items()))' $(TWO_LANE_DESIGN))
-TWO_LANE_EQUIVALENCE_DIR = $(shell realpath -m $(TWO_LANE_DIR))/equivalence
-
-.PHONY: synth-two-lane equivalence-two-lane
-synth-two-lane: $(TWO_LANE_DIR)/synth/saguenay.v
-
-$(TWO_LANE_DIR)/stamps/synth.hash: FORCE
-	$(call update_stamp,$(RTL_FILES) $(TWO_LANE_DESIGN) constraints/func.sdc tools/synth.tcl tools/flow.mk)
-
-$(TWO_LANE_DIR)/synth/saguenay.v: $(TWO_LANE_DIR)/stamps/synth.hash
-	@if [ -z "$(TWO_LANE_DEFINES)" ]; then echo "FAIL: $(TWO_LANE_DESIGN) defines no lane macro"; exit 1; fi
-	$(call run_synthesis,$(TWO_LANE_DIR)/synth,constraints/func.sdc,$(RTL_FILES),,$(TWO_LANE_DEFINES))
-
-equivalence-two-lane: $(TWO_LANE_DIR)/synth/saguenay.v
-	$(call run_equivalence,$(TWO_LANE_EQUIVALENCE_DIR)/synth,$(TWO_LANE_DIR)/synth/saguenay.v,$(TWO_LANE_DIR)/synth/stages,$(RTL_FILES),$(TWO_LANE_DEFINES))
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement. The run fails on an unconstrained
@@ -291,7 +276,7 @@ ci-floorplan-check: $(FLOW_DIR)/gplace/saguenay.odb
 	$(call run_floorplan_check,$(FLOW_DIR)/gplace/saguenay.odb,$(FLOW_DIR)/scan/chains.txt,$(FLOW_DIR)/gplace/floorplan_check.txt)
 
 ci-equivalence: $(FLOW_DIR)/gplace/saguenay.odb
-	$(call run_equivalence,$(EQUIVALENCE_DIR)/gplace,$(FLOW_DIR)/gplace/saguenay.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
+	$(call run_equivalence,$(EQUIVALENCE_DIR)/gplace,$(FLOW_DIR)/gplace/saguenay.v,$(SYNTH_DIR)/stages,$(RTL_FILES),$(GRADE_DEFINES))
 
 # SIGN-OFF
 # Constraints of both modes on the globally placed layout.
@@ -402,7 +387,7 @@ RESET_X_DIR = $(CHECKS_DIR)/reset_x
 
 reset-x-check: $(CHECK_NETLIST)
 	@status=0; \
-	  SIMULATOR="$(RESET_X_RTL_SIMULATOR)" tclsh scripts/reset_x_check.tcl $(RESET_X_DIR)/rtl $(CHECK_RTL_FILES) || status=1; \
+	  SIM_DEFINES="$(GRADE_DEFINES)" SIMULATOR="$(RESET_X_RTL_SIMULATOR)" tclsh scripts/reset_x_check.tcl $(RESET_X_DIR)/rtl $(CHECK_RTL_FILES) || status=1; \
 	  SIMULATOR="$(RESET_X_NETLIST_SIMULATOR)" tclsh scripts/reset_x_check.tcl $(RESET_X_DIR)/netlist $(CHECK_NETLIST) || status=1; \
 	  exit $$status
 
@@ -456,6 +441,7 @@ clock-report: $(FINAL_DIR)/saguenay.gds
 
 # FLOORPLAN CHECK OF THE ROUTED LAYOUT
 floorplan-check: $(FINAL_DIR)/saguenay.gds
+	mkdir -p $(CHECKS_DIR)
 	$(call run_floorplan_check,$(FINAL_DIR)/saguenay.odb,$(SCAN_CHAINS),$(CHECKS_DIR)/floorplan_check.txt)
 
 # HAND-OFF VIEWS
@@ -538,11 +524,14 @@ grade-views: $(FINAL_DIR)/saguenay.gds
 	cat $(VIEWS_DIR)/checks/liberty_slow.txt $(VIEWS_DIR)/checks/liberty_fast.txt > $(VIEWS_DIR)/checks/liberty.txt
 
 # FEED POINTS AND PICTURE
-# Both are committed, and both are made from the routed layout. The grades
-# share the grid, and their layouts give the same feed points; each grade has
-# its own picture.
+# Both are committed, and both are made from the routed layout. The two
+# four-lane grades share the outline and the grid, and their layouts give the
+# same feed points; the two-lane derivative has its own. Each build has its
+# own picture.
+GRADE_FEED_POINTS ?= signoff/power.toml
+
 feed-points: $(FLOW_DIR)/final/saguenay.gds
-	LAYOUT=$(FLOW_DIR)/final/saguenay.odb FEED_POINTS=signoff/power.toml $(LAYOUT_SCRIPT) scripts/feed_points.tcl
+	LAYOUT=$(FLOW_DIR)/final/saguenay.odb FEED_POINTS=$(GRADE_FEED_POINTS) $(LAYOUT_SCRIPT) scripts/feed_points.tcl
 
 picture: $(FINAL_DIR)/saguenay.gds
 	$(call draw_layout,$(FINAL_DIR)/saguenay.def,$(PICTURE))

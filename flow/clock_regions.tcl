@@ -19,8 +19,10 @@ proc clock_region {inst} {
     return pin_channel
   }
   set name [$inst getName]
+  # Two lanes stand either side of the accumulator, so lane 1 takes the east region.
   if {[regexp {^u_lane\\?\[([0-3])\\?\]\.} $name -> lane]} {
-    return [expr {$lane < 2 ? "lanes_01" : "lanes_23"}]
+    set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
+    return [expr {$lane < $lanes / 2 ? "lanes_01" : "lanes_23"}]
   }
   if {[string match "u_accumulator.*" $name]} {
     return accumulator

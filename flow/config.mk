@@ -4,11 +4,11 @@ export PLATFORM = ihp-sg13g2
 
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 
-# SPEED GRADE
-# GRADE (137 or 160) picks the grade's settings; the project's make file
-# passes it on.
+# BUILD SETTINGS
+# GRADE picks the settings of a speed grade (137 or 160) or of the two-lane
+# derivative (two_lane); the project's make file passes it on.
 ifeq ($(wildcard $(PROJECT_DIR)/flow/grade_$(GRADE).mk),)
-$(error GRADE names no speed grade: set GRADE=137 or GRADE=160)
+$(error GRADE names no build: set GRADE=137, GRADE=160 or GRADE=two_lane)
 endif
 include $(PROJECT_DIR)/flow/grade_$(GRADE).mk
 FLOW_BUILD_DIR ?= $(PROJECT_DIR)/build/flow$(GRADE_SUFFIX)
@@ -45,9 +45,11 @@ export NUM_CORES = 4
 
 # FLOORPLAN
 # A 4:1 die with a core of 206 rows, 24 sites and 3 rows in from each edge.
-# The floorplan note derives both from the synthesized area at 52%.
-export DIE_AREA = 0 0 3205.44 801.36
-export CORE_AREA = 11.52 11.34 3193.92 790.02
+# The floorplan note derives both from the synthesized area at 52%. The
+# two-lane derivative's settings give its own outline.
+export LANES ?= 4
+export DIE_AREA ?= 0 0 3205.44 801.36
+export CORE_AREA ?= 11.52 11.34 3193.92 790.02
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/io_placement.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_placement.tcl

@@ -79,7 +79,7 @@ set north_rows [strip_rows [pin_register_area $north_macros $dbu] $north_length 
 set south_length [expr {([[[lindex $residuals end] getBBox] xMax] - [[[lindex $residuals 0] getBBox] xMin]) / $dbu}]
 set south_rows [strip_rows [pin_register_area $residuals $dbu] $south_length $row_height]
 
-set datapath_order {lane0 lane1 accumulator lane2 lane3}
+set datapath_order [expr {$lanes == 4 ? {lane0 lane1 accumulator lane2 lane3} : {lane0 accumulator lane1}}]
 set owners [cone_owners $block {^u_lane\\?\[(\d)\\?\]\.}]
 dict for {inst keys} [cone_owners $block {^u_(accumulator)\.}] {
   dict lappend owners $inst {*}$keys

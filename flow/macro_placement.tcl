@@ -35,8 +35,14 @@ set target [find_sram $block u_target]
 set raw_pixels [find_sram $block u_raw_pixels]
 set reflector_even [find_sram $block u_reflector_even]
 set reflector_odd [find_sram $block u_reflector_odd]
+# Two lanes keep only the lanes 0-1 residual macros.
+set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
+set residual_wrappers {u_residual_bank0_lanes01 u_residual_bank1_lanes01}
+if {$lanes == 4} {
+  lappend residual_wrappers u_residual_bank0_lanes23 u_residual_bank1_lanes23
+}
 set residuals {}
-foreach wrapper {u_residual_bank0_lanes01 u_residual_bank1_lanes01 u_residual_bank0_lanes23 u_residual_bank1_lanes23} {
+foreach wrapper $residual_wrappers {
   lappend residuals [find_sram $block $wrapper]
 }
 set srams [concat [list $target $raw_pixels $reflector_even $reflector_odd] $residuals]
@@ -136,51 +142,101 @@ set channel_rows [expr {max($area_rows, $track_rows)}]
 puts [format "macro pin channel: %d cells of %.0f um2 need %d rows, %d nets leave and need %d rows" \
         [llength $pin_cells] $pin_cell_area $area_rows [llength $leaving] $track_rows]
 
-# NORTH ROW
-# Pins lie on the bottom edge of these macros, so R0 faces them south.
-set north_left [expr {$core_left + $pixel_zone + $halo}]
-set north_right [expr {$north_left + $sram_width + $stack_spacing + 2 * $reflector_width + $reflector_spacing}]
-if {$north_right > $core_right} {
-  error [format "macro placement: the north row needs %.1f um more core width" [expr {$north_right - $core_right}]]
-}
+if {$lanes == 4} {
+  # NORTH ROW
+  # Pins lie on the bottom edge of these macros, so R0 faces them south.
+  set north_left [expr {$core_left + $pixel_zone + $halo}]
+  set north_right [expr {$north_left + $sram_width + $stack_spacing + 2 * $reflector_width + $reflector_spacing}]
+  if {$north_right > $core_right} {
+    error [format "macro placement: the north row needs %.1f um more core width" [expr {$north_right - $core_right}]]
+  }
 
-place_macro -macro_name [$target getName] \
-  -location [list $north_left [expr {$core_top - $target_height}]] -orientation R0
-lassign [macro_box $target $dbu] target_left target_bottom target_right target_top
+  place_macro -macro_name [$target getName] \
+    -location [list $north_left [expr {$core_top - $target_height}]] -orientation R0
+  lassign [macro_box $target $dbu] target_left target_bottom target_right target_top
 
-# The channel is rounded up so that whole rows fill it between its 5 um halos, because a
-# part row is cut away and its space is lost to the target's pin registers.
-set row_top [expr {$core_bottom + floor(($target_bottom - $channel_halo - $core_bottom) / $row_height) * $row_height}]
-set raw_top [expr {$row_top - $channel_rows * $row_height - $channel_halo}]
-place_macro -macro_name [$raw_pixels getName] \
-  -location [list $target_left [expr {$raw_top - $raw_height}]] -orientation R0
-lassign [macro_box $raw_pixels $dbu] raw_left raw_bottom raw_right raw_top
+  # The channel is rounded up so that whole rows fill it between its 5 um halos, because a
+  # part row is cut away and its space is lost to the target's pin registers.
+  set row_top [expr {$core_bottom + floor(($target_bottom - $channel_halo - $core_bottom) / $row_height) * $row_height}]
+  set raw_top [expr {$row_top - $channel_rows * $row_height - $channel_halo}]
+  place_macro -macro_name [$raw_pixels getName] \
+    -location [list $target_left [expr {$raw_top - $raw_height}]] -orientation R0
+  lassign [macro_box $raw_pixels $dbu] raw_left raw_bottom raw_right raw_top
 
-set x [expr {max($target_right, $raw_right) + $stack_spacing}]
-foreach inst [list $reflector_even $reflector_odd] {
-  set height [expr {[[$inst getMaster] getHeight] / $dbu}]
-  place_macro -macro_name [$inst getName] \
-    -location [list $x [expr {$core_top - $height}]] -orientation R0
-  set x [expr {[lindex [macro_box $inst $dbu] 2] + $reflector_spacing}]
-}
+  set x [expr {max($target_right, $raw_right) + $stack_spacing}]
+  foreach inst [list $reflector_even $reflector_odd] {
+    set height [expr {[[$inst getMaster] getHeight] / $dbu}]
+    place_macro -macro_name [$inst getName] \
+      -location [list $x [expr {$core_top - $height}]] -orientation R0
+    set x [expr {[lindex [macro_box $inst $dbu] 2] + $reflector_spacing}]
+  }
 
-# SOUTH ROW
-# MX turns the bottom-edge pins of the residual macros north, toward the lanes.
-set south_left [expr {$core_left + $result_zone + $halo}]
-set south_right [expr {$south_left + 4 * $residual_width + 3 * $residual_spacing}]
-if {$south_right > $core_right} {
-  error [format "macro placement: the south row needs %.1f um more core width" [expr {$south_right - $core_right}]]
-}
+  # SOUTH ROW
+  # MX turns the bottom-edge pins of the residual macros north, toward the lanes.
+  set south_left [expr {$core_left + $result_zone + $halo}]
+  set south_right [expr {$south_left + 4 * $residual_width + 3 * $residual_spacing}]
+  if {$south_right > $core_right} {
+    error [format "macro placement: the south row needs %.1f um more core width" [expr {$south_right - $core_right}]]
+  }
 
-set x $south_left
-foreach inst $residuals {
-  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MX
-  set x [expr {[lindex [macro_box $inst $dbu] 2] + $residual_spacing}]
-}
+  set x $south_left
+  foreach inst $residuals {
+    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MX
+    set x [expr {[lindex [macro_box $inst $dbu] 2] + $residual_spacing}]
+  }
 
-set band [expr {$raw_bottom - $halo - ($core_bottom + $residual_height + $halo)}]
-if {$band < 200.0} {
-  error [format "macro placement: only %.1f um of rows are left between the rows of macros" $band]
+  set band [expr {$raw_bottom - $halo - ($core_bottom + $residual_height + $halo)}]
+  if {$band < 200.0} {
+    error [format "macro placement: only %.1f um of rows are left between the rows of macros" $band]
+  }
+} else {
+  # SOUTH ROW, TWO LANES
+  # The target and raw memory stack in the south-west, west of the residual macros, with
+  # the pin channel between them. MX turns every pin north: the target's into the channel,
+  # the raw memory's and the residual macros' toward the band.
+  set south_left [expr {$core_left + $result_zone + $halo}]
+  set south_right [expr {$south_left + $sram_width + $stack_spacing + 2 * $residual_width + $residual_spacing}]
+  if {$south_right > $core_right} {
+    error [format "macro placement: the south row needs %.1f um more core width" [expr {$south_right - $core_right}]]
+  }
+
+  place_macro -macro_name [$target getName] -location [list $south_left $core_bottom] -orientation MX
+  lassign [macro_box $target $dbu] target_left target_bottom target_right target_top
+
+  set row_bottom [expr {$core_bottom + ceil(($target_top + $channel_halo - $core_bottom) / $row_height) * $row_height}]
+  set raw_bottom [expr {$row_bottom + $channel_rows * $row_height + $channel_halo}]
+  place_macro -macro_name [$raw_pixels getName] -location [list $target_left $raw_bottom] -orientation MX
+  lassign [macro_box $raw_pixels $dbu] raw_left raw_bottom raw_right raw_top
+
+  set x [expr {max($target_right, $raw_right) + $stack_spacing}]
+  foreach inst $residuals {
+    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MX
+    set x [expr {[lindex [macro_box $inst $dbu] 2] + $residual_spacing}]
+  }
+
+  # NORTH ROW, TWO LANES
+  # The reflectors stand over the middle of the residual row, so that the band between them
+  # holds lane 0, the accumulator and lane 1 at equal distance from both rows.
+  set residual_middle [expr {([lindex [macro_box [lindex $residuals 0] $dbu] 0] + [lindex [macro_box [lindex $residuals end] $dbu] 2]) / 2}]
+  set north_width [expr {2 * $reflector_width + $reflector_spacing}]
+  set north_left [expr {min($residual_middle - $north_width / 2, $core_right - $north_width)}]
+  set north_left [expr {$core_left + round(($north_left - $core_left) / 0.48) * 0.48}]
+  if {$north_left < $core_left + $pixel_zone + $halo} {
+    error "macro placement: the north row reaches into the pixel pin zone"
+  }
+  set x $north_left
+  foreach inst [list $reflector_even $reflector_odd] {
+    set height [expr {[[$inst getMaster] getHeight] / $dbu}]
+    place_macro -macro_name [$inst getName] \
+      -location [list $x [expr {$core_top - $height}]] -orientation R0
+    set x [expr {[lindex [macro_box $inst $dbu] 2] + $reflector_spacing}]
+  }
+
+  set reflector_bottom [lindex [macro_box $reflector_even $dbu] 1]
+  set band [expr {min($reflector_bottom - $halo - ($core_bottom + $residual_height + $halo), $core_top - $raw_top - $halo)}]
+  if {$band < 200.0} {
+    error [format "macro placement: only %.1f um of rows are left between the rows of macros" $band]
+  }
 }
 
 foreach inst $srams {
@@ -242,14 +298,21 @@ proc keep_out {block inst sides core_box dbu sliver} {
 # The pin channel between the target and the raw memory stays free of blockages. A partial
 # blockage of 60% there kept every one of the target's pin registers out of it.
 set core_box [list $core_left $core_bottom $core_right $core_top]
-keep_out $block $target [list $halo $channel_halo $halo $halo] $core_box $dbu $sliver
-keep_out $block $raw_pixels [list $halo $halo $halo $channel_halo] $core_box $dbu $sliver
+if {$lanes == 4} {
+  keep_out $block $target [list $halo $channel_halo $halo $halo] $core_box $dbu $sliver
+  keep_out $block $raw_pixels [list $halo $halo $halo $channel_halo] $core_box $dbu $sliver
+  set channel_box [list [expr {$target_left - $halo}] [expr {$raw_top + $channel_halo}] \
+                     [expr {$target_right + $halo}] [expr {$target_bottom - $channel_halo}]]
+} else {
+  keep_out $block $target [list $halo $halo $halo $channel_halo] $core_box $dbu $sliver
+  keep_out $block $raw_pixels [list $halo $channel_halo $halo $halo] $core_box $dbu $sliver
+  set channel_box [list [expr {$target_left - $halo}] [expr {$target_top + $channel_halo}] \
+                     [expr {$target_right + $halo}] [expr {$raw_bottom - $channel_halo}]]
+}
 foreach inst [concat [list $reflector_even $reflector_odd] $residuals] {
   keep_out $block $inst [list $halo $halo $halo $halo] $core_box $dbu $sliver
 }
 
-set channel_box [list [expr {$target_left - $halo}] [expr {$raw_top + $channel_halo}] \
-                   [expr {$target_right + $halo}] [expr {$target_bottom - $channel_halo}]]
 set region [odb::dbRegion_create $block target_pin_channel]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $channel_box {expr {round($value * $dbu)}}]
@@ -265,6 +328,6 @@ foreach inst $srams {
   lassign [macro_box $inst $dbu] left bottom right top
   puts [format "macro %-34s %-3s (%8.2f %7.2f) (%8.2f %7.2f)" [$inst getName] [$inst getOrient] $left $bottom $right $top]
 }
-puts [format "macro channel %.2f um, %d rows" [expr {$target_bottom - $raw_top}] $channel_rows]
+puts [format "macro channel %.2f um, %d rows" [expr {[lindex $channel_box 3] - [lindex $channel_box 1] + 2 * $channel_halo}] $channel_rows]
 
 source [file join [file dirname [info script]] datapath_regions.tcl]

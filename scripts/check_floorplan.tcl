@@ -71,16 +71,30 @@ proc flow_setting {name config_file} {
 }
 
 # MACROS
-set srams {
-  u_target                 north R0
-  u_raw_pixels             north R0
-  u_reflector_even         north R0
-  u_reflector_odd          north R0
-  u_residual_bank0_lanes01 south MX
-  u_residual_bank1_lanes01 south MX
-  u_residual_bank0_lanes23 south MX
-  u_residual_bank1_lanes23 south MX
+# Two lanes have six macros, with the target and raw memory stack in the south row.
+set lanes [flow_setting LANES $config_file]
+if {$lanes eq "2"} {
+  set srams {
+    u_target                 south MX
+    u_raw_pixels             south MX
+    u_reflector_even         north R0
+    u_reflector_odd          north R0
+    u_residual_bank0_lanes01 south MX
+    u_residual_bank1_lanes01 south MX
+  }
+} else {
+  set srams {
+    u_target                 north R0
+    u_raw_pixels             north R0
+    u_reflector_even         north R0
+    u_reflector_odd          north R0
+    u_residual_bank0_lanes01 south MX
+    u_residual_bank1_lanes01 south MX
+    u_residual_bank0_lanes23 south MX
+    u_residual_bank1_lanes23 south MX
+  }
 }
+set srams_expected [expr {[llength $srams] / 3}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -125,8 +139,8 @@ report utilization [expr {abs($utilization - 52.0) <= 3.0}] \
 
 # MACRO ORIENTATION
 set problems {}
-if {[llength $macros] != 8} {
-  lappend problems "[llength $macros] macros, expected 8"
+if {[llength $macros] != $srams_expected} {
+  lappend problems "[llength $macros] macros, expected $srams_expected"
 }
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach {wrapper row orient} $srams {
@@ -148,7 +162,7 @@ foreach {wrapper row orient} $srams {
   }
 }
 report orientation [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join $problems "; "] : "north row R0, south row MX, all fixed"}]
+  [expr {[llength $problems] ? [join $problems "; "] : "north row R0, south row MX, $srams_expected macros, all fixed"}]
 
 # KEEP-OUTS
 # Every macro keeps logic 40 um away, except the facing sides of the target's pin channel
@@ -157,16 +171,17 @@ report orientation [expr {[llength $problems] == 0}] \
 # judged once they stand on rows, since global placement still lets them overlap.
 set halo 40.0
 set channel_halo 5.0
+set stack_south [expr {$lanes eq "2"}]
 set problems {}
 set zones {}
 foreach inst $macros {
   set box [$inst getBBox]
   set sides [list $halo $halo $halo $halo]
   if {[info exists macro_of(u_target)] && $inst eq $macro_of(u_target)} {
-    lset sides 1 $channel_halo
+    lset sides [expr {$stack_south ? 3 : 1}] $channel_halo
   }
   if {[info exists macro_of(u_raw_pixels)] && $inst eq $macro_of(u_raw_pixels)} {
-    lset sides 3 $channel_halo
+    lset sides [expr {$stack_south ? 1 : 3}] $channel_halo
   }
   lassign $sides left bottom right top
   lappend zones [list [$inst getName] \
@@ -223,7 +238,11 @@ if {$off_rows == 0 && $intruders > 0} {
   lappend problems "$intruders cells within halos, such as $example"
 }
 if {[info exists macro_of(u_target)] && [info exists macro_of(u_raw_pixels)]} {
-  set channel [microns [expr {[[$macro_of(u_target) getBBox] yMin] - [[$macro_of(u_raw_pixels) getBBox] yMax]}]]
+  if {$stack_south} {
+    set channel [microns [expr {[[$macro_of(u_raw_pixels) getBBox] yMin] - [[$macro_of(u_target) getBBox] yMax]}]]
+  } else {
+    set channel [microns [expr {[[$macro_of(u_target) getBBox] yMin] - [[$macro_of(u_raw_pixels) getBBox] yMax]}]]
+  }
   if {$channel < 50.0} {
     lappend problems [format "target pin channel %.2f um, under 50 um" $channel]
   }
@@ -246,8 +265,13 @@ if {[info exists macro_of(u_target)] && [info exists macro_of(u_raw_pixels)]} {
   set target_box [$macro_of(u_target) getBBox]
   set channel_left [expr {[$target_box xMin] - $halo * $dbu}]
   set channel_right [expr {[$target_box xMax] + $halo * $dbu}]
-  set channel_bottom [[$macro_of(u_raw_pixels) getBBox] yMax]
-  set channel_top [$target_box yMin]
+  if {$stack_south} {
+    set channel_bottom [$target_box yMax]
+    set channel_top [[$macro_of(u_raw_pixels) getBBox] yMin]
+  } else {
+    set channel_bottom [[$macro_of(u_raw_pixels) getBBox] yMax]
+    set channel_top [$target_box yMin]
+  }
   set loads 0
   set outside {}
   foreach iterm [$macro_of(u_target) getITerms] {
@@ -285,8 +309,8 @@ if {[info exists macro_of(u_target)] && [info exists macro_of(u_raw_pixels)]} {
 
 # PIN SIDES
 set north_row_left [$core xMax]
-foreach wrapper {u_target u_raw_pixels u_reflector_even u_reflector_odd} {
-  if {[info exists macro_of($wrapper)]} {
+foreach {wrapper row orient} $srams {
+  if {$row eq "north" && [info exists macro_of($wrapper)]} {
     set north_row_left [expr {min($north_row_left, [[$macro_of($wrapper) getBBox] xMin])}]
   }
 }

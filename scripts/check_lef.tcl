@@ -1,5 +1,9 @@
 # OUTLINE AND PIN RULES
+# The outline is the build's DIE_AREA when the make file passes it.
 set die_size {3205.44 801.36}
+if {[info exists ::env(DIE_AREA)]} {
+  set die_size [lrange $::env(DIE_AREA) 2 3]
+}
 set edge_of_port {
   pixel_*     north
   replay_*    north

@@ -40,6 +40,11 @@ foreach macro {256x64 256x48 64x64} {
 }
 lappend files $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 lappend files $project_dir/tb/reset_x_check.sv
+if {[info exists ::env(SIM_DEFINES)]} {
+  foreach definition $::env(SIM_DEFINES) {
+    lappend files "+define+$definition"
+  }
+}
 
 set file_list [file join $out_dir files.f]
 set channel [open $file_list w]

@@ -1,4 +1,4 @@
-include = ["signoff/saguenay_two_lane.limits.toml", "signoff/saguenay_block.toml", "signoff/power.toml"]
+include = ["signoff/saguenay_two_lane.limits.toml", "signoff/saguenay_block.toml", "signoff/power_two_lane.toml"]
 design = "design_two_lane.json"
 
 # The two-lane derivative: the same RTL built with two lanes and six SRAMs,

@@ -5,8 +5,9 @@ The description is design.json with the core clock's period and target set
 to the period of clk in the limits, and the goal's claim set to the limits'
 figure for it, so that all describe the same RTL, bench and flow. With
 --lanes 2 it also sets the lane macro in the defines of the design and of the
-bench, lists the macros of the two-lane build, and points every run whose
-scene has its own two-lane files (tests/cases_two_lane) at that folder. With
+bench, lists the macros of the two-lane build, gives a run its own two-lane
+scene where the bench needs one, and points every run whose scene has its
+own two-lane files (tests/cases_two_lane) at that folder. With
 --check it writes nothing and fails when the committed file differs, or when
 the sign-off configuration names another description or gives its modes
 another CORE_PERIOD.
@@ -32,19 +33,22 @@ MACROS = {
 # The bench runs the scene named by +scene=, else the test's own, but for these.
 SCENE_OF_TEST = {"stalls": "workload", "resets": "k1"}
 
+# At two lanes the resets run lands its core reset before any score of the
+# k1 line has left, so it takes a scene with a longer line.
+TWO_LANE_SCENE_OF_TEST = {"resets": "resets"}
+
 
 def fail(message):
     sys.exit(f"FAIL grade design: {message}")
 
 
-def run_scene(plusargs):
+def run_values(plusargs):
     values = {}
     for word in shlex.split(plusargs):
         if word.startswith("+") and "=" in word:
             key, value = word[1:].split("=", 1)
             values[key] = value
-    test = values.get("test", "workload")
-    return values.get("scene", SCENE_OF_TEST.get(test, test)), "cases" in values
+    return values
 
 
 def two_lane_scenes():
@@ -66,8 +70,15 @@ def set_lanes(design, lanes):
         bench["data"] = bench["data"] + [TWO_LANE_CASES]
     plusargs = []
     for entry in bench["plusargs"]:
-        scene, has_cases = run_scene(entry)
-        if scene in scenes and not has_cases:
+        values = run_values(entry)
+        test = values.get("test", "workload")
+        if "scene" not in values and test in TWO_LANE_SCENE_OF_TEST:
+            values["scene"] = TWO_LANE_SCENE_OF_TEST[test]
+            if values["scene"] not in scenes:
+                fail(f"no scene {values['scene']} in {TWO_LANE_CASES} for the {test} run")
+            entry = f"{entry} +scene={values['scene']}"
+        scene = values.get("scene", SCENE_OF_TEST.get(test, test))
+        if scene in scenes and "cases" not in values:
             entry = f"{entry} +cases={TWO_LANE_CASES}"
         plusargs.append(entry)
     bench["plusargs"] = plusargs

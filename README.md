@@ -138,8 +138,8 @@ Open:
   `signoff/saguenay_two_lane.toml`): RTL, model and description are in,
   and the four-lane netlists are byte for byte release 1.4's
   (`runs/two_lane_rtl.rst`, on 36c06ea). Its bench measures 1,088 cycles a
-  pixel, but the locked bench's `resets` run misses its own case at two
-  lanes (listed in `signoff/pending`), its coverage and mutants are not yet
+  pixel, and all sixteen bench items pass, the `resets` run on a scene of
+  its own with a 24-pixel line. Its coverage and mutants are not yet
   passed, and it has no floorplan, layout or sign-off yet. Synthesis gave
   24,411 cells, 396,514 um2, with six macros.
 
@@ -181,7 +181,8 @@ equal to the current RTL.
 - `design.json` and `design_160.json`: the design description of each grade,
   and `design_two_lane.json` the two-lane derivative's (both generated from
   `design.json` by `scripts/grade_design.py`); `tests/cases_two_lane/`: the
-  derivative's own scenes, where they differ (none today).
+  derivative's own scenes (the resets run's, whose line is longer, and any
+  that end differently at two lanes, none today).
 - `constraints/`: one SDC per mode for both grades; `flow/`: the layout
   settings, the grades' settings and the scripts, clock tree and ECO
   stage included; `scripts/`: the project's own checks, the

@@ -6,8 +6,9 @@ to the period of clk in the limits, and the goal's claim set to the limits'
 figure for it, so that all describe the same RTL, bench and flow. With
 --lanes 2 it also sets the lane macro in the defines of the design and of the
 bench, lists the macros of the two-lane build, gives a run its own two-lane
-scene where the bench needs one, and points every run whose scene has its
-own two-lane files (tests/cases_two_lane) at that folder. With
+scene where the bench needs one, sets the cycle limits of the two-lane runs,
+and points every run whose scene has its own two-lane files
+(tests/cases_two_lane) at that folder. With
 --check it writes nothing and fails when the committed file differs, or when
 the sign-off configuration names another description or gives its modes
 another CORE_PERIOD.
@@ -36,6 +37,12 @@ SCENE_OF_TEST = {"stalls": "workload", "resets": "k1"}
 # At two lanes the resets run lands its core reset before any score of the
 # k1 line has left, so it takes a scene with a longer line.
 TWO_LANE_SCENE_OF_TEST = {"resets": "resets"}
+
+# Cycle limits of two-lane runs, about 5% over the run's own length. A
+# reflector generator that runs past the vector's last word changes no
+# result, only the length of each round, so the limit of a run with 32-band
+# rounds is what shows it.
+TWO_LANE_CYCLE_LIMITS = {"pivot_zero": 8300}
 
 
 def fail(message):
@@ -80,6 +87,8 @@ def set_lanes(design, lanes):
         scene = values.get("scene", SCENE_OF_TEST.get(test, test))
         if scene in scenes and "cases" not in values:
             entry = f"{entry} +cases={TWO_LANE_CASES}"
+        if test in TWO_LANE_CYCLE_LIMITS and "max_cycles" not in values:
+            entry = f"{entry} +max_cycles={TWO_LANE_CYCLE_LIMITS[test]}"
         plusargs.append(entry)
     bench["plusargs"] = plusargs
 

@@ -93,6 +93,8 @@ Records:
 * ``two_lane_rtl.rst``: the two-lane derivative's RTL, model, design
   description and function runs, and the proof that the four-lane design
   is unchanged.
+* ``two_lane_bench.rst``: the two-lane resets run on a scene of its own,
+  and the derivative's mutant survivors, each caught or traced.
 
 Overflow is the global router's count of overflowing tracks; "free" marks
 edges over the adjusted capacity that still had free tracks. "own" marks

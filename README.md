@@ -139,8 +139,11 @@ Open:
   and the four-lane netlists are byte for byte release 1.4's
   (`runs/two_lane_rtl.rst`, on 36c06ea). Its bench measures 1,088 cycles a
   pixel, and all sixteen bench items pass, the `resets` run on a scene of
-  its own with a 24-pixel line. Its coverage and mutants are not yet
-  passed, and it has no floorplan, layout or sign-off yet. Synthesis gave
+  its own with a 24-pixel line. Coverage passes and mutants catch 27 of 30
+  and 19 of 20 in control logic (`runs/two_lane_bench.rst`). One survivor,
+  a sequencer pipeline left unreset, shows only after a core reset of a
+  few cycles while passes run, which the locked testbench never applies.
+  The derivative has no floorplan, layout or sign-off yet. Synthesis gave
   24,411 cells, 396,514 um2, with six macros.
 
 ## Using it

@@ -22,9 +22,11 @@ export SRAM_CLOCK_OFFSET = 0.90
 export REGISTER_CLOCK_STAGE =
 
 # Clock report targets: the insertion delay at the latest register and the
-# SRAM offset window at each corner, in ns.
+# SRAM offset window at each corner, in ns. The slow window is the four-lane
+# one; the others follow this tree's corner ratio (specification, section
+# "Two-lane derivative").
 export CLOCK_INSERTION_TARGET = 3.0
-export SRAM_OFFSET_WINDOWS = slow 0.80 1.00 typ 0.49 0.64 fast 0.32 0.44
+export SRAM_OFFSET_WINDOWS = slow 0.80 1.00 typ 0.51 0.64 fast 0.34 0.43
 
 # The ECO stage repairs setup on the extracted wires up to this slack.
 export ECO_SETUP_MARGIN = 0.3

@@ -233,8 +233,15 @@ foreach sink $sinks {
     puts [format "sram offset %-44s %6.3f ns" $name $offset]
   }
 }
-if {[llength $offsets] != 8} {
-  fail "[llength $offsets] SRAM clock pins on clk, eight expected"
+# Every SRAM macro of the layout, eight at four lanes and six at two, has one clock pin.
+set sram_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr sram_count
+  }
+}
+if {[llength $offsets] != $sram_count || $sram_count == 0} {
+  fail "[llength $offsets] SRAM clock pins on clk, $sram_count SRAMs in the layout"
 }
 puts [format "sram offset window %.3f to %.3f ns, measured %.3f to %.3f ns" $offset_least $offset_most \
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]

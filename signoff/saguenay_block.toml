@@ -1,6 +1,7 @@
-# What both speed grades share: the SRAMs, the inserted scan ports, the
-# clock and reset crossings and the cell area goal. Each grade's file adds
-# its limits, design description, layout files, modes and power goal.
+# What the speed grades and the two-lane derivative share: the SRAMs, the
+# inserted scan ports, the clock and reset crossings and the cell area goal.
+# Each build's file adds its limits, design description, layout files, modes
+# and goals.
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -306,3 +306,124 @@ VSS    112.5 to 712.5           32                     160
 ``scripts/feed_points.tcl`` reads these crossings from the routed database
 and writes them into ``signoff/power.toml``, which must be generated again
 whenever the grid or the outline changes.
+
+Two-lane derivative
+-------------------
+
+The derivative keeps the four-lane rules: a 4:1 strip, the same margins,
+halos, pin edges and pin order, the grid on Metal5 and TopMetal1, and signals
+on Metal1 to Metal5. What changes is the outline and the arrangement of its
+six macros. Positions and counts that depend on the netlist are those of the
+layout run on cbc0a06 (``make GRADE=two_lane``).
+
+Outline
+~~~~~~~
+
+We size the core as for four lanes, from the synthesized area plus what
+layout adds up to global placement. The buffers and ties were measured at
+global placement on a first 184-row trial outline, at 10.6% of the
+synthesized cells.
+
+========================================= ============
+Item                                      Area (um2)
+========================================= ============
+Standard cells after synthesis            396,514
+Scan flops, 4,180 x 3.84 x 3.78 um more   60,674
+Ties, port buffers and placement repair   41,955
+SRAM macros (3 x 256x64, 2 x 256x48,      471,731
+1 x 64x64)
+Total                                     970,874
+Core at 52%                               1,867,065
+========================================= ============
+
+The core area (4H - 23.04)(H - 22.68) reaches 1,867,065 um2 at
+H = 697.5 um, or 184.5 rows, and the next even row count gives:
+
+============ =============================== =============================
+Item         Die                             Core
+============ =============================== =============================
+Corners      (0, 0) to (2812.32, 703.08)     (11.52, 11.34) to (2800.80, 691.74)
+Size         2812.32 x 703.08 um, 4:1        2789.28 x 680.40 um
+Rows, sites  186 rows                        180 rows of 5,811 sites
+Area         1,977,286 um2                   1,897,826 um2
+============ =============================== =============================
+
+The floorplan check reads 51.1% at global placement (498,730 um2 of
+cells) and 52.1% after routing (516,536 um2).
+
+Macros
+~~~~~~
+
+The four-lane north row (the target and raw stack, then both reflectors)
+needs 400 + 784.48 + 120 + 1,608.96 = 2,913 um, more than the core's
+2,789 um. Two arrangements fit:
+
+* the target stacked over a reflector in the north row, with the raw memory
+  in the south row beside the residual macros;
+* the target and raw stack in the south row, west of the residual macros,
+  with both reflectors in the north row.
+
+We take the second. It keeps the stack and its pin channel as built and
+checked at four lanes, mirrored (MX) so that the target stands on the core's
+south edge and the raw memory's pins face the band. Both reflectors stay
+level over the whole datapath band, which is 362.8 um high under them. In
+the first arrangement the stack would take 170 um more of the north row
+over lane 0, leave about 200 um of band under it, and send the channel's
+nets round a reflector to the lanes. The stream and ring pins are at the
+west end, so the second also keeps the raw memory's writes and the ring's
+target reads short.
+
+=================================== ====== =================== ====================
+Macro                               Orient Lower left (um)     Upper right (um)
+=================================== ====== =================== ====================
+``u_target`` (64x64)                MX     (391.62, 11.34)     (1176.10, 75.70)
+``u_raw_pixels`` (256x64)           MX     (391.62, 152.42)    (1176.10, 271.20)
+``u_residual_bank0_lanes01``        MX     (1296.42, 11.34)    (1892.90, 130.12)
+``u_residual_bank1_lanes01``        MX     (1932.90, 11.34)    (2529.38, 130.12)
+``u_reflector_even`` (256x64)       R0     (1108.74, 572.96)   (1893.22, 691.74)
+``u_reflector_odd`` (256x64)        R0     (1933.38, 572.96)   (2717.86, 691.74)
+=================================== ====== =================== ====================
+
+The south row starts one halo past the result pin zone, as at four lanes,
+and the residual macros follow the stack three halos (120 um) to the east,
+since the channel's nets leave at its east mouth. The reflectors stand
+40 um apart, centred over the residual row, so that lane 0 and lane 1 lie at
+the same distance from the reflector words and the residual words that they
+read. The north-west corner stays free of macros up to x = 1108.74 um for the
+pixel buffer and the control units, which fill the band of 380.5 um over the
+stack.
+
+The channel height follows the four-lane count. Its group holds 341 cells
+(13,726 um2, 9 rows at half density), and 118 nets leave it, which need 17
+rows. With the two 5 um halos the channel is 76.72 um from the target's top
+to the raw memory's bottom.
+
+The datapath regions share the reflector row's length and span the band
+between the pin register strips (5 rows on each side):
+
+============== ====== ============= ======================
+Region         Cells  Area (um2)    x (um)
+============== ====== ============= ======================
+lane 0         5,415  73,755        1108.74 to 1715.46
+accumulator    2,274  47,985        1715.46 to 2110.02
+lane 1         5,423  73,919        2110.02 to 2717.86
+============== ====== ============= ======================
+
+The groups fill 37.4% of their regions. The south-west corner of the lane 0
+region lies over the raw memory's east halo, where no row is left.
+
+Clock tree and grid
+~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` tree has the four-lane structure, scaled to the core: the trunk
+centre at x = 1406.16 um and eight stations at x = 185.85 um +
+k x 348.66 um. The tree script makes 59 taps over 2,625 sinks and clones
+the six clock gates of two lanes into 22. Lane 1 takes the taps of the east
+lane region. The SRAM clock pins hang on the trunk's first level, with the
+offset of release 1.1.
+
+The grid is the four-lane grid over the new outline. The chip's TopMetal2
+straps cross the block at the four-lane heights, of which five VDD straps
+(37.5 to 637.5 um) and four VSS straps (112.5 to 562.5 um) lie over it.
+``scripts/feed_points.tcl`` writes the derivative's feed points into
+``signoff/power_two_lane.toml`` (134 for VDD and 111 for VSS).

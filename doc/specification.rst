@@ -1036,11 +1036,84 @@ none of the ten scenes ends differently at two lanes; a scene that did would
 carry its own expected file in ``tests/cases_two_lane/``, written by the
 scene generator.
 
+Two bench runs differ at two lanes. The ``resets`` run takes a scene of its
+own from ``tests/cases_two_lane/``, the k1 scene with a 24-pixel line, since
+at two lanes no score of the six-pixel line has left when its core reset
+lands. The ``pivot_zero`` run has a cycle limit of 8,300 cycles, about 5%
+over its length, because a reflector generator that runs past the vector's
+last word changes no result, only the length of each round.
+
 At the ports
 ~~~~~~~~~~~~
 
 Every port behaves as in the four-lane block. Only the rate differs: a pixel takes
 1,088 cycles in place of 544, and a training twice as long.
+
+Floorplan
+~~~~~~~~~
+
+The outline follows the four-lane rule: a 4:1 die whose core holds the
+cells after scan and placement repair plus the macros at 52%, with the same
+margins. The synthesized derivative has 24,411 cells (396,514 um2, 4,180
+flops) against the plan's 24,500. Scan flops add 60,674 um2, the ties, port
+buffers and repair of placement 41,955 um2, and the six macros 471,731 um2,
+so a core at 52% needs 1,867,065 um2, and the next even number of rows gives:
+
+=============== =============================== =============================
+Item            Die                             Core
+=============== =============================== =============================
+Size            2812.32 x 703.08 um, 4:1        2789.28 x 680.40 um
+Area            1,977,286 um2                   1,897,826 um2
+Rows                                            180 rows of 5,811 sites
+=============== =============================== =============================
+
+The four-lane north row does not fit this length. The target and raw stack
+moves to the south row, mirrored (MX), west of the two residual macros, and
+both reflectors stand in the north row over the datapath band, which holds
+lane 0, the accumulator and lane 1 from west to east. Pins, pin order, pin
+edges, layers, halos and the grid are the four-lane ones. The floorplan
+note (section "Two-lane derivative") gives the derivation, the positions and
+the reasons for this arrangement.
+
+Clock tree and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock plan is release 1.1's: the SRAM clock pins on the first trunk
+level with E = 0.90 ns at the slow corner, the strong buffers under the
+gates, and ``scan_en`` and the core reset on their own kept trees. The
+hold bound on E has the four-lane terms, since the period, uncertainty,
+derates and cells are the same, so the slow window stays 0.80 to 1.00 ns.
+The other windows follow this tree's corner ratio. On sign-off's
+parasitics of the first full pass (cbc0a06) the SRAM offsets averaged
+0.888 ns slow, 0.564 ns typical and 0.382 ns fast, a ratio of 0.635 and
+0.430 against 0.62 and 0.41 at four lanes:
+
+======== ============== ==============================================
+Corner   Window (ns)    Measured on the first full pass (ns)
+======== ============== ==============================================
+slow     0.80 to 1.00   0.875 to 0.908
+typical  0.51 to 0.64   0.544 to 0.586
+fast     0.34 to 0.43   0.354 to 0.405
+======== ============== ==============================================
+
+The insertion delay target (3.0 ns) and the skew targets are the
+four-lane ones. Scan has eight ``clk`` chains of 511 or 512 flops and the
+``ring_clk`` chain of 86.
+
+No RTL change was needed for timing. At detailed placement, with scan
+flops, clock gates, the 5% derates and the setup uncertainty in and ideal
+clocks, the worst setup path at the slow corner was -0.30 ns (4% of the
+period), in a lane's update adder, and the routed layout met setup by
++0.543 ns on sign-off's extraction.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at the first full pass, with the outline
+above: die 2812.32 x 703.08 um (1,977,286 um2), core 2789.28 x 680.40 um
+(1,897,826 um2). The die area is a goal of the derivative's sign-off
+configuration. A later change to the RTL needs a reason from a report, a
+review or a failing test.
 
 Build
 ~~~~~

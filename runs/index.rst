@@ -6,7 +6,8 @@ slow corner and Hold the worst hold slack of every corner. Slacks marked
 "flow" come from the layout flow's own timing on estimated parasitics, and
 "ideal" from synthesis with ideal clocks. All others are the sign-off
 command's, on extracted parasitics. Area is the standard-cell area
-without the 613,430 um2 of SRAM macros.
+without the SRAM macros (613,430 um2 at four lanes, 471,731 um2 for the
+two-lane derivative).
 
 ========================= ======= ========= =============== ===== ========= ======== === =================
 Run                       Commit  Stage     WNS (ns)        TNS   Hold (ns) Overflow DRC Cell area (um2)
@@ -50,6 +51,7 @@ whole sign-off, 160 MHz   399a50f sign-off  +0.163          0     +0.062    0   
 1.4, first, 160 MHz       5c16e93 sign-off  +0.208          0     +0.088    1, free  0   693,678
 1.4, 137.5 MHz            b5080cd sign-off  +0.359          0     +0.070    0        0   690,731
 1.4, 160 MHz              b5080cd sign-off  +0.209          0     +0.088    1, free  0   693,591
+two-lane, first pass      cbc0a06 sign-off  +0.543          0     +0.043    1, free  0   516,552
 ========================= ======= ========= =============== ===== ========= ======== === =================
 
 Records:
@@ -95,6 +97,8 @@ Records:
   is unchanged.
 * ``two_lane_bench.rst``: the two-lane resets run on a scene of its own,
   and the derivative's mutant survivors, each caught or traced.
+* ``two_lane_first_pass.rst``: the two-lane derivative's outline, first
+  layout and first whole sign-off, with its misses.
 
 Overflow is the global router's count of overflowing tracks; "free" marks
 edges over the adjusted capacity that still had free tracks. "own" marks

@@ -75,11 +75,11 @@ include tools/mutants.mk
 .PHONY: peak-mutants peak-mutants-long region-picture peak-path
 .DEFAULT_GOAL := all
 
-# BOTH GRADES
-# all, signoff, views and ci run their grade target for every grade side by
+# EVERY BUILD
+# all, signoff, views and ci run their grade target for every build side by
 # side, each in a make of its own (-j1, since the layout flow's stages must
 # run in order) with its own log, and then print the logs. The target fails
-# if either grade failed.
+# if any build failed.
 GRADE_LOG_DIR = build/logs
 
 # $(1) grade target
@@ -310,15 +310,15 @@ define report_steps
 	@! grep -q '^FAIL' $(1)
 endef
 
-# The grades' own steps run side by side after the shared ones, and the
-# summary lists every step of both.
+# The builds' own steps run side by side after the shared ones, and the
+# summary lists every step of each.
 ci:
 	@mkdir -p $(dir $(CI_BOTH_RECORD)) && : > $(CI_BOTH_RECORD)
 	$(call run_step,$(CI_BOTH_RECORD),model self-test,python3 model/test_model.py,)
 	$(call run_step,$(CI_BOTH_RECORD),grade design descriptions,python3 scripts/grade_design.py signoff/saguenay.limits.toml design.json --check signoff/saguenay.toml \
 	  && python3 scripts/grade_design.py signoff/saguenay_160.limits.toml design_160.json --check signoff/saguenay_160.toml \
 	  && python3 scripts/grade_design.py signoff/saguenay_two_lane.limits.toml design_two_lane.json --lanes 2 --check signoff/saguenay_two_lane.toml,)
-	$(call run_step,$(CI_BOTH_RECORD),speed grades,$(MAKE) --no-print-directory both-grades-ci,)
+	$(call run_step,$(CI_BOTH_RECORD),builds,$(MAKE) --no-print-directory both-grades-ci,)
 	@for grade in $(GRADES); do sed "s/^\(PASS\|FAIL\) /&grade $$grade: /" build/ci_$$grade/steps.txt >> $(CI_BOTH_RECORD) 2>/dev/null \
 	  || echo "FAIL grade $$grade: no record of its steps" >> $(CI_BOTH_RECORD); done
 	$(call report_steps,$(CI_BOTH_RECORD))
@@ -327,10 +327,11 @@ ci:
 both-grades-ci:
 	$(call for_grades,grade-ci)
 
-# One grade's steps. Coverage and mutants run under the first grade only,
-# since both grades simulate the same RTL and bench, and the line peak's own
-# mutants under the second, so that the two grades' steps take about the same
-# time side by side.
+# One build's steps. Coverage and mutants run under the 137.5 MHz grade only,
+# since the four-lane grades simulate the same RTL and bench, and the line
+# peak's own mutants under the 160 MHz grade, so that the builds' steps take
+# about the same time side by side. The two-lane derivative runs its own
+# bench; its coverage and mutants run in its whole sign-off.
 grade-ci:
 	@mkdir -p $(CI_DIR) && : > $(CI_RECORD)
 	$(call run_step,$(CI_RECORD),function checks,$(MAKE) --no-print-directory ci-function,)
@@ -502,7 +503,7 @@ define compare_liberty
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS" $(VIEWS_DIR)/logs/compare_$(1).log; then echo "FAIL views: $(1) Liberty"; exit 1; fi
 endef
 
-# Both grades side by side; make grade-views GRADE=160 writes one grade's.
+# Every build side by side; make grade-views GRADE=160 writes one build's.
 views:
 	$(call for_grades,grade-views)
 
@@ -624,9 +625,10 @@ SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_TYP_SPEF = $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 SIGNOFF_FAST_SPEF = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
-# make signoff signs off both grades side by side; make grade-signoff
-# GRADE=160 signs off one grade. The line peak's own mutants, with the long
-# scene, run beside the 137.5 MHz grade's steps: both grades share the RTL.
+# make signoff signs off every build side by side; make grade-signoff
+# GRADE=160 signs off one. The line peak's own mutants, with the long scene,
+# run beside the 137.5 MHz grade's steps: the four-lane grades share the RTL
+# and bench.
 signoff:
 	$(call for_grades,grade-signoff)
 

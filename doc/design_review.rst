@@ -582,11 +582,13 @@ floorplan check.
        defines of the design and of the bench and its synthesis sets too.
        The four-lane descriptions leave it unset.
      - the derivative's bench under its configuration (1,088 cycles a
-       pixel); its ``equiv`` with the first layout
+       pixel); sign-off's ``equiv`` on its first full pass (cbc0a06,
+       6 of 6 items)
    * - L4
      - The memory count of the derivative said seven; its table and its
        macro area (471,730 um2) are six macros.
      - low
      - Six: two reflector macros, two residual macros, the raw macro and the
        target macro.
-     - the derivative's floorplan check, with its first layout
+     - the derivative's floorplan check on its first full pass (cbc0a06:
+       6 macros, all fixed, the stack in the south row)

@@ -23,18 +23,20 @@ placement, clock tree and timing are new, so a chip that holds release 1.3
 takes release 1.4's views whole. Release 1.3 and earlier rebuild from their
 release commits, named in the README.
 
-A second product, the two-lane derivative, is in development and has no
-layout or views yet. It keeps the ports, pin edges, pin order, clocks and
-scan ports of the four-lane block on a shorter 4:1 strip, so that a chip
-can take either product in its strip, and differs at the ports only in its
-rate (*Saguenay-OSP interface*).
+A second product, the two-lane derivative, has been through its first
+full pass and its RTL is frozen, but it is not released. It keeps the
+ports, pin edges, pin order, clocks and scan ports of the four-lane block
+on a shorter 4:1 strip, so that a chip can take either product in its
+strip, and differs at the ports only in its rate (*Saguenay-OSP
+interface*). Section "Two-lane derivative" gives what a chip sees of it.
 
 Views
 -----
 
-``make views`` writes the hand-off views of each grade, into
-``build/views/`` (137.5 MHz) and ``build/views_160/`` (160 MHz), from the
-final database of the grade's layout. The views
+``make views`` writes the hand-off views of each build, into
+``build/views/`` (137.5 MHz), ``build/views_160/`` (160 MHz) and
+``build/views_two_lane/`` (the two-lane derivative), from the final
+database of the build's layout. The views
 handed to the chip are those of the release run, and the figures of the
 views in these notes come from it. Each paragraph with figures names the run
 that they come from.
@@ -396,3 +398,47 @@ Register ring
 The block is station 5 of the ring, and every ring output is registered. The
 ring master must keep one request outstanding at a time and repeat an access
 that is answered "not ready".
+
+Two-lane derivative
+-------------------
+
+The derivative is a block of its own with the four-lane ports, on a die of
+2812.32 x 703.08 um. Everything in these notes holds for it but the
+figures below, which come from its layout at cbc0a06 (the first full pass,
+``runs/two_lane_first_pass.rst``): the sign-off figures from that run, the
+views from ``make views`` on the same layout, written into
+``build/views_two_lane/``.
+
+* Pins keep their edges, layers and order, and the north and south pins
+  their zones from the west edge (20 to 360 um and 20 to 340 um). The
+  west pins keep their shares of the core height, which is 680.40 um, so
+  they stand lower: ``clk`` at y = 294.42 um against 343.98 um. The
+  abstract passed the four-lane checks with an outline of 2812.32 x
+  703.08 um and 69, 67 and 58 pins on the north, south and west edges.
+* Its supply pins are 27 VDD and 28 VSS TopMetal1 straps and 17 pieces of
+  two short VDD straps, at x = 1237.22 um between the stack and the
+  residual macros and at x = 2780.78 um east of the odd reflector. Five VDD
+  and four VSS chip straps of the four-lane pitch lie over the die, which
+  gives 134 and 111 feed points (``signoff/power_two_lane.toml``).
+  Sign-off read 55.6 mW for the workload at 137.5 MHz and a worst static
+  drop of 1.9 mV (0.16%).
+* The clock tree has the four-lane plan. On sign-off's parasitics the
+  4,094 ``clk`` registers arrived at 2.339 to 2.466 ns at the slow corner
+  (skew 0.127 ns), the six SRAM clock pins at 1.493 to 1.526 ns, and the
+  SRAMs' offset was 0.875 to 0.908, 0.544 to 0.586 and 0.354 to 0.405 ns at
+  the slow, typical and fast corners.
+* The views' mean arrivals were 2.227 ns on ``clk`` (2.116 early, 2.339
+  late) and 0.326 ns on ``ring_clk`` at the slow corner, 0.913 ns and
+  0.138 ns at the fast corner. The port budgets are the four-lane ones, and
+  the hand-off SDC follows these arrivals. The timing models matched the
+  block within 2.9 ps.
+* Chains 0 to 7 hold 511 or 512 flops and chain 8 holds 86: 4,180 flops,
+  512 shift cycles, 20.5 us at 25 MHz. The root of the ``scan_en`` tree
+  stands 536 um into the die on the pin's row, so the pin sees 74.6 fF in
+  the slow model, against 12.6 fF in release 1.4's four-lane layouts.
+* A pixel takes 1,088 cycles (7.91 us, 126,379 pixels/s) and a training
+  about twice the four-lane time: the testbench's training run measured
+  164,212 cycles from the first replay request. For N = 1,024 the
+  specification's estimate is about 65 ms at 137.5 MHz, more than six line
+  times at 100 lines/s.
+

@@ -52,6 +52,9 @@ whole sign-off, 160 MHz   399a50f sign-off  +0.163          0     +0.062    0   
 1.4, 137.5 MHz            b5080cd sign-off  +0.359          0     +0.070    0        0   690,731
 1.4, 160 MHz              b5080cd sign-off  +0.209          0     +0.088    1, free  0   693,591
 two-lane, first pass      cbc0a06 sign-off  +0.543          0     +0.043    1, free  0   516,552
+two-lane, at the freeze   d6cb2d8 sign-off  +0.543          0     +0.043    1, free  0   516,552
+1.4 again, 137.5 MHz      d6cb2d8 sign-off  +0.359          0     +0.070    0        0   690,731
+1.4 again, 160 MHz        d6cb2d8 sign-off  +0.209          0     +0.088    1, free  0   693,591
 ========================= ======= ========= =============== ===== ========= ======== === =================
 
 Records:
@@ -98,7 +101,8 @@ Records:
 * ``two_lane_bench.rst``: the two-lane resets run on a scene of its own,
   and the derivative's mutant survivors, each caught or traced.
 * ``two_lane_first_pass.rst``: the two-lane derivative's outline, first
-  layout and first whole sign-off, with its misses.
+  layout and first whole sign-off, with its misses, and the sign-off at its
+  RTL freeze, which signed off the four-lane grades again.
 
 Overflow is the global router's count of overflowing tracks; "free" marks
 edges over the adjusted capacity that still had free tracks. "own" marks

@@ -71,3 +71,21 @@ saguenay_eco,setup_slack_ns,0.504632
 saguenay_eco,synth_cells,35893
 saguenay_eco,timed_endpoints,24495
 saguenay_eco,wire_length_um,3.25355e+06
+saguenay_two_lane,bench_cycles,293805
+saguenay_two_lane,bench_cycles_per_pixel,1088
+saguenay_two_lane,bench_training_cycles,164212
+saguenay_two_lane,bench_workload_end_ns,2.11368e+06
+saguenay_two_lane,bench_workload_start_ns,1.6391e+06
+saguenay_two_lane,cell_area_um2,516552
+saguenay_two_lane,core_area_um2,1.89783e+06
+saguenay_two_lane,die_area_um2,1.97729e+06
+saguenay_two_lane,excepted_endpoints,216
+saguenay_two_lane,exceptions,16
+saguenay_two_lane,hold_slack_ns,0.042634
+saguenay_two_lane,max_delays_ns,7.27
+saguenay_two_lane,period_ns,7.27
+saguenay_two_lane,power_mw,55.6053
+saguenay_two_lane,setup_slack_ns,0.542505
+saguenay_two_lane,synth_cells,24411
+saguenay_two_lane,timed_endpoints,19732
+saguenay_two_lane,wire_length_um,2.53778e+06

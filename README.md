@@ -7,7 +7,10 @@ pixel of 128 bands against the part of a target signature that the background
 cannot explain (orthogonal subspace projection in Householder-QR form). It is
 one flat hard macro on IHP SG13G2 with four reflection lanes, about 36,000
 synthesized cells and eight single-port SRAMs, in two speed grades of the
-same RTL, outline and pins: 137.5 MHz and 160 MHz.
+same RTL, outline and pins: 137.5 MHz and 160 MHz. A second product from
+the same RTL, the two-lane derivative, has six SRAMs on a shorter strip with
+the same ports and pins; it has been through its first full pass and its
+RTL is frozen, but it is not released.
 
 ![Layout of the 160 MHz grade, release 1.4](doc/layout_160.png)
 
@@ -55,6 +58,38 @@ in the four lanes' Booth multipliers (`runs/synthesis_lanes.rst`). Two lanes
 would halve the throughput, so four stay. At 160 MHz a pixel takes 3.40 us
 (294,118 pixels/s against 252,757 at 137.5 MHz) at the same energy a cycle.
 
+### Two-lane derivative
+
+The derivative's figures come from `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of d6cb2d8, which gave SIGNOFF PASS with 29 checks under
+`signoff/saguenay_two_lane.toml` and passed every project check on its
+layout, beside release 1.4's four-lane grades. Its routed DEF is byte for
+byte that of its first full pass on cbc0a06
+(`runs/two_lane_first_pass.rst`), whose sign-off read the same figures but
+failed on the bench's `resets` run, since answered by a scene of its own
+(`runs/two_lane_bench.rst`). Hold and balance cells come from `make
+added-cells` on that layout.
+
+| Figure | Two-lane, 137.5 MHz | 1.4, 137.5 MHz | 1.4, 160 MHz |
+|---|---|---|---|
+| Cells, synthesized (logic) | 24,411 (23,144) | 35,893 | 35,915 |
+| Registers | 4,180 | 5,211 | 5,211 |
+| SRAM macros | 6, 471,731 um2 | 8, 613,430 um2 | 8, 613,430 um2 |
+| Standard-cell area | 516,552 um2 | 690,731 um2 | 693,591 um2 |
+| Die | 2812.32 x 703.08 um (1,977,286 um2) | 3205.44 x 801.36 um | the same |
+| Utilization after routing | 52.1% | 52.6% | 52.7% |
+| Setup slack, slow corner, extracted | +0.543 ns | +0.359 ns | +0.209 ns |
+| Hold slack, every corner and mode | +0.043 ns | +0.070 ns | +0.088 ns |
+| Workload power | 55.6 mW | 94.1 mW | 109.6 mW |
+| Static IR drop | 0.16% | 0.26% | 0.10% |
+| Throughput, sustained workload | 1,088 cycles a pixel | 544 | 544 |
+| Register skew on `clk`, slow corner | 127 ps | 126 ps | 122 ps |
+| Hold cells, delay cells of the balance | 190, 69 | 250, 89 | 152, 96 |
+| Global routing | one edge one track over its adjusted capacity (open) | no edge over | one edge one track over (open) |
+| DRC, LVS, antennas | clean | clean | clean |
+
+![Layout of the two-lane derivative, first full pass](doc/layout_two_lane.png)
+
 ## Releases
 
 Release 1.4 is commit 1c0a295. It takes the line peak, which release 1.3
@@ -72,7 +107,11 @@ signoff/saguenay_160.toml --release` on 1c0a295 then gave SIGNOFF PASS with
 30 checks each, `record` and `goals` included. `make views` wrote and
 checked both grades' views. CI passed on b5080cd (18 steps). One target stays open: the 160 MHz grade's global
 routing left one edge one track over its adjusted capacity (see Open).
-Nothing stands in `signoff/pending`.
+Nothing stands in `signoff/pending`. `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of d6cb2d8 signed off both grades again beside the
+two-lane derivative: their netlists and routed DEFs are byte for byte
+release 1.4's, and each gave SIGNOFF PASS with 29 checks and release 1.4's
+figures (`runs/two_lane_first_pass.rst`).
 
 Release 1.3 is commit d8be772: the line peak by a scripted ECO on each
 grade's release 1.2 routed database (`runs/release_1_3.rst`). Release 1.2
@@ -112,6 +151,15 @@ Closed:
 - Release 1.3, the line peak, by ECO on both grades' frozen release 1.2
   databases: 565 and 582 cells added, none moved, resized or removed, both
   ECO layouts signed off (`runs/release_1_3.rst`).
+- The two-lane derivative (`LANES` = 2, `GRADE=two_lane`): RTL, model,
+  design description and bench (`runs/two_lane_rtl.rst`,
+  `runs/two_lane_bench.rst`), its outline derived as for four lanes and
+  its floorplan with the target and raw stack in the south row (floorplan
+  note, section "Two-lane derivative"), a first full pass to GDS, and a
+  whole sign-off at d6cb2d8 with SIGNOFF PASS (29 checks) and every project
+  check passing (`runs/two_lane_first_pass.rst`). Its RTL is frozen with
+  that outline (specification, section "Two-lane derivative"). The
+  four-lane grades' netlists and layouts are byte for byte release 1.4's.
 - Release 1.4, the line peak in the RTL: both grades laid out from it by
   the normal flow and signed off, with every sign-off bar met and every
   project check passing (`runs/release_1_4.rst`). The line peak's own
@@ -134,17 +182,18 @@ Open:
   take 22.1 mW of the 93.8 mW at 137.5 MHz.
 - The reset handshake of the ring crossing assumes `clk` faster than
   `ring_clk` and is covered by the testbench only.
-- The two-lane derivative (`LANES` = 2, `design_two_lane.json`,
-  `signoff/saguenay_two_lane.toml`): RTL, model and description are in,
-  and the four-lane netlists are byte for byte release 1.4's
-  (`runs/two_lane_rtl.rst`, on 36c06ea). Its bench measures 1,088 cycles a
-  pixel, and all sixteen bench items pass, the `resets` run on a scene of
-  its own with a 24-pixel line. Coverage passes and mutants catch 27 of 30
-  and 19 of 20 in control logic (`runs/two_lane_bench.rst`). One survivor,
-  a sequencer pipeline left unreset, shows only after a core reset of a
-  few cycles while passes run, which the locked testbench never applies.
-  The derivative has no floorplan, layout or sign-off yet. Synthesis gave
-  24,411 cells, 396,514 um2, with six macros.
+- The two-lane derivative is not released. Its global routing left one
+  gcell edge one track over its adjusted capacity, over the raw memory's
+  north halo at the west edge of the lane 0 region, with free tracks and
+  clean detailed routing; no attempt was made. Its `scan_en` root stands
+  536 um into the die, so the pin sees 74.6 fF. Its outline is a goal of
+  `signoff/saguenay_two_lane.toml`, not yet of its locked limits.
+- At two lanes a sequencer pipeline left unreset (mutant 23 of the
+  two-lane draw) shows only after a core reset of a few cycles while passes
+  run, which the locked testbench never applies, so it survives. Three
+  more cannot show at the ports: one needs delays, one is overwritten before
+  use and one needs `test_mode` (`runs/two_lane_bench.rst`). The draw
+  catches 27 of 30, above its bar.
 
 ## Using it
 
@@ -153,25 +202,24 @@ The tools that the project needs are the machine's sign-off command
 Yosys and KLayout, plus the four tools that `tools/README.rst` lists with
 their versions and the steps they run.
 
-`all`, `signoff`, `views` and `ci` serve both grades side by side, each in
+`all`, `signoff`, `views` and `ci` serve every build side by side, each in
 a make of its own with its log in `build/logs/`. Every other target serves
-the grade that `GRADE` names: 137 (the default) or 160, whose settings stand
-in `flow/grade_137.mk` and `flow/grade_160.mk`, with their layouts in
-`build/flow/` and `build/flow_160/`.
+the build that `GRADE` names: 137 (the default), 160 or two_lane, whose
+settings stand in `flow/grade_137.mk`, `flow/grade_160.mk` and
+`flow/grade_two_lane.mk`, with their layouts in `build/flow/`,
+`build/flow_160/` and `build/flow_two_lane/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, the check of each grade's design description and configuration, and for each grade the testbench (coverage and mutants under 137.5 MHz, the line peak's own mutants without the long scene under 160 MHz), the flow through global placement with its checks, equivalence, early sign-off and the four-state reset check |
-| `make` | synthesis to GDS (with the ECO stage) and equivalence, for both grades |
-| `make signoff` | builds both grades from empty build folders and runs the whole sign-off and the project's own checks on each layout: scan shift, four-state reset, floorplan, accumulator loop slack, clock report at three corners, and (137.5 MHz side) the line peak's own mutants with the long scene (`make grade-signoff GRADE=160` for one grade) |
+| `make ci` | the test command: model self-test, the check of each build's design description and configuration, and for each build the testbench (coverage and mutants under 137.5 MHz, the line peak's own mutants without the long scene under 160 MHz), the flow through global placement with its checks, equivalence, early sign-off and the four-state reset check |
+| `make` | synthesis to GDS (with the ECO stage) and equivalence, for every build |
+| `make signoff` | builds every build from empty build folders and runs the whole sign-off and the project's own checks on each layout: scan shift, four-state reset, floorplan, accumulator loop slack, clock report at three corners, and (137.5 MHz side) the line peak's own mutants with the long scene (`make grade-signoff GRADE=160` for one build) |
 | `make peak-mutants`, `make peak-mutants-long` | the line peak's own mutants against every bench run, without and with the long scene `tests/peak_cases/peak_high` |
-| `make views` | each grade's hand-off views and their checks: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF per corner and one SDC per mode, in `build/views/` and `build/views_160/` |
+| `make views` | each build's hand-off views and their checks: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF per corner and one SDC per mode, in `build/views/`, `build/views_160/` and `build/views_two_lane/` |
 | `make added-cells`, `make power-breakdown`, `make hold-gap`, `make sram-timing`, `make grade-paths`, `make peak-path`, `make region-picture` | the measurements of the run records: added cells by class, the workload power split, the hold gap between estimate and extraction, the SRAM paths at each corner, setup endpoints by class, the line peak's placement and paths, and the picture of the packer's region (`make grade-paths GRADE=137 CORE_PERIOD=6.25` times the 137.5 MHz layout at 160 MHz) |
 
-`make synth-two-lane` synthesizes the two-lane derivative, `make
-equivalence-two-lane` proves it against its RTL, and `make
-equivalence-release RELEASE_SYNTH=...` proves a released four-lane netlist
-equal to the current RTL.
+`make equivalence-release RELEASE_SYNTH=...` proves a released four-lane
+netlist equal to the current RTL.
 
 `build/` is where every result goes. It can be a link to a cache folder.
 
@@ -186,12 +234,14 @@ equal to the current RTL.
   `design.json` by `scripts/grade_design.py`); `tests/cases_two_lane/`: the
   derivative's own scenes (the resets run's, whose line is longer, and any
   that end differently at two lanes, none today).
-- `constraints/`: one SDC per mode for both grades; `flow/`: the layout
-  settings, the grades' settings and the scripts, clock tree and ECO
+- `constraints/`: one SDC per mode for every build; `flow/`: the layout
+  settings, each build's settings and the scripts, clock tree and ECO
   stage included; `scripts/`: the project's own checks, the
   hand-off view scripts and the pictures.
-- `signoff/`: each grade's sign-off configuration and locked limits, what
-  the grades share, and the feed points of the IR-drop analysis; `runs/`: the runs table and the records
+- `signoff/`: each build's sign-off configuration and locked limits, what
+  the builds share, and the feed points of the IR-drop analysis
+  (`power.toml` for the four-lane outline, `power_two_lane.toml` for the
+  derivative's); `runs/`: the runs table and the records
   of each run.
 - `doc/`: specification, interface, integration notes, floorplan and design
   review.

@@ -72,3 +72,8 @@ figure = "bench_cycles_per_pixel"
 min = 1088
 max = 1088
 
+
+[[goal]]
+figure = "die_area_um2"
+min = 1977280
+max = 1977290

@@ -19,9 +19,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD = "7.27" }
 
-# Targets set from the first full pass (cbc0a06: 55.6 mW, 516,552 um2), and
-# the outline frozen with the RTL (specification, section "Two-lane
-# derivative").
+# Targets set from the first full pass (cbc0a06: 55.6 mW, 516,552 um2)
 [[goal]]
 figure = "power_mw"
 max = 58.0
@@ -29,8 +27,3 @@ max = 58.0
 [[goal]]
 figure = "cell_area_um2"
 max = 530000
-
-[[goal]]
-figure = "die_area_um2"
-min = 1977280
-max = 1977290

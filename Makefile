@@ -52,8 +52,10 @@ endif
 
 FLOORPLAN_SCRIPTS = flow/io_placement.tcl flow/macro_placement.tcl flow/datapath_regions.tcl flow/pdn.tcl \
                     flow/scan_insert.tcl flow/tracks.tcl flow/fastroute.tcl
+PLACE_SCRIPTS = flow/detail_place.tcl flow/channel_cells.tcl flow/clock_cells.tcl
+ROUTE_SCRIPTS = flow/global_route.tcl flow/channel_cells.tcl flow/clock_cells.tcl
 CLOCK_TREE_SCRIPTS = flow/clock_tree.tcl flow/clock_cells.tcl flow/clock_regions.tcl flow/clock_balance.tcl flow/post_cts.tcl \
-                     flow/repair_timing.tcl flow/shift_hold.tcl constraints/shift.sdc
+                     flow/repair_timing.tcl flow/shift_hold.tcl flow/channel_cells.tcl constraints/shift.sdc
 
 # The kit's SRAM views give A_DOUT a capacitance limit of 6.4e-14 pF, which no
 # driver meets and which sends repair after every read pin. The layout reads
@@ -116,13 +118,13 @@ $(STAMP_DIR)/gplace.hash: $(FLOW_DIR)/floorplan/saguenay.odb FORCE
 	$(call update_stamp,$(STAMP_DIR)/floorplan.hash flow/scan_stitch.tcl)
 
 $(STAMP_DIR)/place.hash: $(FLOW_DIR)/gplace/saguenay.odb FORCE
-	$(call update_stamp,$(STAMP_DIR)/gplace.hash)
+	$(call update_stamp,$(STAMP_DIR)/gplace.hash $(PLACE_SCRIPTS))
 
 $(STAMP_DIR)/cts.hash: $(FLOW_DIR)/place/saguenay.odb FORCE
 	$(call update_stamp,$(STAMP_DIR)/place.hash $(CLOCK_TREE_SCRIPTS))
 
 $(STAMP_DIR)/route.hash: $(FLOW_DIR)/cts/saguenay.odb FORCE
-	$(call update_stamp,$(STAMP_DIR)/cts.hash)
+	$(call update_stamp,$(STAMP_DIR)/cts.hash $(ROUTE_SCRIPTS))
 
 $(STAMP_DIR)/eco.hash: $(FLOW_DIR)/route/saguenay.odb FORCE
 	$(call update_stamp,$(FLOW_DIR)/route/saguenay.odb flow/eco.tcl flow/extract_def.tcl flow/clock_balance.tcl flow/clock_cells.tcl flow/shift_check.tcl constraints/func.sdc constraints/shift.sdc flow/config.mk flow/grade_$(GRADE).mk $(FLOW_MACRO_LIBS))

@@ -341,16 +341,50 @@ foreach inst $scan_cells {
     odb::dbNet_destroy $net
   }
 }
-foreach iterm $scan_leaves {
-  $iterm connect $scan_net
+
+# The port drives one strong buffer placed beside its pin, and the tree builder starts
+# from that buffer. Left to the builder, the tree's root stood from beside the pin to
+# 536 um into the die, and the pin's load in the views followed it.
+proc beside_pin {block bterm} {
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+  return [list $x $y]
 }
-puts [format "scan enable: %s drives %d pins, %d repeaters removed" [$scan_net getName] [llength $scan_leaves] [llength $scan_cells]]
+
+set scan_port [$block findBTerm scan_en]
+set scan_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] scan_en_root]
+set scan_tree_net [odb::dbNet_create $block scan_en_tree]
+[$scan_root findITerm A] connect $scan_net
+[$scan_root findITerm X] connect $scan_tree_net
+foreach iterm $scan_leaves {
+  $iterm connect $scan_tree_net
+}
+place_clock_cell $block $scan_root {*}[beside_pin $block $scan_port]
+lassign [$scan_root getLocation] root_x root_y
+puts [format "scan enable: %s drives %d pins, %d repeaters removed, root at (%.2f, %.2f)" [$scan_net getName] \
+        [llength $scan_leaves] [llength $scan_cells] [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
+
+# RESET PORT BUFFERS
+# Each reset port's own buffer moves beside its pin, for the same reason.
+foreach port {rst_n ring_rst_n} {
+  set bterm [$block findBTerm $port]
+  set port_loads [loads [$bterm getNet]]
+  set buffer [expr {[llength $port_loads] == 1 ? [[lindex $port_loads 0] getInst] : ""}]
+  if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    error "reset ports: $port does not drive a single buffer"
+  }
+  place_clock_cell $block $buffer {*}[beside_pin $block $bterm]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  puts [format "reset ports: %s buffer %s at (%.2f, %.2f)" $port [$buffer getName] [expr {$buffer_x / 1000.0}] [expr {$buffer_y / 1000.0}]]
+}
 
 # LEAVES
 # The tree builder clusters the sinks of every tap and gate, and builds the ring clock's
 # own tree, the core reset's and scan_en's. Its arguments are handed to the flow's clock
 # tree step that follows this hook.
-set leaf_nets [concat $tap_nets $gated_nets [list [[$block findBTerm ring_clk] getNet] $reset_net $scan_net]]
+set leaf_nets [concat $tap_nets $gated_nets [list [[$block findBTerm ring_clk] getNet] $reset_net $scan_tree_net]]
 set ::designed_tree_roots [list [$reset_net getName] [$scan_net getName]]
 set ::env(CTS_ARGS) [list -clk_nets [lmap net $leaf_nets {$net getName}] \
                        -sink_clustering_size 8 -sink_clustering_max_diameter 100 \

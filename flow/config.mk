@@ -65,6 +65,9 @@ export SCAN_CHAIN_FILE = $(FLOW_BUILD_DIR)/scan/chains.txt
 # The chains are stitched after global placement, so placement stays
 # timing-driven.
 export GPL_TIMING_DRIVEN = 1
+# Repair buffers on nets inside the target's pin channel join its group before
+# legalization, which would push them out.
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
 
 # CLOCK TREE
 # Port budgets follow the built tree, so timing repair waits for the hook
@@ -93,6 +96,7 @@ export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 # The last few overflowing tracks, at the raw memory's corners, clear with more
 # rounds of rip-up and reroute than the stock 30.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 
 # FINISHING
 # Decap cells break rule M1.b, so only fill cells close the rows.

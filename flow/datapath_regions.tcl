@@ -118,6 +118,17 @@ set datapath_bottom [expr {round(($core_bottom + $residual_height + $halo + $sou
 set datapath_top [expr {[[$reflector_even getBBox] yMin] - round(($halo + $north_rows * $row_height) * $dbu)}]
 puts [format "datapath regions: pin register strips of %d rows north and %d rows south" $north_rows $south_rows]
 
+# Where the target and raw stack and its halo reach into the band, the band starts east of
+# them. Lane 0's region over the raw memory's halo at two lanes drew its cells onto the
+# memory's pin row, and the ties and channel buffers there crowded the routes round it.
+set stack_right [expr {max([[$raw_pixels getBBox] xMax], [[$target getBBox] xMax]) + round($halo * $dbu)}]
+set stack_bottom [expr {min([[$raw_pixels getBBox] yMin], [[$target getBBox] yMin]) - round($halo * $dbu)}]
+set stack_top [expr {max([[$raw_pixels getBBox] yMax], [[$target getBBox] yMax]) + round($halo * $dbu)}]
+if {$stack_right > $datapath_left && $stack_top > $datapath_bottom && $stack_bottom < $datapath_top} {
+  set datapath_left [expr {$stack_right + ($site_width - $stack_right % $site_width) % $site_width}]
+  puts [format "datapath regions: band starts at x %.2f, east of the target and raw stack" [expr {$datapath_left / $dbu}]]
+}
+
 set areas {}
 set total_area 0.0
 foreach name $datapath_order {

@@ -313,6 +313,16 @@ foreach inst [concat [list $reflector_even $reflector_odd] $residuals] {
   keep_out $block $inst [list $halo $halo $halo $halo] $core_box $dbu $sliver
 }
 
+# At two lanes the channel's nets leave its east mouth and turn west over the raw memory's
+# north-east corner, where the bus from the held pairs to the lanes passes. The global
+# router's last overflowing edges stood there, so cells are kept to 40% over that corner.
+if {$lanes == 2} {
+  set corner [list [expr {$raw_right - 2 * $halo}] [expr {$raw_top + $halo}] \
+                [expr {$raw_right + $halo}] [expr {$raw_top + 3 * $halo}]]
+  create_blockage -region $corner -max_density 40
+  puts [format "raw memory corner: cells kept to 40%% in (%.2f %.2f) (%.2f %.2f)" {*}$corner]
+}
+
 set region [odb::dbRegion_create $block target_pin_channel]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $channel_box {expr {round($value * $dbu)}}]
@@ -320,8 +330,45 @@ set group [odb::dbGroup_create $region target_pin_channel]
 foreach inst $pin_cells {
   $group addInst $inst
 }
+
+# Ties whose every load stands in the channel join it, such as those on the reset pins of
+# registers that have no reset. Placed outside, each tie net crossed the channel's mouth.
+set pin_cell_names [dict create]
+foreach inst $pin_cells {
+  dict set pin_cell_names [$inst getName] 1
+}
+set channel_ties 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend loads [[$other getInst] getName]
+        }
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set inside 1
+  foreach name $loads {
+    if {![dict exists $pin_cell_names $name] && $name ne [$target getName]} {
+      set inside 0
+      break
+    }
+  }
+  if {$inside} {
+    $group addInst $inst
+    incr channel_ties
+  }
+}
 set channel_area [expr {([lindex $channel_box 2] - [lindex $channel_box 0]) * ([lindex $channel_box 3] - [lindex $channel_box 1])}]
-puts [format "macro pin channel: %d cells, %.0f um2 in %.0f um2" [llength $pin_cells] $pin_cell_area $channel_area]
+puts [format "macro pin channel: %d cells and %d ties, %.0f um2 in %.0f um2" [llength $pin_cells] $channel_ties $pin_cell_area $channel_area]
 
 # REPORT
 foreach inst $srams {

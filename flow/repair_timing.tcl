@@ -34,6 +34,8 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # LEGALIZE
+source [file join [file dirname [info script]] channel_cells.tcl]
+puts "channel cells: [channel_cells [ord::get_db_block]] repair cells joined the pin channel"
 detailed_placement
 check_placement -verbose
 

@@ -21,6 +21,9 @@ estimate_parasitics -placement
 # HOLD
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source [file join [file dirname [info script]] clock_cells.tcl]
+source [file join [file dirname [info script]] channel_cells.tcl]
+puts "channel cells: [channel_cells [ord::get_db_block]] repair cells joined the pin channel"
 detailed_placement
 check_placement -verbose
 

@@ -142,6 +142,26 @@ module pass_sequencer
       else $error("P_MIN too short for s to return to the lanes");
   end
 
+  // RESET SEEN BY THE ASSERTIONS
+  // rst_n comes from the core reset synchronizer, which has no reset of its
+  // own and can read high on the first edges, before any reset has reached
+  // these registers. The assertions are held off until rst_n has been low
+  // once. The flag starts at zero in an initial statement, and a plain always
+  // block writes it because always_ff allows no second writer. The else arm
+  // only holds the flag, since sign-off's RTL reader takes an asynchronous
+  // load in if-else form alone.
+  logic reset_seen;                            // checks only
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // PASS LENGTH
   logic [COUNT_BITS-1:0] vector_words;
   logic [COUNT_BITS-1:0] pass_length;
@@ -595,7 +615,7 @@ module pass_sequencer
 
     assign accesses = {reads, writes, vector_reads};
 
-    one_residual_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    one_residual_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       (accesses & (accesses - 3'd1)) == '0);
   end
 
@@ -639,7 +659,7 @@ module pass_sequencer
 
     assign accesses = {update_reads, dot_reads, generator_writes, fill_writes};
 
-    one_reflector_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    one_reflector_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       (accesses & (accesses - 4'd1)) == '0);
   end
 
@@ -650,7 +670,7 @@ module pass_sequencer
   assign target_write = target_store;
   assign target_address = target_store ? target_store_address : pass_target_address;
 
-  one_target_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_target_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(pass_target_read && target_store));
 
   // EXPORT OF AN ENDMEMBER
@@ -989,7 +1009,7 @@ module pass_sequencer
 
   assign releases = {tracker_slot_free, pass_free, winner_free};
 
-  one_slot_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_slot_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (releases & (releases - 3'd1)) == '0);
 
   // RESULTS
@@ -1009,23 +1029,23 @@ module pass_sequencer
     end
   end
 
-  replay_pixels_in_training: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  replay_pixels_in_training: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !take_now || pixel_replay == (state == STATE_ROUND));
 
-  generator_started_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  generator_started_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !generator_start || !generator_busy);
 
-  work_only_at_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  work_only_at_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(start_training || reflect_target) || (apply_copy && state == STATE_IDLE));
 
   // IDLE FOR AN APPLY
   assign engine_idle = state == STATE_IDLE && engine_quiet && !gather_waiting && !pixel_avail && !pixel_take;
 
   // CHECKS
-  pass_length_legal: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pass_length_legal: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     pass_length >= COUNT_BITS'(P_MIN) && !pass_length[0]);
 
-  even_pass_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  even_pass_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !advance || cycle_odd);
 
 endmodule

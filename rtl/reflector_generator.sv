@@ -174,6 +174,26 @@ module reflector_generator #(
                        || ((state == STATE_LANE) && (lane == 2'd3) && !lane_padding && buffer_valid);
   assign issue_read = reading && !buffer_valid && !read_pending && (read_word < data_words);
 
+  // RESET SEEN BY THE ASSERTIONS
+  // rst_n comes from the core reset synchronizer, which has no reset of its
+  // own and can read high on the first edges, before any reset has reached
+  // these registers. The assertions are held off until rst_n has been low
+  // once. The flag starts at zero in an initial statement, and a plain always
+  // block writes it because always_ff allows no second writer. The else arm
+  // only holds the flag, since sign-off's RTL reader takes an asynchronous
+  // load in if-else form alone.
+  logic reset_seen;                            // checks only
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // Read latency check only: synthesis drops it, since nothing but the assertion reads it
   logic [VEC_LATENCY-1:0] read_history;
 
@@ -185,13 +205,13 @@ module reflector_generator #(
     end
   end
 
-  read_data_on_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_data_on_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     read_history[VEC_LATENCY-1] |-> vec_valid);
 
-  start_only_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  start_only_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     start |-> state == STATE_IDLE);
 
-  start_arguments_legal: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  start_arguments_legal: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     start |-> (bands[1:0] == 2'd0 && bands >= 8'd4 && bands <= 8'd128 && {3'd0, pivot} < bands));
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -142,7 +142,26 @@ module training_tracker (
   end
 
   // CHECKS
-  energy_inside_round: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // rst_n comes from the core reset synchronizer, which has no reset of its
+  // own and can read high on the first edges, before any reset has reached
+  // these registers. The assertion is held off until rst_n has been low once.
+  // The flag starts at zero in an initial statement, and a plain always block
+  // writes it because always_ff allows no second writer. The else arm only
+  // holds the flag, since sign-off's RTL reader takes an asynchronous load in
+  // if-else form alone.
+  logic reset_seen;                            // checks only
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
+  energy_inside_round: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !energy_valid || replay_state == REPLAY_COLLECT || replay_state == REPLAY_DONE);
 
 endmodule

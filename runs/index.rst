@@ -103,6 +103,9 @@ Records:
 * ``two_lane_first_pass.rst``: the two-lane derivative's outline, first
   layout and first whole sign-off, with its misses, and the sign-off at its
   RTL freeze, which signed off the four-lane grades again.
+* ``reset_assertions.rst``: the RTL assertions under a random start value,
+  their reset condition, the bad inputs that still fail each of them, and the
+  three builds' netlists, which are unchanged.
 
 Overflow is the global router's count of overflowing tracks; "free" marks
 edges over the adjusted capacity that still had free tracks. "own" marks

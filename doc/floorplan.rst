@@ -119,7 +119,17 @@ target's nets, every cell on a target pin other than the clock:
   the registered target word and every read pin drives this one register;
 * the ties on the BIST and delay pins.
 
-Buffers that repair puts on these nets later join the group.
+Two kinds of cell join the group later. Ties whose every load stands in the
+channel join it at the floorplan (198 at both lane counts), most of them on
+the reset pins of registers that have no reset. Repair buffers and delay
+cells whose driver and loads all stand in the channel join it before each
+legalization: after placement repair, after the tree's and the shift pass's
+hold repair, and after the global-route stage's own repairs, whose nets are
+then routed again (``flow/channel_cells.tcl``). Legalization pushes every
+other cell out of a region, and before this a tie or hold buffer left
+outside made its net cross the channel's mouth, out and back in for a
+buffer. At 160 MHz that load on the east mouth left one gcell edge over
+its adjusted capacity in release 1.4.
 
 The height is whichever is more of two counts, taken in
 ``flow/macro_placement.tcl`` from what the channel holds:
@@ -247,6 +257,13 @@ reset reaches 2,123 reset pins and ``scan_en`` 5,194 scan and gate pins.
 The 608 buffers and 910 repeaters that placement strung along them are
 taken out before the clock tree, the tree builder buffers both in balanced
 levels, and their 1,570 nets are then kept from timing repair.
+
+The ``scan_en`` port drives one ``sg13g2_buf_8`` (``scan_en_root``) placed
+beside its pin, and the tree builder starts from that buffer. The buffers of
+the ``rst_n`` and ``ring_rst_n`` ports are moved beside their pins in the
+same step. Left to the builder, the root of the ``scan_en`` tree stood from
+beside the pin to 536 um into the die, and the pin's load in the timing
+views followed it (12.3 to 74.6 fF).
 
 Routing
 -------
@@ -404,13 +421,22 @@ between the pin register strips (5 rows on each side):
 ============== ====== ============= ======================
 Region         Cells  Area (um2)    x (um)
 ============== ====== ============= ======================
-lane 0         5,415  73,755        1108.74 to 1715.46
-accumulator    2,274  47,985        1715.46 to 2110.02
-lane 1         5,423  73,919        2110.02 to 2717.86
+lane 0         5,415  73,755        1216.32 to 1782.24
+accumulator    2,274  47,985        1782.24 to 2150.40
+lane 1         5,423  73,919        2150.40 to 2717.86
 ============== ====== ============= ======================
 
-The groups fill 37.4% of their regions. The south-west corner of the lane 0
-region lies over the raw memory's east halo, where no row is left.
+The band starts one halo east of the stack (x = 1216.32 um), not at the
+reflector row's west end (1108.74 um), and the groups fill 40.1% of their
+regions. With the band starting at the reflector, lane 0's cells packed the
+rows over the raw memory's north-east corner, the memory's ties and the
+channel's buffers stood west of them, and global routing left one gcell edge
+over its adjusted capacity in the halo there (28 tracks against 27). The
+channel's nets leave its east mouth and turn west over that corner, where
+the bus from the held pairs to both lanes passes, so cells are also held to
+40% in the 120 by 80 um above the corner's halo
+(x = 1096.10 um to 1216.10 um, y = 311.20 um to 391.20 um). The attempts and
+their figures are in the run record ``runs/two_lane_closure.rst``.
 
 Clock tree and grid
 ~~~~~~~~~~~~~~~~~~~

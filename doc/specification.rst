@@ -724,10 +724,13 @@ Clock tree
     the layout flow times it in shift mode's terms: the shift clock of
     40 ns with a 10 ns port budget. Placement strings it into repeater
     trees of small buffers and inverter pairs across the die. The tree
-    script takes those cells out and the tree builder buffers ``scan_en``
-    in balanced levels of strong cells, as it does the core reset, and both
-    trees are then kept from timing repair, which had rebuilt the reset's
-    into chains 30 buffers deep. After the tree, one pass in shift mode with
+    script takes those cells out, the port drives one strong buffer placed
+    beside its pin, and the tree builder buffers ``scan_en`` from that
+    buffer in balanced levels of strong cells, as it does the core reset.
+    Both trees are then kept from timing repair, which had rebuilt the
+    reset's into chains 30 buffers deep. The buffers of ``rst_n`` and
+    ``ring_rst_n`` also stand beside their pins, so that the load of each of
+    the three pins does not depend on placement. After the tree, one pass in shift mode with
     ``scan_en`` free times it and repairs hold on every shift path. After
     the ECO stage, a check in the same terms on the extracted wires fails
     on any setup or hold miss from ``scan_en`` to the registers of either

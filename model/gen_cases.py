@@ -428,6 +428,30 @@ def scene_k1(lanes=4):
     return scene
 
 
+def scene_mid_pass(lanes=4):
+    """A 32-band scene with K = 1 and a line of one pixel pair.
+
+    The resets run cuts this pair's passes with three-cycle core resets and
+    plays the whole script after each one, so the script is kept short. At
+    32 bands a pass has no idle words at either lane count, and the line of
+    two pixels has closed before its passes end.
+    """
+    rng = random.Random(1013)
+    bands = 32
+    library = [library_spectrum(rng, bands, 300, 3600) for _ in range(3)]
+    target = library_spectrum(rng, bands, 200, 4000)
+    segment = [pack(mixture(rng, library, rng.randrange(500, 1000), 20)) for _ in range(4)]
+    line = [pack(mixture(rng, library, rng.randrange(500, 1000), 20)) for _ in range(2)]
+    line[1] = pack(blend(unpack(line[1]), target, 500))
+    scene = Scene("mid_pass", segment, lanes)
+    standard_setup(scene, rng, target, bands, 1, line)
+    assert scene.model.found == 1
+    scene.send([line_of(line)])
+    scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
 def scene_dark(lanes=4):
     rng = random.Random(1008)
     bands = 32
@@ -639,6 +663,7 @@ SCENES = {
     "flat_first": scene_flat_first,
     "pivot_zero": scene_pivot_zero,
     "k1": scene_k1,
+    "mid_pass": scene_mid_pass,
     "dark": scene_dark,
     "partial": scene_partial,
     "reconfig": scene_reconfig,

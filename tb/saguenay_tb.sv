@@ -975,6 +975,158 @@ module saguenay_tb;
     active_endmembers = 16;
     u_source.seek(0);
     play_script();
+
+    run_pass_resets();
+  endtask
+
+  // MINIMUM CORE RESETS INSIDE PASSES
+  // A three-cycle core reset lands in the passes of a line's only pixel pair,
+  // one cycle later each time across the pair's last pass. Each reset leaves
+  // no valid reflector set, so the short scene is played again after it and
+  // trains, resends its line and has every result checked. A pair starts on an
+  // idle engine as soon as its second pixel has moved and cannot finish before
+  // 2 (K + 1) passes, so a reset that comes no later than that after the take,
+  // with the second score word still to leave, falls inside its passes.
+  localparam string PASS_SCENE = "mid_pass";
+
+  longint      line_end_cycle = -1;            // last beat of the latest live line moved
+  int          pass_resets = 0;
+  int          pass_resets_inside = 0;
+
+  always @(posedge clk) begin
+    if (pixel_valid === 1'b1 && pixel_ready === 1'b1 && replay_ack !== 1'b1 && pixel_last === 1'b1) begin
+      line_end_cycle = cycle;
+    end
+  end
+
+  // The read goes out in the first ring cycle after rst_n rises. It may be
+  // answered not ready for up to 16 ring cycles while the crossing leaves
+  // reset, and must then find DEFAULTS alone.
+  int          status_tries = 0;                // STATUS reads after the latest core reset
+  longint      status_answered = 0;             // ring cycles from its end to the answer
+
+  task automatic read_status_after_core_reset();
+    longint released;
+    longint sent;
+    int status;
+    logic [15:0] read_data;
+    bit lost;
+
+    wait (rst_n == 1'b0);
+    wait (rst_n == 1'b1);
+    released = u_ring.ring_cycle;
+    status_tries = 0;
+    do begin
+      sent = u_ring.ring_cycle + 1;
+      u_ring.access(1'b0, STATUS, 16'h0000, RING_TIMEOUT, 1'b0, status, read_data, lost);
+      status_tries++;
+      if (lost) begin
+        finish_run();
+      end
+      if (status == NOT_READY && sent - released > 16) begin
+        fail($sformatf("STATUS read sent %0d ring cycles after a core reset answered not ready", sent - released));
+        break;
+      end
+    end while (status == NOT_READY);
+    status_answered = u_ring.ring_cycle - released;
+    if (status != DONE) begin
+      fail($sformatf("STATUS read after a core reset answered status %0d", status));
+    end else if ((read_data & 16'h003F) !== 16'h0020) begin
+      fail($sformatf("STATUS reads %h after a three-cycle core reset, expected DEFAULTS alone", read_data));
+    end
+  endtask
+
+  task automatic three_cycle_core_reset();
+    fork
+      core_reset(3);
+      read_status_after_core_reset();
+    join
+    staged_endmembers = 16;
+    active_endmembers = 16;
+  endtask
+
+  task automatic run_pass_resets();
+    int base;
+    int line_start;
+    int line_words;
+    int score_word;
+    int endmembers;
+    int pass_cycles;
+    int pair_cycles;
+    int pixels;
+    int words_left;
+    int delay;
+    longint line_end;
+    longint taken;
+    bit in_pass;
+
+    step = "three-cycle core reset before the pass scene";
+    three_cycle_core_reset();
+    scene = PASS_SCENE;
+    if (!file_exists({cases, "/", scene, "/sizes.hex"})) begin
+      cases = "tests/cases";
+    end
+    load_scene();
+    u_source.seek(0);
+    u_checker.ready_percent = 100;
+    step = "pass scene";
+    base = u_checker.expected_count;
+    play_script();
+
+    // PASS LENGTH FROM THE SCORE WORDS
+    // The two score words of a pair leave one pass apart while result_ready
+    // stays high.
+    line_start = lines_total - 1;
+    while (line_start > 0 && !u_source.line_beats[line_start - 1][64]) begin
+      line_start--;
+    end
+    line_words = line_block_end[line_blocks - 1] - line_block_start[line_blocks - 1];
+    score_word = line_block_start[line_blocks - 1];
+    if (line_words < 3 || u_checker.file_words[score_word][63:60] != 4'h1
+        || u_checker.file_words[score_word + 1][63:60] != 4'h1) begin
+      fail($sformatf("scene %s has no pixel pair in its last line", scene));
+      finish_run();
+    end
+    pass_cycles = int'(u_checker.moved_cycle[base + score_word + 1] - u_checker.moved_cycle[base + score_word]);
+    endmembers = active_endmembers;
+    pair_cycles = 2 * (endmembers + 1) * pass_cycles;
+    $display("note: pass scene: %0d cycles between the score words of the pair, K = %0d", pass_cycles, endmembers);
+    if (pass_cycles < 1 || pass_cycles > 64) begin
+      fail($sformatf("score words of the pair %0d cycles apart, not a pass length", pass_cycles));
+      finish_run();
+    end
+
+    // RESETS ACROSS THE LAST PASS
+    for (int offset = 0; offset < pass_cycles; offset++) begin
+      step = $sformatf("three-cycle core reset %0d cycles into the last pass of the pair", offset);
+      line_end = line_end_cycle;
+      u_source.seek(line_start);
+      u_checker.expect_file_range(line_block_start[line_blocks - 1], line_words);
+      score_word = u_checker.expected_count - line_words + 1;
+      u_source.release_beats(lines_total - line_start);
+      wait (line_end_cycle != line_end);
+      taken = line_end_cycle;
+
+      delay = (2 * endmembers + 1) * pass_cycles + offset;
+      while (cycle < taken + longint'(delay) - 1) begin
+        @(posedge clk);
+      end
+      pixels = u_source.closed_line_beats[u_source.lines_closed - 1] / (scene_bands / 4);
+      words_left = u_checker.expected_count - u_checker.received;
+
+      // rst_n is first seen low delay + 1 edges after the take
+      in_pass = pixels >= 2 && u_checker.received <= score_word && delay + 1 <= pair_cycles;
+      three_cycle_core_reset();
+      pass_resets++;
+      pass_resets_inside += int'(in_pass);
+      $display("note: three-cycle core reset %0d cycles after the pair was taken, %0d words to leave, %0s",
+               delay + 1, words_left, in_pass ? "inside its passes" : "outside its passes");
+      $display("note: STATUS read after it answered at try %0d, %0d ring cycles after the reset", status_tries,
+               status_answered);
+
+      u_source.seek(0);
+      play_script();
+    end
   endtask
 
   // Checks that the scene's script does not cover: busy answers while an
@@ -1240,6 +1392,11 @@ module saguenay_tb;
       "resets": begin
         require_case("core reset in a line peaking past pixel 0", u_checker.resets_in_peak);
         require_case("line after a core reset in a peaked line", u_checker.lines_after_reset_in_peak);
+        $display("note: three-cycle core resets inside passes: %0d of %0d", pass_resets_inside, pass_resets);
+        if (pass_resets == 0 || pass_resets_inside != pass_resets) begin
+          fail($sformatf("%0d of %0d three-cycle core resets fell inside passes, so the mid-pass case was not exercised",
+                         pass_resets_inside, pass_resets));
+        end
       end
       "stalls": begin
         require_case("line word with a peak held back by result_ready", u_checker.held_peak_lines);

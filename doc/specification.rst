@@ -384,6 +384,23 @@ Core reset alone (``rst_n``)
   core half while the ring half still holds a request toggle, and the core
   would carry out the last access a second time.
 
+Minimum core reset in mid-pass
+  A core reset of three ``clk`` cycles can land while a pixel pair is in its
+  passes. It is shorter than the eight stages of the sequencer's control
+  pipeline, so those stages are reset with the sequencer's job and pass
+  position rather than left to empty. The pass is dropped, not finished, and
+  no word issued before the reset reaches the lanes, the memory pins or the
+  accumulator after it. The lanes' rows, the accumulator's running sum and
+  its stored s values are cleared, the pixel buffer frees every raw slot,
+  and the packer's score and line queues are emptied. Words of the line
+  that moved up to the second edge that sees ``rst_n`` low stand. The pair's
+  remaining score words, those of the line's later pixels and the line word
+  are lost.
+  No reflector set is valid afterwards, so no line is scored until a
+  training has run. The first ring access after the reset may be answered
+  "not ready" while the crossing leaves reset, and a ``STATUS`` read then
+  returns ``DEFAULTS`` alone.
+
 Ring reset alone (``ring_rst_n``)
   The ring station and both halves of the ring crossing are reset. The core,
   its configuration and its reflectors are kept. An access under way is

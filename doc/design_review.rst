@@ -30,7 +30,8 @@ as built, working cases through the packer and the frozen layout. L1 and L2
 come from the review of the line peak's fold into the RTL (release 1.4) and
 of the two-lane derivative's plan, which a reviewer with no part in them
 read against the requirements and release 1.3 as released, by reading only,
-and L3 and L4 from the same review of the derivative. Test names are the testbench's run names
+and L3 and L4 from the same review of the derivative. M1 is not a review
+finding: it comes from sign-off's mutant check of the derivative. Test names are the testbench's run names
 (``+test=NAME``). Layout findings are covered by the first placement or the
 floorplan check.
 
@@ -592,3 +593,21 @@ floorplan check.
        target macro.
      - the derivative's floorplan check on its first full pass (cbc0a06:
        6 macros, all fixed, the stack in the south row)
+   * - M1
+     - Mutant 23 of the derivative's draw, ``stages`` of the pass sequencer
+       never reset, survives every bench run. No run gives a core reset of
+       three cycles while passes run: the resets run's three- and five-cycle
+       resets come with the engine idle, and its reset in traffic lasts a
+       whole ring read, so idle words fill the eight stages before it ends.
+       A sequencer that kept its stages through a short reset would pass.
+     - medium
+     - The resets run adds three-cycle core resets across the last pass of
+       a pixel pair (scene ``mid_pass``), one cycle apart, each followed by
+       a ring read in its first cycle and a replay of the scene, and
+       requires every one to fall inside the pair's passes. The drawn
+       mutant still survives, since it drops the reset of stage 7's pass
+       kind alone, whose only load is stage 8 with the same reset, so it
+       changes no output. The four-lane draws' mutant of the same line (24)
+       is proved equivalent by sign-off.
+     - ``+test=resets`` in every build: a copy of the RTL with no reset on
+       any stage fails at its third short reset

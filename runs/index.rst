@@ -100,6 +100,9 @@ Records:
   is unchanged.
 * ``two_lane_bench.rst``: the two-lane resets run on a scene of its own,
   and the derivative's mutant survivors, each caught or traced.
+* ``minimum_core_reset.rst``: three-cycle core resets inside a pixel
+  pair's passes in the resets run, and why the derivative's mutant 23 still
+  survives.
 * ``two_lane_first_pass.rst``: the two-lane derivative's outline, first
   layout and first whole sign-off, with its misses, and the sign-off at its
   RTL freeze, which signed off the four-lane grades again.

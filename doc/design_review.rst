@@ -610,4 +610,4 @@ floorplan check.
        changes no output. The four-lane draws' mutant of the same line (24)
        is proved equivalent by sign-off.
      - ``+test=resets`` in every build: a copy of the RTL with no reset on
-       any stage fails at its third short reset
+       any stage fails at its fourth short reset (offset 3)

@@ -874,7 +874,13 @@ The offset is measured with late arrivals on both sides, but setup takes the
 capturing register's clock early, so the read slack gains only 0.95/1.05 of
 each step of E, and the read bound is 0.90 + 0.152/0.905 = 1.07 ns. The read
 bound sets the grade. We build E = 1.30 ns at the slow corner, which gives
-the reads about +0.21 ns and leaves the SRAM inputs more than 1 ns. Its
+the reads about +0.21 ns and leaves the SRAM inputs more than 1 ns. The
+layout's setting is 1.32 ns (``SRAM_CLOCK_OFFSET``): the balance aims the SRAM
+taps from the latest tap, about 40 ps after the register mean that the offset
+counts from, and with 1.30 ns the target's offset came out at 0.479 ns at the
+fast corner, 1 ps under its window, once the pin channel kept its own ties and
+repair cells. With 1.32 ns the offsets span 1.275 to 1.318 ns slow and 0.510 to
+0.574 ns fast (run record ``two_lane_closure.rst``). Its
 windows, the slow one within 0.1 ns and the others from the tree's ratio as
 measured on release 1.1 (typical 0.61 to 0.67, fast 0.41 to 0.47 of the slow
 figure):

@@ -10,8 +10,10 @@ GRADE_SIGNOFF_CONFIG = signoff/saguenay_160.toml
 # The SRAM reads bind at 6.25 ns, and the offset that closes them is larger
 # than the first-level trunk nodes give: a stage of strong buffers on the
 # registers' side of each first-level node supplies the rest (specification,
-# clock tree).
-export SRAM_CLOCK_OFFSET = 1.30
+# clock tree). The balance aims the SRAM taps this far ahead of the latest tap,
+# which stands about 40 ps after the register mean that the offset counts from,
+# so the setting lies 20 ps over the plan's 1.30 ns, inside the window.
+export SRAM_CLOCK_OFFSET = 1.32
 export REGISTER_CLOCK_STAGE = sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16
 
 # Clock report targets (specification, clock tree): the insertion delay at the

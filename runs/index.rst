@@ -106,6 +106,10 @@ Records:
 * ``two_lane_first_pass.rst``: the two-lane derivative's outline, first
   layout and first whole sign-off, with its misses, and the sign-off at its
   RTL freeze, which signed off the four-lane grades again.
+* ``two_lane_closure.rst``: the closure of all three builds before release
+  2.0: the global-route edges and the attempts on them, the ``scan_en`` and
+  reset port buffers beside their pins, the 160 MHz SRAM clock offset, the
+  minimum core reset and the assertions, with a before-and-after table.
 * ``reset_assertions.rst``: the RTL assertions under a random start value,
   their reset condition, the bad inputs that still fail each of them, and the
   three builds' netlists, which are unchanged.

@@ -341,12 +341,12 @@ Chain Clock        Input            Output            Flops
 
 The 5,211 flops need 641 shift cycles to load, 25.6 us at 25 MHz.
 
-``scan_en`` enters the root of its own buffer tree, which reaches every scan
-flop and clock gate, and loads its pin with 12.6 fF in the 137.5 MHz
-grade's slow timing model and 12.3 fF in the 160 MHz grade's. The root is
-an ``sg13g2_inv_4`` beside the pin in both layouts of release 1.4. In
-release 1.2 and 1.3 the 137.5 MHz grade's root stood 529 um into the die,
-and its pin saw 71 fF. The block times it in shift mode's terms, against each shift
+``scan_en`` enters one ``sg13g2_buf_8`` placed beside its pin, which drives
+its own buffer tree to every scan flop and clock gate, and loads its pin
+with 10.0 fF in both four-lane grades' slow timing models and 10.1 fF in the
+two-lane derivative's (closure build of e75ea3b). Before, the root of the
+tree stood where the tree builder put it, and the pin saw 12.3 to 74.6 fF.
+The block times it in shift mode's terms, against each shift
 clock whose scan flops it reaches (``clk`` for chains 0 to 7, ``ring_clk``
 for chain 8): it may change up to 10 ns after an edge of either 40 ns shift
 clock, and it reaches every pin before the next edge. It is not timed
@@ -433,9 +433,8 @@ views from ``make views`` on the same layout, written into
   the hand-off SDC follows these arrivals. The timing models matched the
   block within 2.9 ps.
 * Chains 0 to 7 hold 511 or 512 flops and chain 8 holds 86: 4,180 flops,
-  512 shift cycles, 20.5 us at 25 MHz. The root of the ``scan_en`` tree
-  stands 536 um into the die on the pin's row, so the pin sees 74.6 fF in
-  the slow model, against 12.6 fF in release 1.4's four-lane layouts.
+  512 shift cycles, 20.5 us at 25 MHz. ``scan_en`` loads its pin with
+  10.1 fF in the slow model, as at four lanes.
 * A pixel takes 1,088 cycles (7.91 us, 126,379 pixels/s) and a training
   about twice the four-lane time: the testbench's training run measured
   164,212 cycles from the first replay request. For N = 1,024 the

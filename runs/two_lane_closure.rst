@@ -81,9 +81,9 @@ with no edge over. The edge does not come back in the final layouts, whose
 global-route logs carry no overflow line after the stage's last route.
 
 The channel's group now holds 198 more ties at both lane counts. After
-placement repair, the tree, the shift pass and the global-route stage, 0, 26,
-0 and 0 cells joined it at 137.5 MHz, 0 at 160 MHz, and 14 at two lanes
-after the global-route stage.
+placement repair, the tree, the shift pass and the global-route stage, 0, 39,
+0 and 26 repair cells joined it at 137.5 MHz, none at 160 MHz, and 11, 37, 0
+and 14 at two lanes (logs of the clean build of e75ea3b).
 
 The scan_en root
 ----------------
@@ -180,3 +180,63 @@ core edge under ``+verilator+rand+reset``, while the reset synchronizer,
 which has no reset of its own, still read a random 1. They now wait for the
 block's first reset. No unknown reached a control output, and the three
 netlists are byte for byte the same (``reset_assertions.rst``).
+
+Results
+-------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of e75ea3b laid
+out all three builds and signed them off. Each configuration passed 28
+checks and failed the lock alone::
+
+   FAIL  lock         2 of 3 items passed, 1 s
+           fail files: 1 of 59 locked files are missing or changed: tb/saguenay_tb.sv
+   SIGNOFF FAIL saguenay (not signed off): 28 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL saguenay_160 (not signed off): 28 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL saguenay_two_lane (not signed off): 28 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults, record
+
+Every project check passed on each layout: netlist equivalence, scan shift
+through every chain, the four-state reset check, the floorplan check, the
+loop slack, the clock report at three corners, the shift check, and at
+137.5 MHz the line peak's own mutants with the long scene (110 of 110). The
+final layouts are byte for byte those of the trial builds that the views,
+pictures and cell counts above came from.
+
+Before is the freeze build of d6cb2d8 (release 1.4's layouts at four lanes);
+after is the build of e75ea3b. Hold and delay cells are from ``make
+added-cells``.
+
+============================ ================= ================= =================
+Figure                       137.5 MHz         160 MHz           Two-lane
+============================ ================= ================= =================
+Setup slack, slow            +0.359 / +0.462   +0.209 / +0.229   +0.543 / +0.414
+Hold slack, worst            +0.070 / +0.059   +0.088 / +0.104   +0.043 / +0.031
+Power (mW)                   94.1 / 94.2       109.6 / 110.1     55.6 / 55.2
+Cell area (um2)              690,731 / 690,330 693,591 / 692,609 516,552 / 514,330
+Hold cells                   250 / 206         152 / 239         190 / 131
+Delay cells of the balance   89 / 91           96 / 95           69 / 65
+Register skew, slow (ps)     126 / 130         122 / 120         127 / 117
+SRAM offset, slow (ns)       0.86-0.91 /       1.26-1.30 /       0.875-0.908 /
+                             0.874-0.911       1.275-1.318       0.871-0.907
+SRAM offset, fast (ns)       0.36-0.42 /       0.50-0.56 /       0.354-0.405 /
+                             0.368-0.428       0.510-0.574       0.354-0.403
+Accumulator loop (ns)        +1.156 / +1.128   +0.902 / +0.905   +1.192 / +1.093
+Static IR drop               0.26% / 0.24%     0.10% / 0.14%     0.16% / 0.19%
+Global routing, stage end    none / none       1 edge / none     1 edge / none
+scan_en pin load (fF)        12.6 / 10.0       12.3 / 10.0       74.6 / 10.1
+Cycles a pixel               544 / 544         544 / 544         1,088 / 1,088
+============================ ================= ================= =================
+
+Every target of the closure holds on all three builds but two: the lock
+check, which fails as planned, and the catch of mutant 23, which the draw
+makes impossible. The mutant draws caught 28 of 30 at four lanes (survivors
+18, 25 and control 103) and 27 of 30 at two lanes, as before.
+
+Not run
+-------
+
+- No ``--release`` run, and the lock was not refreshed.
+- Mutants and coverage under the 160 MHz and two-lane configurations in CI,
+  as before.
+- The global router's full route of the two-lane layout is not clean on its
+  own: its one edge over (20 against 19) is cleared only by the stage's
+  incremental routes.

@@ -68,7 +68,9 @@ configuration passed 28 checks and failed only `lock`, on
 `tb/saguenay_tb.sv`: the testbench now applies a three-cycle core reset in
 mid-pass, and the locked copy follows at the lock's next refresh. Every
 project check passed on each layout. Hold and balance cells come from `make
-added-cells` and the pin loads from `make views` on the same layouts.
+added-cells` and the pin loads from `make views` on the same layouts. CI
+(`.ci/run` on a clean clone with an empty HOME) passed on 2c00681: 22 steps,
+the three builds side by side, 14 minutes.
 
 | Figure | 137.5 MHz | 160 MHz | Two-lane |
 |---|---|---|---|
@@ -214,8 +216,9 @@ Open:
 - The `lock` check fails in every configuration on `tb/saguenay_tb.sv`,
   which now holds the minimum core reset in mid-pass. Sign-off refuses a
   pending row on the lock ("the lock can't be left open"), so
-  `signoff/pending` is empty and CI leaves the lock check out until the
-  lock's next refresh. No build is signed off until then, and no
+  `signoff/pending` is empty, and CI leaves out the lock check and the
+  early sign-off (which always runs the lock) until the lock's next
+  refresh; `make signoff` still runs both. No build is signed off until then, and no
   `--release` run was made.
 - Mutant 23 of the two-lane draw survives the new step. It drops the reset
   of one 2-bit field of the sequencer's stage 7, which reloads from the

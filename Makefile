@@ -342,6 +342,7 @@ grade-ci:
 	$(call run_step,$(CI_RECORD),layout checks,$(MAKE) --no-print-directory ci-layout-checks,global placement)
 	$(call run_step,$(CI_RECORD),floorplan check,$(MAKE) --no-print-directory ci-floorplan-check,global placement)
 	$(call run_step,$(CI_RECORD),placed netlist equivalence,$(MAKE) --no-print-directory ci-equivalence,global placement)
+	$(call run_step,$(CI_RECORD),early sign-off,$(MAKE) --no-print-directory early,global placement)
 	$(call run_step,$(CI_RECORD),four-state reset check,$(MAKE) --no-print-directory reset-x-check,)
 	$(call report_steps,$(CI_RECORD))
 
@@ -357,17 +358,9 @@ define run_function_checks
 endef
 FUNCTION_FAILED = [ "$$(cat $(FUNCTION_LOG).status)" != 0 ] || grep -qE "^(FAIL|ERROR) " $(FUNCTION_LOG)
 
-# The lock check stays out of CI until the lock is next refreshed: the
-# testbench differs from its locked copy by the resets run's minimum core reset
-# in mid-pass, and sign-off takes no pending row on the lock. The early
-# sign-off (make early) always runs the lock and takes no --only, so it leaves
-# CI for the same time; make signoff still runs every check, and fails on that
-# file alone.
-CI_FUNCTION_CHECKS = $(subst lock$(comma),,$(GRADE_FUNCTION_CHECKS))
-
 ci-function:
 	@mkdir -p $(CI_DIR)
-	$(call run_function_checks,$(CI_FUNCTION_CHECKS))
+	$(call run_function_checks,$(GRADE_FUNCTION_CHECKS))
 	@grep -E "^OPEN " $(FUNCTION_LOG) || true
 	@if $(FUNCTION_FAILED); then exit 1; fi
 

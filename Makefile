@@ -73,7 +73,7 @@ include tools/mutants.mk
 .PHONY: all synth synth-sizing floorplan gplace place cts route eco fill gds equivalence early versions FORCE
 .PHONY: ci-flow ci-layout-checks ci-floorplan-check ci-equivalence
 .PHONY: ci ci-function reset-x-check scan-shift loop-slack clock-report floorplan-check signoff views feed-points picture
-.PHONY: added-cells power-breakdown hold-gap sram-timing grade-paths grade-all grade-ci grade-signoff grade-views
+.PHONY: print-grade-suffix added-cells power-breakdown hold-gap sram-timing grade-paths grade-all grade-ci grade-signoff grade-views
 .PHONY: peak-mutants peak-mutants-long region-picture peak-path
 .DEFAULT_GOAL := all
 
@@ -506,8 +506,19 @@ define compare_liberty
 endef
 
 # Every build side by side; make grade-views GRADE=160 writes one build's.
+# Once all are written, each other build's abstract is compared pin by pin
+# with the 137.5 MHz grade's (scripts/compare_pins.py): each pin's edge and
+# layer, the pins' order along each edge and their shifts along it.
+PIN_LOAD_PINS = clk ring_clk rst_n ring_rst_n scan_en test_mode
 views:
 	$(call for_grades,grade-views)
+	@for grade in $(filter-out 137,$(GRADES)); do \
+	  suffix=$$($(MAKE) --no-print-directory -s GRADE=$$grade print-grade-suffix); \
+	  echo "pins of build $$grade against the 137.5 MHz grade:"; \
+	  python3 scripts/compare_pins.py build/views/saguenay.lef build/views$$suffix/saguenay.lef \
+	    build/views$$suffix/checks/pins_against_137.txt > build/views$$suffix/checks/pins_against_137.log; status=$$?; \
+	  cat build/views$$suffix/checks/pins_against_137.log; [ $$status -eq 0 ] || exit 1; \
+	done
 
 grade-views: $(FINAL_DIR)/saguenay.gds
 	rm -rf $(VIEWS_DIR)
@@ -525,6 +536,11 @@ grade-views: $(FINAL_DIR)/saguenay.gds
 	$(call compare_liberty,slow,$(SLOW_VIEW_LIBS))
 	$(call compare_liberty,fast,$(FAST_VIEW_LIBS))
 	cat $(VIEWS_DIR)/checks/liberty_slow.txt $(VIEWS_DIR)/checks/liberty_fast.txt > $(VIEWS_DIR)/checks/liberty.txt
+	python3 scripts/pin_loads.py $(VIEWS_DIR) $(PIN_LOAD_PINS) > $(VIEWS_DIR)/checks/pin_loads.txt; status=$$?; \
+	  cat $(VIEWS_DIR)/checks/pin_loads.txt; exit $$status
+
+print-grade-suffix:
+	@echo $(GRADE_SUFFIX)
 
 # FEED POINTS AND PICTURE
 # Both are committed, and both are made from the routed layout. The two

@@ -801,14 +801,16 @@ Speed grades
 ------------
 
 The block comes in two speed grades of one RTL: 137.5 MHz (``clk`` at
-7.27 ns) and 160 MHz (6.25 ns). Both have the same outline, pins, SRAMs,
+7.27 ns) and 160 MHz (6.25 ns). Both have the same outline, pins (edges,
+layers, order and zones; the pin placer sets each layout's exact positions,
+given in the integration notes, section "Placement and pins"), SRAMs,
 ring clock (50 MHz) and shift clock (25 MHz), and both take 544 cycles a
 pixel: 3.96 us or 252,757 pixels/s at 137.5 MHz, 3.40 us or 294,118
 pixels/s at 160 MHz. A chip that needs a higher line rate or longer training
 replays takes the faster grade. Each grade has its own layout, built from the
 same RTL with its own settings, and its own sign-off configuration. A
 160 MHz layout would also meet the 137.5 MHz grade's timing, but the slower
-grade keeps release 1.1's layout, offset window and power, and the faster
+grade keeps its own layout, offset window and power, and the faster
 grade's register stage, larger offset and upsizing cost it nothing.
 
 Figures of the grades

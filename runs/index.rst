@@ -55,6 +55,12 @@ two-lane, first pass      cbc0a06 sign-off  +0.543          0     +0.043    1, f
 two-lane, at the freeze   d6cb2d8 sign-off  +0.543          0     +0.043    1, free  0   516,552
 1.4 again, 137.5 MHz      d6cb2d8 sign-off  +0.359          0     +0.070    0        0   690,731
 1.4 again, 160 MHz        d6cb2d8 sign-off  +0.209          0     +0.088    1, free  0   693,591
+closure, 137.5 MHz        e75ea3b sign-off  +0.462          0     +0.059    0        0   690,330
+closure, 160 MHz          e75ea3b sign-off  +0.229          0     +0.104    0        0   692,609
+closure, two-lane         e75ea3b sign-off  +0.414          0     +0.031    0        0   514,330
+2.0, 137.5 MHz            e9e14b5 sign-off  +0.462          0     +0.059    0        0   690,330
+2.0, 160 MHz              e9e14b5 sign-off  +0.229          0     +0.104    0        0   692,609
+2.0, two-lane             e9e14b5 sign-off  +0.414          0     +0.031    0        0   514,330
 ========================= ======= ========= =============== ===== ========= ======== === =================
 
 Records:
@@ -110,11 +116,18 @@ Records:
   2.0: the global-route edges and the attempts on them, the ``scan_en`` and
   reset port buffers beside their pins, the 160 MHz SRAM clock offset, the
   minimum core reset and the assertions, with a before-and-after table.
+* ``release_2_0.rst``: release 2.0, the three builds signed off together
+  with the lock check, the checksums that show the layouts are the
+  closure's, the views and the release bars.
+* ``releases.rst``: the figure tables of releases 1.0 to 1.4 and of the
+  two-lane derivative's RTL freeze, as the README held them.
 * ``reset_assertions.rst``: the RTL assertions under a random start value,
   their reset condition, the bad inputs that still fail each of them, and the
   three builds' netlists, which are unchanged.
 
-Overflow is the global router's count of overflowing tracks; "free" marks
+Overflow is the global router's count of overflowing tracks (from the
+closure on, at the end of the global-route stage; the two-lane full route
+before the stage's incremental routes has one edge over); "free" marks
 edges over the adjusted capacity that still had free tracks. "own" marks
 figures of the ECO stage's extraction of the routed DEF, and the row without
 a commit ran on changes that were not committed in that form. Runs with

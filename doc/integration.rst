@@ -499,3 +499,33 @@ The block is station 5 of the ring, and every ring output is registered. The
 ring master must keep one request outstanding at a time and repeat an access
 that is answered "not ready".
 
+
+Open items of release 2.0
+-------------------------
+
+These stand open in release 2.0, each with its reason; the record of the
+release gives the runs behind them.
+
+* Mutant 23 of the two-lane derivative's mutant draw survives. It drops the
+  reset of the sequencer's stage 7 pass kind, a 2-bit field whose only load
+  is stage 8, which has the same reset, so no port can differ under the
+  three-cycle minimum reset with ``clk`` running (section "Resets and test
+  mode"). Sign-off's proof reached its limit of 8 frames without deciding
+  it.
+* The other surviving mutants do not show in a simulation without delays:
+  18, an inverted SRAM clock, is a timing fault only, and 25 and 103 (24
+  and 104 in the derivative's draw) cannot reach the ports.
+* The derivative's full global route leaves one gcell edge one track over
+  its adjusted capacity at the raw memory's north-east corner; the
+  global-route stage's incremental routes clear it, and its routed layout
+  is clean.
+* The clock balance aims the SRAM clock taps from the latest tap, 26 to
+  43 ps after the register mean from which the offset counts, so every
+  SRAM offset stands under its plan, inside its window (section "Clocks
+  and modes").
+* No clock gating was tried beyond the RTL's existing gates.
+* The ring crossing's reset handshake assumes ``clk`` faster than
+  ``ring_clk``; it is covered by the testbench only, not by a proof.
+* The pins' exact positions differ between builds (section "Placement and
+  pins").
+* ``test_mode`` has no buffer at its pin (section "Pin loads").

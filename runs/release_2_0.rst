@@ -26,9 +26,9 @@ checkout, empty build folder                               configurations, 29 ch
 ``make added-cells`` for each build, same build  e9e14b5   hold and balance cells below
 ``make views``, same layouts (copied into a      8b7f20c   every view written, every check
 scratch build; checksums equal)                            passed
-``signoff run signoff/NAME.toml --release``,     the       see section "Release bars"
-each configuration, same build                   release
-                                                 commit
+``signoff run signoff/NAME.toml --release``,     7fe2d45   SIGNOFF PASS in all three, 30
+each configuration, same build                             checks each, ``record`` and
+                                                           ``goals`` included
 ``.ci/run``, clean clone, empty HOME             the final see the README
                                                  commit
 ================================================ ========= ====================================
@@ -183,8 +183,31 @@ stand 3.84 um west of the 137.5 MHz grade's, and its ``clk`` and ``rst_n``
 Release bars
 ------------
 
-The release bars run on the release commit, the commit that adds this
-record; their result is added below once they have run.
+Release 2.0 is commit 7fe2d45, the commit that added this record. The
+sign-off clone, fast-forwarded from e9e14b5 to 7fe2d45 (documents, the
+record, ``Makefile`` and the two view scripts changed; no input of a
+layout), ran ``signoff run signoff/NAME.toml --release --out
+build/signoff/release_NAME -j 4`` under each configuration side by side on
+the same build, from 16:42 to 17:07 (25 minutes)::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS saguenay: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS saguenay_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS saguenay_two_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+No configuration lists a fault, a frozen start or a rebuilt view, and no
+macro is a hardened block, so those four are not applicable; nothing stands
+in ``signoff/pending``.
 
 Left open
 ---------

@@ -16,7 +16,7 @@ RTL:
 
 All three have the same ports, pin edges, layers and pin order; the pins'
 exact positions differ between builds (integration notes, section
-"Placement and pins"). Release 2.0 releases all three.
+"Placement and pins"). Release 2.0, commit 7fe2d45, releases all three.
 
 ![Layout of the 137.5 MHz grade, release 2.0](doc/layout.png)
 
@@ -62,7 +62,7 @@ all in the four lanes' Booth multipliers (`runs/synthesis_lanes.rst`).
 | 1.2 | ccf5949 | the 160 MHz grade beside the 137.5 MHz grade | `runs/release_1_2.rst` |
 | 1.3 | d8be772 | the line peak, by ECO on release 1.2's routed layouts | `runs/release_1_3.rst` |
 | 1.4 | 1c0a295 | the line peak in the RTL, both grades laid out again | `runs/release_1_4.rst` |
-| 2.0 | the commit that adds `runs/release_2_0.rst` (signed off on e9e14b5) | the two-lane derivative joins the grades; all three laid out again with the closure's fixes; the testbench's minimum core reset in mid-pass | `runs/release_2_0.rst`, `runs/two_lane_closure.rst` |
+| 2.0 | 7fe2d45 (signed off on e9e14b5) | the two-lane derivative joins the grades; all three laid out again with the closure's fixes; the testbench's minimum core reset in mid-pass | `runs/release_2_0.rst`, `runs/two_lane_closure.rst` |
 
 The figure tables of releases 1.0 to 1.4 and of the two-lane derivative's
 RTL freeze are in `runs/releases.rst`. Each release rebuilds from its own
@@ -79,8 +79,8 @@ run compares against.
 
 Closed in release 2.0: every target in the table above, in all three
 builds, with SIGNOFF PASS under each configuration (the lock check
-included), the release bars (`--release`) to be run on the release commit;
-the hand-off views
+included) and with `--release` on 7fe2d45 (30 checks each, `record` and
+`goals` included); the hand-off views
 of all three builds with their checks, and integration notes that cover
 the derivative as fully as the grades (`doc/integration.rst`). Earlier
 work is closed as its records say (`runs/index.rst`).

@@ -29,8 +29,9 @@ scratch build; checksums equal)                            passed
 ``signoff run signoff/NAME.toml --release``,     7fe2d45   SIGNOFF PASS in all three, 30
 each configuration, same build                             checks each, ``record`` and
                                                            ``goals`` included
-``.ci/run``, clean clone, empty HOME             the final see the README
-                                                 commit
+``.ci/run``, clean clone, empty HOME             4f4248d   25 steps passed, 0 failed, 9 minutes
+                                                           3 seconds; lock check and early
+                                                           sign-off in every build
 ================================================ ========= ====================================
 
 The run recorded its figures with ``--record``. They equal the closure's
@@ -172,9 +173,13 @@ to the target, ran on a scratch clone whose build folder held copies of
 this build's three layouts (the same checksums). Every view was written and
 every check passed in every build: the abstracts (outline, 69 / 67 / 58 / 0
 signal pins, supply straps on TopMetal1, obstructions), both SDCs, and the
-timing models within 3.1, 3.0 and 2.8 ps of the block. The pin loads, mean
-clock arrivals, hand-off port numbers and the pin comparison are given in
-the integration notes, sections "Pin loads", "Port timing" and "Placement
+timing models within 3.1, 3.0 and 2.8 ps of the block. Both new steps were seen
+to fail once: ``scripts/pin_loads.py`` asked for a pin that the models do
+not hold (``FAIL nosuch slow: pin or capacitance not found``, status 1),
+and ``scripts/compare_pins.py`` given a copy of the two-lane abstract with
+``clk`` renamed (``FAIL pin clk is in one abstract only``, status 1). The
+pin loads, mean clock arrivals, hand-off port numbers and the pin
+comparison are given in the integration notes, sections "Pin loads", "Port timing" and "Placement
 and pins". The comparison found that the builds' pins are not at the same
 places: edges, layers and order agree, but the 160 MHz grade's north pins
 stand 3.84 um west of the 137.5 MHz grade's, and its ``clk`` and ``rst_n``
@@ -236,6 +241,12 @@ Left open
   72 um (two-lane); a chip that changes build reconnects from the new LEF.
 - ``test_mode`` has no buffer at its pin and loads it with 43.6 to
   137.0 fF (slow models), most of it wire to the reset bypass gates.
+
+A first CI try on 4f4248d was started with an emptied environment
+(``env -i``), which also dropped the machine's ``FLOW_HOME``; synthesis and
+the line peak mutants then stopped at once (``can't read
+"::env(FLOW_HOME)"``). Run again with only HOME emptied, as CI runs it, it
+passed.
 
 Not run
 -------

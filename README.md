@@ -83,7 +83,10 @@ included) and with `--release` on 7fe2d45 (30 checks each, `record` and
 `goals` included); the hand-off views
 of all three builds with their checks, and integration notes that cover
 the derivative as fully as the grades (`doc/integration.rst`). Earlier
-work is closed as its records say (`runs/index.rst`).
+work is closed as its records say (`runs/index.rst`). CI (`.ci/run` on
+a clean clone with an empty HOME, the lock check and the early sign-off in
+every build) passed on 4f4248d: 25 steps, 9 minutes, the three builds side
+by side.
 
 Open:
 

@@ -1,68 +1,78 @@
-# DIE AND CORE EDGES
+# PIN PLACEMENT BY RULE
+# Every signal pin stands where its interface's rule puts it, with no choice left to the
+# pin placer, so that builds that share the rules and the die carry the same pin shapes.
 set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_left [expr {[$die xMin] / $dbu}]
-set core [$block getCoreArea]
-set core_bottom [expr {[$core yMin] / $dbu}]
-set core_top [expr {[$core yMax] / $dbu}]
-set core_height [expr {$core_top - $core_bottom}]
+set die_left [expr {[$die xMin] / double($dbu)}]
+set die_bottom [expr {[$die yMin] / double($dbu)}]
+set die_right [expr {[$die xMax] / double($dbu)}]
+set die_top [expr {[$die yMax] / double($dbu)}]
 
-# PORT GROUPS
-proc ports_matching {block patterns} {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
+source [file join [file dirname [info script]] pin_rules.tcl]
+
+# Every signal port must have a rule, and every rule's port must exist once.
+set ruled [dict create]
+foreach {interface edge layer first pitch ports} $pin_rules {
+  foreach port $ports {
+    if {[dict exists $ruled $port]} {
+      error "pin placement: $port stands in two rules"
     }
+    if {[$block findBTerm $port] eq "NULL"} {
+      error "pin placement: rule $interface names $port, which the block lacks"
+    }
+    dict set ruled $port $interface
   }
-  return [lsort -dictionary $names]
 }
-
-set pixel_ports [ports_matching $block {pixel_* replay_*}]
-set result_ports [ports_matching $block {result_*}]
-set ring_ports [ports_matching $block {ring_*}]
-set clock_ports [ports_matching $block {clk rst_n}]
-set test_ports [ports_matching $block {scan_* test_mode}]
-
-# Every port needs a region, because the pin placer may put an unconstrained port on any
-# edge, the east one included.
-set assigned [concat $pixel_ports $result_ports $ring_ports $clock_ports $test_ports]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[lsearch -exact $assigned [$bterm getName]] < 0} {
-    error "pin placement: port [$bterm getName] has no edge"
+  if {![dict exists $ruled [$bterm getName]]} {
+    error "pin placement: port [$bterm getName] has no rule"
   }
 }
 
-# NORTH EDGE
+# Each pin's centre lies half its depth inside the die edge. A group that would run past
+# the corners' 20 um stops the script, since the rule no longer fits the die.
 set corner 20.0
-set pixel_zone 360.0       ;# ends one halo west of the north macro row
-set_io_pin_constraint -pin_names $pixel_ports -group -order \
-  -region top:[expr {$die_left + $corner}]-[expr {$die_left + $pixel_zone}]
-
-# SOUTH EDGE
-set result_zone 340.0
-set_io_pin_constraint -pin_names $result_ports -group -order \
-  -region bottom:[expr {$die_left + $corner}]-[expr {$die_left + $result_zone}]
-
-# WEST EDGE
-# The ring station sits beside the result packer in the south-west, and the clock enters
-# at the height of the lanes.
-set_io_pin_constraint -pin_names $ring_ports -group -order \
-  -region left:[expr {$core_bottom + $corner}]-[expr {$core_bottom + 0.35 * $core_height}]
-set_io_pin_constraint -pin_names $clock_ports -group -order \
-  -region left:[expr {$core_bottom + 0.40 * $core_height}]-[expr {$core_bottom + 0.46 * $core_height}]
-set_io_pin_constraint -pin_names $test_ports -group -order \
-  -region left:[expr {$core_bottom + 0.55 * $core_height}]-[expr {$core_top - $corner}]
-
-# PLACEMENT
-# Pins stand 4 um apart, so that a 67-bit stream spreads over most of its zone instead of
-# packing at one end.
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance $corner -min_distance 4 -exclude right:*
+foreach {interface edge layer first pitch ports} $pin_rules {
+  set last [expr {$first + $pitch * ([llength $ports] - 1)}]
+  switch $edge {
+    north - south {
+      if {$first < $die_left + $corner || $last > $die_right - $corner} {
+        error "pin placement: $interface runs from x = $first to $last um, past the $edge edge's corners"
+      }
+    }
+    west {
+      if {$first < $die_bottom + $corner || $last > $die_top - $corner} {
+        error "pin placement: $interface runs from y = $first to $last um, past the west edge's corners"
+      }
+    }
+    default {
+      error "pin placement: rule $interface has edge $edge; pins stand on the north, south and west edges"
+    }
+  }
+  set index 0
+  foreach port $ports {
+    set along [expr {$first + $pitch * $index}]
+    switch $edge {
+      north {
+        set location [list $along [expr {$die_top - $pin_depth / 2}]]
+        set size [list $pin_width $pin_depth]
+      }
+      south {
+        set location [list $along [expr {$die_bottom + $pin_depth / 2}]]
+        set size [list $pin_width $pin_depth]
+      }
+      west {
+        set location [list [expr {$die_left + $pin_depth / 2}] $along]
+        set size [list $pin_depth $pin_width]
+      }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+    incr index
+  }
+  puts [format "pin placement: %-7s %3d pins on the %-5s edge, %s, %.2f to %.2f um, pitch %.2f um" \
+          $interface [llength $ports] $edge $layer $first $last $pitch]
+}

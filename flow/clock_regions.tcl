@@ -19,6 +19,11 @@ proc clock_region {inst} {
     return pin_channel
   }
   set name [$inst getName]
+  # A spare register in a lane region takes that region's taps.
+  if {[string match spare_* $name] && $group ne "NULL" && [regexp {^datapath_lane(\d)$} [$group getName] -> lane]} {
+    set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]
+    return [expr {$lane < $lanes / 2 ? "lanes_01" : "lanes_23"}]
+  }
   # Two lanes stand either side of the accumulator, so lane 1 takes the east region.
   if {[regexp {^u_lane\\?\[([0-3])\\?\]\.} $name -> lane]} {
     set lanes [expr {[info exists ::env(LANES)] ? $::env(LANES) : 4}]

@@ -182,7 +182,12 @@ set stations $level_nodes
 # slower than a buffer's.
 set taps [dict create]
 set gate_count 0
+set spare_sinks {}
 foreach iterm $sinks {
+  if {[string match spare_* [[$iterm getInst] getName]]} {
+    lappend spare_sinks $iterm
+    continue
+  }
   lassign [centre [list $iterm]] x y
   set nearest [nearest_station $station_xs $x]
   set master [[$iterm getInst] getMaster]
@@ -212,6 +217,44 @@ dict for {key members} $taps {
   }
 }
 set taps $split_taps
+
+# SPARE REGISTERS
+# Each spare register joins the nearest register tap of its own region and station, or,
+# where its station has none of its region, the nearest register tap of any, so that the
+# spares add no tap and no balance delay cell. Every lane register stands behind a clock
+# gate, so a spare in a lane region always takes a tap of another region.
+foreach iterm $spare_sinks {
+  lassign [centre [list $iterm]] x y
+  set station [nearest_station $station_xs $x]
+  set prefix "[clock_region [$iterm getInst]]_$station"
+  set best ""
+  foreach pass {own any} {
+    dict for {key members} $taps {
+      lassign $key name tap_station
+      if {[string match *_gate* $name] || [string match *_sram* $name]} {
+        continue
+      }
+      if {$pass eq "own" && $name ne $prefix && ![string match ${prefix}_part* $name]} {
+        continue
+      }
+      lassign [centre $members] tx ty
+      set distance [expr {hypot($tx - $x, $ty - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $key]
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no register tap for spare register [[$iterm getInst] getName]"
+  }
+  set key [lindex $best 1]
+  dict lappend taps $key $iterm
+  puts [format "clock tree: spare register %s joins tap %s, %.1f um from its centre" \
+          [[$iterm getInst] getName] [lindex $key 0] [expr {[lindex $best 0] / double($dbu)}]]
+}
 
 # An SRAM clock pin runs ahead of the registers by the offset in SRAM_CLOCK_OFFSET, so its
 # tap hangs on the first level of the trunk, two levels above its station, and the balance
@@ -365,6 +408,33 @@ place_clock_cell $block $scan_root {*}[beside_pin $block $scan_port]
 lassign [$scan_root getLocation] root_x root_y
 puts [format "scan enable: %s drives %d pins, %d repeaters removed, root at (%.2f, %.2f)" [$scan_net getName] \
         [llength $scan_leaves] [llength $scan_cells] [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
+
+# TEST MODE ROOT
+# test_mode drives the reset-bypass gates, which stand far apart. Both modes fix it by case
+# analysis, so port buffering skips it and a buffer made at the floorplan is removed by
+# timing-driven placement. Its root is made here, beside the pin, and kept with its net,
+# so that the pin's load is one buffer's.
+set test_port [$block findBTerm test_mode]
+set test_net [$test_port getNet]
+set test_loads [loads $test_net]
+if {[llength $test_loads] == 0} {
+  error "test mode: test_mode drives nothing"
+}
+set test_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] test_mode_root]
+set test_tree_net [odb::dbNet_create $block test_mode_tree]
+foreach iterm $test_loads {
+  $iterm disconnect
+  $iterm connect $test_tree_net
+}
+[$test_root findITerm A] connect $test_net
+[$test_root findITerm X] connect $test_tree_net
+place_clock_cell $block $test_root {*}[beside_pin $block $test_port]
+$test_root setDoNotTouch 1
+$test_net setDoNotTouch 1
+$test_tree_net setDoNotTouch 1
+lassign [$test_root getLocation] root_x root_y
+puts [format "test mode: root drives %d pins, at (%.2f, %.2f)" [llength $test_loads] \
+        [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
 
 # RESET PORT BUFFERS
 # Each reset port's own buffer moves beside its pin, for the same reason.

@@ -62,6 +62,10 @@ export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAIN_FILE = $(FLOW_BUILD_DIR)/scan/chains.txt
+# Spare cell groups, made in the same hook before the chains are stitched; the
+# file lists each spare's intended place for the floorplan check.
+export SPARE_GROUPS ?= 24
+export SPARE_PLACES_FILE = $(FLOW_BUILD_DIR)/spares/places.txt
 # The chains are stitched after global placement, so placement stays
 # timing-driven.
 export GPL_TIMING_DRIVEN = 1

@@ -7,6 +7,8 @@ GRADE_SUFFIX = _two_lane
 GRADE_DESIGN = design_two_lane.json
 GRADE_SIGNOFF_CONFIG = signoff/saguenay_two_lane.toml
 export LANES = 2
+# Spare cell groups over the smaller core (floorplan note, section "Spare cells").
+export SPARE_GROUPS = 16
 
 # OUTLINE
 # A 4:1 die of 186 rows, with the four-lane margins: cells after scan and

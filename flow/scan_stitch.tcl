@@ -1,3 +1,6 @@
+# The spare cells come first, so that the chains take up their registers.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

@@ -50,7 +50,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(wildcard rtl/*.sv))
 endif
 
-FLOORPLAN_SCRIPTS = flow/io_placement.tcl flow/macro_placement.tcl flow/datapath_regions.tcl flow/pdn.tcl \
+FLOORPLAN_SCRIPTS = flow/io_placement.tcl flow/pin_rules.tcl flow/macro_placement.tcl flow/datapath_regions.tcl flow/pdn.tcl \
                     flow/scan_insert.tcl flow/tracks.tcl flow/fastroute.tcl
 PLACE_SCRIPTS = flow/detail_place.tcl flow/channel_cells.tcl flow/clock_cells.tcl
 ROUTE_SCRIPTS = flow/global_route.tcl flow/channel_cells.tcl flow/clock_cells.tcl
@@ -115,7 +115,7 @@ $(STAMP_DIR)/floorplan.hash: $(SYNTH_DIR)/saguenay.v $(FLOW_MACRO_LIBS) FORCE
 	$(call update_stamp,$(SYNTH_DIR)/saguenay.v $(FLOW_MACRO_LIBS) constraints/func.sdc flow/config.mk flow/grade_$(GRADE).mk $(FLOORPLAN_SCRIPTS))
 
 $(STAMP_DIR)/gplace.hash: $(FLOW_DIR)/floorplan/saguenay.odb FORCE
-	$(call update_stamp,$(STAMP_DIR)/floorplan.hash flow/scan_stitch.tcl)
+	$(call update_stamp,$(STAMP_DIR)/floorplan.hash flow/scan_stitch.tcl flow/spare_cells.tcl)
 
 $(STAMP_DIR)/place.hash: $(FLOW_DIR)/gplace/saguenay.odb FORCE
 	$(call update_stamp,$(STAMP_DIR)/gplace.hash $(PLACE_SCRIPTS))

@@ -74,7 +74,7 @@ include tools/mutants.mk
 .PHONY: ci-flow ci-layout-checks ci-floorplan-check ci-equivalence
 .PHONY: ci ci-function reset-x-check scan-shift loop-slack clock-report floorplan-check signoff views feed-points picture
 .PHONY: print-grade-suffix added-cells power-breakdown hold-gap sram-timing grade-paths grade-all grade-ci grade-signoff grade-views
-.PHONY: peak-mutants peak-mutants-long region-picture peak-path
+.PHONY: peak-mutants peak-mutants-long region-picture peak-path spare-picture print-pin-shifts
 .DEFAULT_GOAL := all
 
 # EVERY BUILD
@@ -507,15 +507,21 @@ endef
 
 # Every build side by side; make grade-views GRADE=160 writes one build's.
 # Once all are written, each other build's abstract is compared pin by pin
-# with the 137.5 MHz grade's (scripts/compare_pins.py): each pin's edge and
-# layer, the pins' order along each edge and their shifts along it.
+# with the 137.5 MHz grade's (scripts/compare_pins.py): each pin's edge,
+# layer and shape, the pins' order along each edge, and each pin's shift
+# along its edge against its interface's expected shift in PIN_SHIFTS.
 PIN_LOAD_PINS = clk ring_clk rst_n ring_rst_n scan_en test_mode
+# The pin rules' offsets fit the derivative's die too, so every interface of every
+# build stands where the 137.5 MHz grade's does (integration notes, section
+# "Placement and pins"). A grade whose pins differ sets its own in its make file.
+PIN_SHIFTS ?= pixel=0 result=0 ring=0 clock=0 test=0
 views:
 	$(call for_grades,grade-views)
 	@for grade in $(filter-out 137,$(GRADES)); do \
 	  suffix=$$($(MAKE) --no-print-directory -s GRADE=$$grade print-grade-suffix); \
-	  echo "pins of build $$grade against the 137.5 MHz grade:"; \
-	  python3 scripts/compare_pins.py build/views/saguenay.lef build/views$$suffix/saguenay.lef \
+	  shifts=$$($(MAKE) --no-print-directory -s GRADE=$$grade print-pin-shifts); \
+	  echo "pins of build $$grade against the 137.5 MHz grade, expected shifts $$shifts:"; \
+	  python3 scripts/compare_pins.py build/views/saguenay.lef build/views$$suffix/saguenay.lef "$$shifts" \
 	    build/views$$suffix/checks/pins_against_137.txt > build/views$$suffix/checks/pins_against_137.log; status=$$?; \
 	  cat build/views$$suffix/checks/pins_against_137.log; [ $$status -eq 0 ] || exit 1; \
 	done
@@ -542,6 +548,9 @@ grade-views: $(FINAL_DIR)/saguenay.gds
 print-grade-suffix:
 	@echo $(GRADE_SUFFIX)
 
+print-pin-shifts:
+	@echo $(PIN_SHIFTS)
+
 # FEED POINTS AND PICTURE
 # Both are committed, and both are made from the routed layout. The two
 # four-lane grades share the outline and the grid, and their layouts give the
@@ -564,6 +573,13 @@ region-picture: $(FINAL_DIR)/saguenay.gds
 	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  ADDITIONAL_LEFS="$(wildcard $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_*.lef)" \
 	  openroad -no_splash -gui -exit scripts/region_picture.tcl
+
+# The spare groups and the test_mode root over the macros.
+spare-picture: $(FINAL_DIR)/saguenay.gds
+	QT_QPA_PLATFORM=offscreen LAYOUT=$(FINAL_DIR)/saguenay.def IMAGE=doc/spare_groups$(GRADE_SUFFIX).png \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  ADDITIONAL_LEFS="$(wildcard $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_*.lef)" \
+	  openroad -no_splash -gui -exit scripts/spare_picture.tcl
 
 # MEASUREMENTS
 # Figures for the run records: where the layout's cells and the workload's

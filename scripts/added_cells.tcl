@@ -256,6 +256,16 @@ foreach inst [$block getInsts] {
   set added_total [list [expr {[lindex $added_total 0] + 1}] [expr {[lindex $added_total 1] + $cell_area}]]
 }
 
+# SPARE CELLS
+set spares [dict create]
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    dict incr spares [[$inst getMaster] getName]
+    dict set spare_groups $group 1
+  }
+}
+
 set removed {0 0.0}
 dict for {name master} $synthesized {
   if {![dict exists $final_names $name]} {
@@ -337,6 +347,14 @@ foreach {title table} [list "added cells by name prefix" $by_prefix "added cells
     puts [format "%-44s %7d %10.0f" [lindex $row 0] $count $sum]
   }
 }
+puts "\nspare cells by master, [dict size $spare_groups] groups"
+puts [format "%-44s %7s" master cells]
+set spare_total 0
+foreach master [lsort [dict keys $spares]] {
+  puts [format "%-44s %7d" $master [dict get $spares $master]]
+  incr spare_total [dict get $spares $master]
+}
+puts [format "%-44s %7d" total $spare_total]
 puts "\nhold chains by endpoint"
 puts [format "%-44s %7s %7s %7s" endpoint chains cells longest]
 foreach row [lsort -integer -decreasing -index 1 [lmap {key value} $chains {list $key [lindex $value 0] $value}]] {

@@ -51,7 +51,7 @@ endef
 define run_floorplan_check
 	LAYOUT=$(1) FLOW_CONFIG=flow/config.mk SCAN_CHAIN_FILE=$(2) \
 	  $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl > $(3) 2>&1; status=$$?; \
-	  grep -E "^(PASS|FAIL)" $(3); \
+	  grep -E "^(PASS|FAIL|SKIP)" $(3); \
 	  if [ $$status -ne 0 ]; then echo "FAIL: floorplan check exit $$status"; exit 1; fi
 endef
 

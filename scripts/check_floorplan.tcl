@@ -939,12 +939,14 @@ for {set group 0} {$group < $group_count} {incr group} {
     }
   }
 
-  # A register between a flop and the flop that its Q feeds at D has split a
-  # synchronizer.
+  # A register after a synchronizer's first stage (a flop named stage1, as the chain
+  # stitch finds them) and before the flop that this stage feeds at D has split the
+  # synchronizer. Other pipeline pairs may be split.
   if {$index > 0 && $index + 1 < [llength $flops]} {
     set previous [$block findInst [lindex $flops [expr {$index - 1}]]]
     set next [$block findInst [lindex $flops [expr {$index + 1}]]]
-    if {$previous ne "NULL" && $next ne "NULL" && [[$previous findITerm Q] getNet] ne "NULL"} {
+    if {$previous ne "NULL" && $next ne "NULL" && [regexp {(^|\.)stage1\$} [$previous getName]] &&
+        [[$previous findITerm Q] getNet] ne "NULL"} {
       foreach iterm [[[$previous findITerm Q] getNet] getITerms] {
         if {[$iterm getInst] eq $next && [[$iterm getMTerm] getName] eq "D"} {
           lappend problems "$name stands between the synchronizer stages [$previous getName] and [$next getName]"

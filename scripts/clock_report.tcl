@@ -123,15 +123,35 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 read_quietly "parasitics" read_spef $parasitics
 
+# An output pin on no net, such as a spare gate's, drives no wire and has nothing to
+# annotate; every other unannotated driver fails the report.
 utl::teeStringBegin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "no parasitic annotation summary"
 }
-if {$unannotated > 0} {
-  fail "$unannotated drivers without parasitics from $parasitics"
+set open_outputs 0
+set missing {}
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+    incr open_outputs
+  } else {
+    lappend missing $name
+  }
 }
+if {[llength $missing] + $open_outputs != $unannotated} {
+  fail "the annotation report lists [expr {[llength $missing] + $open_outputs}] drivers against its count of $unannotated"
+}
+if {[llength $missing] > 0} {
+  fail "[llength $missing] drivers without parasitics from $parasitics, such as [lindex $missing 0]"
+}
+puts "parasitics: every driver on a net annotated; $open_outputs outputs on no net"
 
 # SINKS
 # Every clock pin of a register or SRAM, whatever reaches it, so that a sink

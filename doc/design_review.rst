@@ -611,3 +611,74 @@ floorplan check.
        is proved equivalent by sign-off.
      - ``+test=resets`` in every build: a copy of the RTL with no reset on
        any stage fails at its fourth short reset (offset 3)
+
+Release 2.1 review
+------------------
+
+A reviewer read the release 2.1 plan for fixed pins, a ``test_mode`` root
+and spare cells against the block requirements and release 2.0 as
+released, by reading only. That review numbers its findings S1 to S5 on
+its own; they are not the protocol cases S1 to S6 of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - One low tie drove all 23 spare inputs of a group (22 gate inputs
+       and the register's data input), against the library's fanout limit
+       of 8, which sign-off holds every net to. The ties are dont_touch,
+       and tie repair runs at the floorplan, before the spares exist, so
+       nothing would have split it.
+     - medium
+     - Three low ties a group, with 7, 8 and 8 loads.
+     - sign-off's ``electrical`` on each build (fanout at most 8 at every
+       corner); the floorplan check's ``spare-ties`` item, seen to fail on
+       a copy with one tie given nine loads
+   * - S2
+     - A group that lands in a lane region is pushed out and split, since
+       legalization moves every cell outside a region's group to free rows
+       elsewhere, here the SRAM pin-register strips about 212 um away.
+     - medium
+     - A group inside a lane region joins that region's group; none may
+       stand in the accumulator's. A group may not cross a region's edge
+       either: in the first 160 MHz placement with spares, legalization
+       stopped on the two cells of a group that stood outside its lane
+       region.
+     - the floorplan check's ``spare-groups`` (every cell inside 60 x 8 um
+       round its intended place, each move reported) and
+       ``spare-regions`` items on every routed layout, seen to fail on a
+       cell moved 40 um and on a lane group left out of its region's group
+   * - S3
+     - A pin comparison that failed on any shift would stop ``make views``
+       at the derivative, whose shorter west edge moved its pin zones.
+     - medium
+     - The comparison takes the expected shift of each interface and fails
+       on any other shift or shape. The pin rules' offsets fit the
+       derivative's die, so every expected shift is zero.
+     - ``make views`` on all three builds; a 160 MHz abstract with one pin
+       moved one track (0.48 um) and a two-lane abstract with the ring
+       interface moved 8.4 um both fail
+   * - S4
+     - A ``test_mode`` buffer cannot be made like the reset roots: both SDCs
+       fix ``test_mode`` by case analysis, so port buffering skips it, and a
+       floorplan buffer is removed by timing-driven global placement.
+     - low
+     - The clock-tree hook makes the buffer beside the pin, as it makes the
+       ``scan_en`` root, and keeps it with both its nets.
+     - the ``test_mode`` load in ``make views`` (Liberty views of every
+       build); the floorplan check's ``test-mode`` item, seen to fail on a
+       second load and on the buffer moved 50 um
+   * - S5
+     - The budget counted 14 cells a group and left out the spare
+       registers' clock power.
+     - low
+     - 16 cells a group, so 384, 384 and 256 cells; the 24, 24 and 16 spare
+       registers are clocked sinks (about 0.1 mW at 137.5 MHz).
+     - ``make added-cells`` (spare cells by master) and the floorplan
+       check's ``spare-cells`` item on every build

@@ -6,10 +6,11 @@ two rows along the long edges with their pins facing inward, and the logic
 fills the band between them. The datapath stands under the reflector row, the
 control units fill the west end, and the stream pins sit at the west end of
 the north and south edges. The ring, clocks, resets and scan enter on the west
-edge. Every position below is found by query from the core edges and the
-macro sizes in ``flow/io_placement.tcl``, ``flow/macro_placement.tcl`` and
-``flow/datapath_regions.tcl``, and ``scripts/check_floorplan.tcl`` holds the
-placed block to these rules.
+edge. The pins are placed by the rules in ``flow/pin_rules.tcl``, and every
+other position below is found by query from the core edges and the macro
+sizes in ``flow/macro_placement.tcl``, ``flow/datapath_regions.tcl`` and
+``flow/spare_cells.tcl``. ``scripts/check_floorplan.tcl`` holds the placed
+block to these rules.
 
 Positions and counts that depend on the netlist are those of the layout run
 on e8989d6.
@@ -188,20 +189,161 @@ room for repair buffers, clock cells and free logic in the same rows.
 Pins
 ----
 
-Pins stand 4 um apart at least and 20 um or more from the corners. The north
-and south pins are on Metal2 and Metal4, the west pins on Metal3.
+Every signal pin is placed by rule (``flow/pin_rules.tcl``), and no pin
+placer chooses a position. Each interface has an edge, a layer, the centre
+of its first pin as an offset from the die's south-west corner, a pitch and
+the order of its ports. The pins are FIXED, 0.2 um wide along the edge and
+reaching 0.72 um into the die. The two four-lane grades share the die, so
+their pins are identical, and the derivative takes the same offsets on its
+own die.
 
-=============================== ====== ======================================
-Ports                           Edge   Zone
-=============================== ====== ======================================
-``pixel_*``, ``replay_*``       north  20 to 360 um from the west edge
-``result_*``                    south  20 to 340 um from the west edge
-``ring_*``                      west   core bottom + 20 um to 35% of its height
-``clk``, ``rst_n``              west   40% to 46% of the core height
-``scan_*``, ``test_mode``       west   55% of the core height to 20 um below its top
-=============================== ====== ======================================
+============ ====== ====== ============ ========== =========== ===========================================
+Interface    Edge   Layer  First (um)   Pitch (um) Last (um)   Ports, from west or south
+============ ====== ====== ============ ========== =========== ===========================================
+pixel        north  Metal2 x 292.32     0.96       x 357.60    ``pixel_data[0..63]``, ``pixel_last``,
+                                                               ``pixel_ready``, ``pixel_valid``,
+                                                               ``replay_ack``, ``replay_req``
+result       south  Metal2 x 276.00     0.96       x 339.36    ``result_data[0..63]``, ``result_last``,
+                                                               ``result_ready``, ``result_valid``
+ring         west   Metal3 y 254.10     0.84       y 283.50    ``ring_clk``, ``ring_in_data[0..15]``,
+                                                               ``ring_in_valid``, ``ring_out_data[0..15]``,
+                                                               ``ring_out_valid``, ``ring_rst_n``
+clock        west   Metal3 y 343.14     0.84       y 343.98    ``clk``, ``rst_n``
+test         west   Metal3 y 439.74     0.84       y 455.70    ``scan_en``, ``scan_in[0..8]``,
+                                                               ``scan_out[0..8]``, ``test_mode``
+============ ====== ====== ============ ========== =========== ===========================================
 
-No pin is placed on the east edge. ``clk`` lands at y = 344.82 um.
+No pin is placed on the east edge. The numbers follow from the floorplan
+and the routing grid:
+
+* The pitch is two routing tracks of the pin's layer (Metal2 tracks run
+  0.48 um apart across the north and south edges, Metal3 tracks 0.42 um
+  apart up the west edge), so a free track stays between two pins. Every
+  first centre lies on a track, since the tracks start at the die corner.
+* The pixel interface sits in the north-west gap, between the corner
+  clearance of 20 um and the west halo of the north macro row (x =
+  371.78 um in the grades, 1,068.74 um in the derivative). Its 69 pins
+  take 65.28 um and end 14 um short of the grades' halo, over the pixel
+  buffer.
+* The result interface ends at x = 339.36 um, the last track pair west of
+  the result zone's bound at 340 um, which keeps the south row's west halo
+  (x = 351.62 um in every build) clear by 12 um. Its 67 pins start at
+  276.00 um.
+* On the west edge the three groups keep release 2.0's zones of the
+  four-lane core (core bottom at 11.34 um, height 778.68 um). The ring's
+  36 pins end at the top of the lowest zone (35% of the core height,
+  283.88 um), ``clk`` and ``rst_n`` stand inside 40% to 46% (322.81 to
+  369.53 um), and the test pins start at 55% (439.61 um). The groups are
+  59.6 um and 95.8 um apart.
+* Every offset is the position that the pin placer gave the 137.5 MHz grade
+  in release 2.0, so that grade's abstract is unchanged.
+* The derivative's west edge is 98.28 um shorter. Its core height would
+  move zones given as fractions of it (the west pins stood 34 to 54 um lower
+  in release 2.0), but the fixed offsets fit there too, leaving the highest pin
+  247.4 um below the die's north-west corner. The derivative therefore
+  takes every offset unchanged, and no interface differs from the grades.
+
+Spare cells
+-----------
+
+Each four-lane grade holds 24 groups of spare cells and the derivative 16,
+so that a later functional fix can be made in the metal layers alone. A
+group is 16 cells in two abutted rows, 29.28 um wide and 7.56 um high, and
+its cells are named ``spare_<group>_<cell>``:
+
+=================================================== ===== ==================================
+Cell                                                Count Use
+=================================================== ===== ==================================
+``sg13g2_sdfrbpq_1``                                1     register, on the ``clk`` tree and
+                                                          in a scan chain
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``,              2     general logic
+``sg13g2_inv_2``                                    each
+``sg13g2_mux2_1``, ``sg13g2_xor2_1``,               1     selects, compares, complex gates,
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,             each  a driver
+``sg13g2_buf_2``
+``sg13g2_tielo``                                    3     the group's low ties
+``sg13g2_tiehi``                                    1     the register's reset
+=================================================== ===== ==================================
+
+* Every gate input is tied low, and the three low ties share the 23 inputs
+  7, 8 and 8, since the library's fanout limit of 8 holds for tie nets too.
+  Gate outputs stay open.
+* The register's data input is tied low and its reset high. Its clock is
+  the ``clk`` port's net and its scan enable the ``scan_en`` port's net, so
+  the tree builder takes it as one more sink and the chains take it up by
+  location. It therefore needs no clock or scan change when a fix uses it.
+* Gates and ties are dont_touch, so that repair neither sizes nor removes
+  them. The register is not, because the tree builder stops on a
+  dont_touch sink. Every spare is placed FIRM, which keeps legalization and
+  repair from moving or sizing it.
+
+``flow/spare_cells.tcl`` makes the groups in the global placement hook,
+before the chains are stitched and the ``scan_en`` tree is built. The
+positions follow the logic, found by query:
+
+* A k-means pass over the centres of the placed standard cells (every
+  fourth cell, 20 rounds from a grid of three rows, or two in the
+  derivative) gives one centre for each group.
+* Ten minimax rounds follow, since k-means leaves the sparse edges far from
+  any group. Each round moves every centre to the middle of the box of its
+  cells and snaps it to the nearest legal spot. The round with the
+  smallest largest distance from a cell to its nearest group is kept. The
+  target's pin channel takes no part, because no group may stand in it.
+* A legal spot is a pair of abutting rows, clear by 2 um of the
+  accumulator's region, the pin channel, the channels between two macros of
+  one row and every placement blockage, clear of fixed cells, and 10 um
+  from groups placed before it. A partial blockage keeps groups 40 um away,
+  because it marks a routing hot spot and a block of fixed cells beside it
+  pushes logic into it. A spot may not cross a region's edge.
+* A group inside a lane region joins that region's group, or legalization
+  would push its cells out of the region.
+* Every lane register is behind a clock gate, so a spare register in a lane
+  region joins the nearest register tap of another region. The farthest
+  stands 389 um from its tap's centre; the tree builder buffers it like any
+  other sink, and the balance counts no new tap.
+
+The 137.5 MHz grade's groups stand as follows. The 160 MHz grade, whose
+placement differs, has its own set, and the derivative's are in its
+section below.
+
+====== ==================== ==============
+Group  Lower left (um)      Region
+====== ==================== ==============
+0      (163.68, 294.84)
+1      (336.00, 574.56)
+2      (433.44, 173.88)
+3      (492.00, 321.30)
+4      (683.04, 461.16)
+5      (796.80, 272.16)
+6      (993.12, 461.16)
+7      (1102.56, 291.06)
+8      (1324.80, 438.48)    lane 0 region
+9      (1384.32, 619.92)
+10     (1395.84, 268.38)    lane 0 region
+11     (1642.56, 514.08)    lane 1 region
+12     (1705.44, 275.94)    lane 1 region
+13     (1949.28, 616.14)
+14     (1962.72, 177.66)
+15     (2102.88, 616.14)
+16     (2277.60, 253.26)    lane 2 region
+17     (2277.60, 521.64)    lane 2 region
+18     (2464.32, 294.84)    lane 2 region
+19     (2600.64, 510.30)    lane 3 region
+20     (2730.72, 268.38)    lane 3 region
+21     (2823.84, 510.30)    lane 3 region
+22     (3023.52, 238.14)
+23     (3040.32, 525.42)
+====== ==================== ==============
+
+.. image:: spare_groups.png
+   :alt: The 137.5 MHz grade's spare groups and the test_mode root, marked over the macros
+
+On the routed layouts of the release 2.1 sign-off build (d327ffe), every
+standard cell outside the pin channel lies within 233.5 um of a group in
+the 137.5 MHz grade, 223.1 um in the 160 MHz grade and 234.8 um in the
+derivative, against 250 um, and the pin channel's cells lie up to 294.6,
+302.5 and 403.4 um away. No spare moved from its intended place. The
+floorplan check measures all three on the routed layout.
 
 Clock tree
 ----------
@@ -264,6 +406,13 @@ the ``rst_n`` and ``ring_rst_n`` ports are moved beside their pins in the
 same step. Left to the builder, the root of the ``scan_en`` tree stood from
 beside the pin to 536 um into the die, and the pin's load in the timing
 views followed it (12.3 to 74.6 fF).
+
+``test_mode`` drives the six reset-bypass gates, which stand far apart, and
+both modes fix it by case analysis, so port buffering skips it and a buffer
+made at the floorplan is removed by timing-driven placement. The clock-tree
+hook therefore puts an ``sg13g2_buf_8`` (``test_mode_root``) beside its pin
+and keeps it and both its nets dont_touch, which takes the pin's load from
+the gates' wire (94.1 fF in release 2.0) to one buffer's.
 
 Routing
 -------
@@ -437,6 +586,40 @@ the bus from the held pairs to both lanes passes, so cells are also held to
 40% in the 120 by 80 um above the corner's halo
 (x = 1096.10 um to 1216.10 um, y = 311.20 um to 391.20 um). The attempts and
 their figures are in the run record ``runs/two_lane_closure.rst``.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative holds 16 groups, placed by the same script. In its first
+routed layout with spares, group 6 stood just north of the 40% blockage
+over the raw memory's north-east corner (section "Macros"), and the global
+route stage ended with three gcell edges one track over their adjusted
+capacity beside that corner. Partial blockages now keep groups 40 um away,
+group 6 moved into lane 0's region, and the stage ends with none.
+
+====== ==================== ==============
+Group  Lower left (um)      Region
+====== ==================== ==============
+0      (153.12, 517.86)
+1      (175.20, 185.22)
+2      (388.80, 476.28)
+3      (661.44, 476.28)
+4      (898.08, 313.74)
+5      (904.80, 559.44)
+6      (1244.64, 434.70)    lane 0 region
+7      (1290.72, 177.66)
+8      (1552.80, 351.54)    lane 0 region
+9      (1776.48, 177.66)
+10     (1839.84, 517.86)
+11     (2152.80, 287.28)    lane 1 region
+12     (2222.88, 453.60)    lane 1 region
+13     (2421.12, 306.18)    lane 1 region
+14     (2597.76, 480.06)    lane 1 region
+15     (2631.84, 211.68)    lane 1 region
+====== ==================== ==============
+
+.. image:: spare_groups_two_lane.png
+   :alt: The derivative's spare groups and the test_mode root, marked over the macros
 
 Clock tree and grid
 ~~~~~~~~~~~~~~~~~~~

@@ -17,24 +17,31 @@ build's is given.
 Releases
 --------
 
-A chip gets release 2.0 of its build. The three builds have the same ports
+A chip gets release 2.1 of its build. The three builds have the same ports
 and the same function at the ports, but for the two-lane derivative's rate
-(section "Throughput"). The four-lane grades' function at the ports is
-release 1.4's: the line word's bits 31:16 give the pixel index of the
-line's highest score (*Saguenay-OSP interface*, section "Result stream").
-Release 2.0 lays every build out again (placement, clock tree, repair and
-routing are new), so a chip that holds release 1.4 takes release 2.0's
-views whole. Releases 1.0 to 1.4 rebuild from their release commits, named
-in the README.
+(section "Throughput and training time"). The function at the ports is
+release 2.0's, and the four-lane grades' is release 1.4's: the line word's
+bits 31:16 give the pixel index of the line's highest score
+(*Saguenay-OSP interface*, section "Result stream").
+
+Release 2.1 lays every build out again from release 2.0's RTL and
+constraints. Every signal pin is now placed by rule, ``test_mode`` enters a
+root buffer beside its pin, and each layout holds spare cells for
+metal-only fixes (sections "Placement and pins", "Pin loads" and "Spare
+cells"). A chip that holds release 2.0 takes release 2.1's views whole. The
+137.5 MHz grade's pins stand where they stood in release 2.0, while the
+160 MHz grade's and the derivative's have moved to the rule's positions.
+Releases 1.0 to 2.0 rebuild from their release commits, named in the
+README.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of each build from the final
 database of its layout. The views handed to the chip are those of the
-release, written by ``make views`` on release 2.0's sign-off build (the
-clean checkout of e9e14b5, with the view scripts of 8b7f20c); every figure
-in these notes that comes from a view names that run.
+release, written by ``make views`` on release 2.1's sign-off build (the
+clean checkout of d327ffe). Every figure in these notes that comes from a
+view, a sign-off report or a project check was taken from that build.
 
 =================== =============================== =====================================
 Build               Folder                          Made from
@@ -44,7 +51,7 @@ Build               Folder                          Made from
 two-lane derivative ``build/views_two_lane/``       ``build/flow_two_lane/final/saguenay.odb``
 =================== =============================== =====================================
 
-Each folder holds the same files; the views of one build are never
+Each folder holds the same files, and the views of one build are never
 combined with those of another.
 
 ============================= ================================================
@@ -55,7 +62,8 @@ View                          Content
 ``saguenay.lef``              abstract: outline, pins, supply straps, obstructions
 ``saguenay_slow.lib``         timing model at 1.08 V, 125 C
 ``saguenay_fast.lib``         timing model at 1.32 V, -40 C (SRAMs at -55 C)
-``saguenay.v``                netlist with scan chains and clock tree
+``saguenay.v``                netlist with scan chains, clock tree and spare
+                              cells
 ``saguenay_slow.spef``        parasitics, slow corner
 ``saguenay_fast.spef``        parasitics, fast corner
 ``saguenay_func.sdc``         functional constraints
@@ -91,12 +99,13 @@ Before it ends, ``make views`` checks every view but the GDS:
   and every endpoint constrained;
 * each timing model against the block's own timing at its corner, for the
   setup and hold of ``pixel_data`` and ``ring_in_data`` and the clock to
-  output of ``result_data`` and ``ring_out_data``, within 10 ps;
+  output of ``result_data`` and ``ring_out_data``, within 10 ps.
 
-and then prints each build's pin loads from its timing models and compares
-the 160 MHz and two-lane abstracts pin by pin with the 137.5 MHz one.
+It then prints each build's pin loads from its timing models and compares
+the 160 MHz and two-lane abstracts pin by pin with the 137.5 MHz one
+(section "Placement and pins").
 
-On release 2.0's build every check passed in every build. The abstract
+On release 2.1's build every check passed in every build. The abstract
 checks read:
 
 =================== ===================== ========================== ===================
@@ -107,10 +116,10 @@ Build               Outline               Signal pins N / S / W / E  Supply stra
 two-lane derivative 2812.32 x 703.08 um   69 / 67 / 58 / 0           VDD 44, VSS 28
 =================== ===================== ========================== ===================
 
-and the timing models matched the block within 3.1 ps (137.5 MHz),
-3.0 ps (160 MHz) and 2.8 ps (two-lane) over the eight arcs at each corner.
-The four-lane grades' 36 ``VDD`` shapes are 31 straps and five pieces of
-one short strap; the derivative's 44 are 27 straps and 17 pieces of two
+The timing models matched the block within 3.1 ps (137.5 MHz), 2.9 ps
+(160 MHz) and 3.5 ps (two-lane) over the eight arcs at each corner. The
+four-lane grades' 36 ``VDD`` shapes are 31 straps and five pieces of one
+short strap, and the derivative's 44 are 27 straps and 17 pieces of two
 short straps (*Floorplan*, section "Power grid").
 
 Placement and pins
@@ -119,70 +128,101 @@ Placement and pins
 The block is placed in R0, with its long axis east to west, which puts the
 pixel pins toward the frame-buffer controller and the result pins toward
 the compressor. The abstract also allows MX, for a chip in which the two
-neighbours change places. Every build has the same pins on the same edges
-and layers, in the same order along each edge:
+neighbours change places.
 
-====== ============== ===== ============================================
-Edge   Layers         Pins  Ports
-====== ============== ===== ============================================
-north  Metal2, Metal4 69    ``pixel_*``, ``replay_*``, at the west end
-south  Metal2, Metal4 67    ``result_*``, at the west end
-west   Metal3         58    ``ring_*``, ``clk``, ``rst_n``, ``scan_*``,
-                            ``test_mode``
-east                  0
-====== ============== ===== ============================================
+Every signal pin is placed by rule and is FIXED, so its position does not
+depend on the layout. Each interface has one edge, one layer, a first pin
+centre, a pitch and an order of its ports, from west to east on the north
+and south edges and from south to north on the west edge. Positions are
+pin centres measured from the die's south-west corner (x on the north and
+south edges, y on the west edge). Each pin is 0.2 um wide along its edge
+and reaches 0.72 um into the die. The rule is ``flow/pin_rules.tcl``, and
+the *Floorplan* note (section "Pins") derives its offsets and pitches.
 
-The pin placer sets each pin inside its group's zone in every layout, so
-the exact positions differ between builds. ``make views`` compared them on
-release 2.0's build, against the 137.5 MHz grade (positions of the pin
-centres; the per-pin table is ``checks/pins_against_137.txt`` in each
-build's views folder):
+========= ====== ====== ======== ====== ======== ==== ============================================
+Interface Edge   Layer  First    Pitch  Last     Pins Ports, in order
+                        (um)     (um)   (um)
+========= ====== ====== ======== ====== ======== ==== ============================================
+pixel     north  Metal2 x 292.32 0.96   x 357.60 69   ``pixel_data[0..63]``, ``pixel_last``,
+                                                      ``pixel_ready``, ``pixel_valid``,
+                                                      ``replay_ack``, ``replay_req``
+result    south  Metal2 x 276.00 0.96   x 339.36 67   ``result_data[0..63]``, ``result_last``,
+                                                      ``result_ready``, ``result_valid``
+ring      west   Metal3 y 254.10 0.84   y 283.50 36   ``ring_clk``, ``ring_in_data[0..15]``,
+                                                      ``ring_in_valid``, ``ring_out_data[0..15]``,
+                                                      ``ring_out_valid``, ``ring_rst_n``
+clock     west   Metal3 y 343.14 0.84   y 343.98 2    ``clk``, ``rst_n``
+test      west   Metal3 y 439.74 0.84   y 455.70 20   ``scan_en``, ``scan_in[0..8]``,
+                                                      ``scan_out[0..8]``, ``test_mode``
+========= ====== ====== ======== ====== ======== ==== ============================================
 
-=================== ===== ====================================== ======================================
-Edge                Pins  160 MHz grade                          Two-lane derivative
-=================== ===== ====================================== ======================================
-north               69    all 3.84 um west (x 288.48 to          all 72.00 um west (x 220.32 to
-                          353.76 um, against 292.32 to 357.60)   285.60 um)
-south               67    the same positions (x 276.00 to        all 1.92 um west (x 274.08 to
-                          339.36 um)                             337.44 um)
-west                58    ``clk`` and ``rst_n`` 2.52 um lower    34.44 to 53.76 um lower (y 219.66 to
-                          (y 340.62 and 341.46 um), the other    401.94 um, against 254.10 to
-                          56 the same                            455.70 um)
-=================== ===== ====================================== ======================================
+No pin is placed on the east edge. The derivative takes the same offsets,
+on every edge and for every interface, on its own die, because the rule's
+offsets fit that die too (*Floorplan*, section "Pins"). Release 2.0 gave
+the west pins zones as fractions of the core height, which put the
+derivative's west pins 34.44 to 53.76 um lower than the grades'. Along each
+edge the derivative's pins now stand at the grades' positions. Its north
+edge lies at y = 703.08 um, and its east edge 393.12 um further west than
+the grades'.
 
-So a chip that changes from one build to another reconnects every pin
-from the new LEF; within a build the positions are fixed by its release.
-The LEF gives every pin's position. Signals inside the block use Metal1 to
-Metal5, TopMetal1 holds the supply straps, and TopMetal2 is left to the
-chip for its own routing and power straps over the block.
+``make views`` compares the 160 MHz and two-lane abstracts with the
+137.5 MHz one, pin by pin: each pin's edge, layer and shape, the pins'
+order along each edge, and each interface's shift along its edge against
+the shift expected for it (``PIN_SHIFTS`` in the Makefile, zero for every
+interface of both builds). Any other shift or difference fails ``make
+views``. On release 2.1's build it read (the per-pin table is
+``checks/pins_against_137.txt`` in each build's views folder):
+
+=================== ===== ============================== ================================
+Build               Pins  Edge, layer, shape and order   Shift along the edge (expected)
+=================== ===== ============================== ================================
+160 MHz grade       194   the same, every interface      +0.000 um, every interface (0)
+two-lane derivative 194   the same, every interface      +0.000 um, every interface (0)
+=================== ===== ============================== ================================
+
+The two four-lane grades are therefore pin-compatible. Their abstracts carry
+identical pins, and a chip can change from one grade to the other without
+moving a connection. A chip that changes to or from the derivative keeps the
+order and the offsets along each edge, but its north and east edges move
+with the die. Signals inside the block use Metal1 to Metal5, TopMetal1
+holds the supply straps, and TopMetal2 is left to the chip for its own
+routing and power straps over the block.
 
 Pin loads
 ---------
 
 The input capacitance of the clock, reset and test pins in each build's
-timing models (``make views`` on release 2.0's build, in fF; the models
-give rise and fall values, which differ by up to 3%):
+timing models (``make views`` on release 2.1's build, in fF). The models
+give rise and fall values, which differ by up to 3.3%, and the table gives
+the larger:
 
 ============== ========= ========= ========= ========= ========= =========
 Pin            137.5 MHz 137.5 MHz 160 MHz   160 MHz   Two-lane  Two-lane
                slow      fast      slow      fast      slow      fast
 ============== ========= ========= ========= ========= ========= =========
-``clk``        19.1      20.9      19.2      20.9      18.8      20.7
-``ring_clk``   70.5      69.3      42.8      39.5      37.4      35.3
-``rst_n``      10.8      11.4      10.4      11.1      4.3       4.2
-``ring_rst_n`` 4.7       4.6       4.5       4.4       5.5       5.2
-``scan_en``    10.0      10.8      10.0      10.8      10.1      10.8
-``test_mode``  94.1      79.2      137.0     112.9     43.6      39.5
+``clk``        19.2      20.9      19.2      20.9      19.2      21.0
+``ring_clk``   43.4      40.0      43.9      40.4      31.6      30.7
+``rst_n``      10.8      11.4      10.8      11.5      5.3       5.0
+``ring_rst_n`` 4.4       4.4       5.7       5.3       4.8       4.6
+``scan_en``    9.9       10.7      10.0      10.8      10.0      10.8
+``test_mode``  9.8       10.6      9.8       10.6      10.5      11.2
 ============== ========= ========= ========= ========= ========= =========
 
-``clk`` enters its tree's root buffer, ``ring_clk`` its tree's root
-(an ``sg13g2_inv_16`` in the 137.5 MHz grade, an ``sg13g2_buf_16`` in the
-others), and ``scan_en``, ``rst_n`` and ``ring_rst_n`` one buffer each
-beside the pin. ``test_mode`` has no buffer at the pin: it drives the six
-OR gates of the reset bypass (at the core reset synchronizer and the ring
-station's synchronizers) directly, so most of its load is wire, and it
-differs between the builds with those gates' placement. It is static in
-every mode.
+``clk`` enters its tree's root buffer beside the pin and ``ring_clk`` its
+tree's root, an ``sg13g2_buf_16`` in each case. The ``ring_clk`` load is the
+larger because its root stands at the ring station, away from the pin.
+``scan_en``, ``test_mode``, ``rst_n`` and ``ring_rst_n`` enter one buffer
+each beside the pin.
+
+``test_mode`` enters ``test_mode_root``, an ``sg13g2_buf_8`` that the
+floorplan check finds 14.3 um from the pin in the grades and 14.8 um in the
+derivative (centre to centre). The buffer drives the six OR gates of the
+reset bypass, at the core reset synchronizer and the ring station's
+synchronizers. The buffer and both its nets are kept from repair, so the
+pin sees one buffer's input and its wire, about 10 fF in every build. In
+release 2.0 the pin drove those gates directly and carried 43.6 to 137.0 fF
+(slow models), so a driver sized for release 2.0 is more than strong
+enough. ``test_mode`` is static in every mode.
 
 Power
 -----
@@ -217,19 +257,20 @@ two-lane            VDD  37.5 to 637.5, 5      27             135
 two-lane            VSS  112.5 to 562.5, 4     28             112
 =================== ==== ===================== ============== ============
 
-Release 2.0's sign-off (the clean checkout of e9e14b5) read, for the
+Release 2.1's sign-off (the clean checkout of d327ffe) read, for the
 workload at the typical corner at each build's clock:
 
 =================== ============ ================ ===========================
 Build               Power        Worst drop       Share of the 3% per rail
 =================== ============ ================ ===========================
-137.5 MHz grade     94.2 mW      2.9 mV           0.24%
-160 MHz grade       110.1 mW     1.7 mV           0.14%
-two-lane derivative 55.2 mW      2.3 mV           0.19%
+137.5 MHz grade     94.8 mW      3.0 mV (VDD)     0.25%
+160 MHz grade       110.3 mW     2.9 mV (VDD)     0.24%
+two-lane derivative 55.8 mW      2.0 mV (VDD)     0.17%
 =================== ============ ================ ===========================
 
-The chip's grid down to the feed points may use the rest of the 3%. A
-sparser feed raises the block's share.
+The power includes the spare cells, whose registers are clocked (section
+"Spare cells"). The chip's grid down to the feed points may use the rest
+of the 3%. A sparser feed raises the block's share.
 
 Clocks and modes
 ----------------
@@ -247,26 +288,27 @@ under them, and ``ring_clk`` a small tree at the ring station. The SRAM
 clock pins run ahead of the registers by a designed offset, so that their
 inputs meet the macros' hold time without delay cells. The 160 MHz grade
 clocks the SRAMs further ahead, through a stage of four buffers on the
-registers' side of the trunk, so its registers see about 0.4 ns more
+registers' side of the trunk, so its registers see about 0.3 ns more
 insertion delay. The project's clock report measures every register and
-SRAM clock pin with the late derate, at each corner. On release 2.0's
-sign-off parasitics it read at the slow corner (times in ns):
+SRAM clock pin with the late derate, at each corner. On the sign-off
+parasitics of release 2.1's build it read at the slow corner (times in ns,
+the spare registers counted with the registers):
 
 ========= ================ ====== ======== ======== ======== ========
 Build     Clock pins       Sinks  Min      Mean     Max      Skew
 ========= ================ ====== ======== ======== ======== ========
-137.5 MHz ``clk``,         5,125  2.436    2.512    2.566    0.130
+137.5 MHz ``clk``,         5,149  2.438    2.515    2.575    0.137
           registers
-137.5 MHz ``clk``, SRAMs   8      1.602    1.623    1.638    0.036
-137.5 MHz ``ring_clk``     86     0.366    0.371    0.374    0.008
-160 MHz   ``clk``,         5,125  2.839    2.904    2.960    0.120
+137.5 MHz ``clk``, SRAMs   8      1.611    1.626    1.639    0.027
+137.5 MHz ``ring_clk``     86     0.371    0.375    0.380    0.009
+160 MHz   ``clk``,         5,149  2.763    2.825    2.888    0.125
           registers
-160 MHz   ``clk``, SRAMs   8      1.586    1.605    1.630    0.044
-160 MHz   ``ring_clk``     86     0.368    0.370    0.373    0.006
-two-lane  ``clk``,         4,094  2.324    2.382    2.441    0.117
+160 MHz   ``clk``, SRAMs   8      1.520    1.539    1.551    0.031
+160 MHz   ``ring_clk``     86     0.371    0.373    0.376    0.005
+two-lane  ``clk``,         4,110  2.396    2.457    2.512    0.116
           registers
-two-lane  ``clk``, SRAMs   6      1.474    1.489    1.510    0.036
-two-lane  ``ring_clk``     86     0.359    0.365    0.369    0.009
+two-lane  ``clk``, SRAMs   6      1.549    1.558    1.571    0.022
+two-lane  ``ring_clk``     86     0.345    0.348    0.351    0.006
 ========= ================ ====== ======== ======== ======== ========
 
 The SRAMs' offset from the register mean, against each build's windows
@@ -276,20 +318,21 @@ The SRAMs' offset from the register mean, against each build's windows
 ========= ========================== ========================== ==========================
 Build     Slow (window)              Typical (window)           Fast (window)
 ========= ========================== ========================== ==========================
-137.5 MHz 0.874-0.911 (0.80-1.00)    0.548-0.604 (0.49-0.64)    0.368-0.428 (0.32-0.44)
-160 MHz   1.275-1.318 (1.20-1.40)    0.776-0.841 (0.73-0.94)    0.510-0.574 (0.48-0.66)
-two-lane  0.871-0.907 (0.80-1.00)    0.540-0.586 (0.51-0.64)    0.354-0.403 (0.34-0.43)
+137.5 MHz 0.876-0.904 (0.80-1.00)    0.537-0.591 (0.49-0.64)    0.353-0.412 (0.32-0.44)
+160 MHz   1.274-1.305 (1.20-1.40)    0.765-0.830 (0.73-0.94)    0.492-0.572 (0.48-0.66)
+two-lane  0.886-0.908 (0.80-1.00)    0.550-0.585 (0.51-0.64)    0.364-0.404 (0.34-0.43)
 ========= ========================== ========================== ==========================
 
-The worst slew at a register clock pin was 113, 115 and 104 ps at the slow
-corner. Every figure is within the build's clock tree targets.
+The worst slew at a register clock pin was 109, 113 and 112 ps at the slow
+corner, and at an SRAM clock pin 110, 106 and 110 ps. Every figure is within
+the build's clock tree targets.
 
 The chip must allow for this insertion delay. The timing models count every
 port arc from the clock pin, so the chip's timer sees it without further
 constraints. The block was timed with every input, the clocks included,
-driven by an ``sg13g2_buf_4``; the chip must deliver each clock at its pin
-with an edge no slower than that buffer gives on the pin's load (section
-"Pin loads").
+driven by an ``sg13g2_buf_4``, and the chip must deliver each clock at its
+pin with an edge no slower than that buffer gives on the pin's load
+(section "Pin loads").
 
 Resets and test mode
 --------------------
@@ -345,18 +388,19 @@ fast corner, and an output's ``-max`` loses the early slow arrival and its
 and every output loaded with 20 fF, and every output comes from a
 register.
 
-The SRAM clock pins and the clock gates take no part in the mean. On
-release 2.0's build the mean arrivals on the views' own SPEF were (in ns):
+The SRAM clock pins and the clock gates take no part in the mean, and the
+spare registers do. On release 2.1's build the mean arrivals on the views'
+own SPEF were (in ns):
 
 =================== ============ ========== ============================ ============================
 Build               Clock        Registers  Slow corner (early to late)  Fast corner (early to late)
 =================== ============ ========== ============================ ============================
-137.5 MHz grade     ``clk``      5,125      2.339 (2.222 to 2.456)       0.955 (0.907 to 1.003)
-137.5 MHz grade     ``ring_clk`` 86         0.342 (0.324 to 0.359)       0.149 (0.142 to 0.157)
-160 MHz grade       ``clk``      5,125      2.740 (2.603 to 2.877)       1.119 (1.063 to 1.175)
-160 MHz grade       ``ring_clk`` 86         0.341 (0.324 to 0.358)       0.143 (0.136 to 0.150)
-two-lane derivative ``clk``      4,094      2.207 (2.097 to 2.317)       0.903 (0.858 to 0.948)
-two-lane derivative ``ring_clk`` 86         0.337 (0.320 to 0.353)       0.141 (0.134 to 0.148)
+137.5 MHz grade     ``clk``      5,149      2.337 (2.220 to 2.454)       0.953 (0.905 to 1.001)
+137.5 MHz grade     ``ring_clk`` 86         0.348 (0.330 to 0.365)       0.145 (0.138 to 0.152)
+160 MHz grade       ``clk``      5,149      2.682 (2.548 to 2.816)       1.095 (1.040 to 1.150)
+160 MHz grade       ``ring_clk`` 86         0.348 (0.330 to 0.365)       0.145 (0.138 to 0.152)
+two-lane derivative ``clk``      4,110      2.280 (2.166 to 2.394)       0.935 (0.888 to 0.981)
+two-lane derivative ``ring_clk`` 86         0.323 (0.306 to 0.339)       0.137 (0.130 to 0.144)
 =================== ============ ========== ============================ ============================
 
 Functional mode, with ``clk`` at 7.27 ns (6.25 ns in the 160 MHz grade) and
@@ -367,25 +411,25 @@ arrivals (max / min, in ns):
 Ports                                            Clock        Dir   Budget Budget Hand-off,         Hand-off,         Hand-off,
                                                                     max    min    137.5 MHz         160 MHz           two-lane
 ================================================ ============ ===== ====== ====== ================= ================= =================
-``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    2.9    0.0    5.356 / 0.907     5.777 / 1.063     5.217 / 0.858
+``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    2.9    0.0    5.354 / 0.905     5.716 / 1.040     5.294 / 0.888
 ``replay_ack``
-``pixel_ready``, ``replay_req``                  ``clk``      out   3.3    0.0    1.078 / -1.003    0.697 / -1.175    1.203 / -0.948
-``result_ready``                                 ``clk``      in    3.3    0.0    5.756 / 0.907     6.177 / 1.063     5.617 / 0.858
-``result_data``, ``result_valid``,               ``clk``      out   3.3    0.0    1.078 / -1.003    0.697 / -1.175    1.203 / -0.948
+``pixel_ready``, ``replay_req``                  ``clk``      out   3.3    0.0    1.080 / -1.001    0.752 / -1.150    1.134 / -0.981
+``result_ready``                                 ``clk``      in    3.3    0.0    5.754 / 0.905     6.116 / 1.040     5.694 / 0.888
+``result_data``, ``result_valid``,               ``clk``      out   3.3    0.0    1.080 / -1.001    0.752 / -1.150    1.134 / -0.981
 ``result_last``
-``scan_en``, ``test_mode``, ``scan_in[7:0]``     ``clk``      in    3.3    0.0    5.756 / 0.907     6.177 / 1.063     5.617 / 0.858
-``scan_out[7:0]``                                ``clk``      out   3.3    0.0    1.078 / -1.003    0.697 / -1.175    1.203 / -0.948
-``ring_in_data``, ``ring_in_valid``              ``ring_clk`` in    9.0    0.0    9.359 / 0.142     9.358 / 0.136     9.353 / 0.134
-``ring_out_data``, ``ring_out_valid``            ``ring_clk`` out   9.0    0.0    8.676 / -0.157    8.676 / -0.150    8.680 / -0.148
-``scan_in[8]``                                   ``ring_clk`` in    3.3    0.0    3.659 / 0.142     3.658 / 0.136     3.653 / 0.134
-``scan_out[8]``                                  ``ring_clk`` out   3.3    0.0    2.976 / -0.157    2.976 / -0.150    2.980 / -0.148
-``rst_n``                                        ``clk``      in    0.0    0.0    2.456 / 0.907     2.877 / 1.063     2.317 / 0.858
-``ring_rst_n``                                   ``ring_clk`` in    0.0    0.0    0.359 / 0.142     0.358 / 0.136     0.353 / 0.134
+``scan_en``, ``test_mode``, ``scan_in[7:0]``     ``clk``      in    3.3    0.0    5.754 / 0.905     6.116 / 1.040     5.694 / 0.888
+``scan_out[7:0]``                                ``clk``      out   3.3    0.0    1.080 / -1.001    0.752 / -1.150    1.134 / -0.981
+``ring_in_data``, ``ring_in_valid``              ``ring_clk`` in    9.0    0.0    9.365 / 0.138     9.365 / 0.138     9.339 / 0.130
+``ring_out_data``, ``ring_out_valid``            ``ring_clk`` out   9.0    0.0    8.670 / -0.152    8.670 / -0.152    8.694 / -0.144
+``scan_in[8]``                                   ``ring_clk`` in    3.3    0.0    3.665 / 0.138     3.665 / 0.138     3.639 / 0.130
+``scan_out[8]``                                  ``ring_clk`` out   3.3    0.0    2.970 / -0.152    2.970 / -0.152    2.994 / -0.144
+``rst_n``                                        ``clk``      in    0.0    0.0    2.454 / 0.905     2.816 / 1.040     2.394 / 0.888
+``ring_rst_n``                                   ``ring_clk`` in    0.0    0.0    0.365 / 0.138     0.365 / 0.138     0.339 / 0.130
 ================================================ ============ ===== ====== ====== ================= ================= =================
 
 In functional mode ``scan_en`` and ``test_mode`` are held low, so their
 budgets time no path. The resets' zero budget only starts their paths at a
-clock; a maximum delay of one core period (7.27 ns, or 6.25 ns at 160 MHz),
+clock. A maximum delay of one core period (7.27 ns, or 6.25 ns at 160 MHz),
 from the pin and ignoring clock latency, bounds their arrival at the
 synchronizers of both clocks, with no hold check. The ring crossing inside
 the block is bounded the same way, and the constraints hold no clock
@@ -398,15 +442,15 @@ high (max / min, in ns):
 Ports                                            Clock        Dir   Budget Budget Hand-off,         Hand-off,         Hand-off,
                                                                     max    min    137.5 MHz         160 MHz           two-lane
 ================================================ ============ ===== ====== ====== ================= ================= =================
-``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    10.0   0.0    12.456 / 0.907    12.877 / 1.063    12.317 / 0.858
+``pixel_data``, ``pixel_valid``, ``pixel_last``, ``clk``      in    10.0   0.0    12.454 / 0.905    12.816 / 1.040    12.394 / 0.888
 ``replay_ack``, ``result_ready``, ``scan_en``,
 ``test_mode``, ``scan_in[7:0]``
-``pixel_ready``, ``replay_req``,                 ``clk``      out   10.0   0.0    7.778 / -1.003    7.397 / -1.175    7.903 / -0.948
+``pixel_ready``, ``replay_req``,                 ``clk``      out   10.0   0.0    7.780 / -1.001    7.452 / -1.150    7.834 / -0.981
 ``result_data``, ``result_valid``,
 ``result_last``, ``scan_out[7:0]``
-``ring_in_data``, ``ring_in_valid``,             ``ring_clk`` in    10.0   0.0    10.359 / 0.142    10.358 / 0.136    10.353 / 0.134
+``ring_in_data``, ``ring_in_valid``,             ``ring_clk`` in    10.0   0.0    10.365 / 0.138    10.365 / 0.138    10.339 / 0.130
 ``scan_in[8]``
-``ring_out_data``, ``ring_out_valid``,           ``ring_clk`` out   10.0   0.0    9.676 / -0.157    9.676 / -0.150    9.680 / -0.148
+``ring_out_data``, ``ring_out_valid``,           ``ring_clk`` out   10.0   0.0    9.670 / -0.152    9.670 / -0.152    9.694 / -0.144
 ``scan_out[8]``
 ================================================ ============ ===== ====== ====== ================= ================= =================
 
@@ -420,16 +464,20 @@ chain in order (``scan/chains.txt`` in the flow's folder). Each chain
 shifts on its own clock at 25 MHz, and no chain crosses between the
 clocks. Chain 0 to 7 run from ``scan_in[n]`` to ``scan_out[n]`` on
 ``clk``, chain 8 from ``scan_in[8]`` to ``scan_out[8]`` on ``ring_clk``.
-On release 2.0's layouts:
+On release 2.1's layouts, with the spare registers counted (section "Spare
+cells"):
 
 =================== ========================= ======== ======== ============= =====================
 Build               Chains 0 to 7 (flops)     Chain 8  Flops    Shift cycles  Load at 25 MHz
 =================== ========================= ======== ======== ============= =====================
-137.5 MHz grade     641 (0, 1, 3, 4, 6),      86       5,211    641           25.6 us
-                    640 (2, 5, 7)
-160 MHz grade       the same                  86       5,211    641           25.6 us
-two-lane derivative 512, 511 (3, 7)           86       4,180    512           20.5 us
+137.5 MHz grade     644 (0, 1, 3, 4, 6),      86       5,235    644           25.8 us
+                    643 (2, 5, 7)
+160 MHz grade       the same                  86       5,235    644           25.8 us
+two-lane derivative 514, 513 (3, 7)           86       4,196    514           20.6 us
 =================== ========================= ======== ======== ============= =====================
+
+The project's scan shift simulation on release 2.1's sign-off build
+shifted every chain of every build with no mismatch.
 
 ``scan_en`` enters one ``sg13g2_buf_8`` placed beside its pin in every
 build, which drives its own buffer tree to every scan flop and clock gate.
@@ -438,6 +486,94 @@ scan flops it reaches (``clk`` for chains 0 to 7, ``ring_clk`` for chain
 8): it may change up to 10 ns after an edge of either 40 ns shift clock,
 and it reaches every pin before the next edge. It is not timed against the
 functional clock.
+
+Spare cells
+-----------
+
+Each layout holds spare cells, so that a later fix of the block can be
+made in the metal layers alone. They stand in groups of 16 cells, 24 groups
+in each four-lane grade and 16 in the derivative. The counts below are
+those of ``make added-cells`` and the floorplan check on release 2.1's
+sign-off build:
+
+==================== ======= ========== ========== =========================================
+Cell                 A group Each grade Derivative Connections
+==================== ======= ========== ========== =========================================
+``sg13g2_sdfrbpq_1`` 1       24         16         D tied low, RESET_B tied high, CLK on the
+                                                   ``clk`` tree, SCE on the ``scan_en``
+                                                   tree, in a scan chain on ``clk``
+``sg13g2_nand2_1``   2       48         32         inputs tied low, output open
+``sg13g2_nor2_1``    2       48         32         inputs tied low, output open
+``sg13g2_inv_2``     2       48         32         input tied low, output open
+``sg13g2_mux2_1``    1       24         16         inputs tied low, output open
+``sg13g2_xor2_1``    1       24         16         inputs tied low, output open
+``sg13g2_a21oi_1``   1       24         16         inputs tied low, output open
+``sg13g2_o21ai_1``   1       24         16         inputs tied low, output open
+``sg13g2_buf_2``     1       24         16         input tied low, output open
+``sg13g2_tielo``     3       72         48         the gates' inputs and the register's D,
+                                                   at most 8 loads each
+``sg13g2_tiehi``     1       24         16         the register's RESET_B
+total                16      384        256
+==================== ======= ========== ========== =========================================
+
+Each cell is named ``spare_<group>_<cell>``, where the cell part is the
+master's name without the library prefix, with an index where a group holds
+two of a kind (for example ``spare_7_nand2_1_0``, ``spare_7_sdfrbpq_1`` and
+``spare_7_tielo_2``). The gates and ties are dont_touch, and every spare is
+FIXED in place, so repair neither moves nor sizes any of them. A group fills
+two abutted rows, and the groups follow the logic: a script spreads them
+over the placed standard cells (*Floorplan*, section "Spare cells", gives
+the method and the 137.5 MHz grade's positions). No group stands in the
+accumulator's placement region, in the target's pin channel or in a channel
+between two macros. A group inside a lane region belongs to that region. The
+floorplan check read on the routed layouts:
+
+=================== ============ ========================== ==========================
+Build               Groups in    Farthest cell outside the  Farthest cell of the
+                    lane regions pin channel (limit 250 um) pin channel
+=================== ============ ========================== ==========================
+137.5 MHz grade     10           233.5 um                   294.6 um
+160 MHz grade       11           223.1 um                   302.5 um
+two-lane derivative 7            234.8 um                   403.4 um
+=================== ============ ========================== ==========================
+
+A metal-only fix takes a spare gate by disconnecting the inputs that it
+needs from their tie and wiring them and the output into the changed
+logic. The unused inputs stay tied. The spare register is taken the same
+way at D, and at RESET_B if the fix needs a reset. Its clock and scan
+enable are already connected, and its Q already feeds the next flop's scan
+input or the chain's output buffer, so using it needs no clock-tree or scan
+change and the chain order stays. A fix made this way keeps the base
+layers, the pins and the outline, and it reaches the chip as a new release
+of the build's views. The spares serve fixes of the block only, since the
+abstract gives the chip no access to them.
+
+Sign-off treats the spares as ordinary cells, so placement, routing, LVS,
+DRC and the electrical check cover them, and every tie net is held to the
+fanout limit of 8. The floorplan check holds them on every routed layout.
+It fails on a missing or unplaced spare, a spare input that is not tied, a
+tie with more than 8 loads, a group outside a box of 60 x 8 um round its
+intended place, a group in a region where none may stand, a logic cell
+outside the pin channel more than 250 um from a group, or a spare register
+that is not clocked from ``clk``, takes its scan enable from another net,
+stands outside a chain or between a synchronizer's two stages. The clock
+report accepts the open outputs of the spare gates (264 in each grade, 176
+in the derivative) and fails on any other driver without parasitics.
+
+A chip team must allow for the following.
+
+* The spare registers are scan flops in chains 0 to 7 (24, 24 and 16 of
+  them), so the chain lengths in section "Scan chains" include them. Their
+  D is tied low, so they capture 0.
+* Their reset is tied inactive, so a reset does not clear them. Each holds
+  an unknown value from power-up until its first ``clk`` edge, and 0 after
+  it in functional mode. Its Q reaches only the scan path, which is the
+  next flop's scan input or, where the register ends its chain, that
+  chain's ``scan_out`` pin (chain 2 in the 137.5 MHz grade, chain 0 in the
+  derivative).
+* They are clocked with no clock gate, so each adds one sink to the ``clk``
+  tree and a little clock power, which the workload power in section
+  "Power" includes. The spare gates draw leakage only.
 
 Frame-buffer controller
 -----------------------
@@ -469,7 +605,8 @@ Throughput and training time
 ----------------------------
 
 A pixel takes 544 ``clk`` cycles in the four-lane grades and 1,088 in the
-derivative, in the testbench's sustained workload run of every build:
+derivative, in the testbench's sustained workload run under release 2.1's
+sign-off of every build:
 
 =================== ======== ============== ============== ======================
 Build               Clock    Cycles a pixel Time a pixel   Pixels a second
@@ -484,13 +621,14 @@ The specification (section "Training time") gives its length at 128 bands
 and K = 16 as about 4,384 N + 8,704 cycles of passes for a segment of N
 pixels with four lanes, plus one generator run and one target pass per
 round. The testbench's training run (14 pixels, K = 16) measured 92,661
-cycles from the first replay request at four lanes, against 70,080 cycles
-of passes, so the generator runs, target passes and handshakes take about
-22,600 cycles in all. For N = 1,024 this gives about 4.52 million cycles,
-or 33 ms at 137.5 MHz and 28 ms at 160 MHz, more than six and more than
-five line times at 200 lines/s. The derivative's training run measured
-164,212 cycles; for N = 1,024 the specification's estimate is about 65 ms,
-more than six line times at 100 lines/s.
+cycles from the first replay request in the 137.5 MHz grade and 92,687 in
+the 160 MHz grade, against 70,080 cycles of passes, so the generator runs,
+target passes and handshakes take about 22,600 cycles in all. For
+N = 1,024 this gives about 4.52 million cycles, or 33 ms at 137.5 MHz and
+28 ms at 160 MHz, more than six and more than five line times at
+200 lines/s. The derivative's training run measured 164,212 cycles. For
+N = 1,024 the specification's estimate is about 65 ms, more than six line
+times at 100 lines/s.
 
 Register ring
 -------------
@@ -499,12 +637,14 @@ The block is station 5 of the ring, and every ring output is registered. The
 ring master must keep one request outstanding at a time and repeat an access
 that is answered "not ready".
 
-
-Open items of release 2.0
+Open items of release 2.1
 -------------------------
 
-These stand open in release 2.0, each with its reason; the record of the
-release gives the runs behind them.
+Release 2.1 closes release 2.0's items on the pin positions, which now
+follow one rule in every build, and on the unbuffered ``test_mode`` pin
+(sections "Placement and pins" and "Pin loads"). These stand open in
+release 2.1, each with its reason. The record of the release gives the
+runs behind them.
 
 * Mutant 23 of the two-lane derivative's mutant draw survives. It drops the
   reset of the sequencer's stage 7 pass kind, a 2-bit field whose only load
@@ -512,20 +652,29 @@ release gives the runs behind them.
   three-cycle minimum reset with ``clk`` running (section "Resets and test
   mode"). Sign-off's proof reached its limit of 8 frames without deciding
   it.
-* The other surviving mutants do not show in a simulation without delays:
-  18, an inverted SRAM clock, is a timing fault only, and 25 and 103 (24
-  and 104 in the derivative's draw) cannot reach the ports.
-* The derivative's full global route leaves one gcell edge one track over
-  its adjusted capacity at the raw memory's north-east corner; the
-  global-route stage's incremental routes clear it, and its routed layout
-  is clean.
-* The clock balance aims the SRAM clock taps from the latest tap, 26 to
-  43 ps after the register mean from which the offset counts, so every
-  SRAM offset stands under its plan, inside its window (section "Clocks
-  and modes").
+* The other surviving mutants do not show in a simulation without delays.
+  Mutant 18, an inverted SRAM clock, is a timing fault only, and 25 and 103
+  (24 and 104 in the derivative's draw) cannot reach the ports.
+* The derivative's full global route again leaves one gcell edge one track
+  over its adjusted capacity (26 tracks against 25, on Metal5 at (1166.4,
+  280.8) to (1173.6, 288.0) um), just north of the raw memory's north-east
+  corner. The stage's incremental routes then reroute the nets that they
+  find over (7 nets after timing repair) and leave no congestion marker, so
+  the stage ends with no edge over, and the routed layout is clean. The
+  four-lane grades' full routes end with no edge over.
+* The clock balance aims the SRAM clock taps from the latest tap, not from
+  the register mean from which the offset counts, so the offsets do not
+  centre on the layout's setting (``SRAM_CLOCK_OFFSET``). At the slow corner
+  they read 0.876 to 0.904 ns against a setting of 0.90 ns at 137.5 MHz,
+  1.274 to 1.305 ns against 1.32 ns at 160 MHz and 0.886 to 0.908 ns
+  against 0.90 ns in the derivative, each inside its window (section
+  "Clocks and modes").
+* Every lane register is behind a clock gate, so a spare register in a lane
+  region hangs on a register tap of another region (*Floorplan*, section
+  "Spare cells"). The clock report's skew includes these registers.
+* The target's pin channel holds no spare group, so a fix there reaches
+  farther than elsewhere. Its cells lie up to 294.6, 302.5 and 403.4 um
+  from a group (section "Spare cells").
 * No clock gating was tried beyond the RTL's existing gates.
 * The ring crossing's reset handshake assumes ``clk`` faster than
-  ``ring_clk``; it is covered by the testbench only, not by a proof.
-* The pins' exact positions differ between builds (section "Placement and
-  pins").
-* ``test_mode`` has no buffer at its pin (section "Pin loads").
+  ``ring_clk``. It is covered by the testbench only, not by a proof.

@@ -61,6 +61,9 @@ closure, two-lane         e75ea3b sign-off  +0.414          0     +0.031    0   
 2.0, 137.5 MHz            e9e14b5 sign-off  +0.462          0     +0.059    0        0   690,330
 2.0, 160 MHz              e9e14b5 sign-off  +0.229          0     +0.104    0        0   692,609
 2.0, two-lane             e9e14b5 sign-off  +0.414          0     +0.031    0        0   514,330
+2.1, 137.5 MHz            d327ffe sign-off  +0.333          0     +0.033    0        0   696,753
+2.1, 160 MHz              d327ffe sign-off  +0.194          0     +0.072    0        0   698,658
+2.1, two-lane             d327ffe sign-off  +0.467          0     +0.043    0        0   519,354
 ========================= ======= ========= =============== ===== ========= ======== === =================
 
 Records:
@@ -119,7 +122,12 @@ Records:
 * ``release_2_0.rst``: release 2.0, the three builds signed off together
   with the lock check, the checksums that show the layouts are the
   closure's, the views and the release bars.
-* ``releases.rst``: the figure tables of releases 1.0 to 1.4 and of the
+* ``release_2_1.rst``: release 2.1, the three builds laid out again with
+  pins by rule, a ``test_mode`` root and spare cells: the faults found on
+  the way, sign-off's logic groups on the first layout with spares, the
+  pin and spare checks and their failing inputs, and the release bars
+  against release 2.0.
+* ``releases.rst``: the figure tables of releases 1.0 to 2.0 and of the
   two-lane derivative's RTL freeze, as the README held them.
 * ``reset_assertions.rst``: the RTL assertions under a random start value,
   their reset condition, the bad inputs that still fail each of them, and the

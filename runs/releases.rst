@@ -1,10 +1,124 @@
-Releases 1.0 to 1.4 and the two-lane derivative's freeze
+Releases 1.0 to 2.0 and the two-lane derivative's freeze
 ========================================================
 
-The figure tables below stood in the README up to release 2.0 and are moved
+The figure tables below stood in the README up to release 2.1 and are moved
 here unchanged, with the paragraphs that named their runs. The README now
-holds release 2.0's figures; release 2.0's record is ``release_2_0.rst``
-and the closure's that came before it ``two_lane_closure.rst``.
+holds release 2.1's figures; release 2.1's record is ``release_2_1.rst``,
+release 2.0's ``release_2_0.rst`` and the closure's that came before it
+``two_lane_closure.rst``.
+
+Release 2.0
+-----------
+
+This table and its paragraphs stood in the README for release 2.0 and are
+moved here unchanged.
+
+From ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of e9e14b5
+(``runs/release_2_0.rst``): each configuration gave SIGNOFF PASS with every
+check, and every project check passed on each layout. Each routed DEF and
+netlist is byte for byte that of the closure before release 2.0 (e75ea3b).
+Hold and balance cells come from ``make added-cells``, skew, offsets and the
+loop from the project's clock report and loop check on sign-off's
+parasitics, all on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required: 137.5 MHz / 160 MHz / two-lane
+     - 137.5 MHz
+     - 160 MHz
+     - Two-lane
+   * - Setup slack, slow corner (1.08 V, 125 C), 5% OCV, extracted
+     - +0.25 / 0 / +0.25 ns
+     - +0.462 ns
+     - +0.229 ns
+     - +0.414 ns
+   * - Hold slack, every corner and mode
+     - 0 ns
+     - +0.059 ns
+     - +0.104 ns
+     - +0.031 ns
+   * - Workload power
+     - 96.0 / 111.7 / 58.0 mW
+     - 94.2 mW
+     - 110.1 mW
+     - 55.2 mW
+   * - Standard-cell area
+     - 700,000 / 700,000 / 530,000 um2
+     - 690,330 um2
+     - 692,609 um2
+     - 514,330 um2
+   * - Die (locked)
+     - 3205.44 x 801.36 / the same / 2812.32 x 703.08 um
+     - at the goal
+     - at the goal
+     - at the goal
+   * - Hold cells, delay cells of the clock balance
+     - 300, 100
+     - 206, 91
+     - 239, 95
+     - 131, 65
+   * - Register skew on ``clk``, slow corner
+     - 150 ps
+     - 130 ps
+     - 120 ps
+     - 117 ps
+   * - Latest register clock arrival, slow corner
+     - 3.0 / 3.4 / 3.0 ns
+     - 2.566 ns
+     - 2.960 ns
+     - 2.441 ns
+   * - SRAM clock offset, slow / typical / fast
+     - inside each build's windows (``runs/release_2_0.rst``)
+     - 0.874-0.911 / 0.548-0.604 / 0.368-0.428 ns
+     - 1.275-1.318 / 0.776-0.841 / 0.510-0.574 ns
+     - 0.871-0.907 / 0.540-0.586 / 0.354-0.403 ns
+   * - Accumulator loop in one cycle, slow corner
+     - met
+     - +1.128 ns
+     - +0.905 ns
+     - +1.093 ns
+   * - Global routing, end of the stage
+     - no edge over its adjusted capacity
+     - none
+     - none
+     - none
+   * - ``scan_en`` root beside its pin (pin load, slow model)
+     - yes
+     - 10.0 fF
+     - 10.0 fF
+     - 10.1 fF
+   * - Throughput, sustained workload
+     - 544 / 544 / 1,088 cycles a pixel
+     - 544
+     - 544
+     - 1,088
+   * - Static IR drop, fed at the chip strap crossings
+     - 3% per rail
+     - 0.24%
+     - 0.14%
+     - 0.19%
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+     - clean
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - Cells, synthesized
+     - about 31,000 (four lanes)
+     - 35,893
+     - 35,915
+     - 24,411
+
+
+The cell count of the grades is 15% over the estimate of 31,000, almost
+all in the four lanes' Booth multipliers (``runs/synthesis_lanes.rst``).
+
 
 Targets and results
 -------------------

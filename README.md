@@ -14,44 +14,51 @@ RTL:
 | 160 MHz grade | 4 | 8 | 160 MHz (6.25 ns) | 3205.44 x 801.36 um | 544 | `signoff/saguenay_160.toml` |
 | Two-lane derivative | 2 | 6 | 137.5 MHz (7.27 ns) | 2812.32 x 703.08 um | 1,088 | `signoff/saguenay_two_lane.toml` |
 
-All three have the same ports, pin edges, layers and pin order; the pins'
-exact positions differ between builds (integration notes, section
-"Placement and pins"). Release 2.0, commit 7fe2d45, releases all three.
+All three have the same ports and pins: every signal pin stands at the
+same edge, layer and offset from the die's south-west corner in each build,
+so the two grades are pin-compatible (floorplan note, section "Pins").
+Each layout holds spare cells for metal-only changes. Release 2.1, signed
+off on d327ffe, releases all three.
 
-![Layout of the 137.5 MHz grade, release 2.0](doc/layout.png)
+![Layout of the 137.5 MHz grade, release 2.1](doc/layout.png)
 
-## Targets and release 2.0's results
+## Targets and release 2.1's results
 
-From `make signoff SIGNOFF_ARGS=--record` on a clean checkout of e9e14b5
-(`runs/release_2_0.rst`): each configuration gave SIGNOFF PASS with every
-check, and every project check passed on each layout. Each routed DEF and
-netlist is byte for byte that of the closure before release 2.0 (e75ea3b).
-Hold and balance cells come from `make added-cells`, skew, offsets and the
-loop from the project's clock report and loop check on sign-off's
-parasitics, all on the same build.
+From `make signoff SIGNOFF_ARGS=--record` on a clean checkout of d327ffe
+(`runs/release_2_1.rst`): each configuration gave SIGNOFF PASS with every
+check, and every project check passed on each layout, the floorplan check
+with its pin and spare items among them. Hold and balance cells come from
+`make added-cells`, skew, arrival, offsets and the loop from the project's
+clock report and loop check on sign-off's parasitics, and pin loads from
+`make views`, all on the same layouts.
 
 | Target | Required: 137.5 MHz / 160 MHz / two-lane | 137.5 MHz | 160 MHz | Two-lane |
 |---|---|---|---|---|
-| Setup slack, slow corner (1.08 V, 125 C), 5% OCV, extracted | +0.25 / 0 / +0.25 ns | +0.462 ns | +0.229 ns | +0.414 ns |
-| Hold slack, every corner and mode | 0 ns | +0.059 ns | +0.104 ns | +0.031 ns |
-| Workload power | 96.0 / 111.7 / 58.0 mW | 94.2 mW | 110.1 mW | 55.2 mW |
-| Standard-cell area | 700,000 / 700,000 / 530,000 um2 | 690,330 um2 | 692,609 um2 | 514,330 um2 |
+| Setup slack, slow corner (1.08 V, 125 C), 5% OCV, extracted | +0.25 / 0 / +0.25 ns | +0.333 ns | +0.194 ns | +0.467 ns |
+| Hold slack, every corner and mode | 0 ns | +0.033 ns | +0.072 ns | +0.043 ns |
+| Workload power | 96.0 / 111.7 / 58.0 mW | 94.8 mW | 110.3 mW | 55.8 mW |
+| Standard-cell area, spares included | 700,000 / 700,000 / 530,000 um2 | 696,753 um2 | 698,658 um2 | 519,354 um2 |
 | Die (locked) | 3205.44 x 801.36 / the same / 2812.32 x 703.08 um | at the goal | at the goal | at the goal |
-| Hold cells, delay cells of the clock balance | 300, 100 | 206, 91 | 239, 95 | 131, 65 |
-| Register skew on `clk`, slow corner | 150 ps | 130 ps | 120 ps | 117 ps |
-| Latest register clock arrival, slow corner | 3.0 / 3.4 / 3.0 ns | 2.566 ns | 2.960 ns | 2.441 ns |
-| SRAM clock offset, slow / typical / fast | inside each build's windows (`runs/release_2_0.rst`) | 0.874-0.911 / 0.548-0.604 / 0.368-0.428 ns | 1.275-1.318 / 0.776-0.841 / 0.510-0.574 ns | 0.871-0.907 / 0.540-0.586 / 0.354-0.403 ns |
-| Accumulator loop in one cycle, slow corner | met | +1.128 ns | +0.905 ns | +1.093 ns |
+| Hold cells, delay cells of the clock balance | 300, 100 | 251, 92 | 287, 81 | 197, 70 |
+| Register skew on `clk`, slow corner | 150 ps | 137 ps | 125 ps | 116 ps |
+| Latest register clock arrival, slow corner | 3.0 / 3.4 / 3.0 ns | 2.575 ns | 2.888 ns | 2.512 ns |
+| SRAM clock offset, slow / typical / fast | inside each build's windows (`runs/release_2_1.rst`) | 0.876-0.904 / 0.537-0.591 / 0.353-0.412 ns | 1.274-1.305 / 0.765-0.830 / 0.492-0.572 ns | 0.886-0.908 / 0.550-0.585 / 0.364-0.404 ns |
+| Accumulator loop in one cycle, slow corner | met | +1.155 ns | +0.798 ns | +1.079 ns |
 | Global routing, end of the stage | no edge over its adjusted capacity | none | none | none |
-| `scan_en` root beside its pin (pin load, slow model) | yes | 10.0 fF | 10.0 fF | 10.1 fF |
+| `scan_en` and `test_mode` roots beside their pins (pin loads, slow model) | yes | 9.9, 9.8 fF | 10.0, 9.8 fF | 10.0, 10.5 fF |
+| Pins by rule, compared with the 137.5 MHz grade | the grades identical | reference | identical | the same offsets |
+| Spare cells (groups), every logic cell within | 384 / 384 / 256 (24 / 24 / 16), about 250 um | 384 (24), 233.5 um | 384 (24), 223.1 um | 256 (16), 234.8 um |
 | Throughput, sustained workload | 544 / 544 / 1,088 cycles a pixel | 544 | 544 | 1,088 |
-| Static IR drop, fed at the chip strap crossings | 3% per rail | 0.24% | 0.14% | 0.19% |
+| Static IR drop, fed at the chip strap crossings | 3% per rail | 0.25% | 0.24% | 0.17% |
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | Mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 |
 | Cells, synthesized | about 31,000 (four lanes) | 35,893 | 35,915 | 24,411 |
 
-The cell count of the grades is 15% over the estimate of 31,000, almost
-all in the four lanes' Booth multipliers (`runs/synthesis_lanes.rst`).
+The spread figure leaves out the target's pin channel, where no group may
+stand; its cells lie within 294.6, 302.5 and 403.4 um of a group. The cell
+count of the grades is 15% over the estimate of 31,000, almost all in the
+four lanes' Booth multipliers (`runs/synthesis_lanes.rst`). Release 2.0's
+table is in `runs/releases.rst`.
 
 ## Releases
 
@@ -63,8 +70,9 @@ all in the four lanes' Booth multipliers (`runs/synthesis_lanes.rst`).
 | 1.3 | d8be772 | the line peak, by ECO on release 1.2's routed layouts | `runs/release_1_3.rst` |
 | 1.4 | 1c0a295 | the line peak in the RTL, both grades laid out again | `runs/release_1_4.rst` |
 | 2.0 | 7fe2d45 (signed off on e9e14b5) | the two-lane derivative joins the grades; all three laid out again with the closure's fixes; the testbench's minimum core reset in mid-pass | `runs/release_2_0.rst`, `runs/two_lane_closure.rst` |
+| 2.1 | signed off on d327ffe | pins by rule (the grades pin-compatible), a `test_mode` root buffer and spare cells; all three laid out again from release 2.0's RTL | `runs/release_2_1.rst` |
 
-The figure tables of releases 1.0 to 1.4 and of the two-lane derivative's
+The figure tables of releases 1.0 to 2.0 and of the two-lane derivative's
 RTL freeze are in `runs/releases.rst`. Each release rebuilds from its own
 commit: check out the commit and run `make signoff`, which rebuilds every
 level from an empty build folder with that commit's flow. At d8be772 that
@@ -77,16 +85,15 @@ run compares against.
 
 ## Closed and open
 
-Closed in release 2.0: every target in the table above, in all three
+Closed in release 2.1: every target in the table above, in all three
 builds, with SIGNOFF PASS under each configuration (the lock check
-included) and with `--release` on 7fe2d45 (30 checks each, `record` and
-`goals` included); the hand-off views
-of all three builds with their checks, and integration notes that cover
-the derivative as fully as the grades (`doc/integration.rst`). Earlier
-work is closed as its records say (`runs/index.rst`). CI (`.ci/run` on
-a clean clone with an empty HOME, the lock check and the early sign-off in
-every build) passed on 4f4248d: 25 steps, 9 minutes, the three builds side
-by side.
+included) and every project check on each layout; every signal pin placed
+by rule, so the grades' abstracts are identical by `make views`' pin
+comparison and the derivative's pins take the same offsets; a
+`test_mode` root buffer beside its pin in every build; 24 / 24 / 16 spare
+cell groups, held by the floorplan check; the hand-off views of all three
+builds with their checks. Earlier work is closed as its records say
+(`runs/index.rst`).
 
 Open:
 
@@ -99,18 +106,20 @@ Open:
   and 103 (24 and 104 in the derivative's draw) cannot reach the ports
   (`runs/function_checks.rst`, `runs/two_lane_bench.rst`).
 - The two-lane global router's full route leaves one edge one track over
-  its adjusted capacity (20 against 19) at the raw memory's north-east
-  corner; the stage's incremental routes clear it, and the stage ends with
-  none.
-- The clock balance aims the SRAM taps from the latest tap, 26 to 43 ps
-  after the register mean that the offset counts from, so every SRAM
-  offset stands under its plan; only the 160 MHz setting was moved.
+  its adjusted capacity at the raw memory's north-east corner; the stage's
+  incremental routes clear it, and the stage ends with none.
+- Every lane register is behind a clock gate, so a spare register in a lane
+  region hangs on a register tap of another region, up to 389 um from the
+  tap's centre; the clock report's skew includes them.
+- The target's pin channel holds no spare group, so its cells lie up to
+  294.6, 302.5 and 403.4 um from one.
+- The clock balance aims the SRAM taps from the latest tap, not from the
+  register mean that the offset counts from. Every SRAM offset is inside
+  its window, but the slow corner's reaches 0.904 and 0.908 ns in the
+  137.5 MHz grade and the derivative against their setting of 0.90 ns.
 - No clock gating was tried beyond the RTL's existing gates.
 - The ring crossing's reset handshake assumes `clk` faster than `ring_clk`
   and is covered by the testbench only, not by a proof.
-- The pin placer sets each layout's pin positions inside their zones, so
-  the builds' pins differ by up to 3.84 um (160 MHz against 137.5 MHz)
-  and 72 um (two-lane); edges, layers and order are the same.
 
 ## Using it
 
@@ -132,8 +141,8 @@ settings stand in `flow/grade_137.mk`, `flow/grade_160.mk` and
 | `make` | synthesis to GDS (with the ECO stage) and equivalence, for every build |
 | `make signoff` | builds every build from empty build folders and runs the whole sign-off and the project's own checks on each layout: scan shift, four-state reset, floorplan, accumulator loop slack, clock report at three corners, and (137.5 MHz side) the line peak's own mutants with the long scene (`make grade-signoff GRADE=160` for one build) |
 | `make peak-mutants`, `make peak-mutants-long` | the line peak's own mutants against every bench run, without and with the long scene `tests/peak_cases/peak_high` |
-| `make views` | each build's hand-off views and their checks: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF per corner and one SDC per mode, in `build/views/`, `build/views_160/` and `build/views_two_lane/`; then each build's pin loads and the pin comparison with the 137.5 MHz grade |
-| `make added-cells`, `make power-breakdown`, `make hold-gap`, `make sram-timing`, `make grade-paths`, `make peak-path`, `make region-picture` | the measurements of the run records: added cells by class, the workload power split, the hold gap between estimate and extraction, the SRAM paths at each corner, setup endpoints by class, the line peak's placement and paths, and the picture of the packer's region (`make grade-paths GRADE=137 CORE_PERIOD=6.25` times the 137.5 MHz layout at 160 MHz) |
+| `make views` | each build's hand-off views and their checks: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF per corner and one SDC per mode, in `build/views/`, `build/views_160/` and `build/views_two_lane/`; then each build's pin loads and the pin comparison with the 137.5 MHz grade, which fails on any shift but the one that `PIN_SHIFTS` expects (none) |
+| `make added-cells`, `make power-breakdown`, `make hold-gap`, `make sram-timing`, `make grade-paths`, `make peak-path`, `make region-picture`, `make spare-picture` | the measurements of the run records: added cells by class and spare cells by master, the workload power split, the hold gap between estimate and extraction, the SRAM paths at each corner, setup endpoints by class, the line peak's placement and paths, the picture of the packer's region and that of the spare groups (`make grade-paths GRADE=137 CORE_PERIOD=6.25` times the 137.5 MHz layout at 160 MHz) |
 
 `make equivalence-release RELEASE_SYNTH=...` proves a released four-lane
 netlist equal to the current RTL.

@@ -35,8 +35,9 @@ checkout, empty build folder                               configurations, 29 ch
                                                            22:38 to 23:36, 58 minutes
 ``make added-cells`` and ``make views``, same    d327ffe   every view written and checked;
 build                                                      pin comparison passed
-``signoff run signoff/NAME.toml --release``,     release   section "Release bars"
-each configuration, same build                   commit
+``signoff run signoff/NAME.toml --release``,     0c518bc   SIGNOFF PASS in all three, 30
+each configuration, same build                             checks each, ``record`` and
+                                                           ``goals`` included
 ================================================ ========= ====================================
 
 The trial layouts, the partial sign-off runs and the first clean run gave
@@ -281,8 +282,31 @@ The run wrote its figures to ``runs/signoff.csv`` with ``--record``.
 Release bars
 ------------
 
-Release 2.1 is the commit that adds this record. The ``--release`` runs
-under each configuration on it had not run when it was written.
+Release 2.1 is commit 0c518bc, the commit that added this record. The
+sign-off clone, fast-forwarded from d327ffe to 0c518bc (documents, the
+record and ``runs/signoff.csv`` changed; no input of a layout), ran
+``signoff run signoff/NAME.toml --release --out build/signoff/release_NAME
+-j 4`` under each configuration side by side on the same build, from 23:38
+to 23:54 (16 minutes)::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS saguenay: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS saguenay_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS saguenay_two_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+No configuration lists a fault, a frozen start or a rebuilt view, and no
+macro is a hardened block, so those four are not applicable; nothing stands
+in ``signoff/pending``.
 
 Left open
 ---------

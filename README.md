@@ -17,8 +17,8 @@ RTL:
 All three have the same ports and pins: every signal pin stands at the
 same edge, layer and offset from the die's south-west corner in each build,
 so the two grades are pin-compatible (floorplan note, section "Pins").
-Each layout holds spare cells for metal-only changes. Release 2.1, signed
-off on d327ffe, releases all three.
+Each layout holds spare cells for metal-only changes. Release 2.1, commit
+0c518bc, releases all three.
 
 ![Layout of the 137.5 MHz grade, release 2.1](doc/layout.png)
 
@@ -70,7 +70,7 @@ table is in `runs/releases.rst`.
 | 1.3 | d8be772 | the line peak, by ECO on release 1.2's routed layouts | `runs/release_1_3.rst` |
 | 1.4 | 1c0a295 | the line peak in the RTL, both grades laid out again | `runs/release_1_4.rst` |
 | 2.0 | 7fe2d45 (signed off on e9e14b5) | the two-lane derivative joins the grades; all three laid out again with the closure's fixes; the testbench's minimum core reset in mid-pass | `runs/release_2_0.rst`, `runs/two_lane_closure.rst` |
-| 2.1 | signed off on d327ffe | pins by rule (the grades pin-compatible), a `test_mode` root buffer and spare cells; all three laid out again from release 2.0's RTL | `runs/release_2_1.rst` |
+| 2.1 | 0c518bc (signed off on d327ffe) | pins by rule (the grades pin-compatible), a `test_mode` root buffer and spare cells; all three laid out again from release 2.0's RTL | `runs/release_2_1.rst` |
 
 The figure tables of releases 1.0 to 2.0 and of the two-lane derivative's
 RTL freeze are in `runs/releases.rst`. Each release rebuilds from its own
@@ -87,7 +87,8 @@ run compares against.
 
 Closed in release 2.1: every target in the table above, in all three
 builds, with SIGNOFF PASS under each configuration (the lock check
-included) and every project check on each layout; every signal pin placed
+included) and every project check on each layout, and with `--release`
+on 0c518bc (30 checks each, `record` and `goals` included); every signal pin placed
 by rule, so the grades' abstracts are identical by `make views`' pin
 comparison and the derivative's pins take the same offsets; a
 `test_mode` root buffer beside its pin in every build; 24 / 24 / 16 spare

@@ -38,6 +38,9 @@ build                                                      pin comparison passed
 ``signoff run signoff/NAME.toml --release``,     0c518bc   SIGNOFF PASS in all three, 30
 each configuration, same build                             checks each, ``record`` and
                                                            ``goals`` included
+``.ci/run``, clean clone, empty HOME             433a490   25 steps passed, 0 failed, 5 minutes
+                                                           40 seconds; lock check and early
+                                                           sign-off in every build
 ================================================ ========= ====================================
 
 The trial layouts, the partial sign-off runs and the first clean run gave

@@ -94,7 +94,9 @@ comparison and the derivative's pins take the same offsets; a
 `test_mode` root buffer beside its pin in every build; 24 / 24 / 16 spare
 cell groups, held by the floorplan check; the hand-off views of all three
 builds with their checks. Earlier work is closed as its records say
-(`runs/index.rst`).
+(`runs/index.rst`). CI (`.ci/run` on a clean clone with an empty HOME,
+the lock check and the early sign-off in every build) passed on 433a490:
+25 steps, 5 minutes 40 seconds, the three builds side by side.
 
 Open:
 

@@ -98,6 +98,7 @@ module config_registers (
   logic        staged_write;
   logic        status_write;
   logic        target_start;
+  logic        target_write_done;
   logic        apply_accept;
   logic        apply_merge;
 
@@ -173,6 +174,7 @@ module config_registers (
   assign staged_write = (access_state == ACCESS_EXECUTE) & access_write & is_staged & !apply_pending;
   assign status_write = (access_state == ACCESS_EXECUTE) & access_write & (access_address == ADDRESS_STATUS);
   assign target_start = (access_state == ACCESS_EXECUTE) & is_target & (execute_status == STATUS_DONE);
+  assign target_write_done = (access_state == ACCESS_TARGET) & target_gnt & access_write;
 
   // Address, data and write come from the ring clock. They are held while the
   // request is open and are sampled only after its toggle has been synchronized.
@@ -232,7 +234,7 @@ module config_registers (
     if ((access_state == ACCESS_EXECUTE) & !target_start) begin
       answer_now = 1'b1;
     end
-    if ((access_state == ACCESS_TARGET) & target_gnt & access_write) begin
+    if (target_write_done) begin
       answer_now = 1'b1;
       answer_status = STATUS_DONE;
     end
@@ -297,13 +299,18 @@ module config_registers (
   end
 
   // APPLY
+  // An apply merged in the cycle of the copy joins that copy, so its retrain
+  // bit counts here and is not cleared unseen.
   logic copy_now;
+  logic merge_retrain;
   logic training_needed;
 
   assign copy_now = apply_pending & at_line_start & engine_idle;
+  assign merge_retrain = apply_merge & access_data[1];
   assign training_needed = (staged_bands[7:0] != bands)
                          | (staged_endmembers[4:0] != endmembers)
                          | retrain_pending
+                         | merge_retrain
                          | !reflectors_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -320,33 +327,36 @@ module config_registers (
       start_training <= copy_now & training_needed;
       reflect_target <= copy_now & !training_needed & target_dirty;
 
-      if (apply_accept) begin
-        apply_pending <= 1'b1;
-        retrain_pending <= access_data[1];
-        target_lock <= 1'b1;
-      end
-      if (apply_merge) begin
-        retrain_pending <= retrain_pending | access_data[1];
-      end
-
-      if ((access_state == ACCESS_TARGET) & target_gnt & access_write) begin
-        target_dirty <= 1'b1;
-      end
-
-      // The lock of a later apply survives the read done of an earlier one.
-      if (target_raw_read_done) begin
-        if (!apply_pending) begin
-          target_lock <= 1'b0;
-        end
-      end
-
+      // PENDING APPLY
+      // An apply is accepted only with none pending and the copy needs one,
+      // so the two never meet. A merge at the copy is taken by the copy.
       if (copy_now) begin
         apply_pending <= 1'b0;
         retrain_pending <= 1'b0;
+      end else if (apply_accept) begin
+        apply_pending <= 1'b1;
+        retrain_pending <= access_data[1];
+      end else if (merge_retrain) begin
+        retrain_pending <= 1'b1;
+      end
+
+      // TARGET LOCK
+      // A newly accepted apply keeps the lock even when an earlier apply's
+      // raw target read ends in the same cycle, and the lock of a pending
+      // apply survives the read of an earlier one.
+      if (apply_accept) begin
+        target_lock <= 1'b1;
+      end else if (target_raw_read_done & !apply_pending) begin
+        target_lock <= 1'b0;
+      end else if (copy_now & !training_needed & !target_dirty) begin
+        target_lock <= 1'b0;
+      end
+
+      // TARGET WRITTEN SINCE THE LAST COPY
+      if (target_write_done) begin
+        target_dirty <= 1'b1;
+      end else if (copy_now) begin
         target_dirty <= 1'b0;
-        if (!training_needed & !target_dirty) begin
-          target_lock <= 1'b0;
-        end
       end
     end
   end

@@ -9,6 +9,7 @@ module pixel_buffer (
   input  logic        pixel_last,
   output logic        pixel_ready,
   input  logic        replay_ack,
+  input  logic        replay_req,
 
   // CONFIGURATION
   /* verilator lint_off UNUSEDSIGNAL */
@@ -16,6 +17,7 @@ module pixel_buffer (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        reflectors_valid,
   input  logic        apply_pending,
+  input  logic        training,
   output logic        at_line_start,          // stopped at a line boundary with every beat written
 
   // PIXEL QUEUE
@@ -62,6 +64,7 @@ module pixel_buffer (
   logic [7:0]  free_slots;
 
   logic        accept;
+  logic        requested;
   logic        keep;
   logic        first_of_line;
   logic        beat_store;
@@ -81,7 +84,10 @@ module pixel_buffer (
 
   assign words = bands[7:2];
   assign accept = pixel_valid & pixel_ready;
-  assign keep = accept & synced;
+  // After a reset, live beats up to the first pixel_last are dropped, but a
+  // segment that training asked for is kept, since it starts at a line boundary.
+  assign requested = replay_ack & replay_req;
+  assign keep = accept & (synced | requested);
   assign first_of_line = !in_line;
   assign beat_store = first_of_line ? (replay_ack | reflectors_valid) : line_store;
   assign beat_replay = first_of_line ? replay_ack : line_replay;
@@ -293,7 +299,11 @@ module pixel_buffer (
 
   // READY
   // A live line end costs one idle cycle, so that line_room has seen the
-  // record of the line before the next one can close.
+  // record of the line before the next one can close. A pending apply holds
+  // live lines back only outside a training: the copy has to wait for the
+  // training's end anyway, and the training needs the controller to finish
+  // its live line before it can send the next segment. An unpacker that is
+  // still dropping beats after a reset stands at a line start.
   logic need_slot;
   logic slot_ok;
   logic replay_window;
@@ -301,10 +311,10 @@ module pixel_buffer (
   logic live_ok;
   logic ready_next;
 
-  assign need_slot = synced_next & (beat_index_next == 5'd0) & (in_line_next ? line_store_next : 1'b1);
+  assign need_slot = (beat_index_next == 5'd0) & (in_line_next ? line_store_next : 1'b1);
   assign slot_ok = !need_slot | (free_slots_next != 8'd0);
   assign replay_window = replay_ack & !segment_done_next;
-  assign apply_hold = apply_pending & synced_next & !in_line_next;
+  assign apply_hold = apply_pending & !training & !in_line_next;
   assign live_ok = !apply_hold & line_room & !line_close;
   assign ready_next = (buffer_count_next != 2'd2) & slot_ok & (replay_window | live_ok);
 
@@ -314,7 +324,7 @@ module pixel_buffer (
       at_line_start <= 1'b0;
     end else begin
       pixel_ready <= ready_next;
-      at_line_start <= synced_next & !in_line_next & (buffer_count_next == 2'd0) & !ready_next;
+      at_line_start <= !in_line_next & (buffer_count_next == 2'd0) & !ready_next;
     end
   end
 

@@ -41,7 +41,10 @@ module result_packer (
   localparam int LINE_DEPTH = 4;
 
   // SCORE QUEUE
+  // A word is flagged as it enters, since a copy may change the threshold
+  // while the words of the line before it still wait for the compressor.
   logic [31:0] score_entry [SCORE_DEPTH];
+  logic        score_entry_flag [SCORE_DEPTH];
   logic [1:0]  score_head;
   logic [1:0]  score_tail;
   logic [2:0]  score_count;
@@ -78,6 +81,7 @@ module result_packer (
   always_ff @(posedge clk) begin
     if (score_valid) begin
       score_entry[score_tail] <= score_value;
+      score_entry_flag[score_tail] <= $signed(score_value) > $signed(threshold);
     end
   end
 
@@ -146,7 +150,7 @@ module result_packer (
   assign record_present = (record_count != 3'd0);
   assign score_present = (score_count != 3'd0);
   assign line_complete = record_present & (!record_scored[record_head] | (score_index == record_pixels[record_head]));
-  assign score_flag = $signed(score_entry[score_head]) > $signed(threshold);
+  assign score_flag = score_entry_flag[score_head];
   assign peak_load = (score_index == 16'd0) | ($signed(score_entry[score_head]) > $signed(peak_score));
 
   assign send_spectrum = spectrum_ready & spectrum_valid;

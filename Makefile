@@ -74,7 +74,7 @@ include tools/mutants.mk
 .PHONY: ci-flow ci-layout-checks ci-floorplan-check ci-equivalence
 .PHONY: ci ci-function reset-x-check scan-shift loop-slack clock-report floorplan-check signoff views feed-points picture
 .PHONY: print-grade-suffix added-cells power-breakdown hold-gap sram-timing grade-paths grade-all grade-ci grade-signoff grade-views
-.PHONY: peak-mutants peak-mutants-long region-picture peak-path spare-picture print-pin-shifts
+.PHONY: window-coverage peak-mutants peak-mutants-long region-picture peak-path spare-picture print-pin-shifts
 .DEFAULT_GOAL := all
 
 # EVERY BUILD
@@ -320,6 +320,7 @@ ci:
 	$(call run_step,$(CI_BOTH_RECORD),grade design descriptions,python3 scripts/grade_design.py signoff/saguenay.limits.toml design.json --check signoff/saguenay.toml \
 	  && python3 scripts/grade_design.py signoff/saguenay_160.limits.toml design_160.json --check signoff/saguenay_160.toml \
 	  && python3 scripts/grade_design.py signoff/saguenay_two_lane.limits.toml design_two_lane.json --lanes 2 --check signoff/saguenay_two_lane.toml,)
+	$(call run_step,$(CI_BOTH_RECORD),window coverage of the bench's sweeps,$(MAKE) --no-print-directory window-coverage,)
 	$(call run_step,$(CI_BOTH_RECORD),builds,$(MAKE) --no-print-directory both-grades-ci,)
 	@for grade in $(GRADES); do sed "s/^\(PASS\|FAIL\) /&grade $$grade: /" build/ci_$$grade/steps.txt >> $(CI_BOTH_RECORD) 2>/dev/null \
 	  || echo "FAIL grade $$grade: no record of its steps" >> $(CI_BOTH_RECORD); done
@@ -382,6 +383,19 @@ peak-mutants:
 peak-mutants-long:
 	rm -rf $(PEAK_MUTANTS_LONG_DIR)
 	PEAK_MUTANT_SIMULATOR="$(PEAK_MUTANT_SIMULATOR)" PEAK_MUTANT_JOBS=4 python3 scripts/peak_mutants.py --long design.json $(PEAK_MUTANTS_LONG_DIR)
+
+# WINDOW COVERAGE
+# The reconfig and k1 runs sweep a ring access across a one-cycle event of
+# the core (an apply at a raw target read or at a copy, a target, staged or
+# STATUS write) from the bench's own timing. tb/window_probes.sv, built
+# beside the bench here and never by sign-off, watches the core and fails
+# any sweep that missed an offset from -2 to +2 clk cycles, in all three
+# builds' configurations.
+WINDOW_DIR = build/checks/window_coverage
+
+window-coverage:
+	rm -rf $(WINDOW_DIR)
+	WINDOW_SIMULATOR="$(WINDOW_SIMULATOR)" scripts/window_coverage.sh $(WINDOW_DIR)
 
 # FOUR-STATE RESET CHECK
 # The RTL and the synthesized netlist, each from X with no control output
@@ -678,6 +692,7 @@ grade-signoff:
 	$(call run_step,$(SIGNOFF_RECORD),accumulator loop slack,$(MAKE) --no-print-directory loop-slack LOOP_SPEF=$(SIGNOFF_SPEF),)
 	$(call run_step,$(SIGNOFF_RECORD),clock report,$(MAKE) --no-print-directory clock-report CLOCK_SPEF_slow=$(SIGNOFF_SPEF) CLOCK_SPEF_typ=$(SIGNOFF_TYP_SPEF) CLOCK_SPEF_fast=$(SIGNOFF_FAST_SPEF),)
 	$(if $(filter 137,$(GRADE)),$(call run_step,$(SIGNOFF_RECORD),line peak mutants with the long scene,$(MAKE) --no-print-directory peak-mutants-long,))
+	$(if $(filter 160,$(GRADE)),$(call run_step,$(SIGNOFF_RECORD),window coverage of the bench's sweeps,$(MAKE) --no-print-directory window-coverage,))
 	@grep -h "^SIGNOFF " $(SIGNOFF_LOG) 2>/dev/null || true
 	@grep -h "^loop setup slack" $(LOOP_DIR)/loop_slack.log 2>/dev/null || true
 	@grep -h "^clock clk\|^sram offset window" $(CLOCK_DIR)/*/clock_report.log 2>/dev/null || true

@@ -5,7 +5,7 @@ import random
 import shutil
 import sys
 
-from saguenay_model import (BANDS, CONFIG_ERROR, CONTROL, DONE, ENDMEMBERS, FOUND, HEADER, IDENT,
+from saguenay_model import (BANDS, CONFIG_ERROR, CONTROL, DEFAULTS, DONE, ENDMEMBERS, FOUND, HEADER, IDENT,
                             OP_DRAIN, OP_READ, OP_READ_STATUS_BITS, OP_SEND, OP_WAIT_TRAINING, OP_WRITE,
                             OP_WRITE_STATUS, REFLECTORS_VALID, REFUSED, SEGMENT, SEGMENT_ERROR, STATUS,
                             TARGET_BASE, THRESHOLD_HI, THRESHOLD_LO, Saguenay, energy_sum, make_reflector,
@@ -619,9 +619,212 @@ def scene_reconfig(lanes=4):
     return scene
 
 
+# PHASE SCENES
+# Small scenes that later phases of some bench runs load after the run's own
+# checks. The phases that time ring accesses repeat the steps of a scene, so
+# such a scene gives the expected blocks of each step once.
+
+def race_data(rng, segment_pixels, line_pixels, bands=16):
+    library = [library_spectrum(rng, bands, 300, 3600) for _ in range(3)]
+    target = library_spectrum(rng, bands, 200, 4000)
+    segment = [pack(mixture(rng, library, rng.randrange(500, 1000), 20)) for _ in range(segment_pixels)]
+    line = [pack(mixture(rng, library, rng.randrange(500, 1000), 20)) for _ in range(line_pixels)]
+    line[-1] = pack(blend(unpack(line[-1]), target, 500))
+    return target, segment, line
+
+
+def scene_apply_after_reset(lanes=4):
+    """An apply written after a core reset before any live line has been sent.
+
+    The resets run plays this script after a core reset with no traffic, and
+    again after core resets in a line, in a held line and in a segment.
+    """
+    rng = random.Random(1014)
+    target, segment, line = race_data(rng, 4, 5)
+    scene = Scene("apply_after_reset", segment, lanes)
+    scene.check_status(DEFAULTS)
+    scene.load_target(target)
+    scene.configure(bands=16, endmembers=3, segment=4)
+    scene.configure(threshold=pick_threshold(scene.trial_scores([unpack(pixel) for pixel in line])))
+    scene.apply()
+    assert scene.model.found == 3 and not scene.model.resync
+    scene.read(FOUND)
+    scene.check_status(REFLECTORS_VALID | DEFAULTS)
+    scene.send([line_of(line)])
+    scene.drain()
+    scene.finish(REFLECTORS_VALID | DEFAULTS)
+    return scene
+
+
+def scene_apply_in_training(lanes=4):
+    """A training on a six-pixel segment, an apply with nothing changed, and
+    a three-pixel line.
+
+    The training run writes the second apply and sends the line once between
+    the first two rounds of the training, where the line is not scored, and
+    sends it again after the copy.
+    """
+    rng = random.Random(1015)
+    target, segment, line = race_data(rng, 6, 3)
+    scene = Scene("apply_in_training", segment, lanes)
+    standard_setup(scene, rng, target, 16, 3, line)
+    assert scene.model.found == 3
+    replays = scene.model.replays
+    scene.write(CONTROL, 1)
+    assert scene.model.replays == replays
+    scene.check_status(REFLECTORS_VALID)
+    scene.send([line_of(line)])
+    scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+def scene_threshold_at_line(lanes=4):
+    """Threshold changes applied after a whole line has been sent.
+
+    A four-pixel line is sent, the threshold is changed and applied, and the
+    line is sent again: from 0x7FFFFFFF (nothing flagged) to 0x80000000
+    (everything flagged) and back, with a plain apply and with a retrain.
+    The partial run holds the results back from the first send to the copy.
+    Four score words fill the result packer's score queue, so every pixel of
+    the line has finished and the copy is made while all its words wait.
+    """
+    rng = random.Random(1016)
+    target, segment, line = race_data(rng, 4, 4)
+    scene = Scene("threshold_at_line", segment, lanes)
+    scene.begin(rng)
+    scene.load_target(target)
+    scene.configure(bands=16, endmembers=3, segment=4, threshold=0x7FFFFFFF)
+    scene.apply()
+    scene.read(FOUND)
+    for threshold, retrain in ((-(1 << 31), False), (0x7FFFFFFF, False), (-(1 << 31), True), (0x7FFFFFFF, True)):
+        scene.send([line_of(line)])
+        scene.configure(threshold=threshold)
+        scene.apply(retrain=retrain)
+        scene.send([line_of(line)])
+        scene.drain()
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+TARGET_RACE_BANDS = (2, 7, 12)
+
+
+def scene_apply_target_race(lanes=4):
+    """Applies and target writes at the raw target read, on a one-pixel line.
+
+    After the training (K = 1) on the first target and a line, a second
+    target is applied and the line is sent again. Three routes follow, each
+    of which first writes the second target's values back: two applies,
+    three target writes and the line; two retrains, the same writes and the
+    line; one apply, a write of band 15 and the line. Every line after the
+    second target is scored with it, since each route's writes come after
+    the applies that read it. The reconfig run repeats each route with the
+    second access timed against the raw target read, and writes the values
+    back before each step.
+    """
+    rng = random.Random(1017)
+    bands = 16
+    target, segment, line = race_data(rng, 4, 1, bands)
+    second = library_spectrum(rng, bands, 200, 4000)
+    scene = Scene("apply_target_race", segment, lanes)
+    standard_setup(scene, rng, target, bands, 1, line)
+    scene.send([line_of(line)])
+    scene.drain()
+    scene.load_target(second)
+    scene.apply()
+    words = len(scene.model.results)
+    scene.send([line_of(line)])
+    scene.drain()
+    scored = scene.model.results[words:]
+
+    # FIRST ROUTE: A TARGET-ONLY REFLECTION
+    for band in TARGET_RACE_BANDS:
+        scene.write(TARGET_BASE + band, second[band])
+    replays = scene.model.replays
+    scene.write(CONTROL, 1)
+    scene.write(CONTROL, 1)
+    for band in TARGET_RACE_BANDS:
+        scene.write(TARGET_BASE + band, 4095 - second[band])
+    assert scene.model.replays == replays
+    words = len(scene.model.results)
+    scene.send([line_of(line)])
+    scene.drain()
+    assert scene.model.results[words:] == scored
+
+    # SECOND ROUTE: TWO RETRAINS
+    for band in TARGET_RACE_BANDS:
+        scene.write(TARGET_BASE + band, second[band])
+    scene.apply(retrain=True)
+    scene.apply(retrain=True)
+    assert scene.model.replays == replays + 2
+    for band in TARGET_RACE_BANDS:
+        scene.write(TARGET_BASE + band, 4095 - second[band])
+    words = len(scene.model.results)
+    scene.send([line_of(line)])
+    scene.drain()
+    assert scene.model.results[words:] == scored
+
+    # ONE WRITE AT THE READ
+    for band in TARGET_RACE_BANDS:
+        scene.write(TARGET_BASE + band, second[band])
+    scene.write(CONTROL, 1)
+    scene.write(TARGET_BASE + bands - 1, 4095 - second[bands - 1])
+    words = len(scene.model.results)
+    scene.send([line_of(line)])
+    scene.drain()
+    assert scene.model.results[words:] == scored
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
+def scene_apply_merge_race(lanes=4):
+    """Accesses at a copy and at a segment count, on a one-pixel line.
+
+    After the training (K = 1): the line with an apply after it and a
+    retrain apply, which trains once; the line again with a write of
+    THRESHOLD_HI after its apply, which changes only the staged value, the
+    line once more and the old value written back; last a segment length one
+    pixel longer than the segment, a retrain that sets SEGMENT_ERROR and a
+    STATUS write that clears it. The k1 run repeats these steps with the
+    second access timed against the copy or the segment count.
+    """
+    rng = random.Random(1018)
+    target, segment, line = race_data(rng, 4, 1)
+    scene = Scene("apply_merge_race", segment, lanes)
+    threshold = standard_setup(scene, rng, target, 16, 1, line)
+
+    # MERGE AT THE COPY
+    replays = scene.model.replays
+    scene.send([line_of(line)])
+    scene.write(CONTROL, 1)
+    scene.apply(retrain=True)
+    assert scene.model.replays == replays + 1
+    scene.read(FOUND)
+
+    # STAGED WRITE AT THE COPY
+    scene.send([line_of(line)])
+    scene.write(CONTROL, 1)
+    scene.write(THRESHOLD_HI, 0x8000)
+    scene.send([line_of(line)])
+    scene.drain()
+    scene.write(THRESHOLD_HI, (threshold >> 16) & 0xFFFF)
+
+    # STATUS WRITE AT THE SEGMENT COUNT
+    scene.configure(segment=5)
+    scene.apply()
+    assert scene.model.replays == replays + 1
+    scene.apply(retrain=True)
+    scene.check_status(REFLECTORS_VALID | SEGMENT_ERROR)
+    scene.write(STATUS, SEGMENT_ERROR)
+    scene.check_status(REFLECTORS_VALID)
+    scene.finish(REFLECTORS_VALID)
+    return scene
+
+
 # SCENES OUTSIDE THE BENCH'S RUNS
-# These scenes are run by the project's own checks, not by the bench's twelve
-# runs, and are written to a folder of their own (--out).
+# These scenes are run by the project's own checks, not by the bench's runs,
+# and are written to a folder of their own (--out).
 
 def scene_peak_high(lanes=4):
     """A 4-band line of 63,489 pixels whose highest score is its last.
@@ -667,6 +870,11 @@ SCENES = {
     "dark": scene_dark,
     "partial": scene_partial,
     "reconfig": scene_reconfig,
+    "apply_after_reset": scene_apply_after_reset,
+    "apply_in_training": scene_apply_in_training,
+    "threshold_at_line": scene_threshold_at_line,
+    "apply_target_race": scene_apply_target_race,
+    "apply_merge_race": scene_apply_merge_race,
 }
 
 
@@ -750,9 +958,9 @@ def write_two_lane(folder, names):
         handle.write(TWO_LANE_NOTE % (", ".join(sorted(differing)) or "none",
                                       ", ".join(sorted(TWO_LANE_SCENES)) or "none"))
     for name in bench_names:
-        print("%-11s %s" % (name, "differs at two lanes, written" if name in differing else "same at two lanes"))
+        print("%-17s %s" % (name, "differs at two lanes, written" if name in differing else "same at two lanes"))
     for name in own_names:
-        print("%-11s %s" % (name, "two-lane runs alone, written"))
+        print("%-17s %s" % (name, "two-lane runs alone, written"))
     return 0
 
 
@@ -774,12 +982,12 @@ def main():
                 ", ".join(TWO_LANE_SCENES), ", ".join(unknown)))
         return write_two_lane(arguments.out or os.path.join(REPOSITORY, "tests", "cases_two_lane"), names)
     out = arguments.out or os.path.join(REPOSITORY, "tests", "cases")
-    print("%-11s %5s %3s %4s %5s %6s %7s %7s %5s %4s %9s" % (
+    print("%-17s %5s %3s %4s %5s %6s %7s %7s %5s %4s %9s" % (
         "scene", "bands", "K", "seg", "live", "found", "words", "beats", "ops", "rep", "cycles"))
     for name in arguments.scenes or list(SCENES):
         scene = {**SCENES, **EXTRA_SCENES}[name]()
         words, segment_beats, line_beats, ops = scene.save(os.path.join(out, name))
-        print("%-11s %5d %3d %4d %5d %6d %7d %7d %5d %4d %9d" % (
+        print("%-17s %5d %3d %4d %5d %6d %7d %7d %5d %4d %9d" % (
             name, scene.model.bands, scene.model.endmembers, scene.segment_pixels, scene.live_pixels,
             scene.model.found, words, segment_beats + line_beats, ops, scene.model.replays, scene.cycles))
     return 0

@@ -303,6 +303,9 @@ class Saguenay:
     # TRAINING
 
     def replay(self):
+        # The beats of a requested segment are kept even while live beats are
+        # still dropped after a core reset, and its pixel_last ends the drop.
+        self.resync = False
         self.replays += 1
         width = self.beats_per_pixel
         pixels = []

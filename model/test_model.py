@@ -237,6 +237,24 @@ def test_first_line_after_reset_and_unscored_line():
     assert block.results == [(1, (2 << 60) | (1 << 59) | (3 << 32))]
 
 
+def test_segment_ends_drop_after_reset():
+    """A training before the first live line after a core reset ends the drop
+    with its segment, and the next line is scored."""
+    bands = 8
+    pixels = [[3000, 10, 20, 30, 40, 50, 60, 70], [100, 900, 80, 70, 60, 50, 40, 30]]
+    block = Saguenay([beat for pixel in pixels for beat in pack(pixel)])
+    for band in range(bands):
+        assert block.ring_write(TARGET_BASE + band, 100 + band) == DONE
+    assert block.ring_write(BANDS, bands) == DONE
+    assert block.ring_write(ENDMEMBERS, 1) == DONE
+    assert block.ring_write(SEGMENT, 2) == DONE
+    assert block.ring_write(CONTROL, 1) == DONE
+    assert block.replays == 1 and not block.resync
+    words = len(block.results)
+    live_line(block, [[1] * bands])
+    assert len(block.results) == words + 2 and block.results[-1][1] >> 60 == 2
+
+
 def test_refused_apply_changes_nothing():
     block = Saguenay()
     block.ring_write(BANDS, 8)

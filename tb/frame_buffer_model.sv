@@ -34,6 +34,7 @@ module frame_buffer_model #(
   int          gap_percent = 0;                 // chance of idle cycles before a beat
   int          gap_longest = 0;
   int          ack_delay_longest = 0;
+  int          ack_delay_least = 0;             // cycles from replay_req to replay_ack at the least
   logic [31:0] random_state = 32'h2468_ace1;
 
   // LIVE STATE
@@ -185,8 +186,11 @@ module frame_buffer_model #(
               fail("replay requested but the scene has no segment");
             end
           end
-        end else if (ack_delay_longest > 0) begin
-          ack_wait = int'(random_word() % (ack_delay_longest + 1));
+        end else begin
+          ack_wait = ack_delay_least;
+          if (ack_delay_longest > 0) begin
+            ack_wait += int'(random_word() % (ack_delay_longest + 1));
+          end
         end
       end
       REPLAY_SENDING: begin

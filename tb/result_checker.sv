@@ -42,6 +42,14 @@ module result_checker #(
   int          free_member_words = 0;
   logic        free_scored [$];                  // line words in order: 1 if scored
 
+  // A one-word block whose place among the expected blocks is not known,
+  // such as the line word of a line taken during a training, may arrive at
+  // any block boundary.
+  logic [64:0] floating_words [$];
+
+  // added to a mismatch message to name the rule that the words follow
+  string       note = "";
+
   // LINE PEAK
   // Score words carry their index and score, so the checker follows the peak
   // of each line on the stream and judges the peak field of every line word,
@@ -80,6 +88,9 @@ module result_checker #(
 
   task automatic fail(input string message);
     errors++;
+    if (note != "") begin
+      message = {message, "; ", note};
+    end
     $display("BENCH FAIL results: %s (cycle %0d, %0.1f ns)", message, cycle, $realtime);
     $error("result check failed");
   endtask
@@ -113,6 +124,24 @@ module result_checker #(
     expected_count++;
   endtask
 
+  task automatic expect_floating(input logic [64:0] word);
+    floating_words.push_back(word);
+  endtask
+
+  task automatic insert_expected(input logic [64:0] word);
+    if (expected_count >= MAX_WORDS) begin
+      fail("expected list overflow");
+      return;
+    end
+    for (int i = expected_count; i > received; i--) begin
+      expected_words[i] = expected_words[i - 1];
+      expected_masks[i] = expected_masks[i - 1];
+    end
+    expected_words[received] = word;
+    expected_masks[received] = {65{1'b1}};
+    expected_count++;
+  endtask
+
   task automatic expect_file_range(input int first, input int count);
     for (int i = first; i < first + count; i++) begin
       expect_word(file_words[i], {65{1'b1}});
@@ -126,6 +155,7 @@ module result_checker #(
       $display("note: core reset drops %0d expected result words", expected_count - received);
     end
     expected_count = received;
+    floating_words.delete();
 
     reset_in_peak = line_scores > 0 && stream_peak_index != 16'd0;
     if (reset_in_peak) begin
@@ -210,6 +240,10 @@ module result_checker #(
     if (result_valid === 1'b1 && result_ready) begin
       got = {result_last, result_data};
       last_move_cycle = cycle;
+      if (!free_running && !block_open && floating_words.size() > 0 && got === floating_words[0]
+          && (received >= expected_count || ((got ^ expected_words[received]) & expected_masks[received]) !== '0)) begin
+        insert_expected(floating_words.pop_front());
+      end
       follow_peak(result_data, result_last);
       word_held = 1'b0;
       if (free_running) begin

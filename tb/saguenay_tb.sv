@@ -52,9 +52,20 @@ module saguenay_tb;
 
   // The ring clock starts off the core clock's grid and its 20 ns period is
   // no multiple of the core period, so the phase walks through the cycle.
+  // A pause stretches one low phase, which moves every later ring edge
+  // against clk by less than a ring cycle when the pause is short.
+  real  ring_pause_ns = 0.0;
+
   initial begin
     #3.1;
-    forever #10.0 ring_clk = ~ring_clk;
+    forever begin
+      #10.0 ring_clk = 1'b1;
+      #10.0 ring_clk = 1'b0;
+      if (ring_pause_ns > 0.0) begin
+        #(ring_pause_ns);
+        ring_pause_ns = 0.0;
+      end
+    end
   end
 
   // DUT PORTS
@@ -172,8 +183,13 @@ module saguenay_tb;
     cycle <= cycle + 1;
   end
 
+  string       phase = "";                      // a later part of the run with a scene of its own
+
   task automatic fail(input string message);
     errors++;
+    if (phase != "") begin
+      message = {message, $sformatf(" (phase %s)", phase)};
+    end
     $display("BENCH FAIL bench: %s (step '%s', cycle %0d, %0.1f ns)", message, step, cycle, $realtime);
     $error("bench check failed");
   endtask
@@ -196,6 +212,16 @@ module saguenay_tb;
   int          line_block_end [0:MAX_LINES-1];
   int          line_blocks = 0;
   int          first_line_beats = 0;             // the script's first line resynchronizes the unpacker
+
+  // every block of expected.hex by number
+  int          block_start [0:MAX_LINES-1];
+  int          block_end [0:MAX_LINES-1];
+  int          blocks = 0;
+
+  // lines of lines.hex by number
+  int          line_first [0:MAX_LINES-1];
+  int          line_length [0:MAX_LINES-1];
+  int          line_count = 0;
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -248,8 +274,19 @@ module saguenay_tb;
     end
     first_line_beats++;
 
+    line_count = 0;
+    for (int beat = 0; beat < lines_total && line_count < MAX_LINES; beat++) begin
+      if (beat == 0 || u_source.line_beats[beat - 1][64]) begin
+        line_first[line_count] = beat;
+        line_length[line_count] = 0;
+        line_count++;
+      end
+      line_length[line_count - 1]++;
+    end
+
     // find the blocks
     i = 0;
+    blocks = 0;
     line_blocks = 0;
     while (i < expected_total) begin
       first = i;
@@ -265,6 +302,11 @@ module saguenay_tb;
       if (!word[64]) begin
         fail("expected.hex ends inside a block");
         finish_run();
+      end
+      if (blocks < MAX_LINES) begin
+        block_start[blocks] = first;
+        block_end[blocks] = i;
+        blocks++;
       end
       if (kind != 3 && line_blocks < MAX_LINES) begin
         line_block_start[line_blocks] = first;
@@ -372,17 +414,25 @@ module saguenay_tb;
     logic [15:0] status_word;
     logic [15:0] found;
     longint limit;
+    longint idle_cycle;
     int idle_polls;
     int rounds;
     int segments;
 
+    // A STATUS read between a copy and the training that it starts shows
+    // neither APPLY_PENDING nor TRAINING, so the training is taken as over
+    // after two such reads in a row, and its length is counted to the first.
     limit = cycle + 2 * (longint'(segment_total) * 152 + 64000) + 20000;
     idle_polls = 0;
+    idle_cycle = cycle;
     forever begin
       ring_read(STATUS, status_word);
       if (!status_word[APPLY_PENDING] && !status_word[TRAINING]) begin
         idle_polls++;
-        if (status_word[REFLECTORS_VALID] || idle_polls >= 2) begin
+        if (idle_polls == 1) begin
+          idle_cycle = cycle;
+        end
+        if (idle_polls >= 2) begin
           break;
         end
       end else begin
@@ -396,7 +446,7 @@ module saguenay_tb;
     end
 
     if (training_start_cycle >= 0 && training_cycles < 0) begin
-      training_cycles = cycle - training_start_cycle;
+      training_cycles = idle_cycle - training_start_cycle;
     end
     training_start_cycle = -1;
 
@@ -425,9 +475,11 @@ module saguenay_tb;
   longint      last_release_cycle = -1;
   longint      line_start_cycles [$];           // first beat of each live line that closes
   longint      open_line_start = -1;
+  int          request_rises = 0;
 
   always @(posedge clk) begin
     if (replay_req === 1'b1 && previous_request !== 1'b1) begin
+      request_rises++;
       if (u_source.line_open) begin
         requests_inside_line++;
       end
@@ -555,6 +607,14 @@ module saguenay_tb;
     end
   end
 
+  // The pixel_last of a requested segment also ends the drop after a core reset.
+  always @(posedge clk) begin
+    if (pixel_valid === 1'b1 && pixel_ready === 1'b1 && pixel_last === 1'b1 && replay_ack === 1'b1
+        && replay_req === 1'b1) begin
+      drop_next_line = 1'b0;
+    end
+  end
+
   task automatic expect_not_scored(input int beats);
     logic [64:0] word;
     logic [64:0] mask;
@@ -589,10 +649,62 @@ module saguenay_tb;
   endtask
 
   // SCRIPT PLAYER
-  task automatic play_script();
+  // With a negative base, a drain op waits for every word that the bench
+  // expects, for runs that give the expected blocks themselves.
+  task automatic play_op(input int index, input int base, input int lines_at_start);
     logic [31:0] op;
     logic [15:0] read_data;
     int status;
+
+    op = script[index];
+    step = $sformatf("script op %0d (%h)", index, op);
+    case (op[31:24])
+      8'h01: begin
+        ring_access(1'b1, op[23:16], op[15:0], status, read_data);
+        last_write_status = status;
+        if (index + 1 < op_total && script[index + 1][31:24] == 8'h06) begin
+          // the next op judges the status
+        end else if (status != DONE) begin
+          fail($sformatf("write %h to address %h answered status %0d", op[15:0], op[23:16], status));
+        end
+        if (status == DONE && op[23:16] == ENDMEMBERS) begin
+          staged_endmembers = int'(op[15:0]);
+        end
+        if (status == DONE && op[23:16] == CONTROL && op[0]) begin
+          active_endmembers = staged_endmembers;
+        end
+      end
+      8'h02: begin
+        wait_training();
+      end
+      8'h03: begin
+        u_source.send(int'(op[23:0]));
+      end
+      8'h04: begin
+        if (base < 0) begin
+          wait (u_checker.received >= u_checker.expected_count);
+        end else begin
+          wait_results(base, lines_at_start);
+        end
+      end
+      8'h05: begin
+        ring_expect(op[23:16], op[15:0], 16'hFFFF);
+      end
+      8'h06: begin
+        if (last_write_status != int'(op[9:8])) begin
+          fail($sformatf("previous write answered status %0d, script expects %0d", last_write_status, op[9:8]));
+        end
+      end
+      8'h07: begin
+        ring_expect(op[23:16], op[15:0], 16'h003F);
+      end
+      default: begin
+        fail($sformatf("unknown script op %h", op));
+      end
+    endcase
+  endtask
+
+  task automatic play_script();
     int base;
     int lines_at_start;
 
@@ -602,55 +714,40 @@ module saguenay_tb;
     segments_at_wait = u_source.segments_sent;
 
     for (int index = 0; index < op_total; index++) begin
-      op = script[index];
-      step = $sformatf("script op %0d (%h)", index, op);
-      case (op[31:24])
-        8'h00: begin
-          break;
-        end
-        8'h01: begin
-          ring_access(1'b1, op[23:16], op[15:0], status, read_data);
-          last_write_status = status;
-          if (index + 1 < op_total && script[index + 1][31:24] == 8'h06) begin
-            // the next op judges the status
-          end else if (status != DONE) begin
-            fail($sformatf("write %h to address %h answered status %0d", op[15:0], op[23:16], status));
-          end
-          if (status == DONE && op[23:16] == ENDMEMBERS) begin
-            staged_endmembers = int'(op[15:0]);
-          end
-          if (status == DONE && op[23:16] == CONTROL && op[0]) begin
-            active_endmembers = staged_endmembers;
-          end
-        end
-        8'h02: begin
-          wait_training();
-        end
-        8'h03: begin
-          u_source.send(int'(op[23:0]));
-        end
-        8'h04: begin
-          wait_results(base, lines_at_start);
-        end
-        8'h05: begin
-          ring_expect(op[23:16], op[15:0], 16'hFFFF);
-        end
-        8'h06: begin
-          if (last_write_status != int'(op[9:8])) begin
-            fail($sformatf("previous write answered status %0d, script expects %0d", last_write_status, op[9:8]));
-          end
-        end
-        8'h07: begin
-          ring_expect(op[23:16], op[15:0], 16'h003F);
-        end
-        default: begin
-          fail($sformatf("unknown script op %h", op));
-        end
-      endcase
+      if (script[index][31:24] == 8'h00) begin
+        break;
+      end
+      play_op(index, base, lines_at_start);
     end
 
     step = "script end";
     wait (u_checker.received >= u_checker.expected_count);
+  endtask
+
+  // Ops first to last, with no expected words added
+  task automatic play_ops(input int first, input int last);
+    for (int index = first; index <= last && index < op_total; index++) begin
+      if (script[index][31:24] == 8'h00) begin
+        break;
+      end
+      play_op(index, -1, 0);
+    end
+  endtask
+
+  function automatic int find_op(input int from, input logic [7:0] code, input int address);
+    for (int index = from; index < op_total; index++) begin
+      if (script[index][31:24] == code && (address < 0 || script[index][23:16] == 8'(address))) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic require_op(input int index, input string what);
+    if (index < 0) begin
+      fail($sformatf("scene %s has no %s", scene, what));
+      finish_run();
+    end
   endtask
 
   // RESETS
@@ -1294,6 +1391,911 @@ module saguenay_tb;
     wait (u_checker.received >= u_checker.expected_count);
   endtask
 
+  // PHASES
+  // Some runs go on, once their own checks have passed, with a phase that
+  // loads a scene of its own after a core reset.
+  task automatic defaults_after_core_reset();
+    logic [15:0] read_data;
+
+    ring_until_done(1'b0, STATUS, 16'h0000, read_data);
+    if ((read_data & 16'h003F) !== 16'h0020) begin
+      fail($sformatf("STATUS reads %h after a core reset, expected DEFAULTS alone", read_data));
+    end
+  endtask
+
+  task automatic start_phase(input string name);
+    phase = name;
+    $display("phase %s", name);
+    step = $sformatf("core reset before the %s phase", name);
+    core_reset(4);
+    defaults_after_core_reset();
+    staged_endmembers = 16;
+    active_endmembers = 16;
+    predicting = 1'b0;
+    u_checker.ready_percent = 100;
+    u_checker.hold = 1'b0;
+    scene = name;
+    if (!file_exists({cases, "/", scene, "/sizes.hex"})) begin
+      cases = "tests/cases";
+    end
+    load_scene();
+    u_source.seek(0);
+  endtask
+
+  // Ops from the first to last with the expected words of the scene's first
+  // blocks, where a drain op waits for the blocks of the lines sent so far.
+  task automatic play_prefix(input int last, input int words);
+    int base;
+    int lines_at_start;
+
+    base = u_checker.expected_count;
+    u_checker.expect_file_range(0, words);
+    lines_at_start = result_lines;
+    segments_at_wait = u_source.segments_sent;
+    for (int index = 0; index <= last; index++) begin
+      play_op(index, base, lines_at_start);
+    end
+    wait (u_checker.received >= u_checker.expected_count);
+  endtask
+
+  function automatic int find_op_before(input int from, input logic [7:0] code);
+    for (int index = from; index >= 0; index--) begin
+      if (script[index][31:24] == code) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic expect_block(input int number);
+    u_checker.expect_file_range(block_start[number], block_end[number] - block_start[number]);
+  endtask
+
+  // APPLY AFTER A CORE RESET
+  // No live line closes between the reset and the apply, so the unpacker is
+  // still dropping live beats when the apply arrives. It counts as being at a
+  // line start: the copy is made at once and the training asks for its
+  // segment, whose pixel_last ends the drop.
+  localparam int REQUEST_WAIT = 20000;          // clk cycles for replay_req after such an apply
+  localparam int REST_WAIT = 20000;             // clk cycles for the rest of a line or segment to move
+
+  task automatic wait_request(input int rises, input string situation);
+    longint limit;
+    logic [15:0] status_word;
+
+    limit = cycle + REQUEST_WAIT;
+    while (request_rises == rises && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (request_rises == rises) begin
+      ring_read(STATUS, status_word);
+      fail($sformatf("replay_req did not rise within %0d cycles of %s (STATUS %h): an apply written after a core reset with no beat in flight must be copied at once and start its training",
+                     REQUEST_WAIT, situation, status_word));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_source(input string what, input string rule);
+    longint limit;
+
+    limit = cycle + REST_WAIT;
+    while ((u_source.line_open || u_source.replay_state != u_source.REPLAY_IDLE
+            || u_source.live_index < u_source.live_limit) && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (cycle >= limit) begin
+      fail($sformatf("%s did not move within %0d cycles (pixel_ready %b, replay_req %b): %s", what, REST_WAIT,
+                     pixel_ready, replay_req, rule));
+      finish_run();
+    end
+  endtask
+
+  // The scene from its first op, with the replay request checked after its
+  // apply. The rest of a cut line, if any, is released once the training has
+  // asked for its segment.
+  task automatic play_after_reset(input int control_op, input int held_beats, input string situation);
+    int rises;
+
+    u_checker.expect_file_range(0, expected_total);
+    segments_at_wait = u_source.segments_sent;
+    staged_endmembers = 16;
+    active_endmembers = 16;
+    rises = request_rises;
+    play_ops(0, control_op);
+    wait_request(rises, situation);
+    if (held_beats > 0) begin
+      step = "rest of the cut line during the training";
+      u_source.release_beats(held_beats);
+      wait_source("the rest of a live line cut by a core reset",
+                  "live beats after a core reset are taken and dropped up to the first pixel_last");
+    end
+    u_source.seek(0);
+    play_ops(control_op + 1, op_total - 1);
+    step = $sformatf("results after %s", situation);
+    wait (u_checker.received >= u_checker.expected_count);
+  endtask
+
+  task automatic phase_apply_after_reset();
+    int control_op;
+    int cut;
+
+    start_phase("apply_after_reset");
+    control_op = find_op(0, 8'h01, CONTROL);
+    require_op(control_op, "apply");
+    if (line_count != 1 || line_length[0] < scene_bands / 2) begin
+      fail($sformatf("scene %s must send one line of two pixels or more", scene));
+      finish_run();
+    end
+    cut = 2;                                    // beats of the line before each core reset
+
+    step = "apply after a core reset with no traffic";
+    play_after_reset(control_op, 0, "an apply after a core reset with no beat in flight");
+
+    // CORE RESET IN A LINE
+    step = "core reset in a live line";
+    u_source.seek(line_first[0]);
+    u_source.release_beats(line_length[0]);
+    wait (u_source.live_index >= line_first[0] + cut);
+    core_reset(4);
+    wait_source("the rest of a live line cut by a core reset",
+                "live beats after a core reset are taken and dropped up to the first pixel_last");
+    defaults_after_core_reset();
+    step = "apply after a cut line";
+    play_after_reset(control_op, 0, "an apply after the rest of a cut line was dropped");
+
+    // APPLY BEFORE THE REST OF THE LINE
+    step = "core reset in a held live line";
+    u_source.seek(line_first[0]);
+    u_source.release_beats(cut);
+    wait (u_source.live_index >= line_first[0] + cut);
+    core_reset(4);
+    defaults_after_core_reset();
+    step = "apply while the rest of the cut line is held";
+    play_after_reset(control_op, line_length[0] - cut, "an apply written before the rest of a cut line");
+
+    // CORE RESET IN A SEGMENT
+    // The controller sends the rest of the segment after the reset, with
+    // replay_req low. Those beats must be taken and give nothing, and the
+    // scene's training after them must not see them.
+    step = "core reset in a segment";
+    segments_at_wait = u_source.segments_sent;
+    ring_write(CONTROL, 16'h0003, DONE);
+    wait (u_source.replay_state == u_source.REPLAY_SENDING && u_source.segment_index >= segment_total / 2);
+    core_reset(4);
+    wait_source("the rest of a segment cut by a core reset",
+                "replay beats that move while no segment is requested are taken and give nothing");
+    defaults_after_core_reset();
+    step = "apply after a cut segment";
+    play_after_reset(control_op, 0, "an apply after the rest of a cut segment");
+  endtask
+
+  // APPLY DURING A TRAINING
+  // Between two rounds, with replay_req and replay_ack low, an apply is
+  // written and a live line is offered at once. The line must be taken as
+  // not scored, so that the controller can reach the boundary at which the
+  // next round's segment starts, and the apply is copied after the training.
+  task automatic phase_apply_in_training();
+    int apply_op;
+    int second_op;
+    int rises;
+    int line;
+    logic [15:0] status_word;
+    logic [64:0] word;
+    longint limit;
+    longint offered;
+    int segments;
+
+    start_phase("apply_in_training");
+    apply_op = find_op(0, 8'h01, CONTROL);
+    require_op(apply_op, "apply");
+    second_op = find_op(apply_op + 1, 8'h01, CONTROL);
+    require_op(second_op, "second apply");
+    line = line_count - 1;
+    if (line < 1 || line_blocks < 1 || line_length[line] % (scene_bands / 4) != 0) begin
+      fail($sformatf("scene %s must end with a line of whole pixels", scene));
+      finish_run();
+    end
+
+    step = "set-up before the training";
+    play_ops(0, apply_op - 1);
+    u_checker.expect_file_range(0, line_block_start[line_blocks - 1]);
+    word = '0;
+    word[64] = 1'b1;
+    word[63:60] = 4'h2;
+    word[59] = 1'b1;
+    word[47:32] = 16'(line_length[line] / (scene_bands / 4));
+    u_checker.expect_floating(word);
+
+    step = "training, first round";
+    segments_at_wait = u_source.segments_sent;
+    rises = request_rises;
+    play_ops(apply_op, apply_op);
+    limit = cycle + REQUEST_WAIT;
+    wait (request_rises > rises || cycle > limit);
+    wait ((replay_req === 1'b0 && replay_ack === 1'b0) || cycle > limit);
+    if (cycle > limit) begin
+      fail("the first round of the training did not end");
+      finish_run();
+    end
+
+    step = "apply between rounds";
+    rises = request_rises;
+    ring_write(CONTROL, 16'h0001, DONE);
+    if (request_rises != rises || replay_req !== 1'b0) begin
+      fail("the next round asked for its segment before the apply was answered, so the case was not exercised");
+      finish_run();
+    end
+    u_source.seek(line_first[line]);
+    u_source.release_beats(line_length[line]);
+    offered = cycle;
+    ring_read(STATUS, status_word);
+    if (!status_word[APPLY_PENDING] || !status_word[TRAINING]) begin
+      fail($sformatf("STATUS reads %h after an apply written during a training, expected APPLY_PENDING and TRAINING",
+                     status_word));
+    end
+    wait_source("a live line offered while replay_req was low during a training with an apply pending",
+                "such a line is taken as usual and is not scored, and the apply waits for the training to end");
+    $display("note: line taken between rounds in %0d cycles; replay_req rose %0d times meanwhile",
+             cycle - offered, request_rises - rises);
+
+    step = "training, later rounds";
+    wait_training();
+    ring_read(STATUS, status_word);
+    if (status_word[APPLY_PENDING] || status_word[TRAINING] || !status_word[REFLECTORS_VALID]) begin
+      fail($sformatf("STATUS reads %h after the training and the copy of the apply made in it", status_word));
+    end
+    segments = u_source.segments_sent;
+    repeat (500) @(posedge clk);
+    if (u_source.segments_sent != segments || replay_req !== 1'b0) begin
+      fail("the apply written during the training started a second training, though nothing had changed");
+    end
+    if (u_checker.floating_words.size() != 0) begin
+      fail("no line word came for the line taken between rounds");
+    end
+
+    step = "line after the training";
+    u_checker.expect_file_range(line_block_start[line_blocks - 1],
+                                line_block_end[line_blocks - 1] - line_block_start[line_blocks - 1]);
+    play_ops(apply_op + 2, second_op - 1);
+    u_source.seek(line_first[line]);
+    play_ops(second_op + 1, op_total - 1);
+    wait (u_checker.received >= u_checker.expected_count);
+  endtask
+
+  // THRESHOLD AT A LINE
+  // result_ready is held low while a whole line is sent and the threshold is
+  // changed and applied, and until the copy has been made, so that the
+  // line's words wait for the compressor across the copy.
+  localparam int COPY_WAIT = 5000;              // clk cycles for the copy while the results are held
+
+  task automatic wait_copy();
+    logic [15:0] status_word;
+    longint limit;
+
+    limit = cycle + COPY_WAIT;
+    forever begin
+      ring_read(STATUS, status_word);
+      if (!status_word[APPLY_PENDING]) begin
+        break;
+      end
+      if (cycle > limit) begin
+        fail($sformatf("the apply was not copied within %0d cycles while the words of a whole line waited for the compressor (STATUS %h), so the case was not exercised",
+                       COPY_WAIT, status_word));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic phase_threshold_at_line();
+    logic [31:0] op;
+    bit held;
+    int held_lines;
+    int base;
+    int lines_at_start;
+
+    start_phase("threshold_at_line");
+    base = u_checker.expected_count;
+    u_checker.expect_file_range(0, expected_total);
+    lines_at_start = result_lines;
+    segments_at_wait = u_source.segments_sent;
+    held = 1'b0;
+    held_lines = 0;
+    for (int index = 0; index < op_total && script[index][31:24] != 8'h00; index++) begin
+      op = script[index];
+      if (op[31:24] == 8'h03 && index + 1 < op_total && script[index + 1][31:16] == {8'h01, THRESHOLD_LO}) begin
+        // The words of the lines before must have left, or the copy would
+        // wait for them. The line count is kept on the falling edge.
+        @(negedge clk);
+        @(posedge clk);
+        wait_results(base, lines_at_start);
+        u_checker.hold = 1'b1;
+        u_checker.note = "a line's flags and flagged count use the threshold active when its first beat moved";
+        held = 1'b1;
+        held_lines++;
+      end
+      play_op(index, base, lines_at_start);
+      if (held && op[31:16] == {8'h01, CONTROL}) begin
+        step = $sformatf("copy with the words of line %0d held", held_lines);
+        wait_copy();
+        u_checker.hold = 1'b0;
+        held = 1'b0;
+      end
+    end
+    if (held_lines == 0) begin
+      fail($sformatf("scene %s changes no threshold after a line", scene));
+    end
+    step = "script end";
+    wait (u_checker.received >= u_checker.expected_count);
+    u_checker.note = "";
+  endtask
+
+  // TIMED PAIRS
+  // A pair is a first access A and a second access B whose clk cycle is
+  // swept across an event that A starts: a copy, a raw target read or a
+  // segment count. The ring reaches the core through a synchronizer, so the
+  // ports do not show the cycle in which an access is carried out, and the
+  // sweep is placed by the bench's own timing. A is sent at a ring edge at a
+  // fixed place in a pair of clk cycles, and B a fixed count of ring cycles
+  // later, after a pause of the ring clock given in thirds of a clk period.
+  // Where A's event follows a held beat, the beat is released in the first
+  // clk cycle after A has been answered.
+  localparam int PAIR_EDGES = 12;               // ring cycles from A's request to B's, more than A's answer takes
+  localparam real ALIGN_FRACTION = 0.3;         // of a clk period after a rising edge of an even cycle
+  localparam int IDLE_WAIT = 200000;            // clk cycles for the block to settle after a step
+  localparam int IDLE_GAP = 8;                  // ring cycles between STATUS reads while waiting
+
+  localparam int PAIR_REFLECTION = 0;           // CONTROL at a target-only reflection's raw target read
+  localparam int PAIR_RETRAIN = 1;              // retrain at a training's raw target read
+  localparam int PAIR_TARGET_WRITE = 2;         // TARGET write at a target-only reflection's raw target read
+  localparam int PAIR_MERGE = 3;                // retrain at the copy of a pending apply
+  localparam int PAIR_STAGED = 4;               // THRESHOLD_HI write at the copy of a pending apply
+  localparam int PAIR_STATUS = 5;               // STATUS write at a segment that sets SEGMENT_ERROR
+
+  // The event of a pair follows the released beat, or A's arrival in the
+  // core, by a fixed count of clk cycles, and B reaches the core a fixed
+  // time after its ring edge. A sweep is therefore centred on a pause of
+  // CENTRE_CYCLES clk periods less CENTRE_NS, and it steps across
+  // WINDOW_THIRDS thirds of a period on each side. The figures were fitted
+  // to the offsets that tb/window_probes.sv records at four lanes (7.27 ns
+  // and 6.25 ns) and at two lanes (7.27 ns), where the raw target read comes
+  // a cycle earlier. Each build then meets every offset from -2 to +2 three
+  // times. The closest case, the raw target read at two lanes, would lose an
+  // offset only if its centre moved by more than two thirds of a period.
+  localparam real CENTRE_CYCLES [0:5] = '{59.7, 59.7, 59.7, 43.0, 43.0, 54.7};
+  localparam real CENTRE_NS [0:5] = '{52.0, 52.0, 52.0, 30.0, 30.0, 252.0};
+  localparam int WINDOW_THIRDS = 9;
+  localparam int FAR_THIRDS = 30;               // far steps before and after the window
+  localparam int ORDER_THIRDS = 21;             // steps compared for the order of outcomes
+  localparam int MAX_STEPS = 64;
+
+  // SWEEP RECORD
+  // Plain variables that name the sweep and its step, for a probe module
+  // compiled beside the bench.
+  string       sweep_name = "";
+  int          sweep_pair = -1;
+  int          sweep_step = 0;                  // steps begun in the sweep
+  int          sweep_pause = 0;                 // pause of the step, in thirds of a clk period
+  logic        pair_sent = 1'b0;                // A has gone out and its step is not over
+
+  logic [15:0] race_bands [$];                  // bands of the TARGET writes after an apply
+  logic [15:0] race_before [$];                 // their values before the writes
+  logic [15:0] race_after [$];                  // the values written
+  int          race_line = 0;                   // line of lines.hex held and sent in every step
+  int          race_line_block = 0;             // block of that line's words
+  int          race_member_block = 0;           // block of a training's endmember
+  int          race_rounds = 0;                 // rounds of one training
+  logic [15:0] race_threshold_hi = '0;
+  string       rule_note = "";                  // the rule that the expected words of a sweep follow
+
+  int          step_pauses [0:MAX_STEPS-1];
+  int          step_outcomes [0:MAX_STEPS-1];   // 1 busy (or still set), 0 done (or cleared)
+  int          step_count = 0;
+
+  // port events of a step
+  longint      segment_end_cycle = -1;          // last beat of the latest segment moved
+  longint      release_cycle = -1;              // the held beat released
+  longint      ready_again_cycle = -1;          // pixel_ready high again after the release
+  logic        ready_dropped = 1'b0;
+
+  always @(posedge clk) begin
+    if (pixel_valid === 1'b1 && pixel_ready === 1'b1 && pixel_last === 1'b1 && replay_ack === 1'b1) begin
+      segment_end_cycle = cycle;
+    end
+    if (release_cycle >= 0 && cycle > release_cycle && ready_again_cycle < 0) begin
+      if (pixel_ready !== 1'b1) begin
+        ready_dropped = 1'b1;
+      end else if (ready_dropped) begin
+        ready_again_cycle = cycle;
+      end
+    end
+  end
+
+  task automatic timed_pair(input logic [7:0] address_a, input logic [15:0] data_a, input int pause,
+                            input logic [7:0] address_b, input logic [15:0] data_b, input bit release_beat,
+                            output int status_a, output int status_b, output longint b_sent);
+    logic [15:0] read_a;
+    logic [15:0] read_b;
+    longint anchor;
+    longint answered;
+    real next_edge;
+    real place;
+
+    // The ring edge before A is moved to the same place in a pair of clk
+    // cycles in every step, since the copy and the passes keep to even
+    // cycles and a pause would otherwise land differently from step to step.
+    @(posedge ring_clk);
+    next_edge = $realtime + 20.0 - period_ns / 2.0;
+    place = next_edge - 2.0 * period_ns * $floor(next_edge / (2.0 * period_ns));
+    ring_pause_ns = ALIGN_FRACTION * period_ns - place;
+    if (ring_pause_ns < 0.0) begin
+      ring_pause_ns += 2.0 * period_ns;
+    end
+    @(posedge ring_clk);
+    pair_sent = 1'b1;
+    release_cycle = -1;
+    ready_again_cycle = -1;
+    ready_dropped = 1'b0;
+    anchor = u_ring.ring_cycle;
+    answered = -1;
+    fork
+      begin
+        ring_access(1'b1, address_a, data_a, status_a, read_a);
+        answered = u_ring.ring_cycle;
+      end
+      repeat (PAIR_EDGES) @(posedge ring_clk);
+    join
+    if (answered - anchor > PAIR_EDGES) begin
+      fail($sformatf("the first access of a timed pair was answered %0d ring cycles after it was sent, later than the %0d that the pair allows",
+                     answered - anchor, PAIR_EDGES));
+    end
+    if (release_beat) begin
+      fork
+        begin
+          @(posedge clk);
+          release_cycle = cycle;
+          u_source.release_beats(1);
+        end
+      join_none
+    end
+    ring_pause_ns = real'(pause) * period_ns / 3.0;
+    fork
+      ring_access(1'b1, address_b, data_b, status_b, read_b);
+      begin
+        @(posedge ring_clk);
+        b_sent = cycle;
+      end
+    join
+  endtask
+
+  // A STATUS read between a copy and the training that it starts shows
+  // neither APPLY_PENDING nor TRAINING, and one at the end of a training
+  // shows neither TRAINING nor REFLECTORS_VALID. The block is taken as idle
+  // after two idle reads in a row.
+  task automatic wait_idle(output logic [15:0] status_word);
+    longint limit;
+    int idle_reads;
+
+    limit = cycle + IDLE_WAIT;
+    idle_reads = 0;
+    forever begin
+      ring_read(STATUS, status_word);
+      if (!status_word[APPLY_PENDING] && !status_word[TRAINING] && status_word[REFLECTORS_VALID]) begin
+        idle_reads++;
+      end else begin
+        idle_reads = 0;
+      end
+      if (idle_reads >= 2) begin
+        break;
+      end
+      if (cycle > limit) begin
+        fail($sformatf("the block did not settle within %0d cycles (STATUS %h)", IDLE_WAIT, status_word));
+        finish_run();
+      end
+      repeat (IDLE_GAP) @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic send_race_line();
+    u_source.seek(line_first[race_line]);
+    u_source.release_beats(line_length[race_line]);
+  endtask
+
+  // The line stops one beat short of its end once the score words of its
+  // complete pixels have left, so that the copy follows the last beat after
+  // the passes of one pixel alone.
+  task automatic hold_race_line();
+    int words;
+
+    words = u_checker.received;
+    u_source.seek(line_first[race_line]);
+    u_source.release_beats(line_length[race_line] - 1);
+    wait (u_source.live_index >= line_first[race_line] + line_length[race_line] - 1);
+    wait (u_checker.received >= words + line_length[race_line] / (scene_bands / 4) - 1);
+    repeat (10) @(posedge clk);
+  endtask
+
+  // Every TARGET write of the step answers busy or done, a done write must
+  // read back and a busy one must have changed nothing. A retrain written
+  // during another's training stays pending until that training ends, which
+  // cannot be before its last segment has been sent, and only busy is right
+  // until then.
+  task automatic race_target_writes(input int segments, input bit retrain, input string situation);
+    int status;
+    logic [15:0] read_data;
+    bit done [$];
+    bit pending;
+
+    done.delete();
+    foreach (race_bands[n]) begin
+      ring_access(1'b1, 8'h80 + 8'(race_bands[n]), race_after[n], status, read_data);
+      pending = retrain && u_source.segments_sent - segments < race_rounds;
+      if (status != BUSY && status != DONE) begin
+        fail($sformatf("TARGET[%0d] write %s answered status %0d", race_bands[n], situation, status));
+      end else if (status == DONE && pending) begin
+        fail($sformatf("TARGET[%0d] write %s answered done while the apply written before it was pending, before the raw target was read for it",
+                       race_bands[n], situation));
+      end
+      done.push_back(status == DONE);
+    end
+    foreach (race_bands[n]) begin
+      ring_read(8'h80 + 8'(race_bands[n]), read_data);
+      if (read_data !== (done[n] ? race_after[n] : race_before[n])) begin
+        fail($sformatf("TARGET[%0d] reads %h after a write of %h answered %s %s; a busy write changes nothing and a done one is stored",
+                       race_bands[n], read_data, race_after[n], done[n] ? "done" : "busy", situation));
+      end
+    end
+  endtask
+
+  task automatic restore_target();
+    foreach (race_bands[n]) begin
+      ring_write(8'h80 + 8'(race_bands[n]), race_before[n], DONE);
+    end
+  endtask
+
+  function automatic int rounds_of(input int found, input int endmembers);
+    return (found < endmembers) ? found + 1 : endmembers;
+  endfunction
+
+  // One step of a pair. The outcome is 1 for a busy B (or SEGMENT_ERROR
+  // still set after it) and 0 otherwise.
+  task automatic pair_step(input int pair, input int pause, output int outcome);
+    int status_a;
+    int status_b;
+    logic [15:0] read_data;
+    logic [15:0] status_word;
+    int segments;
+    longint answered;
+    longint b_sent;
+    bit retrain;
+
+    outcome = 0;
+    sweep_step++;
+    sweep_pause = pause;
+    u_checker.note = $sformatf("%s (step '%s')", rule_note, step);
+    case (pair)
+      PAIR_REFLECTION, PAIR_RETRAIN: begin
+        retrain = (pair == PAIR_RETRAIN);
+        restore_target();
+        expect_block(race_line_block);
+        if (retrain) begin
+          expect_block(race_member_block);
+          expect_block(race_member_block);
+        end
+        hold_race_line();
+        segments = u_source.segments_sent;
+        timed_pair(CONTROL, retrain ? 16'h0003 : 16'h0001, pause, CONTROL, retrain ? 16'h0003 : 16'h0001, 1'b1,
+                   status_a, status_b, b_sent);
+        if (status_a != DONE || status_b != DONE) begin
+          fail($sformatf("the two applies answered status %0d and %0d, expected done", status_a, status_b));
+        end
+        race_target_writes(segments, retrain, retrain ? "after a retrain written during a training" :
+                           "after an apply written at a target-only reflection");
+        if (retrain) begin
+          wait_idle(status_word);
+          if (u_source.segments_sent - segments != 2 * race_rounds) begin
+            fail($sformatf("two retrains replayed %0d segments, expected %0d", u_source.segments_sent - segments,
+                           2 * race_rounds));
+          end
+        end
+        expect_block(race_line_block);
+        send_race_line();
+        wait (u_checker.received >= u_checker.expected_count);
+      end
+
+      PAIR_TARGET_WRITE: begin
+        restore_target();
+        expect_block(race_line_block);
+        hold_race_line();
+        timed_pair(CONTROL, 16'h0001, pause, 8'h80 + 8'(race_bands[0]), race_after[0], 1'b1, status_a, status_b,
+                   b_sent);
+        if (status_a != DONE || (status_b != DONE && status_b != BUSY)) begin
+          fail($sformatf("apply and TARGET write answered status %0d and %0d", status_a, status_b));
+        end
+        outcome = (status_b == BUSY);
+        ring_read(8'h80 + 8'(race_bands[0]), read_data);
+        if (read_data !== ((status_b == DONE) ? race_after[0] : race_before[0])) begin
+          fail($sformatf("TARGET[%0d] reads %h after a write of %h answered %s at the raw target read; a busy write changes nothing and a done one is stored",
+                         race_bands[0], read_data, race_after[0], (status_b == DONE) ? "done" : "busy"));
+        end
+        expect_block(race_line_block);
+        send_race_line();
+        wait (u_checker.received >= u_checker.expected_count);
+      end
+
+      PAIR_MERGE: begin
+        expect_block(race_line_block);
+        expect_block(race_member_block);
+        hold_race_line();
+        segments = u_source.segments_sent;
+        timed_pair(CONTROL, 16'h0001, pause, CONTROL, 16'h0003, 1'b1, status_a, status_b, b_sent);
+        if (status_a != DONE || status_b != DONE) begin
+          fail($sformatf("apply and retrain apply answered status %0d and %0d, expected done", status_a, status_b));
+        end
+        wait_idle(status_word);
+        segments = u_source.segments_sent - segments;
+        if (segments != race_rounds) begin
+          fail($sformatf("a retrain apply carried out about the copy of a pending apply gave %0d segments (STATUS %h), expected exactly one training of %0d: merged into the copy or applied after it, its retrain bit must start one training",
+                         segments, status_word, race_rounds));
+          finish_run();
+        end
+        wait (u_checker.received >= u_checker.expected_count);
+      end
+
+      PAIR_STAGED: begin
+        expect_block(race_line_block);
+        expect_block(race_line_block);
+        hold_race_line();
+        timed_pair(CONTROL, 16'h0001, pause, THRESHOLD_HI, 16'h8000, 1'b1, status_a, status_b, b_sent);
+        if (status_a != DONE || (status_b != DONE && status_b != BUSY)) begin
+          fail($sformatf("apply and THRESHOLD_HI write answered status %0d and %0d", status_a, status_b));
+        end
+        outcome = (status_b == BUSY);
+        if (status_b == BUSY && ready_again_cycle >= 0 && b_sent > ready_again_cycle) begin
+          fail($sformatf("a THRESHOLD_HI write sent %0d cycles after pixel_ready rose again with the copy answered busy",
+                         b_sent - ready_again_cycle));
+        end
+        ring_read(THRESHOLD_HI, read_data);
+        if (read_data !== ((status_b == DONE) ? 16'h8000 : race_threshold_hi)) begin
+          fail($sformatf("THRESHOLD_HI reads %h after a write of 8000 answered %s at a copy; a busy write changes nothing and a done one changes the staged value",
+                         read_data, (status_b == DONE) ? "done" : "busy"));
+        end
+        send_race_line();
+        wait (u_checker.received >= u_checker.expected_count);
+        if (read_data !== race_threshold_hi) begin
+          ring_write(THRESHOLD_HI, race_threshold_hi, DONE);
+        end
+      end
+
+      PAIR_STATUS: begin
+        expect_block(race_member_block);
+        timed_pair(CONTROL, 16'h0003, pause, STATUS, 16'h0010, 1'b0, status_a, status_b, b_sent);
+        answered = cycle;
+        if (status_a != DONE || status_b != DONE) begin
+          fail($sformatf("retrain apply and STATUS write answered status %0d and %0d, expected done", status_a,
+                         status_b));
+        end
+        wait_idle(status_word);
+        outcome = status_word[4];
+        if (answered < segment_end_cycle && !status_word[4]) begin
+          fail($sformatf("a STATUS write answered before the short segment ended left SEGMENT_ERROR clear (STATUS %h)",
+                         status_word));
+        end
+        wait (u_checker.received >= u_checker.expected_count);
+      end
+
+      default: begin
+        fail($sformatf("unknown pair %0d", pair));
+        finish_run();
+      end
+    endcase
+    pair_sent = 1'b0;
+  endtask
+
+  // Outcomes of steps seven clk periods apart in their pauses must keep the
+  // order of busy (or set) before done (or cleared). Closer steps are left
+  // out, since a crossing can round either way and the order of their B
+  // against the event is not certain from the ports.
+  task automatic check_order(input string name, input string early, input string late);
+    for (int a = 0; a < step_count; a++) begin
+      for (int b = 0; b < step_count; b++) begin
+        if (step_pauses[b] >= step_pauses[a] + ORDER_THIRDS && step_outcomes[a] == 0 && step_outcomes[b] == 1) begin
+          fail($sformatf("%s: %s with a pause of %0d thirds of a clk period but %s with %0d, later", name, late,
+                         step_pauses[a], early, step_pauses[b]));
+        end
+      end
+    end
+  endtask
+
+  task automatic run_step(input int pair, input string name, input int pause);
+    int outcome;
+
+    step = $sformatf("%s, pause of %0d thirds", name, pause);
+    pair_step(pair, pause, outcome);
+    if (step_count < MAX_STEPS) begin
+      step_pauses[step_count] = pause;
+      step_outcomes[step_count] = outcome;
+      step_count++;
+    end
+  endtask
+
+  task automatic run_sweep(input int pair, input string name, input bit far_steps);
+    int centre;
+    string text;
+
+    centre = int'(3.0 * (CENTRE_CYCLES[pair] - CENTRE_NS[pair] / period_ns));
+    if (centre - WINDOW_THIRDS < 0) begin
+      fail($sformatf("%s: the window centre, a pause of %0d thirds of a clk period, lies too early to be swept", name,
+                     centre));
+      finish_run();
+    end
+    sweep_name = name;
+    sweep_pair = pair;
+    sweep_step = 0;
+    step_count = 0;
+    for (int k = -WINDOW_THIRDS; k <= WINDOW_THIRDS; k++) begin
+      run_step(pair, name, centre + k);
+    end
+    if (far_steps) begin
+      run_step(pair, name, (centre < FAR_THIRDS) ? 0 : centre - FAR_THIRDS);
+      run_step(pair, name, centre + FAR_THIRDS);
+    end
+    text = "";
+    for (int n = 0; n < step_count; n++) begin
+      text = {text, $sformatf(" %0d:%0d", step_pauses[n], step_outcomes[n])};
+    end
+    $display("note: %s: %0d steps around a pause of %0d thirds of a clk period, pause:outcome%s", name, step_count,
+             centre, text);
+    sweep_name = "";
+    sweep_pair = -1;
+    u_checker.note = "";
+  endtask
+
+  // APPLIES AND TARGET WRITES AT THE RAW TARGET READ
+  // The first apply of each step starts a target-only reflection or a
+  // training, and the second access meets its raw target read. Target writes
+  // after the second apply answer busy until the raw target has been read
+  // for it, and the next line is scored with the target as it stood then.
+  // An apply copied at once has ended its raw target read before the next
+  // ring access can reach the core, so the first apply waits for a held line
+  // and its copy follows the line's last beat.
+  task automatic race_data_from(input int first_op, input int count);
+    int band;
+
+    race_bands.delete();
+    race_before.delete();
+    race_after.delete();
+    for (int index = first_op; index < first_op + count; index++) begin
+      if (script[index][31:24] != 8'h01 || !script[index][23]) begin
+        fail($sformatf("scene %s: op %0d is not a TARGET write", scene, index));
+        finish_run();
+      end
+      band = int'(script[index][22:16]);
+      race_bands.push_back(16'(band));
+      race_after.push_back(script[index][15:0]);
+      race_before.push_back(16'h0000);
+      for (int earlier = first_op - 1; earlier >= 0; earlier--) begin
+        if (script[earlier][31:16] == {8'h01, 8'h80 + 8'(band)}) begin
+          race_before[race_before.size() - 1] = script[earlier][15:0];
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic phase_apply_target_race();
+    int route_one;
+    int route_two;
+    int single;
+    int writes;
+    logic [15:0] found;
+
+    start_phase("apply_target_race");
+    route_one = find_op(find_op(find_op(0, 8'h01, CONTROL) + 1, 8'h01, CONTROL) + 1, 8'h01, CONTROL);
+    require_op(route_one, "target-only apply");
+    writes = route_one + 2;
+    while (writes < op_total && script[writes][31:24] == 8'h01 && script[writes][23]) begin
+      writes++;
+    end
+    writes -= route_one + 2;
+    route_two = find_op(route_one + 2, 8'h01, CONTROL);
+    require_op(route_two, "retrain");
+    single = find_op(find_op(route_two + 1, 8'h01, CONTROL) + 1, 8'h01, CONTROL);
+    require_op(single, "apply of the single write");
+    if (blocks != 8 || line_blocks != 5 || line_count != 6 || writes < 1 || u_checker.file_words[block_start[0]][63:60] != 4'h3) begin
+      fail($sformatf("scene %s does not have the steps of this phase", scene));
+      finish_run();
+    end
+    race_line = 1;
+    race_line_block = 2;
+    race_member_block = 0;
+
+    step = "set-up of the target race";
+    play_prefix(find_op_before(route_one, 8'h04), block_end[race_line_block]);
+    ring_read(FOUND, found);
+    race_rounds = rounds_of(int'(found), active_endmembers);
+
+    // FIRST ROUTE
+    race_data_from(route_one + 2, writes);
+    rule_note = "TARGET writes after an apply answer busy until the raw target has been read for it, so the next line is scored with the target as it stood at the second apply";
+    run_sweep(PAIR_REFLECTION, "apply at a target-only reflection's raw target read", 1'b0);
+
+    // SECOND ROUTE
+    rule_note = "the line after two retrains is scored with the target as it stood at the second";
+    run_sweep(PAIR_RETRAIN, "retrain at a training's raw target read", 1'b0);
+
+    // ONE WRITE
+    restore_target();
+    race_data_from(single + 1, 1);
+    rule_note = "the next line is scored with the target as it stood at the apply";
+    run_sweep(PAIR_TARGET_WRITE, "TARGET write at a target-only reflection's raw target read", 1'b1);
+    check_order("TARGET write at the raw target read", "busy", "done");
+    rule_note = "";
+  endtask
+
+  // ACCESSES AT A COPY AND AT A SEGMENT COUNT
+  // A line is held one beat short of its end with an apply pending, and its
+  // last beat is released so that the copy follows at a fixed cycle. The
+  // last sweep times a STATUS write against the end of a segment one pixel
+  // short, which sets SEGMENT_ERROR.
+  task automatic phase_apply_merge_race();
+    int first_send;
+    int merge_apply;
+    int staged_apply;
+    int segment_apply;
+    logic [15:0] found;
+
+    start_phase("apply_merge_race");
+    merge_apply = find_op(find_op(0, 8'h01, CONTROL) + 1, 8'h01, CONTROL);
+    require_op(merge_apply, "apply before the merge");
+    staged_apply = find_op(merge_apply + 2, 8'h01, CONTROL);
+    require_op(staged_apply, "apply before the staged write");
+    segment_apply = find_op(staged_apply + 1, 8'h01, CONTROL);
+    require_op(segment_apply, "apply of the segment length");
+    first_send = merge_apply - 1;
+    if (blocks != 6 || line_blocks != 3 || line_count != 4 || u_checker.file_words[block_start[0]][63:60] != 4'h3
+        || script[first_send][31:24] != 8'h03 || script[staged_apply + 1][31:16] != {8'h01, THRESHOLD_HI}
+        || script[segment_apply - 1][31:16] != {8'h01, SEGMENT}) begin
+      fail($sformatf("scene %s does not have the steps of this phase", scene));
+      finish_run();
+    end
+    race_line = 1;
+    race_line_block = 1;
+    race_member_block = 0;
+
+    step = "set-up of the merge race";
+    play_prefix(first_send - 1, block_end[race_member_block]);
+    race_threshold_hi = 16'h7FFF;
+    for (int index = 0; index < first_send; index++) begin
+      if (script[index][31:16] == {8'h01, THRESHOLD_HI}) begin
+        race_threshold_hi = script[index][15:0];
+      end
+    end
+    ring_read(FOUND, found);
+    race_rounds = rounds_of(int'(found), active_endmembers);
+
+    // RETRAIN AT THE COPY
+    rule_note = "one training follows a retrain apply at a copy";
+    run_sweep(PAIR_MERGE, "retrain apply at the copy of a pending apply", 1'b0);
+
+    // STAGED WRITE AT THE COPY
+    rule_note = "a staged write at a copy does not reach the active threshold";
+    run_sweep(PAIR_STAGED, "THRESHOLD_HI write at the copy of a pending apply", 1'b1);
+    check_order("THRESHOLD_HI write at a copy", "busy", "done");
+
+    // STATUS WRITE AT THE SEGMENT COUNT
+    // The controller waits before each segment, so that the STATUS write can
+    // reach the count.
+    step = "segment length one pixel over the segment";
+    segments_at_wait = u_source.segments_sent;
+    play_ops(segment_apply - 1, segment_apply + 1);
+    race_rounds = 1;
+    u_source.ack_delay_least = 30;
+    rule_note = "one training with one endmember block follows each retrain";
+    run_sweep(PAIR_STATUS, "STATUS write at a segment that sets SEGMENT_ERROR", 1'b1);
+    check_order("STATUS write at the segment count", "SEGMENT_ERROR set", "cleared");
+    u_source.ack_delay_least = 0;
+  endtask
+
   // WORKLOAD FIGURES
   int          marks [0:MAX_WORDS-1];
 
@@ -1410,7 +2412,11 @@ module saguenay_tb;
   endtask
 
   // END OF RUN
-  task automatic finish_run();
+  // The run's own checks end with a quiet spell and the word count, and a
+  // phase after them gets the same at its own end.
+  bit          own_checks_done = 1'b0;
+
+  task automatic quiet_check();
     if (total_errors() == 0 && errors == 0) begin
       step = "quiet check";
       repeat (3000) @(posedge clk);
@@ -1418,6 +2424,10 @@ module saguenay_tb;
     if (u_checker.received != u_checker.expected_count && total_errors() == 0) begin
       fail($sformatf("%0d result words received, %0d expected", u_checker.received, u_checker.expected_count));
     end
+  endtask
+
+  task automatic own_end_checks();
+    quiet_check();
     if (total_errors() == 0) begin
       check_peak_cases();
     end
@@ -1428,6 +2438,15 @@ module saguenay_tb;
       if (test_name == "training" && training_cycles >= 0) begin
         report_training();
       end
+    end
+    own_checks_done = 1'b1;
+  endtask
+
+  task automatic finish_run();
+    if (!own_checks_done) begin
+      own_end_checks();
+    end else if (phase != "") begin
+      quiet_check();
     end
     $display("FIGURE cycles %0d", cycle);
     if (total_errors() == 0) begin
@@ -1533,6 +2552,20 @@ module saguenay_tb;
       if (test_name == "stalls") begin
         run_training_under_traffic();
       end
+    end
+
+    // PHASES
+    own_end_checks();
+    if (total_errors() == 0) begin
+      case (test_name)
+        "resets": phase_apply_after_reset();
+        "training": phase_apply_in_training();
+        "partial": phase_threshold_at_line();
+        "reconfig": phase_apply_target_race();
+        "k1": phase_apply_merge_race();
+        default: begin
+        end
+      endcase
     end
     finish_run();
   end

@@ -348,8 +348,11 @@ from any domain. The rules are the same in every build.
   with ``scan_en`` and ``test_mode`` low.
 * Either reset may later be asserted alone. A core reset returns the core to
   its default configuration with no valid reflector set, and the ring station
-  answers "not ready" during it. A ring reset clears only the ring station,
-  and the ring master repeats the access that it cut short.
+  answers "not ready" during it. A ring reset clears only the ring station.
+  ``STATUS``, the staged values and a pending apply are kept too. An access
+  under way may already have been carried out, and its answer is lost. The
+  master repeats it, and reads ``STATUS`` first before it repeats a write of
+  ``CONTROL`` or ``STATUS``.
 * A core reset of the minimum three cycles may fall at any time, also while
   a pixel pair is in its passes (specification, section "Resets", "Minimum
   core reset in mid-pass"). The pass is dropped, not finished. Score words
@@ -594,12 +597,17 @@ same pixel stream. It must:
 * drop ``replay_ack`` once the block has dropped ``replay_req`` after the
   segment's last beat, and only then send live lines again.
 
-A segment with another pixel count sets ``SEGMENT_ERROR``, and the round
-goes on with the pixels received. Live lines that start while no reflector
+A segment whose number of complete pixels differs from ``SEGMENT`` sets
+``SEGMENT_ERROR`` as it ends. A partial last pixel is dropped. The round goes
+on with the pixels received, and a round without a complete pixel ends the
+training as a zero energy does. Live lines that start while no reflector
 set is valid, during every training and before the first, are accepted and
 dropped, and their line words are marked "not scored". The first live line
 after a core reset is lost up to its ``pixel_last``, so the controller may
-send a short line first.
+send a short line first. No line is needed before a training: an apply
+written before the first line is copied at once, and the segments that the
+training asks for are kept. Live lines between the rounds of a training are
+taken, also while an apply is pending.
 
 Throughput and training time
 ----------------------------

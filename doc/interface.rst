@@ -68,8 +68,11 @@ can hold any number of pixels up to 65,535.
   is dropped and the line word has the "partial pixel" bit set.
 * After a core reset the block drops live beats up to and including the
   first ``pixel_last``, so that it starts at a line boundary. These beats give
-  no result and no line word. Replay beats are never dropped this way, since a
-  segment always starts at a line boundary.
+  no result and no line word. The beats of a segment that the block has asked
+  for are never dropped this way, since a segment always starts at a line
+  boundary. The ``pixel_last`` of a replayed segment also ends the drop.
+  Replay beats that arrive while no segment is requested, such as the rest of
+  a segment that the reset cut, are taken and give nothing.
 * The line word of a line that is not scored counts its complete pixels and
   has a flagged count of zero.
 
@@ -89,8 +92,10 @@ Training asks for segments of ``SEGMENT`` pixels with a four-phase handshake.
 4. The block drops ``replay_req`` after the segment's last beat has moved.
    The controller then drops ``replay_ack`` and may send live lines again.
 
-A segment whose pixel count differs from ``SEGMENT`` sets ``SEGMENT_ERROR``.
-The round goes on with the pixels received.
+A segment whose number of complete pixels differs from ``SEGMENT`` sets
+``SEGMENT_ERROR`` as it ends. A partial last pixel is dropped. The round goes
+on with the pixels received, and a round without a complete pixel ends the
+training as a zero energy does.
 
 Result stream
 ~~~~~~~~~~~~~
@@ -140,16 +145,19 @@ Bits   Header field
 15:12  station number; this block answers to ``4'h5``
 11     write (1) or read (0)
 10     response (1) or request (0)
-9:8    status, in responses: 0 done, 1 not ready, 2 refused, 3 busy
+9:8    status, in responses: 0 done, 1 not ready, 2 refused, 3 busy;
+       ignored in requests
 7:0    register address
 ====== ===========================================================
 
 A word that is not a request to station 5 is forwarded unchanged, one cycle
 later. A request to station 5 is taken off the ring, and the station sends a
-response frame once the access is done: the header with the response bit and a
-status, and the data word (the value read, or the value written). The ring
-master keeps one request outstanding at a time and sends nothing else while it
-waits. A word that arrives while the station sends its own response is lost.
+response frame once the access is done: the request's header with bit 10 set
+and the status in bits 9:8, and the data word (the value read, or the value
+written). The ring master keeps one request outstanding at a time and sends
+nothing else while it waits. A word that arrives while the station sends its
+own response is lost. ``ring_clk`` may stop between accesses. The station
+answers once it runs again.
 
 The response time is not fixed. A ``TARGET`` access waits for a cycle in which
 the engine leaves the target memory free, and a ``TARGET`` read then takes the
@@ -168,8 +176,8 @@ Registers
 ~~~~~~~~~
 
 Writes to configuration registers go to a staged copy. ``APPLY`` copies the
-staged copy into the active one. Every register stores, returns and checks all
-16 bits, so a value such as 0x104 in ``BANDS`` is out of range. Reads return
+staged copy into the active one. Every read/write register stores, returns and
+checks all 16 bits, so a value such as 0x104 in ``BANDS`` is out of range. Reads return
 the staged values. A read of ``CONTROL`` returns 0, and a write of ``CONTROL``
 with bit 0 clear does nothing. ``TARGET`` reads return all 16 bits as written.
 
@@ -177,14 +185,14 @@ with bit 0 clear does nothing. ``TARGET`` reads return all 16 bits as written.
 Address  Name             Access Reset value  Use
 ======== ================ ====== ============ =======================================
 0x00     ``IDENT``        R      ``0x5A61``   block identification
-0x01     ``CONTROL``      W      0            bit 0 apply, bit 1 retrain
+0x01     ``CONTROL``      W      0            bit 0 apply, bit 1 retrain, bits 15:2 ignored
 0x02     ``STATUS``       R/W1C  see below    state and sticky errors
 0x03     ``BANDS``        R/W    128          band count: a multiple of 4, 4 to 128
 0x04     ``ENDMEMBERS``   R/W    16           K: 1 to min(16, bands-1)
 0x05     ``SEGMENT``      R/W    1024         training segment length in pixels, 1 to 65,535
 0x06     ``THRESHOLD_LO`` R/W    ``0xFFFF``   score threshold bits 15:0
 0x07     ``THRESHOLD_HI`` R/W    ``0x7FFF``   score threshold bits 31:16
-0x08     ``FOUND``        R      0            endmembers found in the last training, 0 to 16
+0x08     ``FOUND``        R      0            endmembers found by the last finished training, 0 to 16
 0x80+b   ``TARGET[b]``    R/W    undefined    raw target sample of band b (bits 11:0 used)
 ======== ================ ====== ============ =======================================
 
@@ -211,15 +219,25 @@ range, the write answers refused, sets ``CONFIG_ERROR`` and changes nothing.
 Otherwise ``APPLY_PENDING`` is set, and writes to staged registers answer busy
 until the copy. From the next ``pixel_last`` on (at once,
 if the unpacker is at a line start) ``pixel_ready`` stays low until every
-pixel in flight has finished and the copy is made. A new threshold then
-scores the next line. Training starts at the copy if ``BANDS`` or
+pixel in flight has finished and the copy is made. An unpacker that still
+drops live beats after a core reset is at a line start, so an apply written
+before the first line is copied at once. A new threshold then scores the
+next line. Every score word of a line and its flagged count are judged
+against the threshold that was active at the line's first beat, however long
+the words wait for the compressor. Training starts at the copy if ``BANDS`` or
 ``ENDMEMBERS`` changed, bit 1 was set, or no reflector set is valid. A write of
 a target sample since the last apply, with no training, re-reflects the target
 through the existing reflectors before the next line is scored. A further
-apply while one is pending merges with it (its retrain bit too). An apply
-written during a training stays pending until the training ends. During a
-target-only reflection ``REFLECTORS_VALID`` stays set, and the next line is
-held back until the reflection is done.
+apply while one is pending merges with it (its retrain bit too), also in the
+``clk`` cycle of the copy. During a target-only reflection
+``REFLECTORS_VALID`` stays set, and the next line is held back until the
+reflection is done.
+
+An apply written during a training stays pending until the training ends.
+Live lines are taken as usual meanwhile (not scored), since the controller
+must be able to finish a line before it replays the next segment.
+``pixel_ready`` is held back for the apply from the first line boundary after
+the training's end.
 
 From the apply write until the raw target has been read for it, a write to
 ``TARGET`` answers busy and changes nothing.
@@ -228,7 +246,11 @@ Training
 ~~~~~~~~
 
 Training clears ``REFLECTORS_VALID`` at the copy and sets it again after the
-last target update. It runs rounds k = 0 to K-1, each on one replayed segment.
+last target update. At a copy that starts a training, ``APPLY_PENDING``
+clears a cycle before ``TRAINING`` sets and ``REFLECTORS_VALID`` clears. At
+the end of a training, ``TRAINING`` clears a cycle before
+``REFLECTORS_VALID`` sets. A ``STATUS`` read in between returns the
+intermediate state. It runs rounds k = 0 to K-1, each on one replayed segment.
 The pixel with the highest tail energy wins the round (on equal energy, the
 earlier pixel). Each round with a winner of non-zero energy yields one
 endmember block on the result stream and one reflector. The first round whose
@@ -246,16 +268,19 @@ run while ``rst_n`` is low.
   ``rst_n`` are sampled by ``clk``. Counting the first rising edge that sees
   ``rst_n`` low as edge 1, a transfer can still complete on edge 2, and
   ``pixel_ready``, ``replay_req`` and ``result_valid`` are low just after
-  edge 2. They stay low until the second edge after ``rst_n`` has been seen
-  high again, and the unpacker then drops live beats up to the first
-  ``pixel_last``. The ring station answers "not ready" while the core is
+  edge 2. Counting the first rising edge that samples ``rst_n`` high as
+  edge 1, they stay low at least until edge 3, and the unpacker then drops
+  live beats up to the first ``pixel_last``. The ring station answers "not ready" while the core is
   in reset. The core side of the ring crossing stays in reset until the ring
   side has been reset too, so an access that was under way is never repeated.
 * A ring reset (``ring_rst_n``) resets the ring station and both sides of the
   ring crossing. The core, its configuration and its reflectors are kept.
   ``ring_out_valid`` is low during the reset, and ring words are ignored
   during it and for two ``ring_clk`` cycles after ``ring_rst_n`` rises.
-  An access under way is lost, and the master repeats it.
+  ``STATUS``, the staged values and a pending apply are kept too. An access
+  under way may already have been carried out, and its answer is lost. The
+  master repeats it, and reads ``STATUS`` first before it repeats a write of
+  ``CONTROL`` or ``STATUS``.
 * After either reset ends, the station answers "not ready" for up to 16
   ``ring_clk`` cycles while the two halves of the crossing leave reset in
   turn. A master that receives "not ready" repeats the access.
@@ -276,4 +301,15 @@ target write between apply and target read   answered busy
 ring access and engine access to the target  the engine goes first; the ring access waits for a
 memory in one cycle                          free cycle and is then answered done
 a second apply while one is pending          merged with it, answered done
+an apply in the ``clk`` cycle of a pending   merged into that copy, answered done; its retrain
+apply's copy                                 bit starts a training at that copy
+a staged register write in the ``clk`` cycle answered busy, nothing changes
+of a copy
+an apply accepted in the ``clk`` cycle in    ``TARGET`` writes answer busy until the raw target
+which an earlier apply's raw target read     has been read for the new apply
+ends
+a ``STATUS`` write that clears a sticky      the bit stays set
+error in the ``clk`` cycle that sets it
+a live line offered during a training with   taken, not scored; the apply waits for the first
+an apply pending                             line boundary after the training
 ============================================ ====================================================

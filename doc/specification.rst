@@ -179,9 +179,8 @@ The words from W to P-1 are idle padding. P must be even so that every pass
 starts on an even cycle, which keeps residual reads and writes on opposite
 banks (see Memories). ``P_MIN`` is the shortest pass for which the s formed
 in pass j of a pixel is back at the update multipliers when pass j+1 of the
-same pixel starts. It follows from the pipeline depth, so it is defined in
-the RTL package and checked at elaboration, and is not repeated here. At 128
-bands, P = 32.
+same pixel starts. It follows from the pipeline depth: ``P_MIN`` = 8. At
+128 bands, P = 32.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +248,8 @@ the frame-buffer controller replays for every round. A round goes as follows.
 #. Otherwise the winner runs alone through reflectors 1 to k, and its y and E
    land in the residual memory. The generator forms u(k+1) from them and
    writes it to the reflector memory.
-#. The reflected target is passed through u(k+1). In round 0 it is first set
-   to the raw target at half scale.
+#. The reflected target, set to the raw target at half scale at the start
+   of the training, is passed through u(k+1).
 #. The endmember block leaves on the result stream. It is a header word with
    the endmember number k+1 and E, followed by the winner's W raw beats as
    they were received, bits 15:12 included.
@@ -258,8 +257,14 @@ the frame-buffer controller replays for every round. A round goes as follows.
 The first round whose highest E is 0 ends the training. No endmember block is
 sent for it, the reflectors from k+1 to K are written as zeros (the
 identity), and ``FOUND`` is k. A segment of all-zero pixels thus gives
-``FOUND`` = 0 after one replay. ``REFLECTORS_VALID`` is cleared at the copy
-that starts a training and set again after its last target update.
+``FOUND`` = 0 after one replay. ``REFLECTORS_VALID`` is then set, and lines
+are scored over all bands against the raw target at half scale.
+``REFLECTORS_VALID`` is cleared at the copy that starts a training and set
+again after its last target update. At a copy that starts a training,
+``APPLY_PENDING`` clears a cycle before ``TRAINING`` sets and
+``REFLECTORS_VALID`` clears. At the end of a training, ``TRAINING`` clears a
+cycle before ``REFLECTORS_VALID`` sets. A ``STATUS`` read in between returns
+the intermediate state.
 
 Training time
 ~~~~~~~~~~~~~
@@ -309,7 +314,11 @@ line's strongest detection.
 * A ``pixel_last`` inside a pixel ends the line. The partial pixel is dropped
   and the line word has the "partial pixel" bit.
 * After a core reset the pixel buffer drops live beats up to and including
-  the first ``pixel_last``. These beats give no result.
+  the first ``pixel_last``. These beats give no result. The beats of a
+  segment that the tracker has asked for are kept. The ``pixel_last`` of a
+  replayed segment also ends the drop. Replay beats that arrive while no
+  segment is requested, such as the rest of a segment that the reset cut,
+  are taken and give nothing.
 
 Configuration
 -------------
@@ -326,17 +335,27 @@ active set. Bit 1 (retrain) has an effect only together with bit 0.
 * A legal apply sets ``APPLY_PENDING``. From the next ``pixel_last`` on, or
   at once if the pixel buffer is at a line start, ``pixel_ready`` stays low
   until every pixel in flight has finished. The copy is made then. This
-  stops continuous traffic from putting the copy off for ever.
+  stops continuous traffic from putting the copy off for ever. A pixel
+  buffer that still drops live beats after a core reset is at a line start,
+  so an apply written before the first line is copied at once.
+* An apply written during a training stays pending until the training ends,
+  and live lines are taken meanwhile (not scored). The hold of
+  ``pixel_ready`` starts at the first line boundary after the training. A
+  hold during the training would deadlock it, because the controller must
+  finish a live line before it can replay the next segment.
 * While the apply is pending, a write to a staged register is answered
   "busy" and changes nothing. A second apply merges with the pending one,
-  retrain bit included.
+  retrain bit included, also in the cycle of the copy.
 * The copy starts a training if ``BANDS`` or ``ENDMEMBERS`` changed, the
   retrain bit was set, or no reflector set is valid. The reflector set is
   invalid from that copy on, so a line that starts later is not scored with
   a new K and old reflectors.
 * Without a training, a target written since the last apply is sent through
   the existing reflectors 1 to K before the next line is scored.
-* A new threshold takes effect from the next line.
+* A new threshold takes effect from the next line. The packer flags each
+  score as it enters the score queue, so the words of a line that still
+  wait for the compressor at the copy keep the threshold that was active at
+  the line's first beat.
 * Target writes go to the raw target directly. From the apply until the raw
   target has been read for that apply, a target write is answered "busy",
   so that no word written after an apply leaks into its training.
@@ -361,8 +380,10 @@ A training asks for one segment per round with a four-phase handshake on
 Step 2 matters because a line already begun cannot be paused. If the block
 stopped taking its beats, the controller could not reach the line boundary
 at which it may raise ``replay_ack``, and training would deadlock. A segment
-whose pixel count differs from ``SEGMENT`` sets ``SEGMENT_ERROR``, and the
-round goes on with the pixels received.
+whose number of complete pixels differs from ``SEGMENT`` sets
+``SEGMENT_ERROR`` as it ends. A partial last pixel is dropped. The round goes
+on with the pixels received, and a round without a complete pixel ends the
+training as a zero energy does.
 
 Resets
 ------
@@ -403,8 +424,11 @@ Minimum core reset in mid-pass
 
 Ring reset alone (``ring_rst_n``)
   The ring station and both halves of the ring crossing are reset. The core,
-  its configuration and its reflectors are kept. An access under way is
-  lost, and the ring master repeats it.
+  its configuration and its reflectors are kept. ``STATUS``, the staged
+  values and a pending apply are kept too. An access under way may already
+  have been carried out, and its answer is lost. The master repeats it, and
+  reads ``STATUS`` first before it repeats a write of ``CONTROL`` or
+  ``STATUS``.
 
 Both halves of every crossing are reset together. The core half takes a
 ``clk`` synchronizer of ``rst_n & ring_rst_n`` and the ring half a
@@ -1163,8 +1187,8 @@ replayed for every round. It has no notion of cycles, so handshake timing,
 stalls, busy answers and resets in mid-traffic are left to the testbench.
 ``model/test_model.py`` checks the model against itself, and
 ``model/gen_cases.py`` writes the scenes in ``tests/cases/``. Every scene
-starts with a short live line, because the first line after a core reset is
-dropped.
+but apply_after_reset starts with a short live line, because the first line
+after a core reset is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -1240,6 +1264,50 @@ dropped.
      - 24
      - two trainings with different K, refused applies, a segment error, a
        new target with a negative threshold, a threshold alone
+   * - apply_after_reset
+     - 16
+     - 3
+     - 4
+     - 5
+     - resets run, after its own checks: an apply with no line since the
+       core reset, and core resets in a line, before a held last beat and
+       in mid-segment
+   * - apply_in_training
+     - 16
+     - 3
+     - 6
+     - 3
+     - training run: a live line offered between rounds with an apply
+       pending
+   * - threshold_at_line
+     - 16
+     - 3
+     - 4
+     - 4
+     - partial run: a line's words held in the queue over the copy of a new
+       threshold, both ways, with and without retrain
+   * - apply_target_race
+     - 16
+     - 1
+     - 4
+     - 1
+     - reconfig run: an apply, a retrain and a target write swept across the
+       end of a raw target read
+   * - apply_merge_race
+     - 16
+     - 1
+     - 4
+     - 1
+     - k1 run: a retrain and a staged write swept across a copy, a
+       ``STATUS`` write across a segment that sets ``SEGMENT_ERROR``
+
+The last five scenes are phases that follow the named run's own checks,
+after a core reset, so that the testbench keeps its twelve runs. The sweeps
+step the second access in thirds of a ``clk`` period from the bench's own
+timing and judge every step at the ports. ``tb/window_probes.sv``, which
+only ``make window-coverage`` builds beside the bench, watches the core and
+fails a sweep that missed any offset from -2 to +2 cycles between the two
+events, in all three builds.
 
 One scene stands outside the testbench's runs, in ``tests/peak_cases/``,
 because it is far longer than they may be. ``peak_high`` (4 bands, K = 1)

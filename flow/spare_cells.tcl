@@ -372,6 +372,96 @@ for {set round 1} {$round <= 10} {incr round} {
 puts [format "spare cells: minimax round %d of 10 kept, largest distance %.1f um over the cells outside the pin channel" \
         $best_round [expr {$best_worst / $dbu}]]
 
+# PULL
+# A spread that leaves a cell 250 um or more from every group misses the floorplan
+# check. Cells that global placement left over a macro's halo lie furthest, and a group
+# that moves towards one often uncovers another across the macro, so the pull moves
+# groups in pairs: each of the four groups nearest the farthest cell steps towards it,
+# then each of the four nearest the cell that is farthest after that step, each move
+# snapped again with the other groups blocking. The pair that leaves the smallest
+# largest distance stays if that distance shrinks. The pull aims at 240 um, so that
+# legalization and repair have some room, and the script fails if 250 um is not met.
+proc farthest {points centres} {
+  set worst -1.0
+  set worst_point {}
+  foreach point $points {
+    lassign $point x y
+    lassign [lindex $centres [nearest $centres $x $y]] gx gy
+    set distance [expr {hypot($gx - $x, $gy - $y)}]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_point $point
+    }
+  }
+  return [list $worst $worst_point]
+}
+
+# Each entry: the spots after one group's step towards the point, and the farthest cell.
+proc steps_towards {point spots skip points rows_by_bottom row_height group_width site_width blocked dbu} {
+  lassign $point px py
+  set centres [spot_centres $spots $group_width $row_height]
+  set order {}
+  set index 0
+  foreach centre $centres {
+    lassign $centre gx gy
+    if {$index != $skip} {
+      lappend order [list [expr {hypot($gx - $px, $gy - $py)}] $index]
+    }
+    incr index
+  }
+  set trials {}
+  foreach entry [lrange [lsort -real -index 0 $order] 0 3] {
+    set index [lindex $entry 1]
+    lassign [lindex $centres $index] gx gy
+    set others_blocked $blocked
+    foreach spot [lreplace $spots $index $index] {
+      lassign $spot distance x bottom
+      lappend others_blocked [list [expr {$x - 10 * $dbu}] [expr {$bottom - $row_height}] \
+                                   [expr {$x + $group_width + 10 * $dbu}] [expr {$bottom + 3 * $row_height}]]
+    }
+    foreach fraction {0.25 0.5 0.75} {
+      set spot [spot_for [expr {$gx + $fraction * ($px - $gx)}] [expr {$gy + $fraction * ($py - $gy)}] \
+                  $rows_by_bottom $row_height $group_width $site_width $others_blocked $dbu]
+      set trial [lreplace $spots $index $index $spot]
+      lappend trials [list $trial $index {*}[farthest $points [spot_centres $trial $group_width $row_height]]]
+    }
+  }
+  return $trials
+}
+
+set pull_steps 0
+if {$best_worst >= 250.0 * $dbu} {
+  set spots $best_spots
+  set worst $best_worst
+  while {$worst > 240.0 * $dbu && $pull_steps < 40} {
+    set point [lindex [farthest $outside [spot_centres $spots $group_width $row_height]] 1]
+    set best_pair {}
+    set best_pair_worst $worst
+    foreach first [steps_towards $point $spots -1 $outside $rows_by_bottom $row_height $group_width $site_width $blocked $dbu] {
+      lassign $first trial index trial_worst trial_point
+      foreach second [steps_towards $trial_point $trial $index $outside $rows_by_bottom $row_height $group_width $site_width $blocked $dbu] {
+        lassign $second pair_spots pair_index pair_worst
+        if {$pair_worst < $best_pair_worst} {
+          set best_pair $pair_spots
+          set best_pair_worst $pair_worst
+        }
+      }
+    }
+    if {$best_pair eq ""} {
+      break
+    }
+    set spots $best_pair
+    set worst $best_pair_worst
+    incr pull_steps
+  }
+  set best_spots $spots
+  set best_worst $worst
+  puts [format "spare cells: %d pull steps, largest distance %.1f um" $pull_steps [expr {$best_worst / $dbu}]]
+  if {$best_worst >= 250.0 * $dbu} {
+    error [format "spare cells: a cell lies %.1f um from every group, 250 um or more" [expr {$best_worst / $dbu}]]
+  }
+}
+
 # Groups are numbered from west to east, then south to north, so that the order repeats.
 set spots [lsort -integer -index 1 [lsort -integer -index 2 $best_spots]]
 

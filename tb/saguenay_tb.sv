@@ -246,7 +246,7 @@ module saguenay_tb;
     foreach (names[n]) begin
       if (!file_exists({scene_path, names[n]})) begin
         fail($sformatf("scene file %s%s is missing", scene_path, names[n]));
-        finish_run();
+        stop_run();
       end
     end
 
@@ -257,7 +257,7 @@ module saguenay_tb;
     op_total = sizes[3];
     if (op_total < 1 || op_total > MAX_OPS) begin
       fail($sformatf("script.hex holds %0d ops, room for %0d", op_total, MAX_OPS));
-      finish_run();
+      stop_run();
     end
     $readmemh({scene_path, "script.hex"}, script, 0, op_total - 1);
     for (int n = 0; n < op_total; n++) begin
@@ -293,7 +293,7 @@ module saguenay_tb;
       kind = int'(u_checker.file_words[i][63:60]);
       if (kind != 1 && kind != 2 && kind != 3) begin
         fail($sformatf("expected.hex word %0d (%h) does not start a block", i, u_checker.file_words[i]));
-        finish_run();
+        stop_run();
       end
       do begin
         word = u_checker.file_words[i];
@@ -301,7 +301,7 @@ module saguenay_tb;
       end while (!word[64] && i < expected_total);
       if (!word[64]) begin
         fail("expected.hex ends inside a block");
-        finish_run();
+        stop_run();
       end
       if (blocks < MAX_LINES) begin
         block_start[blocks] = first;
@@ -323,13 +323,35 @@ module saguenay_tb;
   int          staged_endmembers = 16;
   int          active_endmembers = 16;
 
+  // One process carries out the bench's plain accesses, one at a time, so
+  // that the ring master's access task is compiled once and not inlined at
+  // every call.
+  bit          access_requested = 1'b0;
+  bit          access_write;
+  logic [7:0]  access_address;
+  logic [15:0] access_data;
+  int          access_status;
+  logic [15:0] access_read_data;
+  bit          access_lost;
+
+  always begin
+    wait (access_requested);
+    u_ring.access(access_write, access_address, access_data, RING_TIMEOUT, 1'b0, access_status,
+                  access_read_data, access_lost);
+    access_requested = 1'b0;
+  end
+
   task automatic ring_access(input bit write, input logic [7:0] address, input logic [15:0] data,
                              output int status, output logic [15:0] read_data);
-    bit lost;
-
-    u_ring.access(write, address, data, RING_TIMEOUT, 1'b0, status, read_data, lost);
-    if (lost) begin
-      finish_run();
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_requested = 1'b1;
+    wait (!access_requested);
+    status = access_status;
+    read_data = access_read_data;
+    if (access_lost) begin
+      stop_run();
     end
   endtask
 
@@ -440,7 +462,7 @@ module saguenay_tb;
       end
       if (cycle > limit) begin
         fail($sformatf("training not over by cycle %0d (STATUS %h)", limit, status_word));
-        finish_run();
+        stop_run();
       end
       repeat (20) @(posedge ring_clk);
     end
@@ -746,7 +768,7 @@ module saguenay_tb;
   task automatic require_op(input int index, input string what);
     if (index < 0) begin
       fail($sformatf("scene %s has no %s", scene, what));
-      finish_run();
+      stop_run();
     end
   endtask
 
@@ -895,7 +917,7 @@ module saguenay_tb;
   task automatic resend_lines();
     if (lines_total - first_line_beats <= 0 || u_source.lines_closed == 0) begin
       fail("the scene has no lines to resend");
-      finish_run();
+      stop_run();
     end
     u_source.seek(first_line_beats);
     u_source.release_beats(lines_total - first_line_beats);
@@ -924,7 +946,7 @@ module saguenay_tb;
     if (result_lines != line_blocks) begin
       fail($sformatf("scene %s gives %0d line blocks for %0d lines, unfit for this run", scene, line_blocks,
                      result_lines));
-      finish_run();
+      stop_run();
     end
 
     // RING RESET ALONE
@@ -1118,7 +1140,7 @@ module saguenay_tb;
       u_ring.access(1'b0, STATUS, 16'h0000, RING_TIMEOUT, 1'b0, status, read_data, lost);
       status_tries++;
       if (lost) begin
-        finish_run();
+        stop_run();
       end
       if (status == NOT_READY && sent - released > 16) begin
         fail($sformatf("STATUS read sent %0d ring cycles after a core reset answered not ready", sent - released));
@@ -1182,7 +1204,7 @@ module saguenay_tb;
     if (line_words < 3 || u_checker.file_words[score_word][63:60] != 4'h1
         || u_checker.file_words[score_word + 1][63:60] != 4'h1) begin
       fail($sformatf("scene %s has no pixel pair in its last line", scene));
-      finish_run();
+      stop_run();
     end
     pass_cycles = int'(u_checker.moved_cycle[base + score_word + 1] - u_checker.moved_cycle[base + score_word]);
     endmembers = active_endmembers;
@@ -1190,7 +1212,7 @@ module saguenay_tb;
     $display("note: pass scene: %0d cycles between the score words of the pair, K = %0d", pass_cycles, endmembers);
     if (pass_cycles < 1 || pass_cycles > 64) begin
       fail($sformatf("score words of the pair %0d cycles apart, not a pass length", pass_cycles));
-      finish_run();
+      stop_run();
     end
 
     // RESETS ACROSS THE LAST PASS
@@ -1471,7 +1493,7 @@ module saguenay_tb;
       ring_read(STATUS, status_word);
       fail($sformatf("replay_req did not rise within %0d cycles of %s (STATUS %h): an apply written after a core reset with no beat in flight must be copied at once and start its training",
                      REQUEST_WAIT, situation, status_word));
-      finish_run();
+      stop_run();
     end
   endtask
 
@@ -1486,7 +1508,7 @@ module saguenay_tb;
     if (cycle >= limit) begin
       fail($sformatf("%s did not move within %0d cycles (pixel_ready %b, replay_req %b): %s", what, REST_WAIT,
                      pixel_ready, replay_req, rule));
-      finish_run();
+      stop_run();
     end
   endtask
 
@@ -1524,7 +1546,7 @@ module saguenay_tb;
     require_op(control_op, "apply");
     if (line_count != 1 || line_length[0] < scene_bands / 2) begin
       fail($sformatf("scene %s must send one line of two pixels or more", scene));
-      finish_run();
+      stop_run();
     end
     cut = 2;                                    // beats of the line before each core reset
 
@@ -1593,7 +1615,7 @@ module saguenay_tb;
     line = line_count - 1;
     if (line < 1 || line_blocks < 1 || line_length[line] % (scene_bands / 4) != 0) begin
       fail($sformatf("scene %s must end with a line of whole pixels", scene));
-      finish_run();
+      stop_run();
     end
 
     step = "set-up before the training";
@@ -1615,7 +1637,7 @@ module saguenay_tb;
     wait ((replay_req === 1'b0 && replay_ack === 1'b0) || cycle > limit);
     if (cycle > limit) begin
       fail("the first round of the training did not end");
-      finish_run();
+      stop_run();
     end
 
     step = "apply between rounds";
@@ -1623,7 +1645,7 @@ module saguenay_tb;
     ring_write(CONTROL, 16'h0001, DONE);
     if (request_rises != rises || replay_req !== 1'b0) begin
       fail("the next round asked for its segment before the apply was answered, so the case was not exercised");
-      finish_run();
+      stop_run();
     end
     u_source.seek(line_first[line]);
     u_source.release_beats(line_length[line]);
@@ -1681,7 +1703,7 @@ module saguenay_tb;
       if (cycle > limit) begin
         fail($sformatf("the apply was not copied within %0d cycles while the words of a whole line waited for the compressor (STATUS %h), so the case was not exercised",
                        COPY_WAIT, status_word));
-        finish_run();
+        stop_run();
       end
     end
   endtask
@@ -1889,7 +1911,7 @@ module saguenay_tb;
       end
       if (cycle > limit) begin
         fail($sformatf("the block did not settle within %0d cycles (STATUS %h)", IDLE_WAIT, status_word));
-        finish_run();
+        stop_run();
       end
       repeat (IDLE_GAP) @(posedge ring_clk);
     end
@@ -2036,7 +2058,7 @@ module saguenay_tb;
         if (segments != race_rounds) begin
           fail($sformatf("a retrain apply carried out about the copy of a pending apply gave %0d segments (STATUS %h), expected exactly one training of %0d: merged into the copy or applied after it, its retrain bit must start one training",
                          segments, status_word, race_rounds));
-          finish_run();
+          stop_run();
         end
         wait (u_checker.received >= u_checker.expected_count);
       end
@@ -2085,7 +2107,7 @@ module saguenay_tb;
 
       default: begin
         fail($sformatf("unknown pair %0d", pair));
-        finish_run();
+        stop_run();
       end
     endcase
     pair_sent = 1'b0;
@@ -2126,7 +2148,7 @@ module saguenay_tb;
     if (centre - WINDOW_THIRDS < 0) begin
       fail($sformatf("%s: the window centre, a pause of %0d thirds of a clk period, lies too early to be swept", name,
                      centre));
-      finish_run();
+      stop_run();
     end
     sweep_name = name;
     sweep_pair = pair;
@@ -2167,7 +2189,7 @@ module saguenay_tb;
     for (int index = first_op; index < first_op + count; index++) begin
       if (script[index][31:24] != 8'h01 || !script[index][23]) begin
         fail($sformatf("scene %s: op %0d is not a TARGET write", scene, index));
-        finish_run();
+        stop_run();
       end
       band = int'(script[index][22:16]);
       race_bands.push_back(16'(band));
@@ -2203,7 +2225,7 @@ module saguenay_tb;
     require_op(single, "apply of the single write");
     if (blocks != 8 || line_blocks != 5 || line_count != 6 || writes < 1 || u_checker.file_words[block_start[0]][63:60] != 4'h3) begin
       fail($sformatf("scene %s does not have the steps of this phase", scene));
-      finish_run();
+      stop_run();
     end
     race_line = 1;
     race_line_block = 2;
@@ -2256,7 +2278,7 @@ module saguenay_tb;
         || script[first_send][31:24] != 8'h03 || script[staged_apply + 1][31:16] != {8'h01, THRESHOLD_HI}
         || script[segment_apply - 1][31:16] != {8'h01, SEGMENT}) begin
       fail($sformatf("scene %s does not have the steps of this phase", scene));
-      finish_run();
+      stop_run();
     end
     race_line = 1;
     race_line_block = 1;
@@ -2441,6 +2463,20 @@ module saguenay_tb;
     end
     own_checks_done = 1'b1;
   endtask
+
+  // Deep error paths only raise stop_requested and wait, so that the end of
+  // the run is compiled once and not inlined at every call site.
+  bit          stop_requested = 1'b0;
+
+  task automatic stop_run();
+    stop_requested = 1'b1;
+    forever @(posedge clk);
+  endtask
+
+  initial begin
+    wait (stop_requested);
+    finish_run();
+  end
 
   task automatic finish_run();
     if (!own_checks_done) begin

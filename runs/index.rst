@@ -64,6 +64,12 @@ closure, two-lane         e75ea3b sign-off  +0.414          0     +0.031    0   
 2.1, 137.5 MHz            d327ffe sign-off  +0.333          0     +0.033    0        0   696,753
 2.1, 160 MHz              d327ffe sign-off  +0.194          0     +0.072    0        0   698,658
 2.1, two-lane             d327ffe sign-off  +0.467          0     +0.043    0        0   519,354
+2.2 first, 137.5 MHz      31c50ed sign-off  +0.399          0     +0.042    0        0   697,412
+2.2 first, 160 MHz        31c50ed sign-off  +0.221          0     +0.079    0        0   697,648
+2.2 first, two-lane       31c50ed sign-off  +0.447          0     +0.021    0        0   519,973
+2.2, 137.5 MHz            e6ea285 sign-off  +0.521          0     +0.029    0        0   698,457
+2.2, 160 MHz              e6ea285 sign-off  +0.221          0     +0.079    0        0   697,648
+2.2, two-lane             e6ea285 sign-off  +0.447          0     +0.021    0        0   519,973
 ========================= ======= ========= =============== ===== ========= ======== === =================
 
 Records:
@@ -127,7 +133,12 @@ Records:
   the way, sign-off's logic groups on the first layout with spares, the
   pin and spare checks and their failing inputs, and the release bars
   against release 2.0.
-* ``releases.rst``: the figure tables of releases 1.0 to 2.0 and of the
+* ``release_2_2.rst``: release 2.2, five functional faults mended in the
+  RTL of all three builds: the faults and the bench phases that catch them,
+  the window coverage of the sweeps, the spare spread and bench size that
+  failed the first CI run, the whole sign-off and the figures against
+  release 2.1.
+* ``releases.rst``: the figure tables of releases 1.0 to 2.1 and of the
   two-lane derivative's RTL freeze, as the README held them.
 * ``reset_assertions.rst``: the RTL assertions under a random start value,
   their reset condition, the bad inputs that still fail each of them, and the

@@ -1,11 +1,135 @@
-Releases 1.0 to 2.0 and the two-lane derivative's freeze
+Releases 1.0 to 2.1 and the two-lane derivative's freeze
 ========================================================
 
-The figure tables below stood in the README up to release 2.1 and are moved
+The figure tables below stood in the README up to release 2.2 and are moved
 here unchanged, with the paragraphs that named their runs. The README now
-holds release 2.1's figures; release 2.1's record is ``release_2_1.rst``,
-release 2.0's ``release_2_0.rst`` and the closure's that came before it
-``two_lane_closure.rst``.
+holds release 2.2's figures; release 2.2's record is ``release_2_2.rst``,
+release 2.1's ``release_2_1.rst``, release 2.0's ``release_2_0.rst`` and the
+closure's that came before it ``two_lane_closure.rst``.
+
+Release 2.1
+-----------
+
+This table and its paragraphs stood in the README for release 2.1 and are
+moved here unchanged.
+
+From ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of d327ffe
+(``runs/release_2_1.rst``): each configuration gave SIGNOFF PASS with every
+check, and every project check passed on each layout, the floorplan check
+with its pin and spare items among them. Hold and balance cells come from
+``make added-cells``, skew, arrival, offsets and the loop from the project's
+clock report and loop check on sign-off's parasitics, and pin loads from
+``make views``, all on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required: 137.5 MHz / 160 MHz / two-lane
+     - 137.5 MHz
+     - 160 MHz
+     - Two-lane
+   * - Setup slack, slow corner (1.08 V, 125 C), 5% OCV, extracted
+     - +0.25 / 0 / +0.25 ns
+     - +0.333 ns
+     - +0.194 ns
+     - +0.467 ns
+   * - Hold slack, every corner and mode
+     - 0 ns
+     - +0.033 ns
+     - +0.072 ns
+     - +0.043 ns
+   * - Workload power
+     - 96.0 / 111.7 / 58.0 mW
+     - 94.8 mW
+     - 110.3 mW
+     - 55.8 mW
+   * - Standard-cell area, spares included
+     - 700,000 / 700,000 / 530,000 um2
+     - 696,753 um2
+     - 698,658 um2
+     - 519,354 um2
+   * - Die (locked)
+     - 3205.44 x 801.36 / the same / 2812.32 x 703.08 um
+     - at the goal
+     - at the goal
+     - at the goal
+   * - Hold cells, delay cells of the clock balance
+     - 300, 100
+     - 251, 92
+     - 287, 81
+     - 197, 70
+   * - Register skew on ``clk``, slow corner
+     - 150 ps
+     - 137 ps
+     - 125 ps
+     - 116 ps
+   * - Latest register clock arrival, slow corner
+     - 3.0 / 3.4 / 3.0 ns
+     - 2.575 ns
+     - 2.888 ns
+     - 2.512 ns
+   * - SRAM clock offset, slow / typical / fast
+     - inside each build's windows (``runs/release_2_1.rst``)
+     - 0.876-0.904 / 0.537-0.591 / 0.353-0.412 ns
+     - 1.274-1.305 / 0.765-0.830 / 0.492-0.572 ns
+     - 0.886-0.908 / 0.550-0.585 / 0.364-0.404 ns
+   * - Accumulator loop in one cycle, slow corner
+     - met
+     - +1.155 ns
+     - +0.798 ns
+     - +1.079 ns
+   * - Global routing, end of the stage
+     - no edge over its adjusted capacity
+     - none
+     - none
+     - none
+   * - ``scan_en`` and ``test_mode`` roots beside their pins (pin loads, slow model)
+     - yes
+     - 9.9, 9.8 fF
+     - 10.0, 9.8 fF
+     - 10.0, 10.5 fF
+   * - Pins by rule, compared with the 137.5 MHz grade
+     - the grades identical
+     - reference
+     - identical
+     - the same offsets
+   * - Spare cells (groups), every logic cell within
+     - 384 / 384 / 256 (24 / 24 / 16), about 250 um
+     - 384 (24), 233.5 um
+     - 384 (24), 223.1 um
+     - 256 (16), 234.8 um
+   * - Throughput, sustained workload
+     - 544 / 544 / 1,088 cycles a pixel
+     - 544
+     - 544
+     - 1,088
+   * - Static IR drop, fed at the chip strap crossings
+     - 3% per rail
+     - 0.25%
+     - 0.24%
+     - 0.17%
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+     - clean
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - Cells, synthesized
+     - about 31,000 (four lanes)
+     - 35,893
+     - 35,915
+     - 24,411
+
+The spread figure leaves out the target's pin channel, where no group may
+stand; its cells lie within 294.6, 302.5 and 403.4 um of a group. The cell
+count of the grades is 15% over the estimate of 31,000, almost all in the
+four lanes' Booth multipliers (``runs/synthesis_lanes.rst``). Release 2.0's
+table is in ``runs/releases.rst``.
 
 Release 2.0
 -----------

@@ -17,15 +17,17 @@ RTL:
 All three have the same ports and pins: every signal pin stands at the
 same edge, layer and offset from the die's south-west corner in each build,
 so the two grades are pin-compatible (floorplan note, section "Pins").
-Each layout holds spare cells for metal-only changes. Release 2.1, commit
-0c518bc, releases all three.
+Each layout holds spare cells for metal-only changes. Release 2.2 mends
+five functional faults of the apply, flag and target-lock logic in the RTL
+that all three builds share, and lays them out again. It was signed off on
+e6ea285.
 
-![Layout of the 137.5 MHz grade, release 2.1](doc/layout.png)
+![Layout of the 137.5 MHz grade, release 2.2](doc/layout.png)
 
-## Targets and release 2.1's results
+## Targets and release 2.2's results
 
-From `make signoff SIGNOFF_ARGS=--record` on a clean checkout of d327ffe
-(`runs/release_2_1.rst`): each configuration gave SIGNOFF PASS with every
+From `make signoff SIGNOFF_ARGS=--record` on a clean checkout of e6ea285
+(`runs/release_2_2.rst`): each configuration gave SIGNOFF PASS with every
 check, and every project check passed on each layout, the floorplan check
 with its pin and spare items among them. Hold and balance cells come from
 `make added-cells`, skew, arrival, offsets and the loop from the project's
@@ -34,31 +36,32 @@ clock report and loop check on sign-off's parasitics, and pin loads from
 
 | Target | Required: 137.5 MHz / 160 MHz / two-lane | 137.5 MHz | 160 MHz | Two-lane |
 |---|---|---|---|---|
-| Setup slack, slow corner (1.08 V, 125 C), 5% OCV, extracted | +0.25 / 0 / +0.25 ns | +0.333 ns | +0.194 ns | +0.467 ns |
-| Hold slack, every corner and mode | 0 ns | +0.033 ns | +0.072 ns | +0.043 ns |
-| Workload power | 96.0 / 111.7 / 58.0 mW | 94.8 mW | 110.3 mW | 55.8 mW |
-| Standard-cell area, spares included | 700,000 / 700,000 / 530,000 um2 | 696,753 um2 | 698,658 um2 | 519,354 um2 |
+| Setup slack, slow corner (1.08 V, 125 C), 5% OCV, extracted | +0.25 / 0 / +0.25 ns | +0.521 ns | +0.221 ns | +0.447 ns |
+| Hold slack, every corner and mode | 0 ns | +0.029 ns | +0.079 ns | +0.021 ns |
+| Workload power | 96.0 / 111.7 / 58.0 mW | 95.7 mW | 110.2 mW | 55.2 mW |
+| Standard-cell area, spares included | 700,000 / 700,000 / 530,000 um2 | 698,457 um2 | 697,648 um2 | 519,973 um2 |
 | Die (locked) | 3205.44 x 801.36 / the same / 2812.32 x 703.08 um | at the goal | at the goal | at the goal |
-| Hold cells, delay cells of the clock balance | 300, 100 | 251, 92 | 287, 81 | 197, 70 |
-| Register skew on `clk`, slow corner | 150 ps | 137 ps | 125 ps | 116 ps |
-| Latest register clock arrival, slow corner | 3.0 / 3.4 / 3.0 ns | 2.575 ns | 2.888 ns | 2.512 ns |
-| SRAM clock offset, slow / typical / fast | inside each build's windows (`runs/release_2_1.rst`) | 0.876-0.904 / 0.537-0.591 / 0.353-0.412 ns | 1.274-1.305 / 0.765-0.830 / 0.492-0.572 ns | 0.886-0.908 / 0.550-0.585 / 0.364-0.404 ns |
-| Accumulator loop in one cycle, slow corner | met | +1.155 ns | +0.798 ns | +1.079 ns |
+| Hold cells, delay cells of the clock balance | 300, 100 | 221, 95 | 149, 75 | 193, 50 |
+| Register skew on `clk`, slow corner | 150 ps | 131 ps | 141 ps | 148 ps |
+| Latest register clock arrival, slow corner | 3.0 / 3.4 / 3.0 ns | 2.642 ns | 2.954 ns | 2.336 ns |
+| SRAM clock offset, slow / typical / fast | inside each build's windows (`runs/release_2_1.rst`) | 0.860-0.913 / 0.532-0.591 / 0.349-0.408 ns | 1.266-1.325 / 0.766-0.833 / 0.507-0.569 ns | 0.856-0.896 / 0.536-0.583 / 0.355-0.400 ns |
+| Accumulator loop in one cycle, slow corner | met | +1.333 ns | +1.011 ns | +1.105 ns |
 | Global routing, end of the stage | no edge over its adjusted capacity | none | none | none |
-| `scan_en` and `test_mode` roots beside their pins (pin loads, slow model) | yes | 9.9, 9.8 fF | 10.0, 9.8 fF | 10.0, 10.5 fF |
+| `scan_en` and `test_mode` roots beside their pins (pin loads, slow model) | yes | 10.1, 10.2 fF | 10.1, 10.3 fF | 9.9, 10.1 fF |
 | Pins by rule, compared with the 137.5 MHz grade | the grades identical | reference | identical | the same offsets |
-| Spare cells (groups), every logic cell within | 384 / 384 / 256 (24 / 24 / 16), about 250 um | 384 (24), 233.5 um | 384 (24), 223.1 um | 256 (16), 234.8 um |
+| Spare cells (groups), every logic cell within | 384 / 384 / 256 (24 / 24 / 16), about 250 um | 384 (24), 225.5 um | 384 (24), 222.7 um | 256 (16), 245.4 um |
 | Throughput, sustained workload | 544 / 544 / 1,088 cycles a pixel | 544 | 544 | 1,088 |
-| Static IR drop, fed at the chip strap crossings | 3% per rail | 0.25% | 0.24% | 0.17% |
+| Static IR drop, fed at the chip strap crossings | 3% per rail | 0.30% | 0.11% | 0.17% |
 | DRC, LVS, antennas | clean | clean | clean | clean |
 | Mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| Cells, synthesized | about 31,000 (four lanes) | 35,893 | 35,915 | 24,411 |
+| Cells, synthesized | about 31,000 (four lanes) | 35,906 | 35,888 | 24,352 |
 
 The spread figure leaves out the target's pin channel, where no group may
-stand; its cells lie within 294.6, 302.5 and 403.4 um of a group. The cell
-count of the grades is 15% over the estimate of 31,000, almost all in the
-four lanes' Booth multipliers (`runs/synthesis_lanes.rst`). Release 2.0's
-table is in `runs/releases.rst`.
+stand; its cells lie within 293.2, 301.9 and 312.7 um of a group. The cell
+count of the grades is 16% over the estimate of 31,000, almost all in the
+four lanes' Booth multipliers (`runs/synthesis_lanes.rst`). Release 2.1's
+figures stand beside these in `runs/release_2_2.rst`, and the tables of
+releases 1.0 to 2.1 in `runs/releases.rst`.
 
 ## Releases
 
@@ -71,8 +74,9 @@ table is in `runs/releases.rst`.
 | 1.4 | 1c0a295 | the line peak in the RTL, both grades laid out again | `runs/release_1_4.rst` |
 | 2.0 | 7fe2d45 (signed off on e9e14b5) | the two-lane derivative joins the grades; all three laid out again with the closure's fixes; the testbench's minimum core reset in mid-pass | `runs/release_2_0.rst`, `runs/two_lane_closure.rst` |
 | 2.1 | 0c518bc (signed off on d327ffe) | pins by rule (the grades pin-compatible), a `test_mode` root buffer and spare cells; all three laid out again from release 2.0's RTL | `runs/release_2_1.rst` |
+| 2.2 | e6ea285 (signed off) | five faults of the apply, flag and target-lock logic mended in the RTL, the bench's phases that catch them, the window coverage of its sweeps; all three laid out again, the 137.5 MHz grade's spare groups pulled to meet 250 um at global placement | `runs/release_2_2.rst` |
 
-The figure tables of releases 1.0 to 2.0 and of the two-lane derivative's
+The figure tables of releases 1.0 to 2.1 and of the two-lane derivative's
 RTL freeze are in `runs/releases.rst`. Each release rebuilds from its own
 commit: check out the commit and run `make signoff`, which rebuilds every
 level from an empty build folder with that commit's flow. At d8be772 that
@@ -85,18 +89,22 @@ run compares against.
 
 ## Closed and open
 
-Closed in release 2.1: every target in the table above, in all three
-builds, with SIGNOFF PASS under each configuration (the lock check
-included) and every project check on each layout, and with `--release`
-on 0c518bc (30 checks each, `record` and `goals` included); every signal pin placed
-by rule, so the grades' abstracts are identical by `make views`' pin
-comparison and the derivative's pins take the same offsets; a
-`test_mode` root buffer beside its pin in every build; 24 / 24 / 16 spare
-cell groups, held by the floorplan check; the hand-off views of all three
-builds with their checks. Earlier work is closed as its records say
-(`runs/index.rst`). CI (`.ci/run` on a clean clone with an empty HOME,
-the lock check and the early sign-off in every build) passed on 433a490:
-25 steps, 5 minutes 40 seconds, the three builds side by side.
+Closed in release 2.2: the five faults at the ports of the apply, flag and
+target-lock logic, mended in the RTL of all three builds, each caught by a
+phase of a bench run that fails on release 2.1's RTL; the window coverage
+of the bench's one-cycle sweeps; the interface and specification rules for
+an apply after a core reset and for live lines and a pending apply during
+a training, and twelve gaps and one false statement in those documents;
+every target in the table above, in all three builds, with SIGNOFF PASS
+under each configuration (the lock check included) and every project
+check on each layout; the hand-off views of all three builds with their
+checks. No ECO script or patch was made for release 2.2: the builds were
+laid out again from the RTL. Release 2.1's work (pins by rule, the
+`test_mode` root, spare cells) and earlier work are closed as their
+records say (`runs/index.rst`). CI (`.ci/run` on a clean clone with an
+empty HOME, the lock check and the early sign-off in every build) passed
+on e6ea285: 26 steps, 12 minutes 12 seconds, the three builds side by
+side, with the whole sign-off running beside it.
 
 Open:
 
@@ -115,11 +123,20 @@ Open:
   region hangs on a register tap of another region, up to 389 um from the
   tap's centre; the clock report's skew includes them.
 - The target's pin channel holds no spare group, so its cells lie up to
-  294.6, 302.5 and 403.4 um from one.
+  293.2, 301.9 and 312.7 um from one.
 - The clock balance aims the SRAM taps from the latest tap, not from the
   register mean that the offset counts from. Every SRAM offset is inside
-  its window, but the slow corner's reaches 0.904 and 0.908 ns in the
-  137.5 MHz grade and the derivative against their setting of 0.90 ns.
+  its window, but the slow corner's reaches 0.913 ns in the 137.5 MHz
+  grade against its setting of 0.90 ns.
+- Thin margins: the derivative's register skew is 148 ps at the slow corner
+  against 150 ps, and the 137.5 MHz grade's power is 0.27 mW, its cell
+  area 1,543 um2 and its balance delay cells 5 under their bars.
+- The bench's one-cycle sweeps are centred by constants fitted to its own
+  timing; only `make window-coverage`, whose probes name RTL signals, sees
+  a sweep that drifts off its window.
+- The spare pull runs only where the spare script's minimax rounds miss
+  250 um, so the derivative's groups (249.8 um at global placement) stand
+  where those rounds put them.
 - No clock gating was tried beyond the RTL's existing gates.
 - The ring crossing's reset handshake assumes `clk` faster than `ring_clk`
   and is covered by the testbench only, not by a proof.
@@ -140,10 +157,11 @@ settings stand in `flow/grade_137.mk`, `flow/grade_160.mk` and
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, the check of each build's design description and configuration, and for each build the testbench (coverage and mutants under 137.5 MHz, the line peak's own mutants without the long scene under 160 MHz), the flow through global placement with its checks, equivalence, early sign-off and the four-state reset check |
+| `make ci` | the test command: model self-test, the check of each build's design description and configuration, the window coverage of the bench's sweeps, and for each build the testbench (coverage and mutants under 137.5 MHz, the line peak's own mutants without the long scene under 160 MHz), the flow through global placement with its checks, equivalence, early sign-off and the four-state reset check |
 | `make` | synthesis to GDS (with the ECO stage) and equivalence, for every build |
-| `make signoff` | builds every build from empty build folders and runs the whole sign-off and the project's own checks on each layout: scan shift, four-state reset, floorplan, accumulator loop slack, clock report at three corners, and (137.5 MHz side) the line peak's own mutants with the long scene (`make grade-signoff GRADE=160` for one build) |
+| `make signoff` | builds every build from empty build folders and runs the whole sign-off and the project's own checks on each layout: scan shift, four-state reset, floorplan, accumulator loop slack, clock report at three corners, and (137.5 MHz side) the line peak's own mutants with the long scene, (160 MHz side) the window coverage (`make grade-signoff GRADE=160` for one build) |
 | `make peak-mutants`, `make peak-mutants-long` | the line peak's own mutants against every bench run, without and with the long scene `tests/peak_cases/peak_high` |
+| `make window-coverage` | builds the bench with `tb/window_probes.sv` beside it under all three design descriptions and runs reconfig and k1, failing any sweep of a ring access across a one-cycle event of the core that misses an offset from -2 to +2 cycles |
 | `make views` | each build's hand-off views and their checks: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF per corner and one SDC per mode, in `build/views/`, `build/views_160/` and `build/views_two_lane/`; then each build's pin loads and the pin comparison with the 137.5 MHz grade, which fails on any shift but the one that `PIN_SHIFTS` expects (none) |
 | `make added-cells`, `make power-breakdown`, `make hold-gap`, `make sram-timing`, `make grade-paths`, `make peak-path`, `make region-picture`, `make spare-picture` | the measurements of the run records: added cells by class and spare cells by master, the workload power split, the hold gap between estimate and extraction, the SRAM paths at each corner, setup endpoints by class, the line peak's placement and paths, the picture of the packer's region and that of the spare groups (`make grade-paths GRADE=137 CORE_PERIOD=6.25` times the 137.5 MHz layout at 160 MHz) |
 
@@ -154,7 +172,8 @@ netlist equal to the current RTL.
 
 ## Where things are
 
-- `rtl/`: the RTL, one module per file; `tb/`: the testbench;
+- `rtl/`: the RTL, one module per file; `tb/`: the testbench and the
+  window probes of `make window-coverage`, which only that target builds;
   `tests/cases/`: the bench's scenes; `tests/peak_cases/`: the long line
   peak scene, outside the bench's runs.
 - `model/`: the bit-exact reference model and the scene generator.

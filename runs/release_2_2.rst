@@ -250,6 +250,28 @@ The bench's twelve runs took 26.1, 26.4 and 35.7 s of simulation in
 sign-off's bench group (``rtl_simulation_s``), and coverage stayed at 99.0%
 of lines and 97.1% of branches in every build.
 
+Release bars
+------------
+
+On dc3c5be (this record and ``runs/signoff.csv`` changed, no input of a
+layout) we ran ``signoff run signoff/NAME.toml --release --out
+build/signoff/release_NAME -j 4`` under each configuration side by side on
+the same build, from 18:04 to 18:37::
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS saguenay: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   SIGNOFF PASS saguenay_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS saguenay_two_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The 160 MHz run's lock, goals and record lines read as the first run's.
+No configuration lists a fault, a frozen start or a rebuilt view, and no
+macro is a hardened block, so those four are not applicable.
+
 Left open
 ---------
 

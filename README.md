@@ -19,8 +19,8 @@ same edge, layer and offset from the die's south-west corner in each build,
 so the two grades are pin-compatible (floorplan note, section "Pins").
 Each layout holds spare cells for metal-only changes. Release 2.2 mends
 five functional faults of the apply, flag and target-lock logic in the RTL
-that all three builds share, and lays them out again. It was signed off on
-e6ea285.
+that all three builds share, and lays them out again. Release 2.2, commit
+dc3c5be, releases all three (signed off on e6ea285).
 
 ![Layout of the 137.5 MHz grade, release 2.2](doc/layout.png)
 
@@ -74,7 +74,7 @@ releases 1.0 to 2.1 in `runs/releases.rst`.
 | 1.4 | 1c0a295 | the line peak in the RTL, both grades laid out again | `runs/release_1_4.rst` |
 | 2.0 | 7fe2d45 (signed off on e9e14b5) | the two-lane derivative joins the grades; all three laid out again with the closure's fixes; the testbench's minimum core reset in mid-pass | `runs/release_2_0.rst`, `runs/two_lane_closure.rst` |
 | 2.1 | 0c518bc (signed off on d327ffe) | pins by rule (the grades pin-compatible), a `test_mode` root buffer and spare cells; all three laid out again from release 2.0's RTL | `runs/release_2_1.rst` |
-| 2.2 | e6ea285 (signed off) | five faults of the apply, flag and target-lock logic mended in the RTL, the bench's phases that catch them, the window coverage of its sweeps; all three laid out again, the 137.5 MHz grade's spare groups pulled to meet 250 um at global placement | `runs/release_2_2.rst` |
+| 2.2 | dc3c5be (signed off on e6ea285) | five faults of the apply, flag and target-lock logic mended in the RTL, the bench's phases that catch them, the window coverage of its sweeps; all three laid out again, the 137.5 MHz grade's spare groups pulled to meet 250 um at global placement | `runs/release_2_2.rst` |
 
 The figure tables of releases 1.0 to 2.1 and of the two-lane derivative's
 RTL freeze are in `runs/releases.rst`. Each release rebuilds from its own
@@ -97,7 +97,8 @@ an apply after a core reset and for live lines and a pending apply during
 a training, and twelve gaps and one false statement in those documents;
 every target in the table above, in all three builds, with SIGNOFF PASS
 under each configuration (the lock check included) and every project
-check on each layout; the hand-off views of all three builds with their
+check on each layout, and with `--release` on dc3c5be (30 checks each,
+`record` and `goals` included); the hand-off views of all three builds with their
 checks. No ECO script or patch was made for release 2.2: the builds were
 laid out again from the RTL. Release 2.1's work (pins by rule, the
 `test_mode` root, spare cells) and earlier work are closed as their
